@@ -1,0 +1,598 @@
+Mercedario-CIE specification
+============================
+
+Mercedario-CIE registers one dye channel's 64x64 image against its template
+and samples it at up to 2,048 cluster coordinates, giving one 16-bit
+intensity per cluster. It is hardened on ASAP7 as one flat hard macro,
+``cie``, of about 50,000 placed cells and eight SRAM macros, and closes at
+1.125 GHz at SS, 0.63 V, 100 C with 5% OCV. A sequencer's image-analysis
+chip places four copies side by side, abutted west to east, one for each dye
+channel. The coordinate stream and the register ring pass through every copy
+from west to east, so all four copies sample the same clusters.
+
+Ports and registers are given in the interface description
+(``doc/interface.rst``). This document gives the behaviour, the arithmetic
+that bit-exactness needs, and the implementation plan.
+
+Data flow
+---------
+
+Each image arrives on the south image bus as its template spectrum followed
+by its 4,096 pixels. The loader writes the pixels into four pixel banks and
+passes the central 16x16 patch to the registration unit. The registration
+unit correlates the patch with the template in the frequency domain and
+finds the image's offset to 1/32 pixel. Cluster coordinates arrive from the
+west, are passed unchanged to the east, and get the offset of their image
+added. Sampling lanes read each cluster's 2x2 neighbourhood from the banks
+and form a bilinear weighted sum. Intensities leave on the south result
+stream in coordinate order. A register ring on its own clock carries
+configuration and status.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Memories
+   * - Loader
+     - ``cie_loader``
+     - accepts the image bus, writes templates, keeps the even pixel row in
+       a 64-pixel row buffer and writes one 2x4 block a beat on odd rows,
+       taps the central patch
+     -
+   * - Pixel banks
+     - ``cie_sram_256x128``
+     - four single-port banks, two images of 128 words each
+     - 4 x ``fakeram_256x128``
+   * - Registration
+     - ``cie_registration``, ``cie_fft16``
+     - two streaming 16-point FFT engines, template product, inverse
+       transform, peak search, subpixel fit
+     - 2 x ``fakeram7_256x32`` transpose, 2 x ``fakeram7_256x32`` template
+   * - Coordinate input
+     - ``cie_coord_in``
+     - west skid buffer, east pass-through, image table, offset add, clamp
+     -
+   * - Window
+     - ``cie_window``
+     - 32 entries in input order, dispatch to lanes, results, in-order
+       retirement
+     -
+   * - Bank arbiter
+     - ``cie_bank_arbiter``
+     - one access per bank and cycle, oldest lane first, loader write slot
+     -
+   * - Pixel select
+     - ``cie_pixel_select``
+     - sixteen 16-bit selects (four lanes by four corners) from 512 bits
+     -
+   * - Lanes
+     - ``cie_lane`` (``LANES`` copies)
+     - corner decode, bank requests, weights, weighted sum, rounding
+     -
+   * - Result output
+     - ``cie_result_out``
+     - packs up to four results a beat, output skid buffer
+     -
+   * - Ring node
+     - ``cie_ring_node``
+     - frame decode, master configuration, status shadow, ring side of the
+       handshakes
+     -
+   * - Core configuration
+     - ``cie_core_config``
+     - core side of the handshakes, configuration applied at image
+       boundaries, status snapshot
+     -
+
+Wrappers hide the technology cells: ``cie_sram_256x128``,
+``cie_sram_256x32``, ``cie_clock_gate`` (an ICG cell whose test enable is on
+``scan_en``), ``cie_sync`` (two flops) and ``cie_reset_sync``.
+
+Arithmetic
+----------
+
+Every rule below is written once here, for the reference model and the RTL
+alike. Results are bit-exact against the model.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rhe(v, k)`` is the integer ``v / 2^k`` rounded to the nearest integer, with
+ties going to the even integer. ``sat(v)`` limits ``v`` to the 16-bit range
+-32,768 to 32,767. Every rounded FFT result is saturated. Saturation can
+only act at full scale, but its place is fixed so that model and RTL agree.
+
+Pixel layout in the banks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pixel (x, y) of a 64x64 image lies in block (bx, by) = (x div 4, y div 2),
+a block of two rows by four columns.
+
+- The bank is 2 * (by mod 2) + (bx mod 2), so the blocks that any 2x2
+  neighbourhood can touch lie in different banks.
+- The word address is {half, by[4:1], bx[3:1]}, eight bits with the image
+  half as bit 7. Image n is held in half (n mod 2).
+- The pixel's position in the word is 4 * (y mod 2) + (x mod 4), and it
+  occupies bits 16 * position + 15 down to 16 * position.
+
+16-point FFT
+~~~~~~~~~~~~
+
+Both engines compute the same radix-2 decimation-in-frequency transform.
+Data is complex, with 16-bit two's-complement components. The input
+``x[0..15]`` is taken in natural order. For stage s = 0 to 3, with half-span
+h = 8 >> s, every group of 2h points starting at g and every j from 0 to
+h - 1 computes, from a = x[g+j] and b = x[g+j+h]:
+
+- x[g+j] = sat(rhe(a + b, 1)), for each component
+- x[g+j+h] = rot(sat(rhe(a - b, 1)), j << s)
+
+``rot(d, k)`` multiplies d by the twiddle W^k = exp(-j 2 pi k / 16):
+
+- k = 0 returns d unchanged.
+- k = 4 returns (d.im, -d.re), saturated.
+- Any other k returns re = sat(rhe(d.re * C[k] + d.im * S[k], 15)) and
+  im = sat(rhe(d.im * C[k] - d.re * S[k], 15)), with the sums formed
+  exactly.
+
+.. list-table:: Twiddle coefficients (Q15, round(32768 cos) and round(32768 sin) of 2 pi k / 16)
+   :header-rows: 1
+
+   * - k
+     - 1
+     - 2
+     - 3
+     - 5
+     - 6
+     - 7
+   * - C[k]
+     - 30,274
+     - 23,170
+     - 12,540
+     - -12,540
+     - -23,170
+     - -30,274
+   * - S[k]
+     - 12,540
+     - 23,170
+     - 30,274
+     - 30,274
+     - 23,170
+     - 12,540
+
+After stage 3, frequency bin X[k] is found at position bitrev4(k). The
+transform therefore scales by 1/16 overall, one half for each stage.
+
+Forward transform of the patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch is the central 16x16 region, pixels x = 24 to 39 and y = 24 to 39,
+with p[r][c] = pixel (24 + c, 24 + r).
+
+- Pixels enter halved by a right shift, p >> 1, with a zero imaginary part.
+  Rounding 65,535 / 2 to even would overflow 16 bits.
+- Rows first: R[r][u] = FFT16(p[r][0..15] >> 1)[u] for each row r.
+- Then columns: F[v][u] = FFT16(R[0..15][u])[v] for each column u.
+
+The template
+~~~~~~~~~~~~
+
+The template spectrum is T[v][u], the forward transform of the template
+patch in exactly the arithmetic above. It arrives as 256 complex words,
+word k = 16 * v + u, with the real part in bits 15:0 and the imaginary part
+in bits 31:16.
+
+Template product
+~~~~~~~~~~~~~~~~
+
+The inverse transform is computed as the forward transform of the
+conjugate of F * conj(T), which has the same real part as the inverse and
+needs only forward engines. The product is therefore
+Q[v][u] = conj(F[v][u]) * T[v][u], formed exactly:
+
+- q.re = F.re * T.re + F.im * T.im
+- q.im = F.re * T.im - F.im * T.re
+
+Each component keeps the window rhe(q, 2) and is then saturated to
+-23,100 to 23,100.
+
+The window was chosen with the reference model over the expected pixel
+range. After the forward transform, a dim image (background 200, spots to
+400 counts) has typical bins of a few LSB and product components of tens of
+LSB, which a shift of two keeps. A bright one (background 3,000, spots to
+60,000) has product components up to about 2 million, which saturate. The
+saturated bins keep their sign and so their phase quadrant, and the
+correlation peak stays at the true shift over that whole range, as the
+registration runs of the testbench show. The saturation limit of 23,100
+keeps the complex magnitude below 32,768 (23,100 times the square root of
+two is 32,669), so that no rotation in the inverse transform can overflow a
+component and turn the peak negative.
+
+Inverse transform and peak
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Columns first: C[y][u] = FFT16(Q[0..15][u])[y] for each column u.
+- Then rows: G[y][x] = FFT16(C[y][0..15])[x] for each row y.
+- The correlation surface is G[y][x].re. The peak (py, px) is its largest
+  value. Ties go to the lower row-major index 16 * y + x.
+
+Subpixel fit and offset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fit uses the circular neighbours of the peak. Along x, with
+l = G[py][(px - 1) mod 16].re, c = G[py][px].re and
+r = G[py][(px + 1) mod 16].re:
+
+- den = l - 2c + r, which is never positive because c is the largest value.
+- If den is zero, fx = 0. Otherwise fx = trunc(16 * (l - r) / den), the
+  quotient truncated towards zero. fx lies between -16 and 16, in 1/32
+  pixel.
+
+The fit along y uses G[(py - 1) mod 16][px], G[py][px] and
+G[(py + 1) mod 16][px] in the same way, giving fy.
+
+The integer shift is dx = px for px below 8, and px - 16 otherwise, and the
+same for dy. The offset in 1/32 pixel is
+ox = clamp(32 * dx + fx, -255, 255), likewise oy, so the total stays within
+plus or minus 7 31/32 pixels. An image shifted by (+d) against its template
+gives an offset of +d: a feature at (x, y) of the template lies at
+(x + ox / 32, y + oy / 32) in the image.
+
+With the register-enable bit of CONTROL cleared, the offset of the image is
+OFFSET_OVERRIDE instead, clamped in the same way.
+
+Coordinates and bilinear sampling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Coordinates are unsigned 6.5 fixed point, 11 bits for each axis (0 to
+63 31/32).
+
+- X = clamp(x + ox, 0, 2047) and Y = clamp(y + oy, 0, 2047).
+- ix = X >> 5, fx = X mod 32, and likewise iy, fy.
+- The corners are (ix, iy), (ix1, iy), (ix, iy1) and (ix1, iy1), with
+  ix1 = min(ix + 1, 63) and iy1 = min(iy + 1, 63). A neighbour beyond the
+  last row or column reads the edge pixel.
+- The weights are w00 = (32 - fx)(32 - fy), w10 = fx (32 - fy),
+  w01 = (32 - fx) fy and w11 = fx fy. They sum to 1,024.
+- The intensity is (w00 P00 + w10 P10 + w01 P01 + w11 P11 + 512) >> 10,
+  which is rounded half up and always fits 16 bits.
+
+The banks to read for a coordinate are those of its four corners after the
+edge clamp. A corner whose weight is zero is still read, so the bank set
+depends on ix and iy alone and is one, two or four banks.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Scan shift
+     - Drives
+   * - ``clk``
+     - 888.88 ps (1.125 GHz)
+     - 10 ns
+     - every datapath unit and the core side of the handshakes
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - the ring node only; asynchronous to ``clk``
+
+The modes are ``func`` and ``shift``, each with its own SDC
+(``constraints/cie_func.sdc``, ``constraints/cie_shift.sdc``). In ``shift``,
+``scan_en`` is 1 and both clocks run at 100 MHz.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+asynchronous at the pin and pass through a synchronizer of plain flops in
+their own domain (``cie_reset_sync``), because the ASAP7 scan flops have no
+asynchronous reset pin. Every flop inside has a synchronous reset or none.
+The synchronizer gives two resets:
+
+- the domain reset, two cycles after the synchronized pin, for all logic;
+- the port reset, for every ready and valid flop at the ports, which enters
+  one cycle before the domain reset and leaves one cycle after it.
+
+The clock of a domain must run while its reset is low.
+
+The domains exchange configuration and status through toggle handshakes
+with two-flop synchronizers and data that is captured only once the toggle
+has crossed. Each domain also sends a synchronized in-reset flag to the
+other. A domain entering reset raises its flag before it clears its
+handshake state, and clears its toggles and data only once the other
+domain has acknowledged the flag, so that the far side never sees a toggle
+change before the flag. While either flag is set, both ends of every
+handshake are idle. After either domain leaves reset, the ring node sends
+the whole configuration again.
+
+The minimum reset length follows from the slower clock. The reset passes
+two synchronizer flops and one delay flop (3 cycles). The in-reset flag
+crosses to the far side (up to 3 far cycles) and its acknowledgement comes
+back (up to 3 near cycles) before the toggles clear. With the ring clock at
+10 ns, that is at most 9 ring cycles for a ring reset, and 3 core cycles
+plus 3 ring cycles plus 3 core cycles (under 40 ns) for a core reset. Every
+core pipeline is cleared in the first cycle of the domain reset, since all
+flops reset synchronously. Both resets must therefore be held for at least
+100 ns, which is 10 ring cycles or 113 core cycles.
+
+Image schedule and throughput
+-----------------------------
+
+The banks hold two images, so pixels of image n + 2 can only be written
+once sampling of image n has ended, and sampling of image n can only start
+once its offset is known. The bus needs 1,280 cycles an image (256 template
+cycles and 1,024 pixel beats).
+
+- The patch rows (24 to 39) arrive by cycle 896 of the image. Engine A runs
+  the forward row transform as they arrive.
+- Engine B then runs the forward column transform, whose output is
+  multiplied by the template and goes to engine A for the inverse column
+  transform. One pass through a transpose buffer, then the inverse row
+  transform with the peak search inline, and the subpixel fit with its two
+  divisions, give the offset about 600 cycles later, so R, the registration
+  latency from the start of the image, is about 1,500 cycles.
+- Sampling one image takes S cycles. The image period is then
+
+  P = max(1,280, S, (R + S) / 2).
+
+- With the cycle model of the sampling (2,048 uniform clusters, four copies
+  coupled by the coordinate chain, the loader's real write pattern of two
+  banks on alternate cycles during odd rows, and lanes that prefetch their
+  next entry), the plan expects S of about 1,391 cycles at four lanes
+  (1,425 worst of 12 seeds) and 1,463 at three lanes. P is then about 1,463
+  cycles at four lanes against the target of 1,600, and 1,491 at three
+  lanes against 2,133. At five lanes the target is 1,280, which equals the
+  bus time, and at six the bus alone exceeds the target of 1,067, so five
+  and six lanes cannot meet their targets in this architecture. The
+  project's own cycle model and the RTL's workload run give the figures
+  that stand (see ``runs/``).
+
+``LANES`` is set after the first synthesis to the value, from 3 to 6, whose
+cell count comes nearest 50,000 among those whose throughput target the
+schedule can meet, so 3 or 4.
+
+Sampling
+--------
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - beat taken into the west skid buffer
+   * - 1 to 2
+     - offset add, clamp, window entry written
+   * - 3
+     - entry loaded into a free lane's next-entry register, corner decode
+   * - 4
+     - per-bank arbitration among lanes; losers ask again next cycle
+   * - 5
+     - bank read, then the pixel select, registered
+   * - 6 to 8
+     - weights times pixels, sum, round
+   * - 9 to 11
+     - result written to the window, retired in order, packed, registered
+       at ``res_data``
+
+This is 12 cycles for a coordinate that meets no conflict, against the
+limit of 16, plus at most two cycles of packing wait.
+
+Protocol
+~~~~~~~~
+
+- Window: 32 entries in a circular buffer, allocated at the tail in input
+  order, up to two a cycle. An entry is free, waiting, dispatched, done, and
+  then retired at the head in order, up to two a cycle. An image's end is an
+  entry of its own when no coordinate carries it (a marker), which needs no
+  lane and is done when allocated.
+- Dispatch: each cycle, the oldest waiting entries, up to two, go to the
+  next-entry registers of lanes whose next-entry register is empty, lowest
+  lane number first.
+- Lanes: a lane holds a current entry with a remaining-bank mask and a
+  next-entry register. Each cycle it asks for every bank in its mask.
+  Banks granted in a cycle leave the mask in that cycle. In the cycle after
+  the mask empties, the next entry becomes current and asks at once.
+- Arbiter: for each bank and cycle, among the lanes that ask for it, the
+  lane whose current entry is oldest in window order wins, unless the
+  loader writes that bank in the cycle. The oldest lane therefore wins
+  every bank it asks for, and every entry completes.
+- Read data is captured into the lane's corner registers. Once all corners
+  of an entry are in, the entry goes down the lane's multiply pipeline and
+  its result is written into its window entry, which is then done.
+- Ownership of image halves: the loader writes a pixel of image n into half
+  n mod 2 only while that half is free. The half is loaded when the last
+  pixel is written. Coordinates of image n enter the window only once the
+  half is loaded and the offset is known. The half is freed when the entry
+  that ends image n retires.
+
+Unit boundaries
+---------------
+
+These are the signals between units that are designed apart. All are on
+``clk`` except where noted, and a pulse lasts one cycle.
+
+.. list-table:: Loader to bank arbiter
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``load_announce``
+     - 1
+     - a bank write follows in the next cycle
+   * - ``load_announce_bank``
+     - 2
+     - the bank of that write
+   * - ``load_write``
+     - 1
+     - a bank write in this cycle, always announced in the cycle before
+   * - ``load_write_bank``
+     - 2
+     - its bank
+   * - ``load_write_address``
+     - 8
+     - its word address, with the half in bit 7
+   * - ``load_write_data``
+     - 128
+     - the 2x4 block
+
+.. list-table:: Loader and coordinate input
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - Meaning
+   * - ``half_free``
+     - 2
+     - coordinate input
+     - half h holds no image that is loaded or still being sampled
+   * - ``load_done``, ``load_done_image``
+     - 1, 2
+     - loader
+     - pulse: the last pixel of the image is written
+   * - ``image_start``, ``image_start_image``
+     - 1, 2
+     - loader
+     - pulse: the first template beat of a whole image is taken (also to
+       the registration unit and the core configuration)
+   * - ``image_abandon``, ``image_abandon_image``
+     - 1, 2
+     - loader
+     - pulse: the image is abandoned after a bus error (also to the
+       registration unit)
+
+.. list-table:: Loader to registration unit
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``template_write``, ``template_select``
+     - 1, 1
+     - a template word write to buffer ``template_select`` (image number
+       bit 0)
+   * - ``template_address``, ``template_data``
+     - 8, 32
+     - word 16v + u, real part in bits 15:0
+   * - ``template_free``
+     - 2
+     - from the registration unit: buffer s may be written
+   * - ``patch_valid``, ``patch_ready``
+     - 1, 1
+     - a patch beat; ready comes from the registration unit, and the loader
+       holds the bus while it is low
+   * - ``patch_data``
+     - 64
+     - four pixels, pixel i in bits 16i + 15 down to 16i
+   * - ``patch_row``, ``patch_beat``, ``patch_image``
+     - 4, 2, 2
+     - row r = y - 24, columns 4 beat to 4 beat + 3 of the patch, image
+
+.. list-table:: Registration unit to coordinate input
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``offset_valid``, ``offset_image``
+     - 1, 2
+     - pulse: the offset of the image is known
+   * - ``offset_x``, ``offset_y``
+     - 9, 9
+     - offset applied, two's complement, 1/32 pixel
+   * - ``measured_x``, ``measured_y``
+     - 9, 9
+     - measured offset, for status
+
+.. list-table:: Coordinate input to window
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``alloc_valid``
+     - 2
+     - entries offered this cycle; slot 0 is older, and slot 1 is used only
+       with slot 0
+   * - ``alloc_sample``
+     - 2
+     - 1 for a coordinate to sample, 0 for a marker that only ends an image
+   * - ``alloc_end``
+     - 2
+     - the entry ends its image
+   * - ``alloc_image``
+     - 2 x 2
+     - image number
+   * - ``alloc_x``, ``alloc_y``
+     - 2 x 11, 2 x 11
+     - corrected and clamped coordinate, unsigned 6.5
+   * - ``window_ready``
+     - 1
+     - from the window: at least two entries are free, so both slots can be
+       taken this cycle
+   * - ``half_release``, ``half_release_image``
+     - 1, 2
+     - from the window: pulse when the entry that ends the image retires
+
+.. list-table:: Window to result output
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``retire_valid``
+     - 2
+     - entries retiring this cycle; slot 0 is older, slot 1 only with slot 0
+   * - ``retire_sample``
+     - 2
+     - the entry carries an intensity
+   * - ``retire_end``
+     - 2
+     - the entry ends its image
+   * - ``retire_value``
+     - 2 x 16
+     - intensity
+   * - ``retire_ready``
+     - 1
+     - from the result output: both slots can be taken this cycle
+
+.. list-table:: Core configuration
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``cfg_register_enable``
+     - 1
+     - CONTROL bit 0 as applied, to the registration unit
+   * - ``cfg_override_x``, ``cfg_override_y``
+     - 9, 9
+     - OFFSET_OVERRIDE as applied
+   * - ``cfg_ready``
+     - 1
+     - the core holds a complete configuration since its reset; the loader
+       keeps ``img_ready`` low until it is set
+   * - ``status_truncated``, ``status_incomplete``, ``status_skipped``
+     - 1 each
+     - pulses from the coordinate input
+   * - ``status_bus_error``
+     - 1
+     - pulse from the loader
+   * - ``status_image_done``
+     - 1
+     - pulse from the window when an image's end retires
+
+The core configuration block applies a new set on ``image_start``, and
+takes ``offset_valid``, ``offset_image``, ``measured_x`` and ``measured_y``
+for LAST_OFFSET.
