@@ -329,9 +329,10 @@ counting.
 Register ring
 -------------
 
-The ring is a byte-wide daisy chain on ``ring_clk``. Every byte is
-forwarded east one ``ring_clk`` cycle after it arrives, with
-``ring_e_valid`` following ``ring_w_valid``.
+The ring is a byte-wide daisy chain on ``ring_clk``. Both ends are
+registered, so a byte presented at the west in one ``ring_clk`` cycle is
+presented at the east two cycles later, with ``ring_e_valid`` following
+``ring_w_valid``.
 
 - A frame is six bytes with valid high throughout, and valid is low for at
   least one cycle between frames.
@@ -406,8 +407,8 @@ registers are ignored. Unused register bits read 0.
 - STATUS bits 0 to 3 are sticky and cleared by a core reset. Configured
   (bit 4) is set once the core holds a complete configuration since its
   last reset. STATUS and LAST_OFFSET are snapshots sent from the core and
-  read 0 while the core is in reset. A read can return a snapshot that is
-  up to about 1 microsecond old.
+  read 0 while the core is in reset. Snapshots are sent back to back, so a
+  read returns one that is at most about 100 ns old.
 
 Resets
 ------

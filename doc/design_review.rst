@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, working concrete cases through it. A second round of cases came from a
+later reading of the plan and the requirements. Each fault that was shown
+is listed here with the fix that the specification now carries and the test
+or run that covers it. The status column says whether that test or run has
+been seen to pass; see ``runs/`` and the README for the figures.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ready registered on both sides of the coordinate chain, a copy
+       learns one cycle late that its east neighbour stopped, so it either
+       loses or repeats a beat, or sends every other cycle; 1,024 beats then
+       take 2,048 cycles against 1,600.
+     - high
+     - ``coord_e_ready`` alone loads the east output register and pops the
+       west skid buffer in the same cycle; ``coord_w_ready`` stays a flop.
+     - bench run ``backpressure`` (ready toggling every cycle, random
+       stalls, no loss or duplicate, full rate when ready); the abutted-pair
+       model check times the ready path
+   * - R2
+     - The plan's first sampling model let a lane start its next entry in
+       the cycle it finished, with 8% random loader writes and one copy;
+       with the real loader pattern and four chained copies, S is about
+       1,540 cycles and the margin under 4%; at three lanes the latency
+       reaches 23.
+     - high
+     - Each lane has a next-entry register filled off the grant loop;
+       P = max(bus, S, (R + S) / 2) is stated.
+     - the cycle model with the loader pattern and four coupled copies
+       (``runs/cycle_model.rst``) against the bench's ``image_cycles``; the
+       workload goal; bench run ``latency``
+   * - R3
+     - Template products kept in Q15 round to zero for typical bins, so the
+       correlation surface is flat, every offset is (0, 0), and a bit-exact
+       bench still passes.
+     - high
+     - The product keeps rhe(q, 2), saturated to 23,100, a window chosen
+       with the model from background-only to full-scale images.
+     - bench run ``edges``: known shifts on the dimmest and brightest images
+       checked against the true shift, not only against the model
+   * - R4
+     - A one-sided reset breaks the configuration handshake: after a ring
+       reset the core takes reset data as a write; after a core reset the
+       ring takes a write as done that the core never ran.
+     - high
+     - In-reset flags cross both ways; handshakes idle while either is set;
+       the ring node sends the whole configuration after either domain
+       leaves reset; the core applies it at image boundaries.
+     - bench run ``resets`` (each reset alone and both, in each cycle of a
+       configuration and a status transfer)
+   * - R5
+     - A copy reset in mid-chain drops beats, an end mark among them, and the
+       copies east of it pair image M's coordinates with image M-1's pixels
+       for good.
+     - high
+     - A 2-bit image number on every coordinate and on the image bus;
+       pairing by number; a number change without an end mark closes the
+       old image as truncated.
+     - bench runs ``resets`` and ``pairing``
+   * - R6
+     - With four results a beat and input gaps, cluster 0 waits for cluster
+       3 (17 cycles), and a lone coordinate that does not end its image
+       never leaves.
+     - high
+     - ``res_keep`` on every beat; a beat leaves when full, at image end, or
+       when its oldest result has waited two cycles.
+     - bench run ``latency`` (gaps of 1 to 20 cycles and a lone coordinate)
+   * - R7
+     - Ports take a transfer in the first cycle of reset, since the ready
+       flops sampled the reset high at that edge; the beat is then dropped.
+     - medium
+     - Port ready and valid flops are held in reset from one cycle before
+       the domain until one cycle after it.
+     - bench run ``resets`` (reset at every cycle offset within a transfer,
+       an access in the first cycle after reset)
+   * - R8
+     - Abutted pair at FF: east register at 170 ps and west at 200 ps give
+       -14 ps of hold; no room is left for the port buffer that sign-off
+       requires.
+     - high
+     - Port buffers and hold cells are allowed; west input and east output
+       registers of each pass-through share one clock branch within 15 ps;
+       at least 20 ps of hold slack in the pair check.
+     - the abutted-pair model check at SS and FF; the clock script's report
+       of the port registers' latencies
+   * - R9
+     - The macro row of the first plan was 144.3 um in a 147.7 um west arm,
+       leaving 3.4 um for halos and five gaps.
+     - high
+     - The four small macros stand two high as one pair of facing columns;
+       the row is about 120 um.
+     - the first floorplan run and the project's floorplan check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a core reset a copy waits for an image that it has lost: the
+       bus does not resend it, the coordinates stay at the old number, the
+       skid buffer fills, and the whole chain hangs. With two bits, a
+       number comparison cannot tell behind from ahead.
+     - high
+     - After a core reset, beats are forwarded east without sampling until
+       one carries the number of the first whole image that the loader has
+       taken; skipped images set STATUS.
+     - bench run ``resets`` (core reset while an image is sampled and the
+       next is loaded)
+   * - S2
+     - The template product saturates each component to 16 bits, so a bin
+       of magnitude 46,340 can rotate onto the real axis in the inverse
+       transform and wrap negative; the peak moves, and a model with the
+       same rule wraps too.
+     - high
+     - Each component of the product saturates at 23,100, so the magnitude
+       stays below 32,768 through every rotation.
+     - bench run ``edges`` on the brightest image against the true shift;
+       the model's own check of the bound
+   * - S3
+     - A reset of one copy removes beats in mid-image; the copies east of
+       it see the same number and a normal end mark and report too few
+       intensities as complete.
+     - medium
+     - A 12-bit beat sequence number in the spare bits of each beat; a gap
+       sets the incomplete bit of STATUS. The loss is detected, not
+       repaired.
+     - bench run ``pairing``
+   * - S4
+     - After a core reset the first image can start before the ring node
+       has resent the configuration, so it runs with reset values; a
+       boundary during a resend applies a mix of old and new registers.
+     - medium
+     - ``img_ready`` stays low after a core reset until a complete set has
+       arrived; sets are taken whole in one cycle.
+     - bench run ``resets`` (configuration written, core reset, next image
+       checked against the configured override)
+   * - S5
+     - A toggle can cross before the reset flag that was raised with it, so
+       the far side takes a cleared toggle as a new transfer with cleared
+       data. RTL simulation, where both synchronizers switch together,
+       does not show it.
+     - medium
+     - The flag rises first; toggles and their data clear only once the far
+       side has returned the flag or is itself in reset; the reset's
+       minimum length covers that round trip.
+     - the handshake rules of the specification; bench run
+       ``resets``, with the limitation that simulation cannot skew the two
+       synchronizers
+   * - S6
+     - The ring has no frame boundary, so a node leaving reset in mid-frame
+       takes a data byte as a hop count and executes the rest.
+     - medium
+     - Valid is high through a frame and low between frames; after reset a
+       node waits for a gap; frames of the wrong length are not executed.
+     - bench run ``ring`` (short and long frames) and ``resets`` (ring
+       reset released in mid-frame)
