@@ -179,10 +179,19 @@ with p[r][c] = pixel (24 + c, 24 + r).
 The template
 ~~~~~~~~~~~~
 
-The template spectrum is T[v][u], the forward transform of the template
-patch in exactly the arithmetic above. It arrives as 256 complex words,
-word k = 16 * v + u, with the real part in bits 15:0 and the imaginary part
-in bits 31:16.
+The template spectrum T[v][u] arrives as 256 complex words, word
+k = 16 * v + u, with the real part in bits 15:0 and the imaginary part in
+bits 31:16. The host forms it from the template patch in exactly the
+arithmetic above and then normalizes it:
+
+- T starts as the forward transform of the template patch.
+- The DC bin T[0][0] is set to zero, since it carries the background and no
+  position.
+- T is multiplied by the largest power of two that keeps every component
+  within -16,383 to 16,383.
+
+The normalization makes the product's scale follow the image alone, so one
+fixed window serves dim and bright images.
 
 Template product
 ~~~~~~~~~~~~~~~~
@@ -199,16 +208,23 @@ Each component keeps the window rhe(q, 2) and is then saturated to
 -23,100 to 23,100.
 
 The window was chosen with the reference model over the expected pixel
-range. After the forward transform, a dim image (background 200, spots to
-400 counts) has typical bins of a few LSB and product components of tens of
-LSB, which a shift of two keeps. A bright one (background 3,000, spots to
-60,000) has product components up to about 2 million, which saturate. The
-saturated bins keep their sign and so their phase quadrant, and the
-correlation peak stays at the true shift over that whole range, as the
-registration runs of the testbench show. The saturation limit of 23,100
-keeps the complex magnitude below 32,768 (23,100 times the square root of
-two is 32,669), so that no rotation in the inverse transform can overflow a
-component and turn the peak negative.
+range. After the forward transform, the bins of a dim image (background
+200, spots to 400 counts) are a few LSB, and with the normalized template
+their products keep several bits after the shift of two. The bins of a
+bright image (background 3,000, spots to 60,000) give products up to about
+a hundred times the limit, which saturate. The saturated bins keep their
+sign and so their phase quadrant, and the correlation peak stays at the
+true shift. The saturation limit of 23,100 keeps the complex magnitude
+below 32,768 (23,100 times the square root of two is 32,669), so that no
+rotation in the inverse transform can overflow a component and turn the
+peak negative.
+
+Registration accuracy is limited by the 16x16 patch and by the eight
+halvings of the forward transform. With the model, shifts within 3 pixels
+register within half a pixel of the true shift on dim, typical and bright
+images. A dim image shifted by 4 pixels registers at a wrong peak, because
+its forward bins keep too few bits; the model's checks list this as a known
+miss.
 
 Inverse transform and peak
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
