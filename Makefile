@@ -1,0 +1,117 @@
+.DEFAULT_GOAL := synth
+SHELL := /bin/bash
+
+# DESIGN
+DESIGN_JSON := design.json
+design_field = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(v) if isinstance(v, list) else v or "")' 2>/dev/null)
+bench_data = $(shell python3 -c 'import json, pathlib; d = (json.load(open("$(DESIGN_JSON)")).get("bench") or {}).get("data") or []; print(" ".join(str(f) for p in map(pathlib.Path, d) for f in ([p] if p.is_file() else sorted(p.rglob("*"))) if f.is_file()))' 2>/dev/null)
+
+TOP := $(or $(call design_field,["top"]),cie)
+RTL_FILES ?= $(call design_field,["files"])
+RTL_INCLUDES ?= $(call design_field,["inc"])
+BENCH_FILES ?= $(call design_field,["bench"]["files"]) $(bench_data)
+FUNC_SDC := constraints/cie_func.sdc
+SHIFT_SDC := constraints/cie_shift.sdc
+SIGNOFF := signoff
+SIGNOFF_VERSION = $(shell $(SIGNOFF) --version 2>/dev/null)
+SIGNOFF_CONFIG := signoff/cie.toml
+SIGNOFF_LIMITS := signoff/cie.limits.toml
+
+include tools/tools.mk
+-include flow/flow.mk
+-include protocol/model.mk
+
+# CONTENT STAMPS
+# A stage runs again only when the sha256 of its inputs, its command line and its
+# tools' versions differs from the one stored after its last success, or when an
+# output is gone. File dates play no part.
+STAMP_DIR := build/cie/stamps
+comma := ,
+squote = '$(subst ','\'',$(1))'
+
+# run_if_changed NAME,INPUTS,COMMAND,OUTPUTS,SIGNATURE
+define run_if_changed
+@mkdir -p $(STAMP_DIR); \
+for input in $(2); do \
+  [ -f "$$input" ] || { echo "$(1): input $$input is missing"; exit 1; }; \
+done; \
+hash=$$({ printf '%s\n' $(call squote,$(3)) $(call squote,$(5)); sha256sum $(2); } | sha256sum | cut -d' ' -f1); \
+outputs_present=1; \
+for output in $(4); do [ -e "$$output" ] || outputs_present=0; done; \
+if [ $$outputs_present = 1 ] && [ "$$(cat $(STAMP_DIR)/$(1).sha256 2>/dev/null)" = "$$hash" ]; then \
+  echo "$(1): inputs unchanged since the last run, skipped"; \
+else \
+  rm -f $(STAMP_DIR)/$(1).sha256; \
+  $(3) && echo "$$hash" > $(STAMP_DIR)/$(1).sha256; \
+fi
+endef
+
+need_rtl = @[ -n "$(strip $(RTL_FILES))" ] || { echo "no RTL: $(DESIGN_JSON) lists no files"; exit 1; }
+
+# SYNTHESIS
+SYNTH_DIR := build/cie/synth
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(synth_scripts) $(STD_LIBS) $(MACRO_LIBS)
+
+.PHONY: synth lanes eqcheck bench early ci
+synth:
+	$(need_rtl)
+	$(call run_if_changed,synth,$(SYNTH_INPUTS),rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && $(call synth_command,$(SYNTH_DIR),),$(SYNTH_DIR)/$(TOP).v,$(synth_signature))
+	@cat $(SYNTH_DIR)/cells.rpt
+
+# Cell counts for the lane count decision
+LANE_COUNTS := 3 4 5 6
+
+lanes:
+	@for lanes in $(LANE_COUNTS); do $(MAKE) --no-print-directory lanes-$$lanes || exit 1; done
+	@for lanes in $(LANE_COUNTS); do \
+	  printf 'LANES=%s  %s cells  %s flops  slack by fan-out wires %.0f ps  layout estimate: %s\n' $$lanes \
+	    $$(awk '$$1 == "cells" || $$1 == "flops" || $$1 == "worst_slack_ps" { print $$2 }' build/cie/synth_lanes$$lanes/cells.rpt) \
+	    "$$(grep -o -E '(met with|missed by) [0-9]+ ps[a-z ]*' build/cie/synth_lanes$$lanes/synth.log)"; \
+	done
+
+lanes-%:
+	$(need_rtl)
+	$(call run_if_changed,lanes$*,$(SYNTH_INPUTS),rm -rf build/cie/synth_lanes$* && mkdir -p build/cie/synth_lanes$* && $(call synth_command,build/cie/synth_lanes$*,LANES=$*),build/cie/synth_lanes$*/$(TOP).v,$(synth_signature))
+	@cat build/cie/synth_lanes$*/cells.rpt
+
+# EQUIVALENCE
+# EQ_NETLIST names the netlist to prove against the RTL, by default the synthesized one.
+EQ_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+EQ_HINTS ?= $(SYNTH_DIR)/stages
+EQ_NAME ?= $(notdir $(patsubst %/,%,$(dir $(EQ_NETLIST))))
+EQ_DIR := build/cie/equivalence/$(EQ_NAME)
+EQ_INPUTS = $(EQ_NETLIST) $(RTL_FILES) $(equivalence_scripts) $(STD_LIBS) $(MACRO_LIBS)
+
+eqcheck: $(if $(filter $(SYNTH_DIR)/%,$(EQ_NETLIST)),synth)
+	$(need_rtl)
+	$(call run_if_changed,equivalence-$(EQ_NAME),$(EQ_INPUTS),$(call equivalence_command,$(EQ_DIR),$(EQ_NETLIST),$(EQ_HINTS)),$(EQ_DIR)/verdict.txt,$(equivalence_signature))
+
+# SIGN-OFF
+BENCH_OUT := build/signoff_bench
+BENCH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS)
+
+bench:
+	$(call run_if_changed,bench,$(BENCH_INPUTS),$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench --out $(BENCH_OUT),$(BENCH_OUT)/report.json,$(SIGNOFF_VERSION))
+
+# EARLY_DEF names a placed layout, by default the flow's global placement.
+EARLY_DEF ?= $(PLACE_GLOBAL_DEF)
+EARLY_OUT := build/signoff_early
+EARLY_INPUTS = $(EARLY_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) $(DESIGN_JSON)
+
+early:
+	@[ -n "$(EARLY_DEF)" ] || { echo "early: give EARLY_DEF, or include a flow that sets PLACE_GLOBAL_DEF"; exit 1; }
+	$(call run_if_changed,early,$(EARLY_INPUTS),$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(EARLY_OUT),$(EARLY_OUT)/report.json,$(SIGNOFF_VERSION))
+
+# CONTINUOUS INTEGRATION
+# The flow include gives the global placement target and its netlist and DEF.
+PLACE_GLOBAL_TARGET ?= place_global
+
+ci:
+	@[ -f flow/flow.mk ] || { echo "ci: flow/flow.mk is missing"; exit 1; }
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory $(PLACE_GLOBAL_TARGET)
+	@[ -n "$(PLACE_GLOBAL_NETLIST)" ] && [ -n "$(PLACE_GLOBAL_DEF)" ] || { echo "ci: the flow sets no PLACE_GLOBAL_NETLIST or PLACE_GLOBAL_DEF"; exit 1; }
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACE_GLOBAL_NETLIST)
+	$(MAKE) --no-print-directory early EARLY_DEF=$(PLACE_GLOBAL_DEF)
+	$(MAKE) --no-print-directory check_floorplan
