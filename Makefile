@@ -52,7 +52,7 @@ need_rtl = @[ -n "$(strip $(RTL_FILES))" ] || { echo "no RTL: $(DESIGN_JSON) lis
 SYNTH_DIR := build/cie/synth
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(synth_scripts) $(STD_LIBS) $(MACRO_LIBS)
 
-.PHONY: synth lanes eqcheck bench early ci
+.PHONY: synth lanes equivalence bench early ci
 synth:
 	$(need_rtl)
 	$(call run_if_changed,synth,$(SYNTH_INPUTS),rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && $(call synth_command,$(SYNTH_DIR),),$(SYNTH_DIR)/$(TOP).v,$(synth_signature))
@@ -82,7 +82,7 @@ EQ_NAME ?= $(notdir $(patsubst %/,%,$(dir $(EQ_NETLIST))))
 EQ_DIR := build/cie/equivalence/$(EQ_NAME)
 EQ_INPUTS = $(EQ_NETLIST) $(RTL_FILES) $(equivalence_scripts) $(STD_LIBS) $(MACRO_LIBS)
 
-eqcheck: $(if $(filter $(SYNTH_DIR)/%,$(EQ_NETLIST)),synth)
+equivalence: $(if $(filter $(SYNTH_DIR)/%,$(EQ_NETLIST)),synth)
 	$(need_rtl)
 	$(call run_if_changed,equivalence-$(EQ_NAME),$(EQ_INPUTS),$(call equivalence_command,$(EQ_DIR),$(EQ_NETLIST),$(EQ_HINTS)),$(EQ_DIR)/verdict.txt,$(equivalence_signature))
 
@@ -112,6 +112,6 @@ ci:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(PLACE_GLOBAL_TARGET)
 	@[ -n "$(PLACE_GLOBAL_NETLIST)" ] && [ -n "$(PLACE_GLOBAL_DEF)" ] || { echo "ci: the flow sets no PLACE_GLOBAL_NETLIST or PLACE_GLOBAL_DEF"; exit 1; }
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACE_GLOBAL_NETLIST)
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACE_GLOBAL_NETLIST)
 	$(MAKE) --no-print-directory early EARLY_DEF=$(PLACE_GLOBAL_DEF)
 	$(MAKE) --no-print-directory check_floorplan

@@ -1,0 +1,91 @@
+# Make keeps the blanks before a comment at the end of a line in the value,
+# so every comment here stands on a line of its own.
+
+# DESIGN
+export DESIGN_NAME = cie
+export DESIGN_NICKNAME = cie
+export PLATFORM = asap7
+
+# The netlist and SDC come from the make call (flow/flow.mk). The SDC
+# leaves scan_en free for the flow, so that hold repair sees the shift paths.
+export SYNTH_NETLIST_FILES ?= $(CIE_NETLIST)
+export SDC_FILE ?= $(CIE_SDC)
+export CIE_SCAN_EN_FREE = 1
+
+# LIBRARIES AND CORNERS
+# LVT comes first: it gives the flops and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x128.lib \
+                         $(LIB_DIR)/fakeram7_256x32.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns its own list after this file; override keeps ours.
+# SDFH stays usable so that repair can size the scan flops.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* \
+                                 DFFASRHQN* SDFL* ICG*
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# FLOORPLAN
+# Outline: cells and macros over the L-shaped core in percent, width over
+# height of the bounding box, the north-east notch as shares of width and
+# height, and the die-to-core margin in um (20 sites, 4 rows).
+export CIE_UTILIZATION = 52
+export CIE_ASPECT_RATIO = 1.6
+export CIE_NOTCH = 0.30 0.35
+export CIE_CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+
+# Pin pitch in um, 10 tracks of M4 and of M5
+export CIE_PIN_PITCH = 0.48
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+
+# Macros, all in um: pin channels between facing banks and between the two
+# columns of 256x32 macros, the halo kept free of cells, and the height of
+# the soft keep-out at the lower end of every pin channel.
+export CIE_BANK_CHANNEL = 14
+export CIE_SMALL_CHANNEL = 8
+export CIE_MACRO_HALO = 1.0
+export CIE_CHANNEL_MOUTH = 12
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_PLACE_HALO = $(CIE_MACRO_HALO) $(CIE_MACRO_HALO)
+
+# Tap spacing in um
+export CIE_TAP_DISTANCE = 25
+export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
+
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# GLOBAL PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Scan: chains (the last one holds the ring_clk flops), scan enable pins
+# per buffer of its tree, and the register names of synchronizer first
+# stages, on which no chain may end.
+export CIE_SCAN_CHAINS = 16
+export CIE_SCAN_EN_FANOUT = 24
+export CIE_SYNC_FIRST_STAGES = stage1 meta
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_release.tcl
+
+# DETAILED PLACEMENT
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/layer_rc.tcl
+
+# CHECKS
+# Highest utilization over the L that the placed design may reach, percent
+export CIE_UTILIZATION_LIMIT = 70

@@ -1,0 +1,114 @@
+PD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+ifndef PNR_EXE
+include $(PD_ROOT)/tools/pnr.mk
+endif
+
+# SETTINGS
+PD_NETLIST ?= build/cie/synth/cie.v
+PD_SDC ?= constraints/cie_func.sdc
+PD_WORK ?= build/cie/orfs
+PD_PICTURE ?= runs/cie_placed.png
+PD_THREADS ?= 4
+OPENROAD ?= openroad
+
+PD_RESULTS = $(PD_WORK)/results/asap7/cie/base
+PLACE_GLOBAL_DEF = $(PD_RESULTS)/3_3_place_gp.def
+PLACE_GLOBAL_NETLIST = $(PD_RESULTS)/3_3_place_gp.v
+PD_SUMS = $(PD_WORK)/sums
+PD_CONFIG = $(PD_ROOT)/flow/config.mk
+
+PD_FLOW_HOME = $(or $(FLOW_HOME),$(error FLOW_HOME must name the installed flow scripts))
+PD_ORFS = $(MAKE) --no-print-directory -f $(PD_FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PD_CONFIG) \
+  WORK_HOME=$(abspath $(PD_WORK)) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(PD_THREADS) \
+  CIE_NETLIST=$(abspath $(PD_NETLIST)) \
+  CIE_SDC=$(abspath $(PD_SDC))
+
+# INPUT CHECKSUMS
+# A stage runs again only when the checksum of its inputs changes: its
+# scripts, its own sections of flow/config.mk, the router's version and
+# the results it starts from. The checksum file is rewritten only when its
+# content differs, so its date moves only then.
+pd_section = awk -v name='$(1)' '/^\# [A-Z][A-Z ]*$$/ {keep = ($$0 == "\# " name)} keep' $(PD_CONFIG)
+pd_common = echo '$(PNR_VERSION)'; $(call pd_section,DESIGN); \
+  $(call pd_section,LIBRARIES AND CORNERS); $(call pd_section,ROUTING LAYERS)
+
+define pd_checksum
+	@mkdir -p $(@D)
+	@{ $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: pd_always
+pd_always:
+
+$(PD_SUMS)/floorplan.sum: pd_always
+	@[ -f $(PD_NETLIST) ] || { echo "floorplan: no netlist $(PD_NETLIST) (make synth)"; exit 1; }
+	$(call pd_checksum, sha256sum $(PD_NETLIST) $(PD_SDC) \
+	  $(addprefix $(PD_ROOT)/flow/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl); \
+	  $(pd_common); $(call pd_section,FLOORPLAN))
+
+$(PD_SUMS)/place_global.sum: $(PD_RESULTS)/2_floorplan.def pd_always
+	$(call pd_checksum, sha256sum $(PD_RESULTS)/2_floorplan.odb $(PD_RESULTS)/2_floorplan.sdc \
+	  $(PD_ROOT)/flow/scan_stitch.tcl $(PD_ROOT)/flow/scan_release.tcl; \
+	  $(pd_common); $(call pd_section,GLOBAL PLACEMENT))
+
+$(PD_SUMS)/place.sum: $(PLACE_GLOBAL_DEF) pd_always
+	$(call pd_checksum, sha256sum $(PD_RESULTS)/3_3_place_gp.odb \
+	  $(PD_ROOT)/flow/report_place.tcl; \
+	  $(pd_common); $(call pd_section,DETAILED PLACEMENT))
+
+$(PD_SUMS)/picture.sum: $(PD_RESULTS)/3_place.def pd_always
+	$(call pd_checksum, sha256sum $(PD_RESULTS)/3_place.def $(PD_ROOT)/flow/picture.tcl)
+
+# STAGES
+# Every stage keeps its database and a DEF of it; global placement also
+# writes its netlist for the equivalence check.
+pd_save_def = $(PD_ORFS) run RUN_SCRIPT=$(PD_ROOT)/flow/save_def.tcl RUN_LOG_NAME_STEM=$(1)_def \
+  CIE_DB=$(abspath $(PD_RESULTS))/$(1).odb CIE_DEF=$(abspath $(PD_RESULTS))/$(1).def $(2)
+
+.PHONY: floorplan place_global place picture check_floorplan
+
+floorplan: $(PD_RESULTS)/2_floorplan.def
+
+$(PD_RESULTS)/2_floorplan.def: $(PD_SUMS)/floorplan.sum
+	$(PD_ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	$(call pd_save_def,2_floorplan)
+
+place_global: $(PLACE_GLOBAL_DEF)
+
+$(PLACE_GLOBAL_DEF): $(PD_SUMS)/place_global.sum
+	$(PD_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call pd_save_def,3_3_place_gp,CIE_VERILOG=$(abspath $(PLACE_GLOBAL_NETLIST)))
+
+place: $(PD_RESULTS)/3_place.def
+
+$(PD_RESULTS)/3_place.def: $(PD_SUMS)/place.sum
+	$(PD_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call pd_save_def,3_place)
+	$(PD_ORFS) run RUN_SCRIPT=$(PD_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+# The router draws no pictures, so openroad reads the DEF.
+picture: $(PD_PICTURE)
+
+$(PD_PICTURE): $(PD_SUMS)/picture.sum
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PD_ORFS) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  RUN_SCRIPT=$(PD_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  CIE_DEF=$(abspath $(PD_RESULTS))/3_place.def CIE_PICTURE=$(abspath $@)
+
+# CHECKS
+# Both read a DEF: the placed design unless PD_CHECK_DEF names another.
+PD_CHECK_DEF ?= $(PD_RESULTS)/3_place.def
+
+.PHONY: utilization
+utilization: $(PD_CHECK_DEF)
+	$(PD_ORFS) run RUN_SCRIPT=$(PD_ROOT)/scripts/utilization.tcl RUN_LOG_NAME_STEM=utilization \
+	  CIE_DEF=$(abspath $(PD_CHECK_DEF))
+
+check_floorplan: $(PD_CHECK_DEF)
+	$(PD_ORFS) run RUN_SCRIPT=$(PD_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CIE_DEF=$(abspath $(PD_CHECK_DEF)) CIE_CONFIG=$(PD_CONFIG)

@@ -1,0 +1,37 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 whose M9
+# straps are the supply pins. M7 carries only the via stacks from M5 up to
+# M8. Those stacks land on M6 where M5 crosses M8, so every M8 strap lies
+# in a gap between M6 straps: offsets are strap centres, and the 2.412 um
+# gap from 1.724 to 4.136 um above the core edge is centred at 1.85 um.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 1.85
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Cut pitches wider than the LEF's keep V6 and V8 within the deck's spacing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM GRID
+# The SRAMs have their supply rails on M4; M5 straps cross them and meet the
+# core's M6 straps. The grid keeps half the placement halo around them, so
+# that the core straps still reach the rails of the rows next to a macro.
+define_pdn_grid -name sram -macro -voltage_domains CORE \
+  -cells {fakeram_256x128 fakeram7_256x32} -orient {R0 MY} \
+  -halo [expr {$::env(CIE_MACRO_HALO) / 2.0}]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
