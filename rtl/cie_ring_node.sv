@@ -99,6 +99,9 @@ module cie_ring_node (
 
   // FRAME TRACKING
   // After reset the node waits for a gap, so it never starts in mid-frame.
+  // The input register is held low by the port reset for a cycle after the
+  // rest of the node, so only a low seen after that counts as a gap.
+  logic       input_live;
   logic       armed;
   logic       frame_active;
   logic [2:0] byte_count;
@@ -109,12 +112,16 @@ module cie_ring_node (
   assign frame_end   = armed & ~in_valid & frame_active;
 
   always_ff @(posedge clk) begin
+    input_live <= port_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed        <= 1'b0;
       frame_active <= 1'b0;
       byte_count   <= 3'd0;
     end else begin
-      if (!in_valid) begin
+      if (input_live && !in_valid) begin
         armed <= 1'b1;
       end
       if (armed) begin
