@@ -51,17 +51,25 @@
  "bench": {
   "top": "cie_tb",
   "files": [
+   "tb/cie_tb_pkg.sv",
    "tb/cie_tb.sv"
   ],
-  "inc": [
-   "tb"
-  ],
+  "inc": [],
   "data": [
    "tests/cases"
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload +lanes=4",
+   "+test=latency",
+   "+test=backpressure",
+   "+test=backpressure +seed=2",
+   "+test=edges",
+   "+test=ring",
+   "+test=pairing",
+   "+test=resets +seed=1",
+   "+test=resets +seed=2",
+   "+test=resets +seed=3"
   ],
   "timescale": "1ns/1ps"
  },

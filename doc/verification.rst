@@ -1,0 +1,230 @@
+Verification
+============
+
+Top-level testbench
+-------------------
+
+The testbench ``cie_tb`` (``tb/cie_tb.sv`` with the package
+``tb/cie_tb_pkg.sv``) drives one ``cie`` as ``dut`` through its ports only.
+It plays the image source, the west and east neighbours of the coordinate
+chain, the result sink, and the ring controller with the three other nodes
+of a chain of four. This copy is the second node. One run executes one test,
+chosen by ``+test=NAME``, and ends with ``BENCH PASS`` as its last line, or
+with ``BENCH FAIL`` lines that give the cycle, what was seen and what was
+expected. Every run has a watchdog.
+
+The bench uses a timescale of 1ns/1ps. ``clk`` runs at the period given by
+``+period_ns`` (0.88888 ns in functional mode) and ``ring_clk`` at 10 ns,
+starting 3.217 ns late so that its edges drift against ``clk``. Both resets
+are held from time 0 for 200 ns, except in the ``resets`` runs. ``+seed=N``
+seeds the bench's own generators, one for each stream, so a run does not
+depend on the order in which a simulator wakes its processes. The bench
+sets every variable it reads, so it runs the same from random or unknown
+start values, in Verilator and in the team's four-state simulator
+(``tb/cie_tb.f`` is the file list). That list also holds simulation models
+of the two SRAM macros and of the clock gate cell, whose writes replace the
+word where the kit's SRAM models OR it in. These models are not part of the
+bench files that sign-off reads, since sign-off brings its own.
+
+Expected values
+~~~~~~~~~~~~~~~
+
+Images, templates, coordinates, offsets and intensities come from the
+reference model's vector files in ``tests/cases``. When a scene is read,
+the bench rebuilds every image bus control word and every coordinate beat
+in its own format, and recomputes every intensity with its own bilinear
+sampler and the model's applied offset, and it fails if any of these differ
+from the files. The same sampler then gives the expected intensity of any
+coordinate that a test sends, with the offset that the image takes from
+the model (registration on) or from OFFSET_OVERRIDE (registration off).
+
+The scoreboards follow the interface description:
+
+- Pass-through. Every beat taken at the west must leave at the east
+  unchanged and in order, with no loss and no duplicate.
+- Pairing. The bench follows the copy's view of the stream. Images are
+  paired by number, a number change without an end mark closes the old
+  image, a sequence gap is noted, an abandoned image is skipped, and after
+  a core reset the beats are skipped until the number of the first whole
+  image that the loader takes.
+- Results. Intensities must come in coordinate order with their values.
+  ``res_keep`` must fill from intensity 0, images never share a beat, an
+  empty beat must carry ``res_last``, and ``res_last`` must come on the
+  beat of the image's last intensity when the end mark came with a
+  coordinate, or on a later empty beat otherwise.
+- Resets. Edges are counted from the first ``clk`` (or ``ring_clk``) edge
+  that samples the pin low. The spec's synchronizer lets a port transfer at
+  edges 1 to 4. From edge 5 until the sixth edge that samples the pin high
+  again, no valid output may be high and no offered beat may be taken.
+  Whatever was in flight at edge 5 is dropped from the scoreboards.
+- Ring. Each frame must leave exactly two ``ring_clk`` cycles after it
+  enters (three edges after the bench drives its first byte), with the hop
+  count less one, the done flag set for this node, read data from a model
+  of the registers, and writes applied only for whole six-byte frames.
+  Around a ring reset, a frame may be dropped or cut, but it must never be
+  forwarded in part from its middle.
+- STATUS and LAST_OFFSET. These are read at quiet points, 1.2 us after the
+  traffic stops, and compared bit by bit. Bits that the specification
+  leaves open are not compared (see below).
+
+Two readings of the interface description are built into the bench:
+
+- The west skid buffer may take up to two beats of an image before its last
+  pixel beat, because the copy sees the image number only once a beat is in
+  the buffer. More than two is a failure.
+- Latency is measured from the coordinate's transfer at the west to the
+  transfer of the result beat holding its intensity. In the latency run,
+  coordinates are sent only once LAST_OFFSET shows the image's offset, so
+  that no coordinate waits for its image.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Plusargs
+     - Covers
+     - Review cases
+   * - ``+test=workload``
+     - The model's four workload images twice over (eight images, 2,048
+       uniform clusters each), back to back, with every stream at full
+       rate, results always ready and ``coord_e_ready`` high. Every
+       intensity and every east beat is checked, then STATUS and
+       LAST_OFFSET. It prints the figures ``image_cycles``, ``lanes``,
+       ``steady_from_ns`` and ``steady_to_ns``.
+     - R2
+   * - ``+test=latency``
+     - The conflict-free scene with no image loading. A lone coordinate
+       goes first, then 20 beats after gaps of 1 to 20 cycles, then 106
+       beats at full rate. Every latency must be at most 16 cycles, and
+       ``latency_cycles`` is printed. Beats at least 4 cycles apart must
+       each leave as a result beat of their own. At full rate every result
+       beat must hold four intensities, and a beat must be taken at the
+       west and at the east in every cycle.
+     - R2, R6
+   * - ``+test=backpressure``, ``+test=backpressure +seed=2``
+     - Two images with ``coord_e_ready`` toggling every cycle. Then two
+       images with random stalls on every stream: ``img_valid`` and
+       ``coord_w_valid`` gaps (30%), ``res_ready`` low (50%) and
+       ``coord_e_ready`` low (40%). Then a conflict-free stream, where a
+       beat must leave east in every cycle with ``coord_e_ready`` high,
+       first with the ready toggling and then with it always high.
+     - R1
+   * - ``+test=resets +seed=1`` to ``+seed=3``
+     - Traffic from the first cycle before any reset, then both resets.
+       Core resets alone in mid-traffic (100 ns and longer), ring resets
+       alone, and both together. A core reset with an override set, and a
+       ring reset that brings the reset values back. Core resets swept over
+       90 ``clk`` cycles after a configuration write, a third of the
+       offsets in each seed, and ring resets over 9 ring cycles after it.
+       The next image must use the configuration that the ring node holds.
+       A core reset released while the ring is still in reset, with no
+       image beat taken until the configuration arrives. STATUS and
+       LAST_OFFSET read 0 during a core reset. Ring resets at each byte of
+       a write, frames from the first ring cycle after a ring reset, and
+       ring resets released in mid-frame. An idle core reset, after which
+       STATUS must be exact. Streams keep valid high through every reset,
+       so each port is offered a transfer in the first cycle it can take
+       one.
+     - R4, R5, R7
+   * - ``+test=edges``
+     - One image at a time, each followed by STATUS and LAST_OFFSET. This
+       covers 0, 1 and 37 clusters, the edge coordinates under positive and
+       negative offsets, the dim and bright registration scenes, the clamp
+       scene, a flat surface, peak ties and one image of 2,048 clusters.
+       OFFSET_OVERRIDE is set to +255 and -256, to -255 and +255, and to
+       zero. The measured offsets of the dim and bright images are also
+       checked against the true shift, within 16/32 pixel.
+     - R3
+   * - ``+test=ring``
+     - Reads of every register and of unused addresses, writes with unused
+       bits set, and writes to read-only and unused addresses. Frames for
+       the other three nodes, with hop counts 1, 2 and 127 or the done flag
+       set, must pass and not execute here. Frames of 1 to 5, 7 and 8 bytes
+       must pass and not execute. Frames go back to back, and random frames
+       run during four images with a configuration change between them.
+     - R4
+   * - ``+test=pairing``
+     - An image number change without an end mark (truncated). Sequence
+       gaps in mid-image and on the first beat (incomplete). Bus errors
+       from a wrong image number, a wrong kind, an image cut short by the
+       next template, and a stray first flag, each image abandoned and its
+       coordinates passed without results. An idle core reset, then a core
+       reset while one image is sampled and the next is loaded. STATUS is
+       checked after each step.
+     - R5
+
+R8 is a timing check of the abutted pair and not a bench case.
+
+Figures
+~~~~~~~
+
+``image_cycles`` is the steady-state image period. It is the mean distance
+in ``clk`` cycles between the ends of the result streams (the ``res_last``
+transfers) of images 3 to 8 of the workload run, rounded up. ``lanes``
+comes from ``+lanes=N``, 4 when absent, because the lane count cannot be
+seen at the ports. ``latency_cycles`` is the worst latency of the latency
+run. For power, the activity of the workload run between ``steady_from_ns``
+and ``steady_to_ns`` is steady-state traffic. Every run also prints
+``cycles``, its length in ``clk`` cycles.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each of these faults was put into a copy of the bench, and each was caught:
+
+- The sampler rounded 511 instead of 512. The scene check failed at load.
+- The pass-through compare was off by one bit. ``backpressure`` failed.
+- The reset window was made one edge longer at either end. ``resets`` failed
+  on a real transfer at that edge, so the window is tight on both sides.
+- The ring output was expected one cycle early. ``ring`` failed.
+- The latency limit was set to 12. ``latency`` failed on 13.
+- The full-rate rule was applied to the beats with gaps, and the one-beat
+  rule to the full-rate stream. ``latency`` failed both times.
+- A wrong true shift made ``edges`` fail. A lost truncated bit made
+  ``pairing`` fail its STATUS check. Pairing without the skip after reset
+  made ``pairing`` fail.
+
+The ring node's forwarding of frame tails after a ring reset (below) was
+found by the bench itself.
+
+Results
+~~~~~~~
+
+With the RTL as first integrated, all ten runs take under 7 seconds
+together in Verilator. Every run passes except the three ``resets`` runs,
+in Verilator and in the four-state simulator alike. They fail only on ring
+frames that straddle the release of a ring reset. The node forwards the
+tail of such a frame, where the interface description says it must wait
+for ``ring_w_valid`` to be low for one cycle. All core checks in those
+runs pass (40 core resets and 46 recoveries for each seed). The workload
+gives ``image_cycles`` 1,327 at four lanes, and the latency run gives 13
+cycles.
+
+Not covered
+-----------
+
+- Synchronizer skew and metastability. Both ends of a handshake switch
+  together in simulation, so the flag ordering of the resets is only
+  exercised, not proven.
+- Scan. ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not
+  checked.
+- Other lane counts. The bench does not override ``LANES``, so the runs
+  use the default of 4.
+- Chains of copies. One copy is simulated, and its neighbours are the bench.
+- Latency under bank conflicts and loader writes, which has no limit in
+  the specification. Only the conflict-free latency is bounded.
+- Open points of the specification, which are not compared: the bus-error
+  bit after a core reset in mid-image, the truncated and incomplete bits
+  when beats were skipped after a core reset, and the skipped bit once an
+  image has been abandoned.
+- Configuration writes close to an image boundary, where either order is
+  allowed. The bench holds the image bus while the configuration changes.
+- The age of a STATUS snapshot, which is not measured.
+- The template rate (one template beat every other cycle) and the other
+  causes of ``img_ready`` low. These are seen only through throughput and
+  results.
+- Registration beyond the model's scenes, for example dim images shifted by
+  4 pixels, a miss that the model already lists.
