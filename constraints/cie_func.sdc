@@ -25,6 +25,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 if {![info exists ::env(CIE_SCAN_EN_FREE)]} {
   # Functional mode holds scan shift off, which leaves the clock gates to their enables.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Scan enable, setup, in the flow only: it changes only while both clocks run
+  # at the shift speed, where the shift SDC times it, so its setup against the
+  # functional period is not a path. Its hold stays timed.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # CORE CLOCK PORTS
