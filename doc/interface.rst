@@ -271,9 +271,11 @@ in bits 63:32.
 - Every beat taken at the west is offered at the east unchanged, in order,
   including beats that this copy does not sample.
 
-Beats of image n are taken at the west only once image n is loaded and its
-offset is known, so an image whose pixels have not arrived holds the
-stream back. With ``coord_e_ready`` high, this copy takes a beat in every
+Beats of image n are sampled only once image n is loaded and its offset
+is known, so an image whose pixels have not arrived holds the stream back.
+The west skid buffer may still take up to two beats of that image before
+then, since the copy sees a beat's image number only once the beat is in
+the buffer. With ``coord_e_ready`` high, this copy takes a beat in every
 cycle in which its window has room. A beat is taken from the west skid
 buffer only in a cycle in which the east output register is empty or is
 emptied by ``coord_e_ready``.

@@ -193,15 +193,16 @@ found by the bench itself.
 Results
 ~~~~~~~
 
-With the RTL as first integrated, all ten runs take under 7 seconds
-together in Verilator. Every run passes except the three ``resets`` runs,
-in Verilator and in the four-state simulator alike. They fail only on ring
-frames that straddle the release of a ring reset. The node forwards the
-tail of such a frame, where the interface description says it must wait
-for ``ring_w_valid`` to be low for one cycle. All core checks in those
-runs pass (40 core resets and 46 recoveries for each seed). The workload
-gives ``image_cycles`` 1,327 at four lanes, and the latency run gives 13
-cycles.
+With the RTL as first integrated, all ten runs took under 7 seconds
+together in Verilator, and every run passed except the three ``resets``
+runs, in Verilator and in the four-state simulator alike. They failed only
+on ring frames that straddle the release of a ring reset: the node
+forwarded the tail of such a frame, where the interface description says
+it must wait for ``ring_w_valid`` to be low for one cycle. The node took
+the cycle in which its input flop is still held by the port reset as that
+gap. With the node fixed to count only a low seen after the port reset,
+all ten runs pass in the sign-off's bench check. The workload gives
+``image_cycles`` 1,327 at four lanes, and the latency run gives 13 cycles.
 
 Not covered
 -----------
