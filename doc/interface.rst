@@ -228,6 +228,11 @@ modulo 4, from image to image.
   image number is taken and discarded, the image being loaded is abandoned
   and never sampled, and the bus-error bit of STATUS is set. Beats are then
   discarded until the next template beat with first set.
+- A template beat with first set in the middle of an image also sets the
+  bus-error bit, abandons the old image and starts the new one.
+- After a core reset the loader waits for a template beat with first set.
+  The first other beat that it takes sets the bus-error bit once, and the
+  rest are discarded without another error.
 
 Coordinate stream
 -----------------
@@ -406,7 +411,11 @@ registers are ignored. Unused register bits read 0.
   complete set it has received when the loader takes the first template
   beat of an image, so an image is processed with one configuration
   throughout.
-- STATUS bits 0 to 3 are sticky and cleared by a core reset. Configured
+- STATUS bits 0 to 3 are sticky and cleared by a core reset. Skipped is
+  set once for each image that is forwarded without sampling, abandoned
+  images included. Incomplete is judged only on images that are sampled.
+  Truncated is also set when an image that is being skipped changes number
+  without an end mark. Configured
   (bit 4) is set once the core holds a complete configuration since its
   last reset. STATUS and LAST_OFFSET are snapshots sent from the core and
   read 0 while the core is in reset. Snapshots are sent back to back, so a
