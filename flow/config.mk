@@ -83,7 +83,37 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_release.tcl
 # DETAILED PLACEMENT
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
-# FINAL REPORT
+# CLOCK TREE
+# The clock script puts each SRAM clock pin and each pass-through group
+# behind a buffer of its own; the tree is built of LVT buffers of one size.
+export PRE_CTS_TCL = $(DESIGN_DIR)/cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CIE_PASS_THROUGH_CLK = u_coord_in.head* u_coord_in.spare* \
+                              u_coord_in.coord_w_ready* u_coord_in.coord_e_*
+export CIE_PASS_THROUGH_RING_CLK = u_ring_node.in_valid* u_ring_node.in_data* \
+                                   u_ring_node.ring_e_*
+
+# Repair after the tree runs in POST_CTS_TCL, which reads the SDC again
+# with the tree built. Hold margin in ps, at both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+# Global routing capacity cut on the upper horizontal layers (flow/global_route.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
+export CIE_HORIZONTAL_ADJUSTMENT = 0.20
+
+# The technology LEF has no antenna rules, so both antenna repairs find
+# nothing. They stay in for a kit that has rules.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISHING
+# Fillers and decaps of the three Vt go in after detailed routing. The
+# platform has no metal fill rules, so there is no density fill. The SRAMs
+# have no layout and stay black boxes in the GDS.
+export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/layer_rc.tcl
 
 # CHECKS

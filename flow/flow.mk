@@ -9,10 +9,13 @@ PD_NETLIST ?= build/cie/synth/cie.v
 PD_SDC ?= constraints/cie_func.sdc
 PD_WORK ?= build/cie/orfs
 PD_PICTURE ?= runs/cie_placed.png
+PD_ROUTED_PICTURE ?= runs/cie_routed.png
+PD_FINAL ?= build/cie/final
 PD_THREADS ?= 4
 OPENROAD ?= openroad
 
 PD_RESULTS = $(PD_WORK)/results/asap7/cie/base
+PD_REPORTS = $(PD_WORK)/reports/asap7/cie/base
 PLACE_GLOBAL_DEF = $(PD_RESULTS)/3_3_place_gp.def
 PLACE_GLOBAL_NETLIST = $(PD_RESULTS)/3_3_place_gp.v
 PD_SUMS = $(PD_WORK)/sums
@@ -64,13 +67,40 @@ $(PD_SUMS)/place.sum: $(PLACE_GLOBAL_DEF) pd_always
 $(PD_SUMS)/picture.sum: $(PD_RESULTS)/3_place.def pd_always
 	$(call pd_checksum, sha256sum $(PD_RESULTS)/3_place.def $(PD_ROOT)/flow/picture.tcl)
 
+# The clock step also reads the SDC on its own, after the tree.
+$(PD_SUMS)/cts.sum: $(PD_RESULTS)/3_place.def pd_always
+	$(call pd_checksum, sha256sum $(PD_RESULTS)/3_place.odb $(PD_RESULTS)/3_place.sdc $(PD_SDC) \
+	  $(addprefix $(PD_ROOT)/flow/,cts.tcl post_cts.tcl report_stage.tcl); \
+	  $(pd_common); $(call pd_section,CLOCK TREE))
+
+$(PD_SUMS)/global_route.sum: $(PD_RESULTS)/4_cts.def pd_always
+	$(call pd_checksum, sha256sum $(PD_RESULTS)/4_cts.odb $(PD_RESULTS)/4_cts.sdc \
+	  $(addprefix $(PD_ROOT)/flow/,global_route.tcl report_stage.tcl); \
+	  $(pd_common); $(call pd_section,CLOCK TREE); $(call pd_section,ROUTING))
+
+$(PD_SUMS)/route.sum: $(PD_RESULTS)/5_1_grt.def pd_always
+	$(call pd_checksum, sha256sum $(PD_RESULTS)/5_1_grt.odb $(PD_RESULTS)/5_1_grt.sdc; \
+	  $(pd_common); $(call pd_section,ROUTING))
+
+$(PD_SUMS)/final.sum: $(PD_RESULTS)/5_2_route.def pd_always
+	$(call pd_checksum, sha256sum $(PD_RESULTS)/5_2_route.odb $(PD_RESULTS)/5_1_grt.sdc \
+	  $(addprefix $(PD_ROOT)/flow/,layer_rc.tcl report_stage.tcl); \
+	  $(pd_common); $(call pd_section,ROUTING); $(call pd_section,FINISHING))
+
+$(PD_SUMS)/gds.sum: $(PD_RESULTS)/6_final.def pd_always
+	$(call pd_checksum, sha256sum $(PD_RESULTS)/6_final.def; \
+	  $(pd_common); $(call pd_section,FINISHING))
+
+$(PD_SUMS)/routed_picture.sum: $(PD_RESULTS)/6_final.def pd_always
+	$(call pd_checksum, sha256sum $(PD_RESULTS)/6_final.def $(PD_ROOT)/flow/picture_routed.tcl)
+
 # STAGES
 # Every stage keeps its database and a DEF of it; global placement also
 # writes its netlist for the equivalence check.
 pd_save_def = $(PD_ORFS) run RUN_SCRIPT=$(PD_ROOT)/flow/save_def.tcl RUN_LOG_NAME_STEM=$(1)_def \
   CIE_DB=$(abspath $(PD_RESULTS))/$(1).odb CIE_DEF=$(abspath $(PD_RESULTS))/$(1).def $(2)
 
-.PHONY: floorplan place_global place picture check_floorplan
+.PHONY: floorplan place_global place picture picture_routed check_floorplan
 
 floorplan: $(PD_RESULTS)/2_floorplan.def
 
@@ -91,6 +121,58 @@ $(PD_RESULTS)/3_place.def: $(PD_SUMS)/place.sum
 	$(call pd_save_def,3_place)
 	$(PD_ORFS) run RUN_SCRIPT=$(PD_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 
+# CLOCK TREE, ROUTING AND FINISHING
+# Each stage's report reads its database at both corners: clock latencies,
+# worst paths and limits (flow/report_stage.tcl). The final stage also
+# copies the layout and the netlist to where sign-off reads them.
+pd_report = $(PD_ORFS) run RUN_SCRIPT=$(PD_ROOT)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$(1)_report \
+  CIE_STAGE=$(1) CIE_PARASITICS=$(2)
+
+.PHONY: cts global_route route final gds
+
+cts: $(PD_RESULTS)/4_cts.def
+
+$(PD_RESULTS)/4_cts.def: $(PD_SUMS)/cts.sum
+	$(PD_ORFS) do-4_1_cts do-4_cts
+	$(call pd_save_def,4_cts)
+	$(call pd_report,4_cts,placement)
+
+global_route: $(PD_RESULTS)/5_1_grt.def
+
+# The router writes a congestion report only where there is congestion, so
+# those of an earlier run are removed first.
+$(PD_RESULTS)/5_1_grt.def: $(PD_SUMS)/global_route.sum
+	rm -f $(PD_REPORTS)/congestion*.rpt
+	$(PD_ORFS) do-5_1_grt
+	$(call pd_save_def,5_1_grt)
+	$(call pd_report,5_1_grt,global_route)
+
+route: $(PD_RESULTS)/5_2_route.def
+
+$(PD_RESULTS)/5_2_route.def: $(PD_SUMS)/route.sum
+	$(PD_ORFS) do-5_2_route
+	$(call pd_save_def,5_2_route)
+
+final: $(PD_FINAL)/cie.def
+
+$(PD_RESULTS)/6_final.def: $(PD_SUMS)/final.sum
+	$(PD_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call pd_report,6_final,extracted)
+
+$(PD_FINAL)/cie.def: $(PD_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $(PD_RESULTS)/6_final.def $@
+	cp $(PD_RESULTS)/6_final.v $(PD_FINAL)/cie.v
+
+gds: $(PD_FINAL)/cie.gds
+
+$(PD_RESULTS)/6_final.gds: $(PD_SUMS)/gds.sum
+	$(PD_ORFS) do-gds
+
+$(PD_FINAL)/cie.gds: $(PD_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 # The router draws no pictures, so openroad reads the DEF.
 picture: $(PD_PICTURE)
 
@@ -99,6 +181,14 @@ $(PD_PICTURE): $(PD_SUMS)/picture.sum
 	QT_QPA_PLATFORM=offscreen $(PD_ORFS) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
 	  RUN_SCRIPT=$(PD_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  CIE_DEF=$(abspath $(PD_RESULTS))/3_place.def CIE_PICTURE=$(abspath $@)
+
+picture_routed: $(PD_ROUTED_PICTURE)
+
+$(PD_ROUTED_PICTURE): $(PD_SUMS)/routed_picture.sum
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PD_ORFS) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  RUN_SCRIPT=$(PD_ROOT)/flow/picture_routed.tcl RUN_LOG_NAME_STEM=picture_routed \
+	  CIE_DEF=$(abspath $(PD_RESULTS))/6_final.def CIE_PICTURE=$(abspath $@)
 
 # CHECKS
 # Both read a DEF: the placed design unless PD_CHECK_DEF names another.

@@ -79,6 +79,9 @@ set banks_west $x
 
 # REGISTRATION MACROS
 # Two columns of two, facing across their own channel, west of the banks.
+# The two macros of a column stand one halo apart: abutted, the lowest pin
+# of the upper one (rd_out[0], 48 nm above its edge) can't be reached
+# without breaking M4 spacing to the lower one.
 set east_column [lrange $registration 2 3]
 set west_column [lrange $registration 0 1]
 set x [expr {$banks_west - [width_of [lindex $east_column 0]]}]
@@ -86,12 +89,14 @@ set y $top
 foreach inst $east_column {
   set y [expr {$y - [height_of $inst]}]
   lappend macro_row [list $inst R0 $x $y]
+  set y [expr {$y - $::env(CIE_MACRO_HALO)}]
 }
 set x [expr {$x - $::env(CIE_SMALL_CHANNEL) - [width_of [lindex $west_column 0]]}]
 set y $top
 foreach inst $west_column {
   set y [expr {$y - [height_of $inst]}]
   lappend macro_row [list $inst MY $x $y]
+  set y [expr {$y - $::env(CIE_MACRO_HALO)}]
 }
 
 # PLACEMENT AND HALOS

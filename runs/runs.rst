@@ -7,6 +7,11 @@ otherwise; hold is the worst of SS and FF. Overflow is the number of gcell
 edges left over at the global-route estimate. Area is standard-cell area;
 the eight macros add 7,022 um2.
 
+For the routes, WNS, TNS and hold are the flow's own after extraction, with
+sign-off's in brackets where its slack check was run. DRC is the count of
+the router's markers after detailed routing. Area leaves out taps, fillers
+and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
+
 .. list-table::
    :header-rows: 1
 
@@ -50,5 +55,45 @@ the eight macros add 7,022 um2.
      - not routed
      - 6,903 (55.8% over the L)
      - ``place_scan_enable.rst``
+   * - route 1
+     - ``626bde4`` working tree (40,327 cells)
+     - detailed route
+     - +11.0 (global route)
+     - 0
+     - +15.0 (FF, global route)
+     - 0
+     - 2
+     - 7,102 (global route)
+     - ``route_1.rst``
+   * - route 2
+     - as route 1
+     - GDS
+     - +12.8 (+19.0)
+     - 0 (0)
+     - +11.6 (+9.4), FF
+     - 2
+     - 0
+     - 7,066
+     - ``route_2.rst``
+   * - route 3
+     - as route 1
+     - GDS
+     - +13.7 (+20.0)
+     - 0 (0)
+     - +10.8 (+9.3), FF
+     - 0
+     - 0
+     - 7,069
+     - ``route_2.rst``
+   * - route 4
+     - ``8eefaed`` (41,191 cells)
+     - GDS
+     - +19.8 (+25.4)
+     - 0 (0)
+     - +11.6 (+8.3), FF
+     - 0
+     - 0
+     - 7,143 (57.0% over the L)
+     - ``route_4.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.

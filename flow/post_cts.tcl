@@ -1,0 +1,17 @@
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC reads off the tree once clock_tree_built is set. The flow's SDC_FILE
+# is unset in this step, so the path comes in CIE_SDC.
+set ::clock_tree_built 1
+source $::env(CIE_SDC)
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup and hold at both corners, then the cells are legalized again.
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
