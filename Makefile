@@ -52,7 +52,7 @@ need_rtl = @[ -n "$(strip $(RTL_FILES))" ] || { echo "no RTL: $(DESIGN_JSON) lis
 SYNTH_DIR := build/cie/synth
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(synth_scripts) $(STD_LIBS) $(MACRO_LIBS)
 
-.PHONY: synth lanes equivalence bench early ci
+.PHONY: synth lanes equivalence bench early ci signoff
 synth:
 	$(need_rtl)
 	$(call run_if_changed,synth,$(SYNTH_INPUTS),rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && $(call synth_command,$(SYNTH_DIR),),$(SYNTH_DIR)/$(TOP).v,$(synth_signature))
@@ -91,7 +91,7 @@ BENCH_OUT := build/signoff_bench
 BENCH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS)
 
 bench:
-	$(call run_if_changed,bench,$(BENCH_INPUTS),$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench --out $(BENCH_OUT),$(BENCH_OUT)/report.json,$(SIGNOFF_VERSION))
+	$(call run_if_changed,bench,$(BENCH_INPUTS),$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)mutants --out $(BENCH_OUT),$(BENCH_OUT)/report.json,$(SIGNOFF_VERSION))
 
 # EARLY_DEF names a placed layout, by default the flow's global placement.
 EARLY_DEF ?= $(PLACE_GLOBAL_DEF)
@@ -115,3 +115,14 @@ ci:
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACE_GLOBAL_NETLIST)
 	$(MAKE) --no-print-directory early EARLY_DEF=$(PLACE_GLOBAL_DEF)
 	$(MAKE) --no-print-directory check_floorplan
+
+# WHOLE SIGN-OFF
+# Rebuilds every stage to GDS, runs the sign-off command whole, then the
+# project's own checks. Outside CI.
+SIGNOFF_OUT := build/signoff/cie
+
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory project_checks

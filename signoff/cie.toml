@@ -67,3 +67,10 @@ scheme = "qualified"
 from = ["u_core_config.status_data"]
 to = ["u_ring_node.status_shadow"]
 reason = "the status snapshot is held in the core and taken once the status toggle has passed u_status_toggle_sync"
+
+# POWER
+# The workload run's steady state, between the figures that it prints.
+[power]
+workload = "test=workload +lanes=4"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

@@ -1,0 +1,66 @@
+Integration notes
+=================
+
+These notes are for the chip team that places four ``cie`` copies side by
+side. Ports, frames and registers are in the interface description; the
+figures below come from the run named in each section (see ``runs/``).
+
+Outline and abutment
+--------------------
+
+The macro is an L: its bounding box is about 215 x 134 um (width to height
+1.6), with a notch of 30% of the width by 35% of the height cut out of the
+north-east corner for the top level's thermal sensor. No cell, wire or
+strap of the block enters the notch. Copies abut west to east with their
+bounding boxes touching.
+
+- Coordinate and ring ports sit on M4, west inputs and east outputs at
+  identical y offsets, all below the notch's height, so the east pins of
+  one copy meet the west pins of the next pin to pin.
+- Every other port is on the south edge on M5: the image bus towards the
+  south-west, the result stream under the notch, and the clocks and resets
+  in the middle.
+- The west-most copy's west inputs and the east-most copy's east outputs
+  are the chip's ends of the chain. Tie ``coord_w_valid`` and
+  ``ring_w_valid`` low at the west end and ``coord_e_ready`` high at the
+  east end.
+
+Clocks and resets
+-----------------
+
+- ``clk`` (1.125 GHz) and ``ring_clk`` (100 MHz) enter on the south edge
+  and are asynchronous to each other. In route 4, ``clk`` reached its
+  registers and macros 197 to 225 ps after the pin at SS, and ``ring_clk``
+  73 to 75 ps.
+- The west input and east output registers of each pass-through hang on
+  one branch of their clock (within 2.3 ps in route 4), so the next copy's
+  west register is timed against this copy's east register with equal
+  latencies. The chip's clock tree must deliver the same pin arrival to all
+  four copies within the skew that the abutted-pair check allows.
+- Both resets are asynchronous at the pin and must be held low for at
+  least 100 ns with both clocks running. Either may be applied alone; the
+  interface description gives the outcome.
+
+Register ring
+-------------
+
+A node executes a frame whose hop count reaches it at zero, so a copy is
+addressed by its position: hop count 0 is the copy nearest the ring
+controller. Each copy adds two ``ring_clk`` cycles to the ring.
+
+Power
+-----
+
+The supply pins are the M9 straps of the block's mesh (1.6 um wide, on a
+21.6 um pitch), for VDD and VSS. The chip connects its M9 or bump layer to
+them. The specification allows 2% of static drop per rail for the whole
+chip, shared between the levels; the block's own figure will be given here
+once the sign-off's drop check has run on the routed block.
+
+Timing at the ports
+-------------------
+
+The block is closed with 310 ps outside for the coordinate ports (the
+abutted neighbour), 440 ps for the south ports and 4 ns for the ring ports,
+counted from the mean clock arrival at the block's registers. The Liberty
+views and the abutted-pair check are still to be written.
