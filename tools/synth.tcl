@@ -20,6 +20,9 @@ foreach lib $arg(macro_libs) { read_liberty $lib }
 
 # Plain rising-edge flops only, so that each has a scan twin. DFFHQx4 has none.
 set_dont_use {DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# Flops are LVT, as the clock buffers are, for the clock-to-output time and
+# one flavour on the clock pins.
+set_dont_use {DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL}
 # The clock gate wrapper instantiates this one.
 unset_dont_use ICGx1_ASAP7_75t_L
 

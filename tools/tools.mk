@@ -26,3 +26,5 @@ include tools/eqcheck.mk
 
 # SIMULATION
 SIM := poppy
+# four_state_sim FILELIST,TOP,SEED: a four-state run from unknown values
+four_state_sim = $(SIM) sim --threads 4 --build-threads 4 -f $(1) --top $(2) --seed $(3)
