@@ -13,7 +13,8 @@ export SDC_FILE ?= $(CIE_SDC)
 export CIE_SCAN_EN_FREE = 1
 
 # LIBRARIES AND CORNERS
-# LVT comes first: it gives the flops and clock buffers.
+# LVT comes first: it gives the clock buffers. Flops stay LVT through the
+# dont-use list below.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -27,7 +28,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The platform assigns its own list after this file; override keeps ours.
 # SDFH stays usable so that repair can size the scan flops.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* \
-                                 DFFASRHQN* SDFL* ICG*
+                                 DFFASRHQN* SDFL* ICG* \
+                                 SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

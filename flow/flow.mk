@@ -163,6 +163,7 @@ $(PD_FINAL)/cie.def: $(PD_RESULTS)/6_final.def
 	@mkdir -p $(@D)
 	cp $(PD_RESULTS)/6_final.def $@
 	cp $(PD_RESULTS)/6_final.v $(PD_FINAL)/cie.v
+	cp $(PD_RESULTS)/6_final.spef $(PD_FINAL)/cie.spef
 
 gds: $(PD_FINAL)/cie.gds
 

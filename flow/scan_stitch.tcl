@@ -93,8 +93,8 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [strip_order $ring_flops]
 
-# No chain may end on the first stage of a synchronizer: such an end is
-# moved one place up the chain.
+# No chain may end on the first stage of a synchronizer: the last flop of
+# the chain that is no first stage is moved to its end.
 set first_stage "(^|\[./\])([join $::env(CIE_SYNC_FIRST_STAGES) |])(\[\$\[\]|_reg|$)"
 proc is_first_stage {entry pattern} {
   return [regexp $pattern [[lindex $entry 0] getName]]
@@ -102,15 +102,14 @@ proc is_first_stage {entry pattern} {
 set ordered {}
 foreach chain $chains {
   set last [expr {[llength $chain] - 1}]
-  while {$last > 0 && [is_first_stage [lindex $chain $last] $first_stage]} {
-    set previous [lindex $chain [expr {$last - 1}]]
-    lset chain [expr {$last - 1}] [lindex $chain $last]
-    lset chain $last $previous
+  while {$last >= 0 && [is_first_stage [lindex $chain $last] $first_stage]} {
     incr last -1
   }
-  if {[is_first_stage [lindex $chain end] $first_stage]} {
+  if {$last < 0} {
     utl::error FLW 932 "A chain holds only synchronizer first stages."
   }
+  set tail [lindex $chain $last]
+  set chain [concat [lreplace $chain $last $last] [list $tail]]
   lappend ordered $chain
 }
 
@@ -172,7 +171,10 @@ proc remove_dead {inst} {
   }
 }
 
-set output_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+# Each scan output is gated by scan_en, so that it reads 0 in functional
+# mode: a chain can end on a flop without reset, which would leave the
+# output unknown after a reset.
+set output_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report "chain clock length first last"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -194,8 +196,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $driver disconnect
     remove_dead $old
   }
-  set buffer [odb::dbInst_create $block $output_buffer "scan_out_buffer_$chain"]
+  set buffer [odb::dbInst_create $block $output_gate "scan_out_gate_$chain"]
   [$buffer findITerm A] connect $previous
+  [$buffer findITerm B] connect [port_net scan_en]
   [$buffer findITerm Y] connect $out_net
   lassign [lrange [lindex $flops end] 1 2] x y
   $buffer setLocation $x $y
@@ -305,9 +308,11 @@ while {[llength $level] > 1} {
     }
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
+    # Cells and nets take different names: a netlist reader refuses a cell
+    # that has the name of a net.
     set name "scan_en_tree_${tier}_$index"
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_out"]
     [$buffer findITerm A] connect $enable_net
     [$buffer findITerm Y] connect $net
     foreach entry $group {
