@@ -20,6 +20,7 @@ SIGNOFF_LIMITS := signoff/cie.limits.toml
 include tools/tools.mk
 -include flow/flow.mk
 -include protocol/model.mk
+-include scripts/checks.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the sha256 of its inputs, its command line and its
@@ -52,7 +53,7 @@ need_rtl = @[ -n "$(strip $(RTL_FILES))" ] || { echo "no RTL: $(DESIGN_JSON) lis
 SYNTH_DIR := build/cie/synth
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(synth_scripts) $(STD_LIBS) $(MACRO_LIBS)
 
-.PHONY: synth lanes equivalence bench early ci signoff
+.PHONY: synth lanes equivalence bench early ci signoff project_checks
 synth:
 	$(need_rtl)
 	$(call run_if_changed,synth,$(SYNTH_INPUTS),rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) && $(call synth_command,$(SYNTH_DIR),),$(SYNTH_DIR)/$(TOP).v,$(synth_signature))
@@ -124,5 +125,20 @@ SIGNOFF_OUT := build/signoff/cie
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory project_checks
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory project_checks || status=1; \
+	exit $$status
+
+# The project's own checks on the final layout: scan shift through every
+# chain, the four-state reset run, the Vt mix and the clock tree.
+FINAL_DIR := build/cie/final
+
+project_checks:
+	status=0; \
+	$(MAKE) --no-print-directory check_scan SCAN_NETLIST=$(FINAL_DIR)/cie.v || status=1; \
+	$(MAKE) --no-print-directory check_reset_x || status=1; \
+	$(MAKE) --no-print-directory check_vt VT_DEF=$(FINAL_DIR)/cie.def || status=1; \
+	$(MAKE) --no-print-directory check_clock_tree CLOCK_DEF=$(FINAL_DIR)/cie.def CLOCK_SPEF=$(FINAL_DIR)/cie.spef || status=1; \
+	$(MAKE) --no-print-directory check_floorplan PD_CHECK_DEF=$(FINAL_DIR)/cie.def || status=1; \
+	exit $$status
