@@ -92,7 +92,7 @@ BENCH_OUT := build/signoff_bench
 BENCH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS)
 
 bench:
-	$(call run_if_changed,bench,$(BENCH_INPUTS),$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)mutants --out $(BENCH_OUT),$(BENCH_OUT)/report.json,$(SIGNOFF_VERSION))
+	$(call run_if_changed,bench,$(BENCH_INPUTS),$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(BENCH_OUT),$(BENCH_OUT)/report.json,$(SIGNOFF_VERSION))
 
 # EARLY_DEF names a placed layout, by default the flow's global placement.
 EARLY_DEF ?= $(PLACE_GLOBAL_DEF)

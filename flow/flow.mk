@@ -170,7 +170,7 @@ gds: $(PD_FINAL)/cie.gds
 $(PD_RESULTS)/6_final.gds: $(PD_SUMS)/gds.sum
 	$(PD_ORFS) do-gds
 
-$(PD_FINAL)/cie.gds: $(PD_RESULTS)/6_final.gds
+$(PD_FINAL)/cie.gds: $(PD_RESULTS)/6_final.gds $(PD_FINAL)/cie.def
 	@mkdir -p $(@D)
 	cp $< $@
 
