@@ -431,6 +431,48 @@ Protocol
   half is loaded and the offset is known. The half is freed when the entry
   that ends image n retires.
 
+Rules fixed by the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Murphi models of the protocol (``protocol/``, ``make model``) fixed the
+following rules, and found two cases in which the protocol as first worded
+fails. Both are closed by the rules below.
+
+- At the end of every cycle in which a lane's mask is empty after the grant
+  loop, or the lane has no current entry, a full next-entry register becomes
+  the current entry. The lane is otherwise idle. Read literally, "the cycle
+  after the mask empties" left a lane whose next-entry register was empty at
+  that moment with its finished entry for ever (first counterexample). The
+  RTL also dispatches an entry straight into an idle lane, so that it asks
+  in the next cycle; the models do not have that bypass, and the unit and
+  top benches cover it.
+- Ages are counted from the window head, (slot - head) mod 32, never from
+  raw slot numbers.
+- A loader write announced in one cycle blocks its bank for every lane in
+  the next, the oldest included. The oldest lane wins every other bank it
+  asks for. Within a pixel row the loader writes two banks on alternate
+  cycles, so the oldest entry waits at most one cycle for a written bank.
+- A half becomes loaded at the end of the cycle of its last write, never at
+  the announce. A half freed by a release can take the first write of the
+  next image two cycles later.
+- The coordinate input holds back an image's end mark until the image is
+  loaded, as it holds its coordinates. Otherwise an image with no cluster
+  released its half while the loader was still filling it (second
+  counterexample). The input compares the loaded image's number, not only
+  the half's loaded flag, or image n would be admitted against image n - 2.
+- A lane may hold entries of two images at once; the half bit of each read
+  address comes from the granted entry. The window holds entries of two
+  images at most.
+- Read data returns a fixed number of cycles after its grant, and results
+  are written back at a fixed latency with one write port per lane.
+  Retirement stops at the first entry that is not done; two end markers may
+  retire in one cycle.
+
+The models run at 2 lanes, 2 banks and a window of 3 or 4 entries, and
+prove nothing at full size. They leave out word addresses within a half,
+the loader's real write pattern, the registration delay, resets, the skid
+buffer and the ring.
+
 Unit boundaries
 ---------------
 
