@@ -29,18 +29,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the scan outputs low"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["img_ctrl[5]"]
+reason = "reserved bit of the image bus control word; the interface gives it as 0 and nothing reads it"
+
 # RESETS
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by plain flops in its own domain (u_core_reset, u_ring_reset)"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the scan chains pass through the reset synchronizers, whose structure is judged in func"
 
 # RING TO CORE
 [[crossing]]
@@ -71,6 +71,6 @@ reason = "the status snapshot is held in the core and taken once the status togg
 # POWER
 # The workload run's steady state, between the figures that it prints.
 [power]
-workload = "test=workload +lanes=4"
+workload = "test=workload,lanes=4"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
