@@ -19,6 +19,7 @@ SIGNOFF_LIMITS := signoff/cie.limits.toml
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include protocol/model.mk
 -include scripts/checks.mk
 
@@ -131,7 +132,8 @@ signoff:
 	exit $$status
 
 # The project's own checks on the final layout: scan shift through every
-# chain, the four-state reset run, the Vt mix and the clock tree.
+# chain, the four-state reset run, the Vt mix, the clock tree, the floorplan
+# rules, and the hand-off views with both model checks.
 FINAL_DIR := build/cie/final
 
 project_checks:
@@ -141,4 +143,7 @@ project_checks:
 	$(MAKE) --no-print-directory check_vt VT_DEF=$(FINAL_DIR)/cie.def || status=1; \
 	$(MAKE) --no-print-directory check_clock_tree CLOCK_DEF=$(FINAL_DIR)/cie.def CLOCK_SPEF=$(FINAL_DIR)/cie.spef || status=1; \
 	$(MAKE) --no-print-directory check_floorplan PD_CHECK_DEF=$(FINAL_DIR)/cie.def || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory check_model_timing || status=1; \
+	$(MAKE) --no-print-directory check_abutted_pair || status=1; \
 	exit $$status

@@ -164,12 +164,15 @@ foreach inst $macros {
   set below_top 0
   foreach other $macros {
     lassign [box_list [$other getBBox]] ox0 oy0 ox1 oy1
-    if {$oy0 == $y1 && $ox0 < $x1 && $x0 < $ox1} {
+    # A macro under another stands one halo below it, give or take the
+    # snap of its pins to the tracks: the gap keeps the lower end of the
+    # upper macro's pin edge reachable.
+    if {$oy0 >= $y1 && $oy0 - $y1 <= $halo + $dbu / 10 && $ox0 < $x1 && $x0 < $ox1} {
       set below_top 1
     }
   }
   check [expr {abs($y1 - $core_y1) <= $dbu / 2 || $below_top}] \
-    "$name stands at the north edge of the core, or right under a macro that does"
+    "$name stands at the north edge of the core, or at most a halo under a macro that does"
 
   set instance_halo [$inst getHalo]
   check [expr {$instance_halo ne "NULL" && [$instance_halo xMin] >= $halo && [$instance_halo yMin] >= $halo &&
@@ -376,6 +379,12 @@ proc is_sequential {inst} {
 
 # A cell with one signal input and one output passes a signal on (buffers,
 # inverters, delay cells).
+# The AND gates that hold the scan outputs low outside shift
+proc output_gate {inst} {
+  return [expr {[string match scan_out_gate_* [$inst getName]] &&
+                [string match AND2* [[$inst getMaster] getName]]}]
+}
+
 proc pass_through {inst} {
   set inputs 0
   set outputs 0
@@ -434,6 +443,8 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found $iterm
+      } elseif {[output_gate $inst] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend pending [[$inst getFirstOutput] getNet]
       } elseif {[pass_through $inst]} {
         set out [[$inst getFirstOutput] getNet]
         if {$out ne "NULL"} {
@@ -519,6 +530,7 @@ check [expr {[dict size $in_chain] == [llength $scan_flops]}] \
 # pins
 set pending [list [[$block findBTerm scan_en] getNet]]
 set enables 0
+set output_gates 0
 set strangers 0
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
@@ -530,6 +542,8 @@ while {[llength $pending] > 0} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SE"} {
       incr enables
+    } elseif {[output_gate $inst] && [[$iterm getMTerm] getName] eq "B"} {
+      incr output_gates
     } elseif {[pass_through $inst]} {
       lappend pending [[$inst getFirstOutput] getNet]
     } else {
@@ -543,8 +557,8 @@ foreach inst [$block getInsts] {
     incr all_enables
   }
 }
-check [expr {$enables == $all_enables && $strangers == 0}] \
-  "scan_en drives its own buffer tree to all $all_enables enable pins ($enables reached, $strangers other loads)"
+check [expr {$enables == $all_enables && $output_gates == $chain_count && $strangers == 0}] \
+  "scan_en drives its own buffer tree to all $all_enables enable pins and the $chain_count scan output gates ($enables and $output_gates reached, $strangers other loads)"
 
 # ROUTING LAYERS
 check [expr {[setting MIN_ROUTING_LAYER] eq "M2" && [setting MAX_ROUTING_LAYER] eq "M7"}] \

@@ -1,0 +1,161 @@
+# HAND-OFF VIEWS
+# Liberty views at SS, TT and FF and the LEF abstract of the routed block,
+# with their checks. They read the final database, DEF and SPEF of the
+# flow, or of the results folder that VIEWS_RESULTS names.
+ifndef PNR_EXE
+include tools/pnr.mk
+endif
+
+VIEWS_RESULTS ?= $(or $(PD_RESULTS),build/cie/orfs/results/asap7/cie/base)
+VIEWS_DB = $(VIEWS_RESULTS)/6_final.odb
+VIEWS_DEF = $(VIEWS_RESULTS)/6_final.def
+VIEWS_SPEF = $(VIEWS_RESULTS)/6_final.spef
+VIEWS_DIR ?= build/views
+VIEWS_SDC ?= constraints/cie_views.sdc
+VIEWS_CORNERS := ss tt ff
+VIEWS_THREADS := 4
+VIEWS_TIMEOUT := 900
+VIEWS_PYTHON := python3
+STA ?= sta
+OPENROAD ?= openroad
+
+# LIBRARIES
+# The flow's WC, TC and BC lists: every Vt flavour in use, then the SRAMs,
+# whose views are typical only and serve at every corner.
+VIEWS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+VIEWS_LIB_DIR = $(VIEWS_PLATFORM)/lib/NLDM
+VIEWS_VTS := L R SL
+VIEWS_SRAM_LIBS = $(VIEWS_LIB_DIR)/fakeram_256x128.lib $(VIEWS_LIB_DIR)/fakeram7_256x32.lib
+views_kit_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+views_libs = $(foreach vt,$(VIEWS_VTS),$(addprefix $(VIEWS_LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)VT_$(call views_kit_corner,$(1))_nldm_211120.lib.gz \
+  INVBUF_$(vt)VT_$(call views_kit_corner,$(1))_nldm_220122.lib.gz \
+  OA_$(vt)VT_$(call views_kit_corner,$(1))_nldm_211120.lib.gz \
+  SEQ_$(vt)VT_$(call views_kit_corner,$(1))_nldm_220123.lib \
+  SIMPLE_$(vt)VT_$(call views_kit_corner,$(1))_nldm_211120.lib.gz)) $(VIEWS_SRAM_LIBS)
+VIEWS_TECH_LEF = $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef
+
+views_need_files = @for input in $(1); do \
+  [ -f "$$input" ] || { echo "$@: input $$input is missing"; exit 1; }; done
+views_need_tools = @for tool in $(1); do \
+  command -v "$$tool" > /dev/null || { echo "$@: $$tool is not installed"; exit 1; }; done
+
+# views_run TOOL,SCRIPT,LOG,ENVIRONMENT: a tool session that fails on an
+# error, a non-zero exit or the time-out, with the log's end shown.
+define views_run
+env $(4) timeout $(VIEWS_TIMEOUT) $(1) -threads $(VIEWS_THREADS) -exit $(2) > $(3) 2>&1; \
+  status=$$?; [ $$status = 0 ] || { tail -15 $(3); [ $$status != 124 ] || echo "$@: ran out of time"; \
+  echo "$@: $(2) failed, see $(3)"; exit 1; }
+endef
+
+.PHONY: views views_abstract check_abstract check_model_timing check_abutted_pair
+
+# LIBERTY VIEWS
+# One session for each corner, with only that corner's libraries loaded
+view_%:
+	@[ -n "$(FLOW_HOME)" ] || { echo "$@: FLOW_HOME names no flow scripts"; exit 1; }
+	$(call views_need_tools,$(PNR_EXE))
+	$(call views_need_files,$(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_SDC) $(call views_libs,$*))
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $(VIEWS_DIR)/cie_$*.lib
+	@$(call views_run,$(PNR_EXE),flow/views.tcl,$(VIEWS_DIR)/cie_$*.log, \
+	  CIE_LIBS='$(call views_libs,$*)' CIE_DB=$(VIEWS_DB) CIE_SDC=$(VIEWS_SDC) \
+	  CIE_SPEF=$(VIEWS_SPEF) CIE_VIEW_NAME=cie_$* CIE_VIEW=$(VIEWS_DIR)/cie_$*.lib)
+	@grep -h "^worst slack" $(VIEWS_DIR)/cie_$*.log | sed 's/^/$*: /'
+
+# ABSTRACT
+# M9 carries only the supply pins and Pad nothing, so the abstract leaves
+# both open. The abstract is read back twice: with the platform's
+# technology LEF, which lacks the OVERLAP layer, and with a run-time copy
+# that has it, where the outline must come through as well.
+VIEWS_OPEN_LAYERS := M9 Pad
+VIEWS_OVERLAP_TECH_LEF = $(VIEWS_DIR)/tech_overlap.lef
+
+views_abstract:
+	$(call views_need_tools,$(PNR_EXE))
+	$(call views_need_files,$(VIEWS_DB))
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $(VIEWS_DIR)/cie.lef
+	@$(call views_run,$(PNR_EXE),flow/abstract.tcl,$(VIEWS_DIR)/cie_lef.log, \
+	  CIE_DB=$(VIEWS_DB) CIE_LEF=$(VIEWS_DIR)/cie.lef CIE_OPEN_LAYERS='$(VIEWS_OPEN_LAYERS)')
+
+check_abstract:
+	$(call views_need_tools,$(OPENROAD))
+	$(call views_need_files,$(VIEWS_DIR)/cie.lef $(VIEWS_DEF) $(VIEWS_TECH_LEF))
+	@sed '/^#LAYER OVERLAP/,/^#END OVERLAP/ s/^#//' $(VIEWS_TECH_LEF) > $(VIEWS_OVERLAP_TECH_LEF)
+	@$(call views_run,$(OPENROAD) -no_splash,scripts/check_views_lef.tcl,$(VIEWS_DIR)/check_abstract.log, \
+	  CIE_TECH_LEF=$(VIEWS_TECH_LEF) CIE_OVERLAP=0 CIE_LEF=$(VIEWS_DIR)/cie.lef CIE_DEF=$(VIEWS_DEF) \
+	  CIE_OPEN_LAYERS='$(VIEWS_OPEN_LAYERS)')
+	@tail -1 $(VIEWS_DIR)/check_abstract.log
+	@$(call views_run,$(OPENROAD) -no_splash,scripts/check_views_lef.tcl,$(VIEWS_DIR)/check_abstract_overlap.log, \
+	  CIE_TECH_LEF=$(VIEWS_OVERLAP_TECH_LEF) CIE_OVERLAP=1 CIE_LEF=$(VIEWS_DIR)/cie.lef CIE_DEF=$(VIEWS_DEF) \
+	  CIE_OPEN_LAYERS='$(VIEWS_OPEN_LAYERS)')
+	@tail -1 $(VIEWS_DIR)/check_abstract_overlap.log
+
+# ALL VIEWS
+views:
+	@for corner in $(VIEWS_CORNERS); do \
+	  $(MAKE) --no-print-directory view_$$corner || exit 1; \
+	done
+	@$(MAKE) --no-print-directory views_abstract
+	@$(MAKE) --no-print-directory check_abstract
+	@ls -l $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cie_$(corner).lib) $(VIEWS_DIR)/cie.lef
+
+# MODEL CHECK A
+# Port timing of each view against the routed layout at its corner, both
+# in OpenSTA (the sign-off's timer), the layout from its netlist and SPEF,
+# both from the same SDC and port loads. Ports whose bound ignores clock latency are
+# compared on their plain setup.
+VIEWS_TOLERANCE := 10
+VIEWS_INPUT_SLEWS := 0 40
+VIEWS_LATENCY_FREE_PORTS := rst_n ring_rst_n
+
+check_model_timing_%:
+	$(call views_need_tools,$(STA))
+	$(call views_need_files,$(VIEWS_DIR)/cie_$*.lib $(VIEWS_RESULTS)/6_final.v $(VIEWS_SPEF) $(call views_libs,$*) \
+	  tests/cases/cie_one.v)
+	@rm -f $(VIEWS_DIR)/ports_layout_$*.txt $(VIEWS_DIR)/ports_view_$*.txt
+	@$(call views_run,$(STA) -no_splash,scripts/check_views_ports.tcl,$(VIEWS_DIR)/ports_layout_$*.log, \
+	  CIE_LIBS='$(call views_libs,$*)' CIE_DB= CIE_NETLIST=$(VIEWS_RESULTS)/6_final.v CIE_TOP=cie CIE_SPEF=$(VIEWS_SPEF) \
+	  CIE_SDC=constraints/cie_views.sdc CIE_LATENCY_FREE_PORTS='$(VIEWS_LATENCY_FREE_PORTS)' \
+	  CIE_INPUT_SLEWS='$(VIEWS_INPUT_SLEWS)' CIE_TABLE=$(VIEWS_DIR)/ports_layout_$*.txt)
+	@$(call views_run,$(STA) -no_splash,scripts/check_views_ports.tcl,$(VIEWS_DIR)/ports_view_$*.log, \
+	  CIE_LIBS='$(VIEWS_DIR)/cie_$*.lib $(VIEWS_SRAM_LIBS)' CIE_DB= CIE_NETLIST=tests/cases/cie_one.v \
+	  CIE_TOP=cie_one CIE_SPEF= CIE_SDC=constraints/cie_views.sdc \
+	  CIE_LATENCY_FREE_PORTS='$(VIEWS_LATENCY_FREE_PORTS)' CIE_INPUT_SLEWS='$(VIEWS_INPUT_SLEWS)' \
+	  CIE_TABLE=$(VIEWS_DIR)/ports_view_$*.txt)
+	@$(VIEWS_PYTHON) scripts/check_views.py ports --corner $* --view $(VIEWS_DIR)/cie_$*.lib \
+	  --layout $(VIEWS_DIR)/ports_layout_$*.txt --model $(VIEWS_DIR)/ports_view_$*.txt \
+	  --tolerance $(VIEWS_TOLERANCE) --report $(VIEWS_DIR)/check_model_timing_$*.rpt
+
+check_model_timing:
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  $(MAKE) --no-print-directory check_model_timing_$$corner || status=1; \
+	done; exit $$status
+
+# MODEL CHECK B
+# Two copies abutted west to east, timed in OpenSTA from their views alone
+# at SS and FF. Hold must keep the plan's 20 ps.
+PAIR_CORNERS := ss ff
+PAIR_SETUP_MARGIN := 0
+PAIR_HOLD_MARGIN := 20
+PAIR_NETLIST ?= tests/cases/cie_pair.v
+PAIR_SDC ?= tests/cases/cie_pair.sdc
+
+check_abutted_pair_%:
+	$(call views_need_tools,$(STA))
+	$(call views_need_files,$(VIEWS_DIR)/cie_$*.lib $(PAIR_NETLIST) $(PAIR_SDC))
+	@rm -f $(VIEWS_DIR)/pair_$*.txt
+	@$(call views_run,$(STA) -no_splash,scripts/check_views_pair.tcl,$(VIEWS_DIR)/pair_$*.log, \
+	  CIE_VIEW=$(VIEWS_DIR)/cie_$*.lib CIE_NETLIST=$(PAIR_NETLIST) CIE_SDC=$(PAIR_SDC) \
+	  CIE_TABLE=$(VIEWS_DIR)/pair_$*.txt)
+	@$(VIEWS_PYTHON) scripts/check_views.py pair --corner $* --view $(VIEWS_DIR)/cie_$*.lib \
+	  --table $(VIEWS_DIR)/pair_$*.txt --setup-margin $(PAIR_SETUP_MARGIN) \
+	  --hold-margin $(PAIR_HOLD_MARGIN) --report $(VIEWS_DIR)/check_abutted_pair_$*.rpt
+
+check_abutted_pair:
+	@status=0; \
+	for corner in $(PAIR_CORNERS); do \
+	  $(MAKE) --no-print-directory check_abutted_pair_$$corner || status=1; \
+	done; exit $$status

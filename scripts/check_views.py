@@ -1,0 +1,231 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+
+class CheckError(Exception):
+    pass
+
+
+# LIBERTY ARCS
+# Port arcs of a written view as {(port, clock, check)}. Setup and hold
+# arcs are timed from the input, clock-to-output arcs twice, late and early.
+ARC_CHECKS = {
+    "setup_rising": ("setup",),
+    "hold_rising": ("hold",),
+    "rising_edge": ("late", "early"),
+}
+CLOCK_ONLY = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
+
+
+def read_view_arcs(path):
+    arcs = set()
+    insertion = {}
+    pin = None
+    timing = None
+    depth = 0
+    pin_depth = None
+    timing_depth = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        match = re.match(r'\s*pin\("([^"]+)"\)\s*\{', line)
+        if match:
+            pin, pin_depth = match.group(1), depth
+        elif re.match(r"\s*timing\(\)\s*\{", line):
+            if pin is None:
+                raise CheckError(f"{path}:{number}: timing group outside a pin")
+            timing, timing_depth = {}, depth
+        elif timing is not None:
+            match = re.match(r'\s*(related_pin|timing_type)\s*:\s*"?([^";]+)"?\s*;', line)
+            if match:
+                timing[match.group(1)] = match.group(2)
+            match = re.match(r'\s*cell_rise\(\S+\)\s*\{', line)
+            if match and timing.get("timing_type", "").endswith("clock_tree_path"):
+                timing["table"] = True
+            match = re.match(r'\s*values\("([-\d.eE+]+)', line)
+            if match and timing.pop("table", False):
+                insertion[(pin, timing["timing_type"])] = float(match.group(1))
+        depth += line.count("{") - line.count("}")
+        if timing is not None and depth <= timing_depth:
+            kind = timing.get("timing_type")
+            if kind in ARC_CHECKS:
+                if "related_pin" not in timing:
+                    raise CheckError(f"{path}:{number}: {pin} has a {kind} arc without a related pin")
+                for check in ARC_CHECKS[kind]:
+                    arcs.add((pin, timing["related_pin"], check))
+            elif kind not in CLOCK_ONLY:
+                raise CheckError(f"{path}:{number}: {pin} has an arc of type {kind}, which this check does not time")
+            timing = None
+        if pin is not None and depth <= pin_depth:
+            pin = None
+    if depth != 0:
+        raise CheckError(f"{path}: braces do not balance")
+    if not arcs:
+        raise CheckError(f"{path}: no port arcs")
+    return arcs, insertion
+
+
+# TABLES
+# Rows written by the timing scripts, one field a column. In the port
+# tables, rows with the port '*' count paths at the SRAMs, for each clock
+# and input slew; the largest count is kept.
+def read_table(path, header):
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split() != header:
+        raise CheckError(f"{path}: the header is not '{' '.join(header)}'")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        if len(fields) != len(header):
+            raise CheckError(f"{path}:{number}: cannot read '{line}'")
+        yield number, fields
+
+
+def read_ports(path):
+    slacks = {}
+    through_sram = defaultdict(int)
+    for number, (port, clock, check, slew, value) in read_table(path, ["port", "clock", "check", "slew_ps",
+                                                                      "slack_ps"]):
+        if port == "*" and check in ("sram_in", "sram_out", "sram_all"):
+            through_sram[check] = max(through_sram[check], int(value))
+            continue
+        if check not in ("setup", "hold", "late", "early"):
+            raise CheckError(f"{path}:{number}: unknown check {check}")
+        key = (port, clock, check, float(slew))
+        if key in slacks:
+            raise CheckError(f"{path}:{number}: {port} {clock} {check} is given twice")
+        slacks[key] = float(value)
+    if not slacks:
+        raise CheckError(f"{path}: no port timing")
+    if through_sram and not through_sram["sram_all"]:
+        raise CheckError(f"{path}: the search found no path into any SRAM, so its SRAM counts are void")
+    return slacks, through_sram
+
+
+# MODEL CHECK A
+# Every arc of the view and every timed port of the layout must appear on
+# both sides, and their slacks may differ by the tolerance at most.
+def name(key):
+    return f"{key[0]} {key[1]} {key[2]} at {key[3]:g} ps input slew"
+
+
+def check_ports(args):
+    view_arcs, insertion = read_view_arcs(args.view)
+    layout, through_sram = read_ports(args.layout)
+    model, _ = read_ports(args.model)
+    slews = sorted({key[3] for key in layout})
+    arcs = {arc + (slew,) for arc in view_arcs for slew in slews}
+    faults = []
+    for key in sorted(arcs - set(layout)):
+        faults.append(f"arc {name(key)} of the view has no path in the layout")
+    for key in sorted(set(layout) - arcs):
+        faults.append(f"layout path {name(key)} has no arc in the view")
+    for key in sorted(arcs - set(model)):
+        faults.append(f"arc {name(key)} was not timed through the view")
+
+    worst = {}
+    for key in sorted(arcs & set(layout) & set(model)):
+        difference = model[key] - layout[key]
+        group = key[1:]
+        if group not in worst or abs(difference) > abs(worst[group][0]):
+            worst[group] = (difference, key[0], layout[key], model[key])
+        if abs(difference) > args.tolerance:
+            faults.append(f"{name(key)}: view {model[key]:.2f} ps, layout {layout[key]:.2f} ps, "
+                          f"off by {difference:+.2f} ps")
+
+    lines = [f"Model check A, corner {args.corner}: {len(view_arcs)} port arcs of {args.view} against the layout, "
+             f"at input slews of {', '.join(f'{slew:g}' for slew in slews)} ps",
+             f"tolerance {args.tolerance:.1f} ps; a positive difference is a view more optimistic than the layout",
+             "",
+             f"{'clock':<10} {'check':<6} {'slew ps':>8} {'worst difference ps':>20}  port (layout ps, view ps)"]
+    for (clock, check, slew), (difference, port, at_layout, at_model) in sorted(worst.items()):
+        lines.append(f"{clock:<10} {check:<6} {slew:>8g} {difference:>+20.2f}  {port} "
+                     f"({at_layout:.2f}, {at_model:.2f})")
+    lines.append("")
+    for (pin, kind), value in sorted(insertion.items()):
+        lines.append(f"view {kind} at {pin}, rising, zero slew: {value:.2f} ps")
+    if through_sram:
+        lines.append(f"port paths through an SRAM pin in the layout: {through_sram['sram_in']} in, "
+                     f"{through_sram['sram_out']} out ({through_sram['sram_all']} SRAM endpoints found by the same search)")
+    else:
+        faults.append("the layout's table gives no count of port paths through the SRAMs")
+    return lines, faults
+
+
+# MODEL CHECK B
+# Each group of connections between the copies must have every pin timed
+# for setup and hold, with the least slack that the plan asks for.
+def check_pair(args):
+    pins = {}
+    slacks = defaultdict(dict)
+    rows = read_table(args.table, ["group", "pin", "check", "slack_ps", "startpoint"])
+    for number, (group, pin, check, value, startpoint) in rows:
+        if pin == "-" and check == "pins":
+            pins[group] = int(value)
+            continue
+        if check not in ("setup", "hold"):
+            raise CheckError(f"{args.table}:{number}: unknown check {check}")
+        if pin in slacks[(group, check)]:
+            raise CheckError(f"{args.table}:{number}: {pin} {check} is given twice")
+        slacks[(group, check)][pin] = (float(value), startpoint)
+    if not pins:
+        raise CheckError(f"{args.table}: no connection groups")
+
+    margins = {"setup": args.setup_margin, "hold": args.hold_margin}
+    faults = []
+    lines = [f"Model check B, corner {args.corner}: abutted pair timed from {args.view}",
+             f"least slack allowed: setup {args.setup_margin:.1f} ps, hold {args.hold_margin:.1f} ps",
+             "",
+             f"{'group':<11} {'check':<6} {'pins':>5} {'worst slack ps':>15}  endpoint (startpoint)"]
+    for group, count in pins.items():
+        if count == 0:
+            faults.append(f"{group}: no pin matches")
+        for check in ("setup", "hold"):
+            timed = slacks.get((group, check), {})
+            if len(timed) != count:
+                faults.append(f"{group} {check}: {len(timed)} of {count} pins timed")
+            if not timed:
+                continue
+            pin, (slack, startpoint) = min(timed.items(), key=lambda item: item[1][0])
+            lines.append(f"{group:<11} {check:<6} {len(timed):>5} {slack:>15.2f}  {pin} ({startpoint})")
+            for pin, (slack, startpoint) in sorted(timed.items()):
+                if slack < margins[check]:
+                    faults.append(f"{group} {check} at {pin}: {slack:.2f} ps, under {margins[check]:.1f} ps")
+    return lines, faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    ports = commands.add_parser("ports")
+    ports.add_argument("--corner", required=True)
+    ports.add_argument("--view", required=True)
+    ports.add_argument("--layout", required=True)
+    ports.add_argument("--model", required=True)
+    ports.add_argument("--tolerance", type=float, required=True)
+    ports.add_argument("--report", required=True)
+    pair = commands.add_parser("pair")
+    pair.add_argument("--corner", required=True)
+    pair.add_argument("--view", required=True)
+    pair.add_argument("--table", required=True)
+    pair.add_argument("--setup-margin", type=float, required=True)
+    pair.add_argument("--hold-margin", type=float, required=True)
+    pair.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    try:
+        lines, faults = (check_ports if args.command == "ports" else check_pair)(args)
+    except (CheckError, OSError, ValueError) as error:
+        print(f"FAIL {args.command} {args.corner}: {error}")
+        return 1
+    lines.append("")
+    lines.extend(f"FAULT {fault}" for fault in faults)
+    lines.append(f"{'FAIL' if faults else 'PASS'} {args.command} {args.corner}: {len(faults)} faults")
+    Path(args.report).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
