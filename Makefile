@@ -117,6 +117,9 @@ ci:
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACE_GLOBAL_NETLIST)
 	$(MAKE) --no-print-directory early EARLY_DEF=$(PLACE_GLOBAL_DEF)
 	$(MAKE) --no-print-directory check_floorplan
+	$(MAKE) --no-print-directory check_scan SCAN_NETLIST=$(PLACE_GLOBAL_NETLIST)
+	$(MAKE) --no-print-directory check_vt
+	$(MAKE) --no-print-directory check_reset_x
 
 # WHOLE SIGN-OFF
 # Rebuilds every stage to GDS, runs the sign-off command whole, then the
