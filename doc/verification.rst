@@ -229,3 +229,19 @@ Not covered
   results.
 - Registration beyond the model's scenes, for example dim images shifted by
   4 pixels, a miss that the model already lists.
+
+Coverage and mutants
+--------------------
+
+In the first whole sign-off the ten runs covered 99.3% of the RTL's lines
+and 98.2% of its branches. The mutant check caught 93.3% of the mutants
+drawn over all modules and all of those in control logic. Two survived:
+
+- an inverted bit of ``current_age`` in the bank arbiter's oldest-first
+  compare (``rtl/cie_bank_arbiter.sv``), which changes the winner only
+  between lanes whose ages differ in that bit while both ask for one bank;
+- the inverted ``lane_free`` flag of lane 3 (``rtl/cie_sampling.sv``), which
+  only moves dispatch between lanes.
+
+Neither changes a result value or the order, so only a test of the grant
+order or of dispatch timing can catch them. Both are listed as open.

@@ -16,33 +16,41 @@ through each copy.
 The placement picture shows cell density over the L-shaped die: the four
 pixel banks along the north edge against the notch wall, the four 256x32
 macros stacked two high west of them, and the notch cut out of the
-north-east corner.
+north-east corner. The routed layout is in `runs/cie_routed.png`.
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow
-through detailed placement are in; clock tree, routing and the whole
-sign-off are not run yet.
+**Status: not signed off.** The block is routed to GDS and the whole
+sign-off has run once (`runs/signoff_1.rst`): 23 checks pass, and the
+static IR drop and 129 DRC markers in the power grid are open, with the SS
+view's port timing (13.3 ps against a 10 ps limit). The open items are in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures from commit `a421f04` plus the ring node fix, the tree at the
-landing commit; bench figures from the sign-off bench check (`make bench`),
-layout figures from `make ci` (run place 2 in `runs/runs.rst`).
+Sign-off figures come from the first whole run on the layout of commit
+`0a1159d` (`runs/signoff_1.rst`); bench figures from the sign-off's bench
+check on the same RTL; model-check figures from `runs/views.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, core | 1,125 MHz at SS with OCV | placed WNS +7.6 ps, TNS 0 (ideal clocks) | place 2 |
-| Hold | at SS and FF, 8 ps uncertainty | placed +16.6 ps (SS), +1.0 ps (FF), before repair | place 2 |
+| Clock, core | 1,125 MHz at SS with OCV | setup slack +24.6 ps at SS, TNS 0 | sign-off `slack` |
+| Hold | at SS and FF, 8 ps uncertainty | +24.5 ps at SS, +5.8 ps at FF | sign-off `slack` |
 | Image period x lanes | at most 6,400 cycles | 1,327 x 4 = 5,308 | bench `workload` |
 | Latency, no conflicts | at most 16 cycles | 13 | bench `latency` |
 | Sampling time S (cycle model) | plan: about 1,391 at 4 lanes | 1,400 mean, 1,429 worst image | `runs/cycle_model.rst` |
-| Cells | about 50,000 placed | 40,327 synthesized, 43,145 placed (taps aside), at LANES = 4 | `make synth`, place 2 |
-| Utilization | 52% at the first floorplan | 52.1% at floorplan, 55.8% placed, over the L | place 2 |
-| Outline | L, 1.6:1, notch 30% x 35% | die 214.4 x 133.9 um, notch 64.3 x 47.0 um | place 2 |
-| Clock tree: insertion, skew | at most 350 ps, within 80 ps | not built yet | |
-| SLVT share | at most 35% of cells | 10.2% after synthesis (4,102 of 40,327) | `make synth` |
-| Routing layers | signals through M7, M8 and M9 for power | set in the flow; not routed yet | |
-| IR drop | within 2% per rail | not run yet | |
-| Macro models | SS, TT and FF Liberty within 10 ps; abutted pair | not written yet | |
+| Cells | about 50,000 placed | 48,529 placed, 40,450 synthesized, at LANES = 4 | sign-off `placement`, `size` |
+| Utilization | 52% at the first floorplan | 52.1% at floorplan, 57.7% routed, over the L (51.5% over the bounding box) | `make check_floorplan`, sign-off |
+| Outline | L, 1.6:1, notch 30% x 35% | die 214.5 x 134.2 um, notch 64.4 x 47.0 um | sign-off, `runs/route_4.rst` |
+| Clock tree | insertion at most 350 ps, skew within 80 ps | clk 224.9 ps and 28.4 ps at SS; ring_clk 75.3 ps and 2.4 ps | `make check_clock_tree` |
+| Pass-through registers | one branch, within 15 ps | 2.3 ps (coordinate), 0.9 ps (ring) | `make check_clock_tree` |
+| SLVT share | at most 35% of cells | 5.5%; flops and clock cells all LVT | `make check_vt` |
+| Routing layers | signals through M7, M8 and M9 for power | signals on M2 to M7, 0 router violations | sign-off `routing`, floorplan check |
+| IR drop | within 2% per rail | 3.69% VDD, 2.46% VSS (open) | sign-off `ir` |
+| DRC | no class beyond a stock block's | 129 markers in 2 rules of the grid (open) | sign-off `drc` |
+| Power | | 59.0 mW, estimate (typical-only SRAM views) | sign-off `power` |
+| Model timing | views within 10 ps of the layout | TT and FF within 10 ps; SS off by 13.3 ps on 18 arcs (open) | `make check_model_timing` |
+| Abutted pair | setup and hold at SS and FF | worst hold +93.9 ps (FF), worst setup +230.6 ps (SS) | `make check_abutted_pair` |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.2% branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 100% of control | sign-off `mutants` |
 
 `LANES` is 4. Synthesized cell counts were 38,105 at three lanes, 40,381 at
 four, 43,671 at five and 45,803 at six. Only three and four lanes can meet
@@ -53,26 +61,37 @@ the estimate; it is reported, not padded.
 ## What is closed and what is open
 
 Closed:
-- Specification, interface description and the review table
-  (`doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst`).
+- Specification, interface description, integration notes and the review
+  table (`doc/`), with the protocol's rules from the Murphi models.
 - Bit-exact reference model with its vector generator and a cycle model of
   the sampling (`model/`, `tests/cases/`).
-- Full RTL at four lanes, and a top-level testbench of ten runs that passes
-  the sign-off bench check (`tb/`, `doc/verification.rst`).
-- Constraints by mode, synthesis, equivalence of the synthesized and placed
-  netlists with the RTL, and the flow through detailed placement on the
-  designed L floorplan with scan chains stitched.
+- Full RTL at four lanes and a top-level testbench of ten runs; coverage and
+  mutants pass.
+- Constraints by mode, synthesis, equivalence, and the flow through clock
+  tree, routing and GDS on the designed L floorplan with 16 scan chains.
+- In the first whole sign-off: timing in both modes at every corner, clocks,
+  electrical, LVS, routing, equivalence, gate simulation and the rest of the
+  23 checks that pass.
+- The project's own checks: scan shift through every chain, four-state
+  reset simulation, Vt mix, clock tree, floorplan rules, and the abutted
+  pair.
 
-Open:
-- Clock tree, routing, GDS, hand-off views and the whole sign-off.
-- Mutants and coverage in CI.
-- The project's own checks for clock insertion and skew, IR drop, the scan
-  shift simulation, the four-state reset simulation, and both macro model
-  checks.
+Open (`signoff/pending`):
+- Static IR drop, 3.69% on VDD and 2.46% on VSS against 2%, worst at the
+  SRAMs.
+- DRC: 114 markers of M6.W.2 and 15 of V7.M7.EN.1 in the power grid.
+- The SS view's port timing differs from OpenSTA's timing of the layout by
+  up to 13.3 ps on 18 coordinate input arcs (limit 10 ps).
+- The sign-off record (`runs/signoff.csv`) is written once those close.
 - Registration of a dim image shifted by 4 pixels lands on a wrong peak
   (listed as a known miss in the model's checks).
-- The scan stitching script stopped on one experimental netlist with a chain
-  of only synchronizer first stages (`runs/synthesis_margin.rst`).
+- Two mutants survive (an age-compare bit of the bank arbiter and one lane's
+  free flag); they need sharper tests.
+- One copy is simulated; synchronizer skew in the reset handshakes is not
+  exercised by simulation.
+- The RTL is not yet frozen.
+
+Flat timing across a hierarchy does not apply: the block is one level.
 
 ## Layout of the repository
 
@@ -84,7 +103,7 @@ Open:
 | `tests/cases/` | generated vectors (by `python3 model/gen_cases.py`) |
 | `protocol/` | Murphi models of the sampling protocol (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, pins, macros, power grid, scan and placement scripts |
+| `flow/` | floorplan, pins, macros, power grid, scan, placement, clock tree, routing and view scripts |
 | `scripts/` | the project's own layout checks |
 | `signoff/` | sign-off configuration and locked limits |
 | `tools/` | everything that names the team's tools |
@@ -104,8 +123,11 @@ needs the Debian package `rumur`.
 | Command | Does |
 |---|---|
 | `bash .ci/run` | the test command: model checks and `make ci` |
-| `make ci` | bench in sign-off, synthesis, placement through detailed placement, equivalence, early sign-off, floorplan check |
-| `make bench` | `signoff run signoff/cie.toml --only lock,design,bench` |
+| `make ci` | bench, coverage and mutants in sign-off, synthesis, placement, equivalence, early sign-off, floorplan, scan, Vt and reset checks |
+| `make gds` | the flow to the routed, filled layout and its GDS in `build/cie/final` |
+| `make signoff` | rebuild to GDS, the whole sign-off, then the project's own checks |
+| `make views` | Liberty views at SS, TT and FF and the LEF abstract |
+| `make bench` | `signoff run signoff/cie.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `make lanes` | synthesis, and cell counts at three to six lanes |
 | `make place`, `make picture` | the flow through detailed placement, and the picture |
 | `make model` | the Murphi model checks, outside CI |
