@@ -89,7 +89,21 @@ Open (`signoff/pending`):
   free flag); they need sharper tests.
 - One copy is simulated; synchronizer skew in the reset handshakes is not
   exercised by simulation.
-- The RTL is not yet frozen.
+
+## RTL freeze
+
+The RTL is frozen at commit `3794810`, the last commit that changed `rtl/`.
+Later RTL changes need a reason from a report, a review or a failing test,
+and are listed here. The outline is frozen with it:
+
+| Item | Value |
+|---|---|
+| Die polygon (um) | (0, 0) (0, 134.190) (150.120, 134.190) (150.120, 87.210) (214.488, 87.210) (214.488, 0) |
+| Bounding box | 214.488 x 134.190 um, width to height 1.60 |
+| Notch | 64.368 x 46.980 um (30.0% of the width, 35.0% of the height) |
+| Die area over the L | 25,758 um2 |
+| Core | the die less 1.08 um on every side; 25,010 um2 over the L |
+| Utilization | sized to 52% from the synthesized netlist's cells and the macros; 54.8% at the floorplan with scan flops, 57.7% routed |
 
 Flat timing across a hierarchy does not apply: the block is one level.
 
