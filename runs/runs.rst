@@ -95,5 +95,15 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0
      - 7,143 (57.0% over the L)
      - ``route_4.rst``
+   * - sign-off 1
+     - ``0a1159d``
+     - GDS, whole sign-off
+     - +24.6 (sign-off)
+     - 0
+     - +5.8 (FF, sign-off)
+     - 0
+     - 129 (deck), 0 (router)
+     - 7,286 (48,529 cells)
+     - ``signoff_1.rst``, ``views.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.
