@@ -245,3 +245,19 @@ drawn over all modules and all of those in control logic. Two survived:
 
 Neither changes a result value or the order, so only a test of the grant
 order or of dispatch timing can catch them. Both are listed as open.
+
+Protocol counterexamples
+------------------------
+
+The two counterexamples of the protocol models are covered as follows:
+
+- An empty image's end mark admitted before the image is loaded: every run
+  checks that an image's ``res_last`` comes only after its last pixel beat
+  was taken. The ``edges`` run offers an empty image's end mark while the
+  image loads. With the coordinate input changed to admit end-only beats
+  at once, ``edges`` fails with "image 0: res_last before its last pixel
+  beat was taken"; with the RTL as it is, it passes.
+- A lane that never promotes its next entry: such a lane would hold its
+  entry for ever, which stops retirement, and every run that samples
+  (``workload`` first) would stop on its watchdog or on stuck traffic. No
+  run was made with that fault put in.

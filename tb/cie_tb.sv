@@ -814,6 +814,12 @@ module cie_tb;
       if (tag >= 0 && int'(item.tag) != tag) begin
         fail($sformatf("res_last of image %0d on a beat of image %0d", item.tag, tag));
       end
+      // An image's end is sampled only once the image is loaded, so its
+      // res_last never comes before its last pixel beat (an empty image's
+      // end mark admitted early would free its half while it loads).
+      if (!tag_loaded[item.tag]) begin
+        fail($sformatf("image %0d: res_last before its last pixel beat was taken", item.tag));
+      end
       image_end_cycles.push_back(cycle);
       images_done = images_done + 1;
       images_ended = images_ended + 1;
