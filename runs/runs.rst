@@ -105,5 +105,15 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 129 (deck), 0 (router)
      - 7,286 (48,529 cells)
      - ``signoff_1.rst``, ``views.rst``
+   * - grid 1
+     - as sign-off 1
+     - GDS
+     - +26.4 (+30.6)
+     - 0 (0)
+     - +11.9 (+11.9), FF
+     - 11
+     - 0
+     - 7,352
+     - ``grid_1.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.
