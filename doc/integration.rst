@@ -54,13 +54,20 @@ Power
 The supply pins are the M9 straps of the block's mesh (1.6 um wide, on a
 21.6 um pitch), for VDD and VSS. The chip connects its M9 or bump layer to
 them. The specification allows 2% of static drop per rail for the whole
-chip, shared between the levels; the block's own figure will be given here
-once the sign-off's drop check has run on the routed block.
+chip, shared between the levels. Fed at its own M9 pins, the block drops
+1.01% on VDD (7.0 mV) and 0.67% on VSS with 59.2 mW (sign-off 2; an
+estimate, since the SRAMs have typical views only), so the chip's grid
+above it has 0.99% of VDD left.
 
 Timing at the ports
 -------------------
 
 The block is closed with 310 ps outside for the coordinate ports (the
 abutted neighbour), 440 ps for the south ports and 4 ns for the ring ports,
-counted from the mean clock arrival at the block's registers. The Liberty
-views and the abutted-pair check are still to be written.
+counted from the mean clock arrival at the block's registers. ``make
+views`` writes Liberty views at SS, TT and FF and the LEF abstract into
+``build/views``. The abstract gives the L as an OVERLAP polygon, which needs
+an OVERLAP layer in the chip's technology LEF. Two abutted copies timed
+from the views alone meet setup and hold at SS and FF with at least 97 ps
+of hold slack. The SS view is up to 15.3 ps pessimistic on some input
+arcs against the extracted layout (see the README).

@@ -115,5 +115,15 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0
      - 7,352
      - ``grid_1.rst``
+   * - sign-off 2
+     - ``e924eca``
+     - GDS, whole sign-off: PASS
+     - +30.6 (sign-off)
+     - 0
+     - +11.9 (FF, sign-off)
+     - 0
+     - 0 (deck), 0 (router)
+     - 7,352 (49,055 cells)
+     - ``signoff_2.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.

@@ -18,37 +18,37 @@ pixel banks along the north edge against the notch wall, the four 256x32
 macros stacked two high west of them, and the notch cut out of the
 north-east corner. The routed layout is in `runs/cie_routed.png`.
 
-**Status: not signed off.** The block is routed to GDS and the whole
-sign-off has run once (`runs/signoff_1.rst`): 23 checks pass, and the
-static IR drop and 129 DRC markers in the power grid are open, with the SS
-view's port timing (13.3 ps against a 10 ps limit). The open items are in
-`signoff/pending`.
+**Status: not signed off.** The whole sign-off gives SIGNOFF PASS on the
+routed layout (`runs/signoff_2.rst`), but one of the project's own checks
+fails: the SS view's port timing differs from the extracted layout by up
+to 15.3 ps against a 10 ps limit (`signoff/pending`).
 
 ## Targets and results
 
-Sign-off figures come from the first whole run on the layout of commit
-`0a1159d` (`runs/signoff_1.rst`); bench figures from the sign-off's bench
-check on the same RTL; model-check figures from `runs/views.rst`.
+Sign-off figures come from the whole run of `runs/signoff_2.rst` (flow at
+commit `e924eca`, RTL frozen at `3794810`; recorded in `runs/signoff.csv`);
+bench figures from the same run's bench check; the project's own checks
+from `make project_checks` on the same layout.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, core | 1,125 MHz at SS with OCV | setup slack +24.6 ps at SS, TNS 0 | sign-off `slack` |
-| Hold | at SS and FF, 8 ps uncertainty | +24.5 ps at SS, +5.8 ps at FF | sign-off `slack` |
+| Clock, core | 1,125 MHz at SS with OCV | setup slack +30.6 ps at SS, TNS 0 | sign-off `slack` |
+| Hold | at SS and FF, 8 ps uncertainty | +33.2 ps at SS, +11.9 ps at FF | sign-off `slack` |
 | Image period x lanes | at most 6,400 cycles | 1,327 x 4 = 5,308 | bench `workload` |
 | Latency, no conflicts | at most 16 cycles | 13 | bench `latency` |
 | Sampling time S (cycle model) | plan: about 1,391 at 4 lanes | 1,400 mean, 1,429 worst image | `runs/cycle_model.rst` |
-| Cells | about 50,000 placed | 48,529 placed, 40,450 synthesized, at LANES = 4 | sign-off `placement`, `size` |
-| Utilization | 52% at the first floorplan | 52.1% at floorplan, 57.7% routed, over the L (51.5% over the bounding box) | `make check_floorplan`, sign-off |
-| Outline | L, 1.6:1, notch 30% x 35% | die 214.5 x 134.2 um, notch 64.4 x 47.0 um | sign-off, `runs/route_4.rst` |
-| Clock tree | insertion at most 350 ps, skew within 80 ps | clk 224.9 ps and 28.4 ps at SS; ring_clk 75.3 ps and 2.4 ps | `make check_clock_tree` |
-| Pass-through registers | one branch, within 15 ps | 2.3 ps (coordinate), 0.9 ps (ring) | `make check_clock_tree` |
-| SLVT share | at most 35% of cells | 5.5%; flops and clock cells all LVT | `make check_vt` |
+| Cells | about 50,000 placed | 49,055 placed, 40,450 synthesized, at LANES = 4 | sign-off `placement`, `size` |
+| Utilization | 52% at the first floorplan | 52% sized from synthesis, 58.0% routed over the L (51.7% over the bounding box) | `make check_floorplan`, sign-off |
+| Outline | L, 1.6:1, notch 30% x 35% | die 214.5 x 134.2 um, notch 64.4 x 47.0 um | see "RTL freeze" |
+| Clock tree | insertion at most 350 ps, skew within 80 ps | clk 234.7 ps and 32.7 ps at SS; ring_clk 76.4 ps and 1.6 ps | `make check_clock_tree` |
+| Pass-through registers | one branch, within 15 ps | within 2.3 ps (coordinate), 0.9 ps (ring) in route 4 | `make check_clock_tree` |
+| SLVT share | at most 35% of cells | 6.9%; flops and clock cells all LVT | `make check_vt` |
 | Routing layers | signals through M7, M8 and M9 for power | signals on M2 to M7, 0 router violations | sign-off `routing`, floorplan check |
-| IR drop | within 2% per rail | 3.69% VDD, 2.46% VSS (open) | sign-off `ir` |
-| DRC | no class beyond a stock block's | 129 markers in 2 rules of the grid (open) | sign-off `drc` |
-| Power | | 59.0 mW, estimate (typical-only SRAM views) | sign-off `power` |
-| Model timing | views within 10 ps of the layout | TT and FF within 10 ps; SS off by 13.3 ps on 18 arcs (open) | `make check_model_timing` |
-| Abutted pair | setup and hold at SS and FF | worst hold +93.9 ps (FF), worst setup +230.6 ps (SS) | `make check_abutted_pair` |
+| IR drop | within 2% per rail | 1.01% VDD (7.0 mV), 0.67% VSS, estimate | sign-off `ir` |
+| DRC, LVS | no class beyond a stock block's | 0 markers outside the stock rules; LVS clean | sign-off `drc`, `lvs` |
+| Power | | 59.2 mW, estimate (typical-only SRAM views) | sign-off `power` |
+| Model timing | views within 10 ps of the layout | FF within 10 ps; SS 21 arcs off, up to 15.3 ps; TT 2 arcs (open) | `make check_model_timing` |
+| Abutted pair | setup and hold at SS and FF, 20 ps hold margin | worst hold +97.6 ps (FF), worst setup +240.2 ps (SS) | `make check_abutted_pair` |
 | Coverage | 90% of lines and branches | 99.3% lines, 98.2% branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 100% of control | sign-off `mutants` |
 
@@ -69,26 +69,26 @@ Closed:
   mutants pass.
 - Constraints by mode, synthesis, equivalence, and the flow through clock
   tree, routing and GDS on the designed L floorplan with 16 scan chains.
-- In the first whole sign-off: timing in both modes at every corner, clocks,
-  electrical, LVS, routing, equivalence, gate simulation and the rest of the
-  23 checks that pass.
+- The whole sign-off: SIGNOFF PASS on the routed layout, all 28 checks.
 - The project's own checks: scan shift through every chain, four-state
   reset simulation, Vt mix, clock tree, floorplan rules, and the abutted
   pair.
 
 Open (`signoff/pending`):
-- Static IR drop, 3.69% on VDD and 2.46% on VSS against 2%, worst at the
-  SRAMs.
-- DRC: 114 markers of M6.W.2 and 15 of V7.M7.EN.1 in the power grid.
-- The SS view's port timing differs from OpenSTA's timing of the layout by
-  up to 13.3 ps on 18 coordinate input arcs (limit 10 ps).
-- The sign-off record (`runs/signoff.csv`) is written once those close.
+- The SS view's port timing differs from OpenSTA's timing of the extracted
+  layout by up to 15.3 ps on 21 input arcs, and the TT view on 2 (limit
+  10 ps). The views' writer counts about 12 ps more where a cell has two
+  inputs on one net.
 - Registration of a dim image shifted by 4 pixels lands on a wrong peak
   (listed as a known miss in the model's checks).
 - Two mutants survive (an age-compare bit of the bank arbiter and one lane's
   free flag); they need sharper tests.
 - One copy is simulated; synchronizer skew in the reset handshakes is not
   exercised by simulation.
+- The LEF's L outline uses an OVERLAP layer, which the platform's technology
+  LEF leaves out; a chip flow must define it to see the L.
+
+Flat timing across a hierarchy does not apply: the block is one level.
 
 ## RTL freeze
 
@@ -104,8 +104,6 @@ and are listed here. The outline is frozen with it:
 | Die area over the L | 25,758 um2 |
 | Core | the die less 1.08 um on every side; 25,010 um2 over the L |
 | Utilization | sized to 52% from the synthesized netlist's cells and the macros; 54.8% at the floorplan with scan flops, 57.7% routed |
-
-Flat timing across a hierarchy does not apply: the block is one level.
 
 ## Layout of the repository
 
