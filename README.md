@@ -11,12 +11,12 @@ SS (0.63 V, 100 C) with 5% OCV, in an L-shaped outline. The chip places four
 copies abutted west to east; the coordinate stream and the register ring pass
 through each copy.
 
-![Placed layout](runs/cie_placed.png)
+![Routed layout](runs/cie_routed.png)
 
-The placement picture shows cell density over the L-shaped die: the four
-pixel banks along the north edge against the notch wall, the four 256x32
-macros stacked two high west of them, and the notch cut out of the
-north-east corner. The routed layout is in `runs/cie_routed.png`.
+The picture shows the routed L-shaped block: the four pixel banks along the
+north edge against the notch wall, the four 256x32 macros stacked two high
+west of them, and the notch cut out of the north-east corner. The placement
+density map is in `runs/cie_placed.png`.
 
 **Status: not signed off.** The whole sign-off gives SIGNOFF PASS on the
 routed layout (`runs/signoff_2.rst`), but one of the project's own checks
