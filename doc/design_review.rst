@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in
 it, working concrete cases through it. A second round of cases came from a
 later reading of the plan and the requirements. Each fault that was shown
 is listed here with the fix that the specification now carries and the test
-or run that covers it. The status column says whether that test or run has
-been seen to pass; see ``runs/`` and the README for the figures.
+or run that covers it. Every bench run named here passes in the sign-off's
+bench check, and the layout checks named here pass on the routed block;
+``runs/`` and the README give the figures.
 
 First review
 ------------
@@ -95,8 +96,8 @@ First review
      - Port buffers and hold cells are allowed; west input and east output
        registers of each pass-through share one clock branch within 15 ps;
        at least 20 ps of hold slack in the pair check.
-     - the abutted-pair model check at SS and FF; the clock script's report
-       of the port registers' latencies
+     - the abutted-pair model check at SS and FF (worst hold +97.6 ps at FF);
+       the clock check's pass-through spread (2.3 ps)
    * - R9
      - The macro row of the first plan was 144.3 um in a 147.7 um west arm,
        leaving 3.4 um for halos and five gaps.
