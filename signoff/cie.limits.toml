@@ -87,3 +87,10 @@ max = 6400
 [[goal]]
 figure = "bench_latency_cycles"     # coordinate accepted to intensity out, no conflicts
 max = 16
+
+# OUTLINE, FIXED AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"             # bounding box of the L: 214.488 x 134.190 um at 52% utilization
+min = 28700
+max = 28800
