@@ -37,13 +37,18 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # FLOORPLAN
-# Outline: cells and macros over the L-shaped core in percent, width over
-# height of the bounding box, the north-east notch as shares of width and
-# height, and the die-to-core margin in um (20 sites, 4 rows).
+# The outline was frozen with the RTL, from the synthesized netlist at 52%
+# utilization over the L, width over height 1.6 and a notch of 0.30 by 0.35
+# of the box. It is now given as fixed figures in um: the die box, the
+# north-east notch cut out of it, and the die-to-core margin (20 sites,
+# 4 rows). The floorplan takes them as they are and only reports the
+# utilization that they give.
+export CIE_DIE_SIZE = 214.488 134.190
+export CIE_NOTCH_SIZE = 64.368 46.980
+export CIE_CORE_MARGIN = 1.08
 export CIE_UTILIZATION = 52
 export CIE_ASPECT_RATIO = 1.6
 export CIE_NOTCH = 0.30 0.35
-export CIE_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 
 # Pin pitch in um, 10 tracks of M4 and of M5

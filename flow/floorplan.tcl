@@ -14,25 +14,17 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is an L: a box of width over height r with the north-east notch
-# (nx W by ny H) cut out. The core follows the die at the margin m on every
-# edge, notch walls included, so its area is
-#   (W - 2m)(H - 2m) - nx W ny H  with W = r H,
-# which is solved for H at the target utilization. Given a polygon die, the
-# router cuts the rows at the notch and keeps every layer out of it, the
-# supply grid included.
-set ratio $::env(CIE_ASPECT_RATIO)
-lassign $::env(CIE_NOTCH) notch_x notch_y
+# The die is an L, the box with its north-east notch cut out, at the
+# figures frozen with the RTL. The core follows the die at the margin on
+# every edge, notch walls included. Given a polygon die, the router cuts
+# the rows at the notch and keeps every layer out of it, the supply grid
+# included.
+lassign $::env(CIE_DIE_SIZE) die_width die_height
+lassign $::env(CIE_NOTCH_SIZE) notch_width notch_height
 set margin $::env(CIE_CORE_MARGIN)
-set target [expr {($cell_area + $macro_area) / ($::env(CIE_UTILIZATION) / 100.0)}]
 
-set a [expr {$ratio - $notch_x * $notch_y * $ratio}]
-set b [expr {-2.0 * $margin * ($ratio + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $target}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set width [expr {$ratio * $height}]
-
-# Core sizes are whole sites and rows, so the rows fill the L exactly.
+# The frozen figures must fall on whole sites and rows, so the rows fill
+# the L exactly.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
@@ -41,15 +33,17 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
+proc whole_steps {value step} {
+  return [expr {abs($value / $step - round($value / $step)) < 1e-6}]
 }
-set core_width [snap [expr {$width - 2.0 * $margin}] $site_width]
-set core_height [snap [expr {$height - 2.0 * $margin}] $row_height]
-set notch_width [snap [expr {$notch_x * $width}] $site_width]
-set notch_height [snap [expr {$notch_y * $height}] $row_height]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
+foreach {value step what} [list $core_width $site_width "core width" $notch_width $site_width "notch width" \
+                             $core_height $row_height "core height" $notch_height $row_height "notch height"] {
+  if {![whole_steps $value $step]} {
+    error "Floorplan: the $what of $value um is not a whole number of steps of $step um"
+  }
+}
 
 set die_x1 [expr {$die_width - $notch_width}]
 set die_y1 [expr {$die_height - $notch_height}]
@@ -70,5 +64,5 @@ set core_area [expr {$core_width * $core_height - $notch_width * $notch_height}]
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "Floorplan: die box %.3f x %.3f um, notch %.3f x %.3f um" \
   $die_width $die_height $notch_width $notch_height]
-puts [format "Floorplan: core L %.1f um2, utilization %.1f %%" \
-  $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts [format "Floorplan: core L %.1f um2, utilization %.1f %% (%.0f %% at the freeze)" \
+  $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $::env(CIE_UTILIZATION)]

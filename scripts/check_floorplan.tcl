@@ -28,6 +28,10 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+proc format_list {values} {
+  return [join [lmap value $values {format %.3f $value}] " "]
+}
+
 set failures 0
 set checks 0
 proc check {passed message} {
@@ -88,6 +92,21 @@ puts [format "Notch of the die %.3f x %.3f um from (%.3f %.3f), of the core from
   [um $notch_y] [um $core_notch_x] [um $core_notch_y]]
 
 check [expr {[llength [[$block getDieAreaPolygon] getPoints]] == 6}] "the die is a polygon of six corners"
+
+# The outline frozen with the RTL, in um: die box and north-east notch.
+# These figures stand here on their own, so that a changed setting fails.
+set frozen_die {0 0 214.488 134.190}
+set frozen_notch {150.120 87.210 214.488 134.190}
+set placed_die [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set placed_notch [list [um $notch_x] [um $notch_y] [um [$die xMax]] [um [$die yMax]]]
+set same_outline 1
+foreach placed [concat $placed_die $placed_notch] frozen [concat $frozen_die $frozen_notch] {
+  if {abs($placed - $frozen) > 0.0005} {
+    set same_outline 0
+  }
+}
+check $same_outline [concat "the die is the frozen L: box ($frozen_die), notch ($frozen_notch) um;" \
+  "placed box ([format_list $placed_die]), notch ([format_list $placed_notch])"]
 check [expr {abs(double($die_width) / $die_height - [setting CIE_ASPECT_RATIO]) < 0.02}] \
   "the bounding box has width over height [setting CIE_ASPECT_RATIO]"
 check [expr {abs(double([$die xMax] - $notch_x) / $die_width - $notch_share_x) < 0.01 &&
