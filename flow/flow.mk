@@ -5,7 +5,8 @@ include $(PD_ROOT)/tools/pnr.mk
 endif
 
 # SETTINGS
-PD_NETLIST ?= build/cie/synth/cie.v
+PD_SYNTH_NETLIST ?= build/cie/synth/cie.v
+PD_NETLIST ?= build/cie/reduced/cie.v
 PD_SDC ?= constraints/cie_func.sdc
 PD_WORK ?= build/cie/orfs
 PD_PICTURE ?= runs/cie_placed.png
@@ -30,6 +31,30 @@ PD_ORFS = $(MAKE) --no-print-directory -f $(PD_FLOW_HOME)/Makefile \
   CIE_NETLIST=$(abspath $(PD_NETLIST)) \
   CIE_SDC=$(abspath $(PD_SDC))
 
+# GATES WITH INPUTS ON ONE NET
+# Synthesis ties inputs of wide AND-OR gates together (an AO32 with A2 and
+# A3 on one net), and the views' writer times such a gate slower than the
+# sign-off timer does. Each one is rewritten as the smallest gate of its Vt
+# flavour with the same function of its distinct nets. The equivalence
+# check of the placed netlist covers the rewrite.
+PD_REDUCE_LIB_DIR = $(PD_FLOW_HOME)/platforms/asap7/lib/NLDM
+PD_REDUCE_LIBS = $(foreach vt,R L SL,$(addprefix $(PD_REDUCE_LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz))
+PD_REDUCE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
+
+$(PD_SUMS)/reduce.sum: pd_always
+	@[ -f $(PD_SYNTH_NETLIST) ] || { echo "reduce: no netlist $(PD_SYNTH_NETLIST) (make synth)"; exit 1; }
+	$(call pd_checksum, sha256sum $(PD_SYNTH_NETLIST) $(PD_ROOT)/flow/reduce_inputs.py $(PD_REDUCE_LIBS); \
+	  echo '$(PD_REDUCE_DONT_USE)')
+
+build/cie/reduced/cie.v: $(PD_SUMS)/reduce.sum
+	@mkdir -p $(@D)
+	python3 $(PD_ROOT)/flow/reduce_inputs.py $(addprefix --lib ,$(PD_REDUCE_LIBS)) \
+	  $(foreach pattern,$(PD_REDUCE_DONT_USE),--dont-use '$(pattern)') \
+	  --in $(PD_SYNTH_NETLIST) --out $@.new --report $(@D)/reduce.rpt
+	@mv -f $@.new $@
+
 # INPUT CHECKSUMS
 # A stage runs again only when the checksum of its inputs changes: its
 # scripts, its own sections of flow/config.mk, the router's version and
@@ -48,7 +73,7 @@ endef
 .PHONY: pd_always
 pd_always:
 
-$(PD_SUMS)/floorplan.sum: pd_always
+$(PD_SUMS)/floorplan.sum: $(PD_NETLIST) pd_always
 	@[ -f $(PD_NETLIST) ] || { echo "floorplan: no netlist $(PD_NETLIST) (make synth)"; exit 1; }
 	$(call pd_checksum, sha256sum $(PD_NETLIST) $(PD_SDC) \
 	  $(addprefix $(PD_ROOT)/flow/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl); \
