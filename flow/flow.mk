@@ -11,6 +11,7 @@ PD_SDC ?= constraints/cie_func.sdc
 PD_WORK ?= build/cie/orfs
 PD_PICTURE ?= runs/cie_placed.png
 PD_ROUTED_PICTURE ?= runs/cie_routed.png
+PD_FLOORPLAN_PICTURE ?= runs/cie_floorplan.png
 PD_FINAL ?= build/cie/final
 PD_THREADS ?= 4
 OPENROAD ?= openroad
@@ -116,6 +117,9 @@ $(PD_SUMS)/gds.sum: $(PD_RESULTS)/6_final.def pd_always
 	$(call pd_checksum, sha256sum $(PD_RESULTS)/6_final.def; \
 	  $(pd_common); $(call pd_section,FINISHING))
 
+$(PD_SUMS)/floorplan_picture.sum: $(PD_RESULTS)/6_final.def pd_always
+	$(call pd_checksum, sha256sum $(PD_RESULTS)/6_final.def $(PD_ROOT)/flow/picture_floorplan.py)
+
 $(PD_SUMS)/routed_picture.sum: $(PD_RESULTS)/6_final.def pd_always
 	$(call pd_checksum, sha256sum $(PD_RESULTS)/6_final.def $(PD_ROOT)/flow/picture_routed.tcl)
 
@@ -125,7 +129,7 @@ $(PD_SUMS)/routed_picture.sum: $(PD_RESULTS)/6_final.def pd_always
 pd_save_def = $(PD_ORFS) run RUN_SCRIPT=$(PD_ROOT)/flow/save_def.tcl RUN_LOG_NAME_STEM=$(1)_def \
   CIE_DB=$(abspath $(PD_RESULTS))/$(1).odb CIE_DEF=$(abspath $(PD_RESULTS))/$(1).def $(2)
 
-.PHONY: floorplan place_global place picture picture_routed check_floorplan
+.PHONY: floorplan place_global place picture picture_routed picture_floorplan check_floorplan
 
 floorplan: $(PD_RESULTS)/2_floorplan.def
 
@@ -207,6 +211,19 @@ $(PD_PICTURE): $(PD_SUMS)/picture.sum
 	QT_QPA_PLATFORM=offscreen $(PD_ORFS) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
 	  RUN_SCRIPT=$(PD_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  CIE_DEF=$(abspath $(PD_RESULTS))/3_place.def CIE_PICTURE=$(abspath $@)
+
+# The floorplan as the README shows it: outline, notch, macros by name,
+# cells and pins by interface, without wiring.
+PD_LEF_DIR = $(PD_FLOW_HOME)/platforms/asap7/lef
+PD_PICTURE_LEFS = $(addprefix $(PD_LEF_DIR)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_256x32.lef)
+
+picture_floorplan: $(PD_FLOORPLAN_PICTURE)
+
+$(PD_FLOORPLAN_PICTURE): $(PD_SUMS)/floorplan_picture.sum
+	@mkdir -p $(@D)
+	python3 $(PD_ROOT)/flow/picture_floorplan.py --def $(PD_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(PD_PICTURE_LEFS)) --out $@
 
 picture_routed: $(PD_ROUTED_PICTURE)
 
