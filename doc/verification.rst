@@ -204,6 +204,155 @@ gap. With the node fixed to count only a low seen after the port reset,
 all ten runs pass in the sign-off's bench check. The workload gives
 ``image_cycles`` 1,327 at four lanes, and the latency run gives 13 cycles.
 
+Array testbench
+---------------
+
+The array testbench ``cie_array_tb`` (``tb/array/cie_array_tb.sv``, file
+list ``tb/array/cie_array_tb.f``) places four copies as the chip does. Copies
+are numbered 0 to 3 from the west end, and image slots from 0. Copy 0's
+``coord_e_*`` and ``ring_e_*`` drive copy 1's ``coord_w_*`` and
+``ring_w_*``, and so on to copy 3. The bench offers coordinates and ring
+frames at copy 0's west, takes them at copy 3's east, and drives every
+copy's image bus and result sink. All copies share ``clk`` and
+``ring_clk``, and each has its own ``rst_n`` and ``ring_rst_n``. In image
+slot i, copy c loads workload image (i + c) mod 4, so the four copies
+register four different images and sample the same clusters. The bench
+uses the package of the top-level testbench and follows it in its clocks,
+its reset window and its reading of the vectors, so the sampler is checked
+against the model's intensities when the scene is read.
+
+Every copy has its own scoreboards, which follow the beats that the copy
+really takes at its west, not the beats that the bench sent:
+
+- Pass-through, pairing, results and STATUS as in the top-level testbench,
+  for each copy. Every STATUS bit is compared, including the bits that the
+  top-level runs leave open. The bus-error bit must be set when the first
+  beat after a core reset is not a template beat with first set, truncated
+  is also judged on skipped images, and incomplete only on sampled ones.
+- After a core reset, a copy must give no beat at its east until its loader
+  has taken a template beat with first set.
+- Each beat has a serial number that follows it from link to link. At the
+  east end the serials must rise, and every beat offered at the west must
+  leave there or be among the beats lost in a copy's core reset.
+- Each ring node is judged on its own input. A byte must leave two cycles
+  after it enters, with the hop field and read data of the interface
+  description, and a register is written only by a whole frame of six
+  bytes. A node is armed once it has seen ``ring_w_valid`` low at the
+  seventh edge that samples its pin high, or later, and may be armed by a
+  low at the sixth. A frame that began before the node was armed must not
+  leave it. Around a ring reset a frame may be cut or dropped, but never
+  forwarded from its middle.
+
+``make bench_array`` (``tb/array/array.mk``) runs each test with
+``+seed=1`` to ``+seed=3``. A run fails on a ``BENCH FAIL`` line, a
+non-zero exit, a time-out of 300 s or a last line other than
+``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Plusargs
+     - Covers
+     - Review cases
+   * - ``+test=normal``
+     - Every register of every node after reset. The four workload images
+       twice over at full rate, each slot with 2,048 clusters. Four slots
+       of 512 random clusters with random stalls on every stream. A write
+       to the scratch register of each node, then done frames, frames
+       beyond the last copy and frames of the wrong length for every node.
+       Registration off in copy 2 alone for two slots. STATUS and
+       LAST_OFFSET of every copy after each step. It prints
+       ``array_image_cycles``, the largest of the four copies' mean
+       periods between the result ends of slots 2 and 7.
+     - R2
+   * - ``+test=core_reset``
+     - The core of copy 1 is reset after 20 to 420 beats of slot 2 (of
+       six), while it loads slot 3. It must skip to the first image whose
+       template it takes after the reset. The copies east of it must flag
+       the lost beats as incomplete and return the intensities of the beats
+       that they received. Idle resets of copies 1 to 3 then clear their
+       STATUS. Copy 1 is reset once more while its image bus is held, with
+       two beats of the waiting image in its skid buffer. It must sample
+       that image from its third beat.
+     - S1, S3
+   * - ``+test=ring_reset``
+     - Images run on every copy throughout. The ring node of copy 1 is
+       reset at each byte of a write for copy 3, and at the second byte of
+       a CONTROL write for copy 2, which must keep registration on. Its
+       reset is then released from 6 ring cycles before to 8 after three
+       frames (writes for copies 1 and 3, a read of copy 3). Last come
+       frames of the wrong length for every node.
+     - S6
+
+Results
+~~~~~~~
+
+All nine runs pass in the four-state simulator and in Verilator. The
+whole target takes 13 s of wall time with four threads. At full rate the chain of four gives an image period of 1,342
+cycles, against 1,327 for one copy in the workload run. No limit is
+applied to this figure.
+
+.. list-table:: ``+test=core_reset +seed=1``
+   :header-rows: 1
+
+   * - Case
+     - Copy 1
+     - Copies 2 and 3
+     - Copy 0
+   * - Reset in mid-image
+     - 2 beats lost, 2 images skipped, sampling again from slot 4; STATUS
+       skipped and bus error
+     - 1,020 of 1,024 intensities of slot 2; STATUS incomplete
+     - all 1,024 intensities; STATUS clear
+   * - Reset with the skid buffer full
+     - 2 beats lost, slot 6 sampled from its third beat; STATUS incomplete
+     - slot 6 from its third beat; STATUS incomplete
+     - STATUS clear
+
+In the ring reset run, copy 1 cut 5 of the 7 writes for copy 3, which
+took none of them. The CONTROL write reached copy 2 cut, and copy 2 kept
+registration on. Across the release, 8 frames were live at the port of
+copy 1 but had begun before it was armed, and none of them left it.
+Another 5 frames could pass or not under the window above, and each left
+whole or not at all.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each fault went into a copy of the bench or of the RTL in the build
+folder. ``make bench_array`` failed every time:
+
+- The image buses of copies 1 and 2 swapped. Every test failed on
+  intensities.
+- Copy 2's ``coord_w_data`` taken from link 1, and its ``ring_w_data``
+  from link 1, each alone. Every test failed on copy 2's pass-through, or
+  on its ring bytes.
+- The incomplete bit never set. ``core_reset`` failed on the STATUS of
+  copies 1 to 3.
+- No skip after a core reset. ``core_reset`` stopped on stuck traffic, as
+  in review case S1.
+- The coordinate input not waiting for a whole image after a core reset.
+  ``core_reset`` failed on the east beats of copy 1.
+- The ring node armed by the low of its own port reset. ``ring_reset``
+  failed on a forwarded frame tail.
+- Writes executed whatever the frame length. ``normal`` and ``ring_reset``
+  failed on reads of the scratch registers.
+- A missing file list, a file that cannot be read, an unknown test and a
+  bench without its ``BENCH PASS`` line. The target failed on each.
+
+The array runs do not cover the following:
+
+- Skew between copies. Every copy sees the same clock edges, so the
+  abutted timing is left to the abutted-pair model check.
+- Resets of the first and last copies under traffic, both resets of one
+  copy together, and resets of two copies at once.
+- Bus errors and abandoned images in the chain, and configuration changes
+  in any copy but copy 2.
+- Images other than the workload scene, and other lane counts.
+- The image source's own recovery after a core reset. The bench goes on
+  with the image it was sending, so the copy discards the rest of it.
+
 Not covered
 -----------
 
@@ -214,13 +363,14 @@ Not covered
   checked.
 - Other lane counts. The bench does not override ``LANES``, so the runs
   use the default of 4.
-- Chains of copies. One copy is simulated, and its neighbours are the bench.
+- Chains of copies in the top-level runs, which simulate one copy with the
+  bench as its neighbours. The array runs above cover four.
 - Latency under bank conflicts and loader writes, which has no limit in
   the specification. Only the conflict-free latency is bounded.
-- Open points of the specification, which are not compared: the bus-error
-  bit after a core reset in mid-image, the truncated and incomplete bits
-  when beats were skipped after a core reset, and the skipped bit once an
-  image has been abandoned.
+- Open points of the specification, which the top-level runs do not
+  compare: the bus-error bit after a core reset in mid-image, the truncated
+  and incomplete bits when beats were skipped after a core reset, and the
+  skipped bit once an image has been abandoned.
 - Configuration writes close to an image boundary, where either order is
   allowed. The bench holds the image bus while the configuration changes.
 - The age of a STATUS snapshot, which is not measured.
