@@ -101,10 +101,17 @@ export CIE_PASS_THROUGH_RING_CLK = u_ring_node.in_valid* u_ring_node.in_data* \
                                    u_ring_node.ring_e_*
 
 # Repair after the tree runs in POST_CTS_TCL, which reads the SDC again
-# with the tree built. Hold margin in ps, at both corners.
+# with the tree built. Hold margin in ps, at both corners. The SRAMs' data
+# inputs lose up to 8 ps of hold between global routing and extraction,
+# since their wires run down the pin channels, and the block must keep
+# 10 ps at FF for flat timing of the abutted copies. Repair therefore sees
+# a hold uncertainty of 20 ps (the SDC's 8 and 12 more) at the SRAMs' clock
+# pins; the reports and sign-off keep the SDC's 8. A margin of 25 ps on
+# every endpoint instead added 5,000 hold buffers.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+export CIE_MACRO_HOLD_UNCERTAINTY = 20
 
 # ROUTING
 # Global routing capacity cut on the upper horizontal layers (flow/global_route.tcl)

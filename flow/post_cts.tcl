@@ -4,6 +4,13 @@
 # is unset in this step, so the path comes in CIE_SDC.
 set ::clock_tree_built 1
 source $::env(CIE_SDC)
+
+# SRAM HOLD
+# Extra hold uncertainty at the SRAMs' clock pins, for repair only. The
+# written SDC carries it on to global routing; the stage reports take it
+# off again.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+set_clock_uncertainty -hold $::env(CIE_MACRO_HOLD_UNCERTAINTY) $sram_clock_pins
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -3,6 +3,11 @@ set stage $::env(CIE_STAGE)
 load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
 
+# Repair's extra hold uncertainty at the SRAMs' clock pins is taken off,
+# so that the figures hold the SDC's own.
+unset_clock_uncertainty -hold [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] \
+  -filter "name == clk"]
+
 # PARASITICS
 # The tree's step priced clock wires on M5, so its report does too. The
 # final database is read with its extracted SPEF at each corner, since a
