@@ -22,6 +22,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include protocol/model.mk
 -include scripts/checks.mk
+-include flow/handoff.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the sha256 of its inputs, its command line and its

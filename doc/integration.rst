@@ -71,3 +71,54 @@ an OVERLAP layer in the chip's technology LEF. Two abutted copies timed
 from the views alone meet setup and hold at SS and FF with at least 97 ps
 of hold slack. The SS view is up to 15.3 ps pessimistic on some input
 arcs against the extracted layout (see the README).
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=NAME`` collects the block's deliverables in
+``build/handoff``, where ``NAME`` is the run that made the layout as the run
+table gives it. The target stops, and leaves no folder, when an input is
+missing or empty, when the GDS or DEF is not the one the sign-off read, when
+the run record's figures differ from the sign-off report, when the two
+netlists do not hold the same logic cells or when the layout's pins differ
+from the pin order file.
+
+.. list-table:: Hand-off files
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``cie.gds``
+     - Routed and filled layout. The SRAMs are black boxes.
+   * - ``cie.lef``
+     - Abstract with the L outline (see "Timing at the ports")
+   * - ``cie_ss.lib``, ``cie_tt.lib``, ``cie_ff.lib``
+     - Liberty views of the functional mode at SS, TT and FF
+   * - ``cie_shift_ss.lib``, ``cie_shift_ff.lib``
+     - Liberty views of the scan shift mode at SS and FF
+   * - ``cie.v``
+     - Final netlist without taps, fillers and decaps, as timed with the SPEF
+   * - ``cie_physical.v``
+     - Final netlist with every cell, taps, fillers and decaps included, and
+       with the VDD and VSS connections
+   * - ``cie.spef``
+     - Parasitics extracted from the routed layout
+   * - ``cie_func.sdc``, ``cie_shift.sdc``
+     - Integration constraints of the functional and shift modes
+   * - ``pin_order.csv``
+     - Edge, layer and offset of every signal pin
+   * - ``signoff_report.json``, ``signoff.csv``, ``signoff.txt``
+     - Sign-off report, its recorded figures and a summary of its checks and
+       slacks
+   * - ``MANIFEST.txt``
+     - Size and SHA-256 of every file, the commit (marked when the working
+       tree differed from it), the run and the sign-off verdict
+
+The pin order file is the only source of pin placement. The floorplan places
+every port at the edge, layer and offset it gives, and stops on a port that
+is missing or off its tracks. An offset is the pin centre in um, the y
+coordinate on the west and east edges and the x coordinate on the south edge.
+The supply pins are the M9 straps and are not listed. ``make check_pin_order
+PIN_DEF=DEF`` compares the pins of a placed or routed DEF with the file, and
+also checks that every west pin has its east twin at the same offset and
+layer.

@@ -51,8 +51,10 @@ export CIE_ASPECT_RATIO = 1.6
 export CIE_NOTCH = 0.30 0.35
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 
-# Pin pitch in um, 10 tracks of M4 and of M5
+# Pin pitch in um, 10 tracks of M4 and of M5. Every pin's edge, layer and
+# offset come from the pin order file.
 export CIE_PIN_PITCH = 0.48
+export CIE_PIN_ORDER = $(DESIGN_DIR)/pin_order.csv
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl

@@ -77,7 +77,7 @@ pd_always:
 $(PD_SUMS)/floorplan.sum: $(PD_NETLIST) pd_always
 	@[ -f $(PD_NETLIST) ] || { echo "floorplan: no netlist $(PD_NETLIST) (make synth)"; exit 1; }
 	$(call pd_checksum, sha256sum $(PD_NETLIST) $(PD_SDC) \
-	  $(addprefix $(PD_ROOT)/flow/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl); \
+	  $(addprefix $(PD_ROOT)/flow/,floorplan.tcl pins.tcl pin_order.csv scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl); \
 	  $(pd_common); $(call pd_section,FLOORPLAN))
 
 $(PD_SUMS)/place_global.sum: $(PD_RESULTS)/2_floorplan.def pd_always

@@ -6,7 +6,7 @@ CHECK_THREADS := 4
 CHECK_TIMEOUT := 600
 CHECK_PYTHON := python3
 
-.PHONY: check_scan check_reset_x check_vt check_clock_tree
+.PHONY: check_scan check_reset_x check_vt check_clock_tree check_pin_order
 
 need_flow_home = @[ -n "$(FLOW_HOME)" ] && [ -d "$(FLOW_HOME)/platforms/asap7" ] || { echo "$@: FLOW_HOME names no flow scripts with the asap7 platform"; exit 1; }
 need_file = @[ -n "$(1)" ] && [ -f "$(1)" ] || { echo "$@: input '$(1)' is missing"; exit 1; }
@@ -150,3 +150,18 @@ ifneq ($(strip $(CLOCK_SPEF)),)
 	@cp $(CLOCK_SPEF) $(CLOCK_INPUT).spef
 endif
 	@failed=0; $(foreach mode,$(CLOCK_MODES),$(call clock_tree_run,$(mode))) exit $$failed
+
+# PIN ORDER
+# The pins of a placed or routed DEF against the pin order file, by edge,
+# layer and offset. The supply pins are the grid's M9 straps and are not
+# in the file. Seen to fail on a copy of the routed DEF with clk moved one
+# pitch east:
+#   sed '/- clk + NET/,/FIXED/ s/( 107244 42 )/( 107724 42 )/' build/cie/final/cie.def > build/checks/clk_moved.def
+#   make check_pin_order PIN_DEF=build/checks/clk_moved.def
+PIN_DEF ?= build/cie/final/cie.def
+PIN_ORDER := flow/pin_order.csv
+
+check_pin_order:
+	$(call need_file,$(PIN_DEF))
+	$(call need_file,$(PIN_ORDER))
+	@$(CHECK_PYTHON) scripts/check_pin_order.py --def $(PIN_DEF) --order $(PIN_ORDER)
