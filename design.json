@@ -62,6 +62,7 @@
   "plusargs": [
    "+test=workload +lanes=4",
    "+test=latency",
+   "+test=arbitration",
    "+test=backpressure",
    "+test=backpressure +seed=2",
    "+test=edges",

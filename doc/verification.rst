@@ -104,6 +104,23 @@ Runs
        beat must hold four intensities, and a beat must be taken at the
        west and at the east in every cycle.
      - R2, R6
+   * - ``+test=arbitration``
+     - A lone coordinate, then 16 bursts of 12 to 16 coordinates at full
+       rate, each into an empty window, with the offset held at zero by
+       OFFSET_OVERRIDE. The bank sets collide, so two to four lanes ask for
+       one bank in a cycle with entries of different ages. In the first
+       burst, four coordinates that read every bank fill lanes 0 to 2, and
+       lane 3 first asks 8 cycles after the burst's first beat is taken,
+       then loses bank 0 to four older entries before it wins. Every west
+       transfer and every result beat, with its count of intensities and
+       ``res_last``, must come in the cycle that the cycle model of the
+       sampling gives. Result beats are counted from the lone coordinate's
+       beat, so the fixed latency drops out, and with it the one cycle by
+       which the model's results come later than the RTL's.
+       ``model/gen_arbitration.py`` holds the bank sets and writes
+       ``tests/cases/arbitration_*.hex``. The bench sees only the ports, so
+       a wrong grant is caught only where it moves a result beat.
+     - R2
    * - ``+test=backpressure``, ``+test=backpressure +seed=2``
      - Two images with ``coord_e_ready`` toggling every cycle. Then two
        images with random stalls on every stream: ``img_valid`` and
@@ -189,6 +206,14 @@ Each of these faults was put into a copy of the bench, and each was caught:
 
 The ring node's forwarding of frame tails after a ring reset (below) was
 found by the bench itself.
+
+The ``arbitration`` run was tried on two copies of the RTL. With bit 2 of
+lane 3's ``current_age`` inverted in the compare against lane 0's next
+entry, result beats came at the wrong cycle or with the wrong count from the
+fourth burst on, until the run stopped at 25 failures. With ``lane_free[3]``
+inverted, so that lane 3 never takes an entry, three beats of the first and
+fifth bursts did. With its beat file missing, the run fails before it
+starts.
 
 Results
 ~~~~~~~
@@ -367,10 +392,13 @@ Not covered
   bench as its neighbours. The array runs above cover four.
 - Latency under bank conflicts and loader writes, which has no limit in
   the specification. Only the conflict-free latency is bounded.
+- Grant order against the loader's write slot. No image loads during the
+  bursts of the ``arbitration`` run, and the other runs check values and
+  order only.
 - Open points of the specification, which the top-level runs do not
   compare: the bus-error bit after a core reset in mid-image, the truncated
   and incomplete bits when beats were skipped after a core reset, and the
-  skipped bit once an image has been abandoned.
+  skipped bit once an image has been abandoned. The array runs compare them.
 - Configuration writes close to an image boundary, where either order is
   allowed. The bench holds the image bus while the configuration changes.
 - The age of a STATUS snapshot, which is not measured.
@@ -394,7 +422,11 @@ drawn over all modules and all of those in control logic. Two survived:
   only moves dispatch between lanes.
 
 Neither changes a result value or the order, so only a test of the grant
-order or of dispatch timing can catch them. Both are listed as open.
+order or of dispatch timing can catch them. The ``arbitration`` run was
+added for them. With it, the sign-off's bench, coverage and mutant checks
+pass with 99.3% of lines and 98.2% of branches covered, and all 30 mutants
+of the same draw and all 20 in control logic are caught. The
+``arbitration`` run catches both former survivors.
 
 Protocol counterexamples
 ------------------------

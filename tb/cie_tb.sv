@@ -518,6 +518,22 @@ module cie_tb;
   int           result_beats;
   int           intensities_checked;
 
+  // ARBITRATION TIMING
+  // West transfers are counted from the first one and result beats from the
+  // first one, which is a lone coordinate that meets no conflict. The fixed
+  // latency of the pipeline then drops out, and the latency run checks it.
+  localparam int MAX_TIMED = 256;
+
+  logic [96:0] timed_coord_file [0:MAX_TIMED];
+  logic [32:0] timed_beat_file [0:MAX_TIMED];
+  bit          timing_watch;
+  int          timing_start;
+  int          result_start;
+  int          timed_takes;
+  int          timed_beats;
+  int          takes_seen;
+  int          beats_seen;
+
   // PAIRING MODEL
   // The bench follows the copy's view of the coordinate stream: images by
   // number, the open image, and skipping after a core reset.
@@ -826,6 +842,40 @@ module cie_tb;
     end
   endtask
 
+  // TIMED TRANSFERS
+  task automatic timed_take();
+    int at;
+    if (takes_seen == 0) timing_start = cycle;
+    at = cycle - timing_start;
+    if (takes_seen >= timed_takes) begin
+      fail($sformatf("timed pattern: coordinate beat %0d taken at cycle %0d, only %0d expected", takes_seen, at,
+                     timed_takes));
+    end else if (at != int'(timed_coord_file[takes_seen][95:80])) begin
+      fail($sformatf("timed pattern: coordinate beat %0d taken at cycle %0d, expected %0d", takes_seen, at,
+                     timed_coord_file[takes_seen][95:80]));
+    end
+    takes_seen = takes_seen + 1;
+  endtask
+
+  task automatic timed_result();
+    int at, count;
+    logic [32:0] expected;
+    if (beats_seen == 0) result_start = cycle;
+    at = cycle - result_start;
+    count = keep_count(res_keep);
+    if (beats_seen >= timed_beats) begin
+      fail($sformatf("timed pattern: result beat %0d at cycle %0d with %0d intensities, only %0d expected",
+                     beats_seen, at, count, timed_beats));
+    end else begin
+      expected = timed_beat_file[beats_seen];
+      if (at != int'(expected[15:0]) || count != int'(expected[18:16]) || res_last !== expected[20]) begin
+        fail($sformatf("timed pattern: result beat %0d at cycle %0d with %0d intensities, last %b; expected cycle %0d with %0d, last %b",
+                       beats_seen, at, count, res_last, expected[15:0], expected[18:16], expected[20]));
+      end
+    end
+    beats_seen = beats_seen + 1;
+  endtask
+
   // CORE CLOCK PROCESS
   // Monitors read the values that were present just before the edge, then
   // the drivers set the next values.
@@ -897,6 +947,7 @@ module cie_tb;
         if (coord_w_data !== beat.data) fail("bench: coord_w_data changed under valid");
         pass_through.push_back(beat);
         coordinate_taken(beat, cycle);
+        if (timing_watch) timed_take();
         if (int'(beat.group) > 0) begin
           if (group_west_count[beat.group] > 0 && cycle - group_west_last[beat.group] > group_west_gap[beat.group]) begin
             group_west_gap[beat.group] = cycle - group_west_last[beat.group];
@@ -930,6 +981,7 @@ module cie_tb;
 
     // results
     if (result_transfer && core_judging && !core_forbid) begin
+      if (timing_watch) timed_result();
       result_taken();
     end
 
@@ -1647,6 +1699,60 @@ module cie_tb;
     check_status("latency end");
   endtask
 
+  // TEST: ARBITRATION
+  // Bursts of coordinates whose bank sets collide, each into an empty window,
+  // with the offset held at zero. Every west transfer and every result beat
+  // must come at the cycle that the cycle model of the sampling gives, which
+  // follows the specification's rules of dispatch and oldest-first grants.
+  task automatic test_arbitration();
+    int first, count, tag;
+    watchdog_ns = 20000.0;
+    load_scene("conflict_free", first, count);
+    if (count == 0) return;
+
+    // vector files
+    for (int i = 0; i <= MAX_TIMED; i++) begin
+      timed_coord_file[i] = {1'b1, 96'd0};
+      timed_beat_file[i] = {1'b1, 32'd0};
+    end
+    $readmemh("tests/cases/arbitration_coord.hex", timed_coord_file);
+    $readmemh("tests/cases/arbitration_beats.hex", timed_beat_file);
+    timed_takes = 0;
+    while (timed_takes < MAX_TIMED && timed_coord_file[timed_takes][96] === 1'b0) timed_takes = timed_takes + 1;
+    timed_beats = 0;
+    while (timed_beats < MAX_TIMED && timed_beat_file[timed_beats][32] === 1'b0) timed_beats = timed_beats + 1;
+    if (timed_takes == 0 || timed_takes == MAX_TIMED || timed_beats == 0 || timed_beats == MAX_TIMED) begin
+      fail($sformatf("arbitration vector files unusable: %0d coordinate beats, %0d result beats", timed_takes,
+                     timed_beats));
+      return;
+    end
+
+    start_run();
+    configure(1'b0, 9'd0, 9'd0);
+    queue_image(first, FAULT_NONE, 0, tag);
+    if (tag_job_number[tag] != 0) fail("bench: the arbitration pattern needs image number 0");
+    wait_offset(tag);
+
+    takes_seen = 0;
+    beats_seen = 0;
+    timing_watch = 1'b1;
+    for (int b = 0; b < timed_takes; b++) begin
+      coord_beat_t beat;
+      beat = '0;
+      beat.data = timed_coord_file[b][63:0];
+      beat.tag = tag;
+      beat.delay = timed_coord_file[b][79:64];
+      coord_beats.push_back(beat);
+    end
+    wait_idle("arbitration", 5000);
+    timing_watch = 1'b0;
+    if (takes_seen != timed_takes || beats_seen != timed_beats) begin
+      fail($sformatf("timed pattern: %0d of %0d coordinate beats and %0d of %0d result beats seen", takes_seen,
+                     timed_takes, beats_seen, timed_beats));
+    end
+    check_status("arbitration end");
+  endtask
+
   // TEST: BACKPRESSURE
   task automatic test_backpressure();
     int first, count, stream_image, stream_count, tag, base;
@@ -2212,6 +2318,13 @@ module cie_tb;
     result_percent = 100;
     latency_worst = 0;
     latency_watch = 1'b0;
+    timing_watch = 1'b0;
+    timing_start = 0;
+    result_start = 0;
+    timed_takes = 0;
+    timed_beats = 0;
+    takes_seen = 0;
+    beats_seen = 0;
     result_beats = 0;
     intensities_checked = 0;
     core_low_run = 0;
@@ -2291,6 +2404,7 @@ module cie_tb;
     case (test_name)
       "workload":     test_workload();
       "latency":      test_latency();
+      "arbitration":  test_arbitration();
       "backpressure": test_backpressure();
       "resets":       test_resets();
       "edges":        test_edges();
