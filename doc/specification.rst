@@ -213,18 +213,11 @@ range. After the forward transform, the bins of a dim image (background
 their products keep several bits after the shift of two. The bins of a
 bright image (background 3,000, spots to 60,000) give products up to about
 a hundred times the limit, which saturate. The saturated bins keep their
-sign and so their phase quadrant, and the correlation peak stays at the
-true shift. The saturation limit of 23,100 keeps the complex magnitude
-below 32,768 (23,100 times the square root of two is 32,669), so that no
-rotation in the inverse transform can overflow a component and turn the
-peak negative.
-
-Registration accuracy is limited by the 16x16 patch and by the eight
-halvings of the forward transform. With the model, shifts within 3 pixels
-register within half a pixel of the true shift on dim, typical and bright
-images. A dim image shifted by 4 pixels registers at a wrong peak, because
-its forward bins keep too few bits; the model's checks list this as a known
-miss.
+sign and so their phase quadrant, so the correlation peak is still found,
+but the fit loses accuracy (see "Registration range"). The saturation
+limit of 23,100 keeps the complex magnitude below 32,768 (23,100 times the
+square root of two is 32,669), so that no rotation in the inverse transform
+can overflow a component and turn the peak negative.
 
 Inverse transform and peak
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,6 +251,81 @@ gives an offset of +d: a feature at (x, y) of the template lies at
 
 With the register-enable bit of CONTROL cleared, the offset of the image is
 OFFSET_OVERRIDE instead, clamped in the same way.
+
+Registration range
+~~~~~~~~~~~~~~~~~~
+
+We measured with the model how far an image can be shifted and still
+register. The scenes are made as for the vectors: 2,048 spots of sigma
+0.8 pixel, scaled to 0.4 to 1.0 of the spot level in the image and to 0.7
+in the template. For every quarter pixel of the larger shift component, up
+to 7 3/4 and then 7 31/32 pixels, each of 32 scenes is shifted twelve
+ways (both signs on each axis, the four diagonals, and four shifts with a
+random fraction on the other axis). The table gives the largest shift up to
+which every case registers within half a pixel of the true shift on both
+axes, which is the tolerance of the model's checks, and within one pixel,
+which means that the true peak was found.
+
+.. list-table:: Largest shift that registers in every case, in pixels
+   :header-rows: 1
+
+   * - Spots above background (counts)
+     - Within 1/2 pixel
+     - Within 1 pixel
+   * - 100 or less
+     - none
+     - none
+   * - 200 (dim, background 200)
+     - 1 1/4
+     - 2 1/2
+   * - 400 to 800
+     - 1 1/4
+     - 3 1/4
+   * - 1,600 to 3,200
+     - 2 1/4
+     - 3 1/4
+   * - 6,400
+     - 3 1/4
+     - 3 1/4
+   * - 12,800 to 51,200
+     - 1/2
+     - 3 1/4
+   * - 38,500 (typical, background 1,500)
+     - 1/2
+     - 2 1/2
+   * - 57,000 (bright, background 3,000)
+     - 1/2
+     - 2 1/4
+   * - any, in exact arithmetic
+     - 1 1/4
+     - 3 3/4
+
+The rows without a named level are at background 200. An even background
+only moves the DC bin, which the template clears, so backgrounds of 200
+and 3,000 give the same figures. An odd background changes the halving of
+the pixels on entry, and at 1,501 it moved some figures by a quarter pixel
+either way.
+
+- The 16x16 patch limits every level. The shifted patch shares only
+  (16 - d) / 16 of each axis with the template, and the spots outside the
+  overlap correlate as noise. Even in exact arithmetic a few cases fit more
+  than half a pixel off from 1 1/2 pixels on, and some lose the peak from
+  4 pixels on.
+- Positive shifts beyond 7 1/2 pixels register only by chance, since the
+  peak then lies nearer index 8, which is read as -8.
+- Dim images lose bits in the forward transform. Their patch varies by
+  about 30 counts (standard deviation), so after the halving on entry and
+  the eight halvings of the transform the AC bins are below 1 LSB rms and
+  most of them are zero. The host forms the template in the same
+  arithmetic, so it has as few bits, and the normalization only multiplies
+  them by a power of two. The product window and the inverse transform
+  lose nothing here: every product is a multiple of 2,048, so rhe(q, 2) is
+  exact, and no bin saturates. At 4 pixels, 10 of 384 dim cases lose the
+  peak, against 2 in exact arithmetic. The model's checks list such a
+  case, a dim image shifted by (-0.5, -4), as a known miss.
+- From 12,800 counts of spot, 70 or more of the 256 product bins saturate
+  on average, and over 110 from 38,500. The peak is still found, but the
+  fit then misses by more than half a pixel from 3/4 pixel on.
 
 Coordinates and bilinear sampling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

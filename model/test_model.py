@@ -1,3 +1,4 @@
+import functools
 import math
 import os
 import sys
@@ -10,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cie_model as cie
 import cycle_model
 import gen_cases
+import registration_range
 
 try:
     import pytest
@@ -270,6 +272,29 @@ def test_dim_registration_large_shift():
     assert max(errors) <= gen_cases.TRUE_SHIFT_TOLERANCE, errors
 
 
+# REGISTRATION RANGE
+
+STATED_RANGE = {"DIM": 40, "WORKLOAD": 16, "BRIGHT": 16}  # 1/32 pixel
+RANGE_SCENES = 8
+
+
+@functools.lru_cache(maxsize=1)
+def range_scenes():
+    # the first 8 of the range run's 32 scenes, to keep the self-check short
+    shells = [radius for radius in registration_range.SHELLS if radius <= max(STATED_RANGE.values())]
+    return [registration_range.make_scene(index, shells) for index in range(RANGE_SCENES)]
+
+
+def test_registration_stated_range():
+    scenes = range_scenes()
+    rng = np.random.default_rng(3)
+    for name, limit in STATED_RANGE.items():
+        errors = np.stack([registration_range.scene_errors(cie, scene, *getattr(gen_cases, name), rng)[0]
+                           for scene in scenes])
+        inside = errors[:, scenes[0]["shells"] <= limit]
+        assert inside.max() <= gen_cases.TRUE_SHIFT_TOLERANCE, (name, int(inside.max()))
+
+
 # VECTOR FILES
 
 def test_vector_files_current():
@@ -325,6 +350,12 @@ def test_cycle_model_retires_everything():
 
 # FAULT INJECTION
 
+def template_without_normalization(template_image):
+    t_re, t_im = (np.array(part) for part in cie.forward_image(template_image))
+    t_re[0, 0] = t_im[0, 0] = 0
+    return t_re, t_im
+
+
 FAULTS = {
     "rounding half up": ("rhe", lambda value, shift: (np.asarray(value, dtype=np.int64) + (1 << (shift - 1))) >> shift,
                          [test_round_half_even]),
@@ -334,6 +365,7 @@ FAULTS = {
                                                      else cie.truncated_quotient(16 * (int(l) - int(r)), int(l) - 2 * int(c) + int(r)),
                                                      [test_zero_denominator]),
     "no offset clamp": ("clamp_offset", lambda value: int(value), [test_offset_clamp]),
+    "template not normalized": ("template_spectrum", template_without_normalization, [test_registration_stated_range]),
     "weights of 31": ("bilinear_weights", lambda fx, fy: ((31 - fx) * (32 - fy), fx * (32 - fy),
                                                           (32 - fx) * fy, fx * fy), [test_weights_sum]),
 }
