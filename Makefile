@@ -23,6 +23,7 @@ include tools/tools.mk
 -include protocol/model.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
+-include tb/array/array.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the sha256 of its inputs, its command line and its
@@ -112,26 +113,30 @@ PLACE_GLOBAL_TARGET ?= place_global
 ci:
 	@[ -f flow/flow.mk ] || { echo "ci: flow/flow.mk is missing"; exit 1; }
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory bench_array
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(PLACE_GLOBAL_TARGET)
 	@[ -n "$(PLACE_GLOBAL_NETLIST)" ] && [ -n "$(PLACE_GLOBAL_DEF)" ] || { echo "ci: the flow sets no PLACE_GLOBAL_NETLIST or PLACE_GLOBAL_DEF"; exit 1; }
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACE_GLOBAL_NETLIST)
 	$(MAKE) --no-print-directory early EARLY_DEF=$(PLACE_GLOBAL_DEF)
 	$(MAKE) --no-print-directory check_floorplan
+	$(MAKE) --no-print-directory check_pin_order PIN_DEF=$(PLACE_GLOBAL_DEF)
 	$(MAKE) --no-print-directory check_scan SCAN_NETLIST=$(PLACE_GLOBAL_NETLIST)
 	$(MAKE) --no-print-directory check_vt
 	$(MAKE) --no-print-directory check_reset_x
 
 # WHOLE SIGN-OFF
-# Rebuilds every stage to GDS, runs the sign-off command whole, then the
-# project's own checks. Outside CI.
+# Rebuilds every stage to GDS and the hand-off views, runs the sign-off
+# command whole, then the project's own checks. The views come first, since
+# sign-off compares the committed release views with them. Outside CI.
 SIGNOFF_OUT := build/signoff/cie
 
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory gds
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project_checks || status=1; \
 	exit $$status
 
@@ -147,7 +152,8 @@ project_checks:
 	$(MAKE) --no-print-directory check_vt VT_DEF=$(FINAL_DIR)/cie.def || status=1; \
 	$(MAKE) --no-print-directory check_clock_tree CLOCK_DEF=$(FINAL_DIR)/cie.def CLOCK_SPEF=$(FINAL_DIR)/cie.spef || status=1; \
 	$(MAKE) --no-print-directory check_floorplan PD_CHECK_DEF=$(FINAL_DIR)/cie.def || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory check_pin_order PIN_DEF=$(FINAL_DIR)/cie.def || status=1; \
 	$(MAKE) --no-print-directory check_model_timing || status=1; \
 	$(MAKE) --no-print-directory check_abutted_pair || status=1; \
+	$(MAKE) --no-print-directory picture_floorplan || status=1; \
 	exit $$status
