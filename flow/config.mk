@@ -109,16 +109,19 @@ export CIE_PASS_THROUGH_RING_CLK = u_ring_node.in_valid* u_ring_node.in_data* \
 # 10 ps at FF for flat timing of the abutted copies. Repair therefore sees
 # a hold uncertainty of 20 ps (the SDC's 8 and 12 more) at the SRAMs' clock
 # pins; the reports and sign-off keep the SDC's 8. A margin of 25 ps on
-# every endpoint instead added 5,000 hold buffers.
+# every endpoint instead added 5,000 hold buffers. The input ports' hold
+# paths get 10 ps more in the same way, for flat timing of the copies.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export CIE_MACRO_HOLD_UNCERTAINTY = 20
+export CIE_PORT_HOLD_MARGIN = 10
 
 # ROUTING
 # Global routing capacity cut on the upper horizontal layers (flow/global_route.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 export CIE_HORIZONTAL_ADJUSTMENT = 0.20
+
 
 # The technology LEF has no antenna rules, so both antenna repairs find
 # nothing. They stay in for a kit that has rules.

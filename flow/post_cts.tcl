@@ -11,6 +11,15 @@ source $::env(CIE_SDC)
 # off again.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
 set_clock_uncertainty -hold $::env(CIE_MACRO_HOLD_UNCERTAINTY) $sram_clock_pins
+
+# PORT HOLD
+# Input ports meet the next copy or the spine, and flat timing of the
+# abutted copies reads hold a few ps worse than the block alone. Repair
+# sees every input's minimum delay lowered by the margin, on the SDC's own
+# reference; the stage reports read the SDC again.
+set port_hold_margin [expr {-1.0 * $::env(CIE_PORT_HOLD_MARGIN)}]
+set_input_delay {*}$outside -min $port_hold_margin [concat $coord_inputs $south_inputs]
+set_input_delay {*}$ring_outside -min $port_hold_margin [concat $ring_inputs $ring_scan_in]
 estimate_parasitics -placement
 
 # TIMING REPAIR

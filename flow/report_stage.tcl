@@ -1,10 +1,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(CIE_STAGE)
 load_design $stage.odb $stage.sdc
-set_propagated_clock [all_clocks]
 
-# Repair's extra hold uncertainty at the SRAMs' clock pins is taken off,
-# so that the figures hold the SDC's own.
+# Repair's margins at the input ports and the SRAMs' clock pins are taken
+# off, so that the figures hold the SDC's own: the SDC is read again, and
+# the pin uncertainty, which it does not set, is removed.
+set ::clock_tree_built 1
+source $::env(CIE_SDC)
+set_propagated_clock [all_clocks]
 unset_clock_uncertainty -hold [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] \
   -filter "name == clk"]
 
