@@ -122,6 +122,10 @@ export CIE_PORT_HOLD_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 export CIE_HORIZONTAL_ADJUSTMENT = 0.20
 
+# Pin escape bands of the pass-through buses along the west and east edges:
+# depth in um and the M4 cut there (flow/global_route.tcl)
+export CIE_ESCAPE_DEPTH = 24
+export CIE_ESCAPE_ADJUSTMENT = 0.10
 
 # The technology LEF has no antenna rules, so both antenna repairs find
 # nothing. They stay in for a kit that has rules.

@@ -8,3 +8,45 @@
 foreach layer {M4 M6} {
   set_global_routing_layer_adjustment $layer $::env(CIE_HORIZONTAL_ADJUSTMENT)
 }
+
+# PIN ESCAPE BANDS
+# The pass-through buses leave the west and east edges on M4 at a 0.48 um
+# pitch, two pins to a gcell, and turn there among the port registers. One
+# gcell edge in the east band stayed a track over the cut capacity with
+# tracks free. Within CIE_ESCAPE_DEPTH of each edge, across the span of
+# its pins, M4 gets the smaller cut CIE_ESCAPE_ADJUSTMENT.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set depth [expr {round($::env(CIE_ESCAPE_DEPTH) * $dbu)}]
+foreach edge {west east} {
+  set low {}
+  set high {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(coord|ring)_} [$bterm getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {$edge eq "west" ? [$box xMin] > [$die xMin] : [$box xMax] < [$die xMax]} {
+      continue
+    }
+    lappend low [$box yMin]
+    lappend high [$box yMax]
+  }
+  if {[llength $low] == 0} {
+    utl::error FLW 981 "No coordinate or ring pin was found on the $edge edge."
+  }
+  set y0 [expr {[tcl::mathfunc::min {*}$low] - $depth / 4}]
+  set y1 [expr {[tcl::mathfunc::max {*}$high] + $depth / 4}]
+  if {$edge eq "west"} {
+    set x0 [$die xMin]
+    set x1 [expr {[$die xMin] + $depth}]
+  } else {
+    set x0 [expr {[$die xMax] - $depth}]
+    set x1 [$die xMax]
+  }
+  set band [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+  set_global_routing_region_adjustment $band -layer M4 -adjustment $::env(CIE_ESCAPE_ADJUSTMENT)
+  utl::info FLW 982 "M4 cut $::env(CIE_ESCAPE_ADJUSTMENT) in the $edge pin escape band ([join $band { }]) um."
+}
