@@ -181,17 +181,26 @@ The template
 
 The template spectrum T[v][u] arrives as 256 complex words, word
 k = 16 * v + u, with the real part in bits 15:0 and the imaginary part in
-bits 31:16. The host forms it from the template patch in exactly the
-arithmetic above and then normalizes it:
+bits 31:16. The host forms it in double precision from the template
+patch t[r][c], taken from the template image as the patch is from the
+image:
 
-- T starts as the forward transform of the template patch.
+- T starts as the exact transform of the halved patch,
+  T[v][u] = (1 / 256) * sum over r and c of (t[r][c] / 2) * W^(v r + u c),
+  which is the forward transform above without its rounding.
 - The DC bin T[0][0] is set to zero, since it carries the background and no
   position.
 - T is multiplied by the largest power of two that keeps every component
-  within -16,383 to 16,383.
+  within -16,383 to 16,383 after rounding, and each component is rounded to
+  the nearest integer, ties to even.
 
 The normalization makes the product's scale follow the image alone, so one
-fixed window serves dim and bright images.
+fixed window serves dim and bright images. The host does not use the
+block's arithmetic here, because a dim template patch keeps only two or
+three bits a bin after the eight halvings of the transform, and the
+normalization would only multiply them by a power of two. The block takes
+the words as they arrive, so the host's rounding matters to the model and
+the vectors but not to bit-exactness.
 
 Template product
 ~~~~~~~~~~~~~~~~
@@ -204,20 +213,26 @@ Q[v][u] = conj(F[v][u]) * T[v][u], formed exactly:
 - q.re = F.re * T.re + F.im * T.im
 - q.im = F.re * T.im - F.im * T.re
 
-Each component keeps the window rhe(q, 2) and is then saturated to
+Each component keeps the window rhe(q, 5) and is then saturated to
 -23,100 to 23,100.
 
 The window was chosen with the reference model over the expected pixel
-range. After the forward transform, the bins of a dim image (background
-200, spots to 400 counts) are a few LSB, and with the normalized template
-their products keep several bits after the shift of two. The bins of a
-bright image (background 3,000, spots to 60,000) give products up to about
-a hundred times the limit, which saturate. The saturated bins keep their
-sign and so their phase quadrant, so the correlation peak is still found,
-but the fit loses accuracy (see "Registration range"). The saturation
-limit of 23,100 keeps the complex magnitude below 32,768 (23,100 times the
-square root of two is 32,669), so that no rotation in the inverse transform
-can overflow a component and turn the peak negative.
+range (see "Registration range"). The bins of a dim image (background 200,
+spots to 400 counts) are a few LSB after the forward transform, and with
+the normalized template their products are some thousands, which keep
+about seven bits after the shift of five. The bins of a bright image
+(background 3,000, spots to 60,000) give products up to about 17 times the
+limit, and on average 52 of the 256 bins saturate, 38 for a workload
+image. The saturated bins keep their sign and so their phase quadrant, so
+the correlation peak is still found, but the fit loses accuracy. A shift
+of two saturated 132 and 114 bins of these images, and their fit then
+missed by more than half a pixel from 3/4 pixel of shift on.
+
+The saturation limit of 23,100 keeps the complex magnitude below 32,768
+(23,100 times the square root of two is 32,669), so that no rotation in the
+inverse transform can overflow a component and turn the peak negative.
+The limit acts after the window, so the bound does not depend on the
+shift.
 
 Inverse transform and peak
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,25 +292,25 @@ which means that the true peak was found.
      - none
    * - 200 (dim, background 200)
      - 1 1/4
-     - 2 1/2
-   * - 400 to 800
+     - 3
+   * - 400
+     - 1 1/2
+     - 3 1/2
+   * - 800
      - 1 1/4
      - 3 1/4
-   * - 1,600 to 3,200
-     - 2 1/4
-     - 3 1/4
-   * - 6,400
-     - 3 1/4
-     - 3 1/4
+   * - 1,600 to 6,400
+     - 1 1/4
+     - 3 3/4
    * - 12,800 to 51,200
-     - 1/2
+     - 2 1/4
      - 3 1/4
    * - 38,500 (typical, background 1,500)
-     - 1/2
-     - 2 1/2
-   * - 57,000 (bright, background 3,000)
-     - 1/2
      - 2 1/4
+     - 3 1/4
+   * - 57,000 (bright, background 3,000)
+     - 2 1/4
+     - 3 1/4
    * - any, in exact arithmetic
      - 1 1/4
      - 3 3/4
@@ -303,8 +318,9 @@ which means that the true peak was found.
 The rows without a named level are at background 200. An even background
 only moves the DC bin, which the template clears, so backgrounds of 200
 and 3,000 give the same figures. An odd background changes the halving of
-the pixels on entry, and at 1,501 it moved some figures by a quarter pixel
-either way.
+the pixels on entry, and at 1,501 it moved the figure within half a pixel
+at 12,800 counts to 1 1/2 pixels, and one figure within one pixel by a
+quarter pixel. At 100 counts only unshifted images register.
 
 - The 16x16 patch limits every level. The shifted patch shares only
   (16 - d) / 16 of each axis with the template, and the spots outside the
@@ -316,16 +332,16 @@ either way.
 - Dim images lose bits in the forward transform. Their patch varies by
   about 30 counts (standard deviation), so after the halving on entry and
   the eight halvings of the transform the AC bins are below 1 LSB rms and
-  most of them are zero. The host forms the template in the same
-  arithmetic, so it has as few bits, and the normalization only multiplies
-  them by a power of two. The product window and the inverse transform
-  lose nothing here: every product is a multiple of 2,048, so rhe(q, 2) is
-  exact, and no bin saturates. At 4 pixels, 10 of 384 dim cases lose the
-  peak, against 2 in exact arithmetic. The model's checks list such a
-  case, a dim image shifted by (-0.5, -4), as a known miss.
-- From 12,800 counts of spot, 70 or more of the 256 product bins saturate
-  on average, and over 110 from 38,500. The peak is still found, but the
-  fit then misses by more than half a pixel from 3/4 pixel on.
+  most of them are zero. The template keeps its bits, since the host forms
+  it in double precision. At 4 pixels, 4 of 384 dim cases lose the peak,
+  against 2 in exact arithmetic.
+- From 12,800 counts of spot, 14 to 52 of the 256 product bins saturate on
+  average. The peak is still found, and every case fits within half a
+  pixel up to 2 1/4 pixels, further than in exact arithmetic. From 1,600
+  to 6,400 counts, where at most 5 bins saturate, the figure is that of
+  exact arithmetic, and one case in 384 misses at 1 1/2 and at 1 3/4
+  pixels. The figures beyond 1 1/4 pixels are tail figures of 32 scenes
+  and depend on the sample.
 
 Coordinates and bilinear sampling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -5,6 +5,7 @@ PATCH = 16
 PATCH_ORIGIN = 24
 COORD_MAX = 2047
 OFFSET_LIMIT = 255
+PRODUCT_SHIFT = 5
 PRODUCT_LIMIT = 23100
 INT16_MIN = -32768
 INT16_MAX = 32767
@@ -99,20 +100,22 @@ TEMPLATE_LIMIT = 16383
 def template_spectrum(template_image):
     """Template spectrum T[v][u] of a 64x64 template image, in the bus format.
 
-    The forward transform of the template patch, with its DC bin cleared and
-    scaled by the largest power of two that keeps every component within
-    TEMPLATE_LIMIT.
+    The host forms it in double precision: the exact DFT of the halved
+    template patch over 256, with its DC bin cleared, scaled by the largest
+    power of two that keeps every component within TEMPLATE_LIMIT, rounded
+    half to even.
     """
-    t_re, t_im = forward_image(template_image)
-    t_re = np.array(t_re, dtype=np.int64)
-    t_im = np.array(t_im, dtype=np.int64)
-    t_re[0, 0] = 0
-    t_im[0, 0] = 0
-    largest = int(max(np.abs(t_re).max(), np.abs(t_im).max(), 1))
+    spectrum = np.fft.fft2(extract_patch(template_image) / 2) / 256
+    spectrum[0, 0] = 0
+    largest = max(np.abs(spectrum.real).max(), np.abs(spectrum.imag).max())
     shift = 0
-    while largest << (shift + 1) <= TEMPLATE_LIMIT:
-        shift += 1
-    return t_re << shift, t_im << shift
+    if largest > 0:
+        while np.rint(largest * 2.0 ** (shift + 1)) <= TEMPLATE_LIMIT:
+            shift += 1
+        while np.rint(largest * 2.0 ** shift) > TEMPLATE_LIMIT:
+            shift -= 1
+    scaled = spectrum * 2.0 ** shift
+    return np.rint(scaled.real).astype(np.int64), np.rint(scaled.imag).astype(np.int64)
 
 
 def pack_template(t_re, t_im):
@@ -140,8 +143,8 @@ def template_product(f_re, f_im, t_re, t_im):
     t_im = np.asarray(t_im, dtype=np.int64)
     q_re = f_re * t_re + f_im * t_im
     q_im = f_re * t_im - f_im * t_re
-    q_re = sat(rhe(q_re, 2), -PRODUCT_LIMIT, PRODUCT_LIMIT)
-    q_im = sat(rhe(q_im, 2), -PRODUCT_LIMIT, PRODUCT_LIMIT)
+    q_re = sat(rhe(q_re, PRODUCT_SHIFT), -PRODUCT_LIMIT, PRODUCT_LIMIT)
+    q_im = sat(rhe(q_im, PRODUCT_SHIFT), -PRODUCT_LIMIT, PRODUCT_LIMIT)
     return q_re, q_im
 
 

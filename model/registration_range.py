@@ -207,18 +207,17 @@ def trace(model):
     spread = cie_model.extract_patch(image).std()
     print(f"image patch: standard deviation {spread:.1f} counts")
     print(f"image spectrum F: {ac_summary(f_re, f_im)}, AC rms {rms:.2f} exact, rounding error rms {error:.2f}")
-    raw_re, raw_im = model.forward_image(template)
-    print(f"template before normalization: {ac_summary(raw_re, raw_im)}, "
-          f"after: largest component {int(max(np.abs(t_re).max(), np.abs(t_im).max()))}")
+    print(f"template T: {ac_summary(t_re, t_im)}")
 
     # product window
     q_re, q_im = detail["product"]
     full_re = f_re * t_re + f_im * t_im
     full_im = f_re * t_im - f_im * t_re
-    exact = bool(np.all(4 * q_re == full_re) and np.all(4 * q_im == full_im))
+    shift = model.PRODUCT_SHIFT
+    exact = bool(np.all(q_re << shift == full_re) and np.all(q_im << shift == full_im))
     saturated = int(((np.abs(q_re) == model.PRODUCT_LIMIT) | (np.abs(q_im) == model.PRODUCT_LIMIT)).sum())
     nonzero = int(((q_re != 0) | (q_im != 0)).sum())
-    print(f"product: largest |q| {int(max(np.abs(full_re).max(), np.abs(full_im).max()))}, rhe(q, 2) exact {exact}, "
+    print(f"product: largest |q| {int(max(np.abs(full_re).max(), np.abs(full_im).max()))}, rhe(q, {shift}) exact {exact}, "
           f"{saturated} bins saturated, {nonzero} bins nonzero")
 
     # inverse transform

@@ -87,8 +87,11 @@ def test_product_window_and_bound():
     t = (np.array([[30000]]), np.array([[30000]]))
     q_re, q_im = cie.template_product(*f, *t)
     assert (int(q_re[0, 0]), int(q_im[0, 0])) == (0, 23100)
-    q_re, q_im = cie.template_product(np.array([[7]]), np.array([[3]]), np.array([[5]]), np.array([[2]]))
-    assert (int(q_re[0, 0]), int(q_im[0, 0])) == (int(cie.rhe(41, 2)), int(cie.rhe(-1, 2)))
+    # T = 1, so q = (F.re, -F.im)
+    windows = {(41, -48): (1, 2), (48, 16): (2, 0), (16, -80): (0, 2), (-48, 112): (-2, -4), (-16, 17): (0, -1)}
+    for (f_re, f_im), expected in windows.items():
+        q_re, q_im = cie.template_product(np.array([[f_re]]), np.array([[f_im]]), np.array([[1]]), np.array([[0]]))
+        assert (int(q_re[0, 0]), int(q_im[0, 0])) == expected, (f_re, f_im)
     for k in range(8):
         for sign_re in (1, -1):
             for sign_im in (1, -1):
@@ -266,7 +269,6 @@ def test_dim_registration_small_shift():
     assert max(errors) <= gen_cases.TRUE_SHIFT_TOLERANCE, errors
 
 
-@expected_failure("a dim image (background 200, spots to 400) shifted by 4 pixels registers at the wrong peak")
 def test_dim_registration_large_shift():
     errors = registration_errors(gen_cases.DIM, LARGE_SHIFTS)
     assert max(errors) <= gen_cases.TRUE_SHIFT_TOLERANCE, errors
@@ -274,7 +276,7 @@ def test_dim_registration_large_shift():
 
 # REGISTRATION RANGE
 
-STATED_RANGE = {"DIM": 40, "WORKLOAD": 16, "BRIGHT": 16}  # 1/32 pixel
+STATED_RANGE = {"DIM": 40, "WORKLOAD": 72, "BRIGHT": 72}  # 1/32 pixel
 RANGE_SCENES = 8
 
 
@@ -351,9 +353,9 @@ def test_cycle_model_retires_everything():
 # FAULT INJECTION
 
 def template_without_normalization(template_image):
-    t_re, t_im = (np.array(part) for part in cie.forward_image(template_image))
-    t_re[0, 0] = t_im[0, 0] = 0
-    return t_re, t_im
+    spectrum = np.fft.fft2(cie.extract_patch(template_image) / 2) / 256
+    spectrum[0, 0] = 0
+    return np.rint(spectrum.real).astype(np.int64), np.rint(spectrum.imag).astype(np.int64)
 
 
 FAULTS = {

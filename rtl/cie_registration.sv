@@ -38,17 +38,17 @@ module cie_registration (
     bit_reverse = {value[0], value[1], value[2], value[3]};
   endfunction
 
-  // Round half to even of value / 4, then limit to +/-23,100. The input
-  // already holds value + 2, so a tie leaves bits 1:0 clear.
+  // Round half to even of value / 32, then limit to +/-23,100. The input
+  // already holds value + 16, so a tie leaves bits 4:0 clear.
   function automatic logic [15:0] product_window(input logic signed [32:0] biased);
-    logic signed [30:0] rounded;
-    rounded = biased[32:2];
-    if (biased[1:0] == 2'd0) begin
+    logic signed [27:0] rounded;
+    rounded = biased[32:5];
+    if (biased[4:0] == 5'd0) begin
       rounded[0] = 1'b0;
     end
-    if (rounded > 31'sd23100) begin
+    if (rounded > 28'sd23100) begin
       product_window = 16'sd23100;
-    end else if (rounded < -31'sd23100) begin
+    end else if (rounded < -28'sd23100) begin
       product_window = -16'sd23100;
     end else begin
       product_window = rounded[15:0];
@@ -391,8 +391,8 @@ module cie_registration (
   logic signed [31:0] im_im;
   logic signed [31:0] re_im;
   logic signed [31:0] im_re;
-  logic signed [32:0] product_re;  // biased by 2
-  logic signed [32:0] product_im;  // biased by 2
+  logic signed [32:0] product_re;  // biased by 16
+  logic signed [32:0] product_im;  // biased by 16
   logic        [31:0] product;
 
   assign product_issue         = (state == COLUMNS) & b_out_valid;
@@ -426,8 +426,8 @@ module cie_registration (
     product        <= {product_window(product_im), product_window(product_re)};
   end
 
-  assign product_re = 33'(re_re) + 33'(im_im) + 33'sd2;
-  assign product_im = 33'(re_im) - 33'(im_re) + 33'sd2;
+  assign product_re = 33'(re_re) + 33'(im_im) + 33'sd16;
+  assign product_im = 33'(re_im) - 33'(im_re) + 33'sd16;
 
   cie_registration_reorder u_reorder (
     .clk      (clk),

@@ -292,3 +292,207 @@ Not checked
 - The host template's rounding is not defined bit for bit by a
   double-precision DFT. The vectors carry the template words, so the bench
   would not depend on it.
+
+After the change
+----------------
+
+We took the host template in double precision and the window rhe(q, 5)
+into the model, the specification, the registration unit and the vectors.
+The template is bit for bit that of the measured copy, and the range
+run gives the measured figures at the three levels of the vectors. In the
+registration unit the rounding bias of the product becomes 16 and the
+window takes bits 32:5, ties still to even. The saturation at +/-23,100
+is unchanged.
+
+.. code-block:: sh
+
+   python3 model/registration_range.py                        # after, 38 s
+   python3 model/registration_range.py --model BEFORE_COPY    # before, 44 s
+   python3 model/registration_range.py --trace
+
+``BEFORE_COPY`` is the model as it was before the change, which gives the
+figures of "Results" above again.
+
+.. list-table:: Largest shift right in every case, within 1/2 (1) pixel, and saturated product bins (mean of 256), background 200
+   :header-rows: 1
+
+   * - Spots above background
+     - Before
+     - After
+     - Saturated before
+     - Saturated after
+   * - 200 (dim)
+     - 1.25 (2.5)
+     - 1.25 (3)
+     - 0
+     - 0
+   * - 400
+     - 1.25 (3.25)
+     - 1.5 (3.5)
+     - 0.3
+     - 0
+   * - 800
+     - 1.25 (3.25)
+     - 1.25 (3.25)
+     - 4.1
+     - 0
+   * - 1,600
+     - 2.25 (3.25)
+     - 1.25 (3.75)
+     - 13.0
+     - 0
+   * - 3,200
+     - 2.25 (3.25)
+     - 1.25 (3.75)
+     - 28.9
+     - 0.8
+   * - 6,400
+     - 3.25 (3.25)
+     - 1.25 (3.75)
+     - 49.3
+     - 4.7
+   * - 12,800
+     - 0.5 (3.25)
+     - 2.25 (3.25)
+     - 73.4
+     - 14.0
+   * - 25,600
+     - 0.5 (3.25)
+     - 2.25 (3.25)
+     - 99.7
+     - 29.5
+   * - 51,200
+     - 0.5 (3.25)
+     - 2.25 (3.25)
+     - 130.1
+     - 50.0
+   * - 38,500 (workload, background 1,500)
+     - 0.5 (2.5)
+     - 2.25 (3.25)
+     - 113.9
+     - 38.3
+   * - 57,000 (bright, background 3,000)
+     - 0.5 (2.25)
+     - 2.25 (3.25)
+     - 131.9
+     - 51.7
+
+.. list-table:: Cases beyond half a pixel / beyond one pixel, of 384, before and after
+   :header-rows: 1
+
+   * - Shift (pixels)
+     - 1.5
+     - 2.75
+     - 3.5
+     - 4
+     - 4.5
+   * - dim, before
+     - 5 / 0
+     - 16 / 1
+     - 26 / 3
+     - 44 / 10
+     - 63 / 14
+   * - dim, after
+     - 4 / 0
+     - 11 / 0
+     - 18 / 3
+     - 19 / 4
+     - 38 / 13
+   * - workload, before
+     - 0 / 0
+     - 2 / 1
+     - 5 / 3
+     - 7 / 6
+     - 18 / 13
+   * - workload, after
+     - 0 / 0
+     - 1 / 0
+     - 2 / 1
+     - 5 / 4
+     - 14 / 10
+   * - bright, before
+     - 0 / 0
+     - 3 / 1
+     - 8 / 7
+     - 8 / 7
+     - 25 / 20
+   * - bright, after
+     - 0 / 0
+     - 0 / 0
+     - 3 / 2
+     - 4 / 4
+     - 13 / 10
+
+The levels between the named ones were not measured with the modified
+copies, and there the half-pixel figure fell. From 1,600 to 6,400 counts
+it is now 1.25 pixels, that of exact arithmetic, lost by one case of 384
+at 1.5 and at 1.75 pixels, while the peak range grew to 3.75. In both runs
+the levels with 13 to 52 saturated bins on average are right within half a
+pixel to 2.25 pixels or more, those with at most 5 stay at the
+exact-arithmetic 1.25, and those with over 70 fall to 0.5. We did not
+trace why moderate saturation helps the fit. Over all levels from 200
+counts the smallest half-pixel figure rose from 0.5 to 1.25 pixels.
+
+The traced dim image now finds the true peak:
+
+.. code-block:: text
+
+   dim image shifted by (-0.5, -4.0), seed 21: offset (-10, -127), peak (y, x) (12, 0)
+   template T: largest AC component 13629, 0 of 255 AC bins zero
+   product: largest |q| 54516, rhe(q, 5) exact False, 0 bins saturated, 73 bins nonzero
+   surface: peak 47 at (12, 0), margin 1.52, largest rounding error of the inverse 1.36, exact inverse of the same product peaks at (12, 0)
+
+The offset is 6/32 pixel from the true shift, so its check in
+``test_model.py`` is now a normal check. The stated range there is dim
+1.25, workload and bright 2.25 pixels, and the window check uses fixed
+values with ties. ``python3 model/test_model.py`` ends
+``31 passed, 0 failed`` in 11 s.
+
+``python3 model/gen_cases.py`` rewrote 24 of the 50 files in
+``tests/cases``. Only template beats changed in the image files, together
+with the offsets and intensities of the registered images. The coordinate
+files are unchanged, apart from the conflict-free stream, whose clusters
+are placed from the measured offset. The flat-image scene changed only in
+its spot template, and the override scene only in its measured offset.
+``python3 model/gen_arbitration.py`` rewrote its two files unchanged,
+since that test runs without registration. The largest error against the
+true shift over the scenes that are not clamped fell from 12/32 to 10/32
+pixel, and the sum from 107 to 78.
+
+.. list-table:: Benches before and after
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - registration unit bench, 36 cases
+     - 36 passed, latency 644 to 650 cycles
+     - 36 passed, latency 644 to 650 cycles
+   * - sign-off bench, 11 runs
+     - pass, image_cycles 1,327, latency 13
+     - pass, image_cycles 1,323, latency 13
+   * - four-copy array bench, 9 runs
+     - pass, array_image_cycles 1,342
+     - pass, array_image_cycles 1,344
+
+The image period moves by a few cycles because the workload offsets
+changed, and with them the bank conflicts of the sampling lanes. The
+registration time is the same.
+
+Each new check was seen to fail once:
+
+- The unit bench with the new vectors and the registration unit as it was
+  fails 27 of 36 cases (for example "case 3 image 3: offset (55, -68)
+  measured (55, -68), expected image 3 offset (46, -72)").
+- The stated range with the window of two fails with ``('WORKLOAD', 17)``,
+  and the window check fails on its first value.
+- ``--inject "template not normalized"``, now the double-precision
+  template without its scaling, fails the dim checks, the range check and
+  the vector check, and exits with 1.
+
+Not checked after the change: synthesis to layout, equivalence, the
+hand-off views, timing sign-off, coverage and mutants. Synthesis alone
+gave 40,468 cells against 40,458, with the same flops. The
+double-precision template is not defined bit for bit across FFT
+libraries at rounding ties. The vectors carry the template words, so the
+benches do not depend on it.
