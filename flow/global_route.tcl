@@ -18,6 +18,7 @@ foreach layer {M4 M6} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+
 set depth [expr {round($::env(CIE_ESCAPE_DEPTH) * $dbu)}]
 foreach edge {west east} {
   set low {}
@@ -50,3 +51,32 @@ foreach edge {west east} {
   set_global_routing_region_adjustment $band -layer M4 -adjustment $::env(CIE_ESCAPE_ADJUSTMENT)
   utl::info FLW 982 "M4 cut $::env(CIE_ESCAPE_ADJUSTMENT) in the $edge pin escape band ([join $band { }]) um."
 }
+
+# BANK CHANNEL MOUTHS
+# The banks' read data leaves their pin channels at the lower end and
+# turns horizontal to the pixel selects within a few um. Below the banks,
+# over CIE_CHANNEL_MOUTH and across the bank row, M4 and M6 get the same
+# smaller cut as the escape bands.
+set bank_x0 {}
+set bank_x1 {}
+set bank_y0 {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend bank_x0 [$box xMin]
+  lappend bank_x1 [$box xMax]
+  lappend bank_y0 [$box yMin]
+}
+if {[llength $bank_x0] == 0} {
+  utl::error FLW 983 "No fakeram_256x128 bank was found."
+}
+set mouth_top [tcl::mathfunc::min {*}$bank_y0]
+set mouth [list [expr {double([tcl::mathfunc::min {*}$bank_x0]) / $dbu}] \
+  [expr {double($mouth_top) / $dbu - $::env(CIE_CHANNEL_MOUTH)}] \
+  [expr {double([tcl::mathfunc::max {*}$bank_x1]) / $dbu}] [expr {double($mouth_top) / $dbu}]]
+foreach layer {M4 M6} {
+  set_global_routing_region_adjustment $mouth -layer $layer -adjustment $::env(CIE_ESCAPE_ADJUSTMENT)
+}
+utl::info FLW 984 "M4 and M6 cut $::env(CIE_ESCAPE_ADJUSTMENT) below the banks ([join $mouth { }]) um."
