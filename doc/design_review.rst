@@ -49,10 +49,11 @@ First review
        correlation surface is flat, every offset is (0, 0), and a bit-exact
        bench still passes.
      - high
-     - The product keeps rhe(q, 2), saturated to 23,100, a window chosen
-       with the model from background-only to full-scale images.
+     - The product keeps a 16-bit window of the 32-bit products, saturated
+       to 23,100. It was rhe(q, 2) and is now rhe(q, 5) (case L3 below).
      - bench run ``edges``: known shifts on the dimmest and brightest images
-       checked against the true shift, not only against the model
+       checked against the true shift, not only against the model; the
+       model's check of the stated registration range
    * - R4
      - A one-sided reset breaks the configuration handshake: after a ring
        reset the core takes reset data as a write; after a core reset the
@@ -128,7 +129,8 @@ Second review
        one carries the number of the first whole image that the loader has
        taken; skipped images set STATUS.
      - bench run ``resets`` (core reset while an image is sampled and the
-       next is loaded)
+       next is loaded); array run ``core_reset`` (copy 1 of four reset in
+       mid-image, the copies east of it flag the gap)
    * - S2
      - The template product saturates each component to 16 bits, so a bin
        of magnitude 46,340 can rotate onto the real axis in the inverse
@@ -147,7 +149,7 @@ Second review
      - A 12-bit beat sequence number in the spare bits of each beat; a gap
        sets the incomplete bit of STATUS. The loss is detected, not
        repaired.
-     - bench run ``pairing``
+     - bench run ``pairing``; array run ``core_reset``
    * - S4
      - After a core reset the first image can start before the ring node
        has resent the configuration, so it runs with reset values; a
@@ -176,4 +178,61 @@ Second review
      - Valid is high through a frame and low between frames; after reset a
        node waits for a gap; frames of the wrong length are not executed.
      - bench run ``ring`` (short and long frames) and ``resets`` (ring
-       reset released in mid-frame)
+       reset released in mid-frame); array run ``ring_reset`` (one copy's
+       ring node reset at each byte of a frame and released around frames)
+
+Later findings
+--------------
+
+Closure and its tests found these faults after the RTL freeze. Each is
+handled as the review cases above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The SS view was up to 15.3 ps pessimistic on 21 input arcs against
+       the extracted layout. Synthesis ties inputs of wide AND-OR gates
+       together (7,802 gates), and the views' writer times such a gate
+       about 12 ps slower than the sign-off timer.
+     - medium
+     - A netlist step before the floorplan rewrites each to the smallest
+       gate with the same function of its distinct nets.
+     - model check A at SS, TT and FF (``runs/closure_1.rst``); the
+       equivalence check of the placed netlist in CI
+   * - L2
+     - A bank arbiter whose age compare is wrong in one bit, or whose lane 3
+       never takes an entry, passed every bench run (two surviving
+       mutants).
+     - medium
+     - None in the design: the test was weak.
+     - bench run ``arbitration`` (grant order and dispatch cycle by cycle
+       for a fixed conflict pattern); sign-off's mutant check
+   * - L3
+     - With rhe(q, 2), 114 and 132 of the 256 product bins saturate on
+       workload and bright images, which then register within half a
+       pixel only up to 1/2 pixel of shift. A dim image shifted by 4 pixels
+       lands on a wrong peak, because the host's 16-bit template keeps two
+       or three bits.
+     - medium
+     - The host computes the template exactly, and the product keeps
+       rhe(q, 5) with the same saturation, which still bounds the inverse
+       transform (case S2).
+     - the model's checks (dim 4-pixel case, stated range);
+       ``runs/registration_range.rst``; bench runs ``edges`` and
+       ``workload`` with the new vectors
+   * - L4
+     - Hold at FF after routing fell to 5.5 ps on the banks' write data and
+       9.5 ps at ``scan_in[12]``, under the 10 ps that flat timing of the
+       abutted copies needs.
+     - medium
+     - Repair sees 12 ps more hold uncertainty at the SRAMs' clock pins
+       and 10 ps more at every input port.
+     - sign-off's hold check at FF; the abutted-pair model check
+
