@@ -122,3 +122,55 @@ The supply pins are the M9 straps and are not listed. ``make check_pin_order
 PIN_DEF=DEF`` compares the pins of a placed or routed DEF with the file, and
 also checks that every west pin has its east twin at the same offset and
 layer.
+
+Integration constraints and scan chaining
+-----------------------------------------
+
+``constraints/integration/cie_func.sdc`` and ``cie_shift.sdc`` carry the
+block's functional and shift constraints to the chip team with every number
+written out, so they need no helper procedure: clocks, derates, case
+analysis, drivers, loads, port delays and each exception with its reason.
+The block counts its port budgets from the mean clock arrival at its
+registers. The integration files count them from the clock ports instead,
+with the arrival at SS added, so their port delays hold at SS and for the
+routed layout that the arrivals were measured on. At another corner the
+delays move by the difference in arrival.
+
+======== ================ ================ ================
+Clock    SS early / late  TT early / late  FF early / late
+======== ================ ================ ================
+clk      197.3 / 232.3 ps 145.8 / 170.1 ps 116.3 / 135.9 ps
+ring_clk 68.2 / 80.3 ps   49.9 / 58.5 ps   39.7 / 46.3 ps
+======== ================ ================ ================
+
+Two points go beyond the block's own files:
+
+- Each reset pin has an input delay of 0 at its own clock, so that a timer
+  counts its synchronizer as constrained. The reset's bound is unchanged.
+- The kit's clock gate passes the rising edge only through its default arc,
+  and OpenSTA disables that arc when the scan enable is held high. In shift
+  mode every register behind a gate is then left without a clock (8514
+  endpoints). Like sign-off, we time with copies of the SEQ libraries in
+  which the gate's falling arc has no ``when`` condition. A chip team timing
+  shift mode in OpenSTA needs the same copies.
+
+``make check_integration_sdc`` reads both files into OpenSTA with the routed
+netlist, its SPEF and the SS libraries. No name is unmatched and
+``check_setup -verbose`` reports nothing. The block's files, read in the same
+session, give the same setup and hold slack at 16 ports to within
+0.001 ps. After a new layout the check fails and prints the new arrivals.
+
+At the chip the scan chains run through the copies: ``scan_out[i]`` of one
+copy drives ``scan_in[i]`` of its east neighbour, and chain 15 runs on
+``ring_clk``. ``make views_shift`` writes shift-mode views at SS and FF, and
+``make check_abutted_pair_shift`` times two abutted copies from them with
+their chains in series and both clocks at 10 ns. The link has no wire delay
+in this check, and a routed link between the south-edge pins only adds hold
+slack. Every chain meets the plan's 20 ps of hold:
+
+====== ==================== =====================================
+Corner Worst setup slack    Worst hold slack
+====== ==================== =====================================
+SS     9565.7 ps (chain 14) 181.5 ps (chain 15)
+FF     9738.6 ps (chain 14) 83.7 ps (chain 15), 85.2 ps (chain 9)
+====== ==================== =====================================

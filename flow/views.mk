@@ -48,7 +48,8 @@ env $(4) timeout $(VIEWS_TIMEOUT) $(1) -threads $(VIEWS_THREADS) -exit $(2) > $(
   echo "$@: $(2) failed, see $(3)"; exit 1; }
 endef
 
-.PHONY: views views_abstract check_abstract check_model_timing check_abutted_pair
+.PHONY: views views_shift views_abstract check_abstract check_model_timing check_abutted_pair \
+  check_abutted_pair_shift
 
 # LIBERTY VIEWS
 # One session for each corner, with only that corner's libraries loaded
@@ -62,6 +63,29 @@ view_%:
 	  CIE_LIBS='$(call views_libs,$*)' CIE_DB=$(VIEWS_DB) CIE_SDC=$(VIEWS_SDC) \
 	  CIE_SPEF=$(VIEWS_SPEF) CIE_VIEW_NAME=cie_$* CIE_VIEW=$(VIEWS_DIR)/cie_$*.lib)
 	@grep -h "^worst slack" $(VIEWS_DIR)/cie_$*.log | sed 's/^/$*: /'
+
+# SHIFT-MODE VIEWS
+# The chip stitches the chains of neighbouring copies, so shift mode has
+# views of its own at SS and FF.
+VIEWS_SHIFT_SDC ?= constraints/cie_views_shift.sdc
+VIEWS_SHIFT_CORNERS := ss ff
+
+view_shift_%:
+	@[ -n "$(FLOW_HOME)" ] || { echo "$@: FLOW_HOME names no flow scripts"; exit 1; }
+	$(call views_need_tools,$(PNR_EXE))
+	$(call views_need_files,$(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_SHIFT_SDC) $(call views_libs,$*))
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $(VIEWS_DIR)/cie_shift_$*.lib
+	@$(call views_run,$(PNR_EXE),flow/views.tcl,$(VIEWS_DIR)/cie_shift_$*.log, \
+	  CIE_LIBS='$(call views_libs,$*)' CIE_DB=$(VIEWS_DB) CIE_SDC=$(VIEWS_SHIFT_SDC) \
+	  CIE_SPEF=$(VIEWS_SPEF) CIE_VIEW_NAME=cie_shift_$* CIE_VIEW=$(VIEWS_DIR)/cie_shift_$*.lib)
+	@grep -h "^worst slack" $(VIEWS_DIR)/cie_shift_$*.log | sed 's/^/shift $*: /'
+
+views_shift:
+	@for corner in $(VIEWS_SHIFT_CORNERS); do \
+	  $(MAKE) --no-print-directory view_shift_$$corner || exit 1; \
+	done
+	@ls -l $(foreach corner,$(VIEWS_SHIFT_CORNERS),$(VIEWS_DIR)/cie_shift_$(corner).lib)
 
 # ABSTRACT
 # M9 carries only the supply pins and Pad nothing, so the abstract leaves
@@ -142,14 +166,15 @@ PAIR_SETUP_MARGIN := 0
 PAIR_HOLD_MARGIN := 20
 PAIR_NETLIST ?= tests/cases/cie_pair.v
 PAIR_SDC ?= tests/cases/cie_pair.sdc
+PAIR_GROUPS := coordinate ready ring
 
 check_abutted_pair_%:
 	$(call views_need_tools,$(STA))
 	$(call views_need_files,$(VIEWS_DIR)/cie_$*.lib $(PAIR_NETLIST) $(PAIR_SDC))
 	@rm -f $(VIEWS_DIR)/pair_$*.txt
 	@$(call views_run,$(STA) -no_splash,scripts/check_views_pair.tcl,$(VIEWS_DIR)/pair_$*.log, \
-	  CIE_VIEW=$(VIEWS_DIR)/cie_$*.lib CIE_NETLIST=$(PAIR_NETLIST) CIE_SDC=$(PAIR_SDC) \
-	  CIE_TABLE=$(VIEWS_DIR)/pair_$*.txt)
+	  CIE_VIEW=$(VIEWS_DIR)/cie_$*.lib CIE_NETLIST=$(PAIR_NETLIST) CIE_TOP=cie_pair CIE_SDC=$(PAIR_SDC) \
+	  CIE_GROUPS='$(PAIR_GROUPS)' CIE_TABLE=$(VIEWS_DIR)/pair_$*.txt)
 	@$(VIEWS_PYTHON) scripts/check_views.py pair --corner $* --view $(VIEWS_DIR)/cie_$*.lib \
 	  --table $(VIEWS_DIR)/pair_$*.txt --setup-margin $(PAIR_SETUP_MARGIN) \
 	  --hold-margin $(PAIR_HOLD_MARGIN) --report $(VIEWS_DIR)/check_abutted_pair_$*.rpt
@@ -158,4 +183,28 @@ check_abutted_pair:
 	@status=0; \
 	for corner in $(PAIR_CORNERS); do \
 	  $(MAKE) --no-print-directory check_abutted_pair_$$corner || status=1; \
+	done; exit $$status
+
+# MODEL CHECK B IN SHIFT
+# The same pair from the shift-mode views, with the scan chains of the
+# west copy continued in the east copy, at the margins of functional mode.
+PAIR_SHIFT_NETLIST ?= tests/cases/cie_pair_shift.v
+PAIR_SHIFT_SDC ?= tests/cases/cie_pair_shift.sdc
+PAIR_SHIFT_GROUPS := coordinate ready ring scan
+
+check_abutted_pair_shift_%:
+	$(call views_need_tools,$(STA))
+	$(call views_need_files,$(VIEWS_DIR)/cie_shift_$*.lib $(PAIR_SHIFT_NETLIST) $(PAIR_SHIFT_SDC))
+	@rm -f $(VIEWS_DIR)/pair_shift_$*.txt
+	@$(call views_run,$(STA) -no_splash,scripts/check_views_pair.tcl,$(VIEWS_DIR)/pair_shift_$*.log, \
+	  CIE_VIEW=$(VIEWS_DIR)/cie_shift_$*.lib CIE_NETLIST=$(PAIR_SHIFT_NETLIST) CIE_TOP=cie_pair_shift \
+	  CIE_SDC=$(PAIR_SHIFT_SDC) CIE_GROUPS='$(PAIR_SHIFT_GROUPS)' CIE_TABLE=$(VIEWS_DIR)/pair_shift_$*.txt)
+	@$(VIEWS_PYTHON) scripts/check_views.py pair --corner $* --view $(VIEWS_DIR)/cie_shift_$*.lib \
+	  --table $(VIEWS_DIR)/pair_shift_$*.txt --setup-margin $(PAIR_SETUP_MARGIN) \
+	  --hold-margin $(PAIR_HOLD_MARGIN) --report $(VIEWS_DIR)/check_abutted_pair_shift_$*.rpt
+
+check_abutted_pair_shift:
+	@status=0; \
+	for corner in $(PAIR_CORNERS); do \
+	  $(MAKE) --no-print-directory check_abutted_pair_shift_$$corner || status=1; \
 	done; exit $$status

@@ -1,16 +1,21 @@
 # DESIGN
 read_liberty $::env(CIE_VIEW)
 read_verilog $::env(CIE_NETLIST)
-link_design cie_pair
+link_design $::env(CIE_TOP)
 read_sdc $::env(CIE_SDC)
 
 # CONNECTIONS BETWEEN THE COPIES
 # Every pin of each group is an endpoint of its own, and each must be
-# timed for setup and hold.
-set groups {
+# timed for setup and hold. CIE_GROUPS names the groups that the pair has.
+set all_groups {
   coordinate {u_east/coord_w_valid u_east/coord_w_data[*]}
   ready      {u_west/coord_e_ready}
   ring       {u_east/ring_w_valid u_east/ring_w_data[*]}
+  scan       {u_east/scan_in[*]}
+}
+set groups {}
+foreach group $::env(CIE_GROUPS) {
+  lappend groups $group [dict get $all_groups $group]
 }
 
 set table [open $::env(CIE_TABLE) w]
