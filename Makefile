@@ -20,6 +20,7 @@ SIGNOFF_LIMITS := signoff/cie.limits.toml
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
+-include constraints/integration/integration.mk
 -include protocol/model.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
@@ -155,5 +156,7 @@ project_checks:
 	$(MAKE) --no-print-directory check_pin_order PIN_DEF=$(FINAL_DIR)/cie.def || status=1; \
 	$(MAKE) --no-print-directory check_model_timing || status=1; \
 	$(MAKE) --no-print-directory check_abutted_pair || status=1; \
+	$(MAKE) --no-print-directory check_abutted_pair_shift || status=1; \
+	$(MAKE) --no-print-directory check_integration_sdc || status=1; \
 	$(MAKE) --no-print-directory picture_floorplan || status=1; \
 	exit $$status

@@ -121,6 +121,7 @@ views:
 	@for corner in $(VIEWS_CORNERS); do \
 	  $(MAKE) --no-print-directory view_$$corner || exit 1; \
 	done
+	@$(MAKE) --no-print-directory views_shift
 	@$(MAKE) --no-print-directory views_abstract
 	@$(MAKE) --no-print-directory check_abstract
 	@ls -l $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cie_$(corner).lib) $(VIEWS_DIR)/cie.lef
