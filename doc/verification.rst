@@ -378,12 +378,210 @@ The array runs do not cover the following:
 - The image source's own recovery after a core reset. The bench goes on
   with the image it was sending, so the copy discards the rest of it.
 
+Synchronizer skew
+-----------------
+
+In RTL simulation every ``cie_sync`` passes a change in exactly two
+destination cycles, so the two synchronizers of a handshake always switch in
+the same cycle. The order in which an in-reset flag and the toggles reach the
+far side (review case S5) then never matters. For the reset runs we replace
+``cie_sync`` with a model of the same name and ports,
+``tb/models/cie_sync_skew.sv``, through the file list ``tb/cie_tb_skew.f``.
+
+Model
+~~~~~
+
+- At each edge where the input differs from its value at the previous edge,
+  the first flop keeps the old value with a probability of one half, as if it
+  had resolved late. Each change of each instance therefore arrives after two
+  or three destination cycles.
+- The following edge always takes the new value, so no change is more than
+  one cycle late and none overtakes a later one.
+- ``+sync_skew_seed=N`` (1 when absent) is hashed with the instance path, so
+  the eight instances draw their own sequences. Each prints its seed at time
+  0, and its count of input changes and late ones at the end of the run.
+
+We checked the model alone against 47,274 random input changes, several of
+them within one cycle. Every output was one that a two-flop synchronizer can
+give (the input at one of the last two edges, never older than a value
+already shown), and slow changes took two and three cycles about equally
+often. A variant that held a change for two extra cycles failed that check
+13,308 times. That small bench was not kept.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Plusargs
+     - Covers
+   * - ``+test=reset_crossing``
+     - Resets of the minimum length (113 ``clk`` cycles, 10 ring cycles),
+       swept over every cycle of the transfers between the domains:
+
+       - A ring reset starting 1 to 14 ring cycles after the first byte of an
+         OVERRIDE write, once for each parity of the toggles. An image
+         started seven ring cycles into the reset must run with the old or
+         the new set, whole, and the next one with the reset values.
+       - A core reset starting 0 to 119 ``clk`` cycles after the last byte of
+         a write, with an image offered through the reset. The image must
+         wait for the configuration and run with the new set.
+       - A core reset 0 to 59 ``clk`` cycles after the release of another.
+         STATUS and LAST_OFFSET are compared after it and after one image.
+       - A ring reset 8 to 15 ring cycles after the release of another, with
+         an image started during the second, which must keep the core's set.
+         STATUS and LAST_OFFSET are compared after the image.
+       - Both resets, the ring pin falling 0 to 63 ``clk`` cycles after the
+         core pin, and the core pin 0 to 111 cycles after the ring pin, with
+         an image offered through both. It must run with the reset values,
+         and CONTROL and OVERRIDE must read them.
+
+       The run has 420 images and 1.23 million ``clk`` cycles. It takes 2 s
+       in the four-state simulator and 7 s in Verilator.
+   * - ``+test=reset_repeat``
+     - Two ring resets with the pin high for 1 to 8 ring cycles between
+       them, four times over. An image started during the second reset must
+       keep the core's set.
+
+The sets are chosen so that neither the reset values nor a cleared set can
+pass for the set that an image should use. They have registration off and
+an override of 16 to 215 in magnitude on each axis (1/32 pixel), or they
+are the reset values, with images whose measured offsets are not zero. The
+bench's reset window checks of every port (section "Top-level testbench")
+run throughout. ``reset_crossing`` prints the cycle at which each sweep
+starts, and the range of delays from the rise of a core reset pin to the
+first image beat taken (33 to 134 ``clk`` cycles with skew seed 1).
+
+``make bench_skew`` (``tb/skew.mk``) runs ``resets`` with seeds 1 to 3,
+``reset_crossing`` and ``reset_repeat``, each with skew seeds 1 to 8, in
+the four-state simulator with four threads, and prints one line a run. A
+run passes only if the simulator exits with 0, all eight instances print
+the model's seed, no ``BENCH FAIL`` line appears, the bench's last line is
+``BENCH PASS``, and the model delayed at least one change. Each of these
+was seen to fail on a run made for it (no model, a broken RTL copy, a
+time-out, a stand-in simulator without ``BENCH PASS`` and one that delayed
+nothing). ``SKEW_RTL_DIR`` names another copy of the RTL. The 40 runs take
+about 50 s.
+
+Copy without flag-first ordering
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/faults/no_flag_first.patch`` makes both ends clear their handshake
+flops in the first cycle of their domain reset, at the edge where their flag
+rises. ``make bench_skew_fault`` applies it to a copy of the RTL in the
+build folder and passes only if some run fails on a bench check and none
+ends in an error. With fixed latency the copy passes every run, because the
+flag and the toggle reach the far side in the same cycle and the flag wins.
+With the model, ``reset_crossing`` fails with every seed in its first sweep,
+the ring resets over a write. With skew seed 2 its first probe (a ring reset
+one cycle into the write) gives:
+
+::
+
+  BENCH FAIL cycle 4474 (3972.5 ns): image 0 intensity: seen 5265 (1491), expected 10300 or 11717 (coordinate taken at cycle 2956)
+
+A monitor on the core showed it taking a configuration of zero (registration
+off, override zero) at 2,570 ns, while the ring node was in reset and before
+the ring's flag had crossed.
+
+Results
+~~~~~~~
+
+Runs that fail are listed by skew seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Run
+     - RTL, fixed latency
+     - RTL, skew seeds 1 to 8
+     - Copy, fixed latency
+     - Copy, skew seeds 1 to 8
+   * - ``resets +seed=1``
+     - pass
+     - pass
+     - pass
+     - fail with 3 and 7
+   * - ``resets +seed=2``
+     - pass
+     - pass
+     - pass
+     - fail with 4 and 7
+   * - ``resets +seed=3``
+     - pass
+     - pass
+     - pass
+     - fail with 1, 3, 5, 6 and 7
+   * - ``reset_crossing``
+     - pass
+     - pass
+     - pass
+     - fail with all
+   * - ``reset_repeat``
+     - pass
+     - fail with 1 to 5 and 8
+     - pass
+     - fail with all
+
+On the design, 34 of the 40 runs of ``make bench_skew`` pass, so the target
+fails. The design passes every sweep of ``reset_crossing`` with all eight
+seeds, and fails ``reset_repeat``, which is a listed miss. After a ring reset, the
+core's acknowledgement of the ring's flag (``ring_reset_seen``) falls only
+about three ring cycles after the ring node leaves reset. A second ring
+reset that starts within that time finds the acknowledgement of the first
+one still set. The ring node then clears ``config_toggle`` and
+``config_data`` at the edge where its new flag rises, which is the order
+that the patch above forces. When the toggle's synchronizer is the faster
+of the two, the core takes the cleared set, and an image that starts before
+the resend runs with registration off and a zero override:
+
+::
+
+  BENCH FAIL cycle 7053 (6262.6 ns): image 1 intensity: seen 4699 (125b), expected 7894 (coordinate taken at cycle 5535)
+
+Over 16 seeds, with 64 pairs of resets for each gap, the ring node cleared
+on the old acknowledgement in every pair with the pin high for 1 or 2 ring
+cycles, and in 30 pairs at 3. The core took the cleared set in 18 pairs at
+2 and in 6 at 3. Gaps of 4 to 15 ring cycles never cleared early. This
+matches the timing. The acknowledgement falls 7 or 8 ring edges after the
+pin rises, and the next domain reset begins 4 edges after the pin falls
+again. The specification bounds only how long a reset is held low. Either
+it must also require each reset to stay high for a time before it is
+asserted again (4 ring cycles at least, for example 100 ns), or the ring
+node must accept only an acknowledgement that has fallen since it left
+reset. The core has the same hazard after two close core resets (about 32
+early clears in a ``reset_crossing`` run). There it clears only a status
+snapshot and the configuration acknowledgement, which the resend after the
+reset repairs, and no check saw an effect. The RTL is unchanged.
+
+What the skew runs leave out:
+
+- Only ``cie_sync`` has the model. The reset synchronizers keep their fixed
+  latency, because the bench counts its reset window in edges from the pin.
+  A late reset synchronizer acts like a pin that falls one cycle later,
+  which the sweeps cover.
+- The model samples at clock edges only. A pulse shorter than a ring cycle,
+  which the core's flag gives when two core resets are a few ``clk`` cycles
+  apart, reaches the ring node only if a ring edge falls inside it, where a
+  real synchronizer may also catch or lose it at the edge.
+- One late cycle is drawn at one half for each change, so a case that needs
+  several draws to line up is found in some seeds only, as in
+  ``reset_repeat``.
+- The core's configuration is seen only through the intensities of an
+  image. A wrong set that is replaced before the next image starts is not
+  seen, which is why the probe images start inside the reset.
+- ``reset_crossing`` and ``reset_repeat`` are not among the sign-off's
+  runs, so coverage and mutants do not count them.
+
 Not covered
 -----------
 
-- Synchronizer skew and metastability. Both ends of a handshake switch
-  together in simulation, so the flag ordering of the resets is only
-  exercised, not proven.
+- Metastability beyond one late cycle. The skew runs (above) exercise the
+  flag ordering of the resets with one late cycle drawn at random, and prove
+  nothing.
 - Scan. ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not
   checked.
 - Other lane counts. The bench does not override ``LANES``, so the runs

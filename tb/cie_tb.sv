@@ -435,6 +435,13 @@ module cie_tb;
   logic [8:0] core_override_y;
   bit         core_config_changing;
 
+  // Where a reset meets a configuration transfer, an image may take either
+  // the old or the new set, but one of them whole.
+  bit         core_other_valid;
+  logic       core_other_control;
+  logic [8:0] core_other_x;
+  logic [8:0] core_other_y;
+
   // IMAGE JOBS
   localparam int MAX_TAGS = 4096;
 
@@ -457,6 +464,10 @@ module cie_tb;
   int         tag_epoch [0:MAX_TAGS-1];
   int         tag_loaded_cycle [0:MAX_TAGS-1];
   int         tag_early [0:MAX_TAGS-1];
+  bit         tag_other [0:MAX_TAGS-1];
+  int         tag_other_x [0:MAX_TAGS-1];
+  int         tag_other_y [0:MAX_TAGS-1];
+  int         tag_choice [0:MAX_TAGS-1];   // 1 first set, 2 other set
 
   function automatic int job_length(input image_job_t job);
     return (int'(job.fault) == FAULT_CUT) ? int'(job.fault_beat) : IMAGE_BEATS;
@@ -510,6 +521,7 @@ module cie_tb;
 
   // RESULT SCOREBOARD
   result_item_t expected_results [$];
+  logic [15:0]  expected_other [$];    // intensity under the other set, one per entry
   coord_beat_t  pass_through [$];
   int           latency_worst;
   bit           latency_watch;
@@ -582,6 +594,7 @@ module cie_tb;
     core_resets = core_resets + 1;
     pass_through.delete();
     expected_results.delete();
+    expected_other.delete();
     deferred.delete();
     deferred_taken.delete();
     await_first = 1'b1;
@@ -619,6 +632,15 @@ module cie_tb;
     end else begin
       tag_applied_x[tag] = clamp_offset(signed9(core_override_x));
       tag_applied_y[tag] = clamp_offset(signed9(core_override_y));
+    end
+    tag_other[tag] = core_other_valid;
+    tag_choice[tag] = 0;
+    if (core_other_valid && core_other_control) begin
+      tag_other_x[tag] = image_measured_x[job.image];
+      tag_other_y[tag] = image_measured_y[job.image];
+    end else if (core_other_valid) begin
+      tag_other_x[tag] = clamp_offset(signed9(core_other_x));
+      tag_other_y[tag] = clamp_offset(signed9(core_other_y));
     end
     number_known[job.number] = 1'b1;
     number_tag[job.number] = tag;
@@ -663,6 +685,7 @@ module cie_tb;
       item.strict = strict;
       item.tag = open_tag;
       expected_results.push_back(item);
+      expected_other.push_back(16'd0);
     end
     open_valid = 1'b0;
   endtask
@@ -746,6 +769,10 @@ module cie_tb;
           item.taken = taken;
           item.group = beat.group;
           expected_results.push_back(item);
+          expected_other.push_back(tag_other[open_tag]
+                                   ? sample(tag_image[open_tag], word[10:0], word[21:11], tag_other_x[open_tag],
+                                            tag_other_y[open_tag])
+                                   : item.value);
         end
       end
     end
@@ -759,6 +786,7 @@ module cie_tb;
     int count, group, tag;
     bit image_last_seen;
     result_item_t item;
+    logic [15:0] seen, other, expected;
 
     result_beats = result_beats + 1;
     count = keep_count(res_keep);
@@ -779,6 +807,7 @@ module cie_tb;
         return;
       end
       item = expected_results.pop_front();
+      other = expected_other.pop_front();
       if (item.is_end) begin
         fail($sformatf("intensity %0d of the next image leaves before res_last of image %0d",
                        res_data[16 * i +: 16], item.tag));
@@ -788,9 +817,19 @@ module cie_tb;
         fail($sformatf("intensities of images %0d and %0d share a result beat", tag, item.tag));
       end
       tag = item.tag;
-      if (res_data[16 * i +: 16] !== item.value) begin
+      // the first intensity that tells the two sets apart picks the image's set
+      seen = res_data[16 * i +: 16];
+      if (tag_other[item.tag] && tag_choice[item.tag] == 0 && other !== item.value) begin
+        if (seen === item.value) tag_choice[item.tag] = 1;
+        if (seen === other) tag_choice[item.tag] = 2;
+      end
+      expected = (tag_other[item.tag] && tag_choice[item.tag] == 2) ? other : item.value;
+      if (seen !== expected && tag_other[item.tag] && tag_choice[item.tag] == 0) begin
+        fail($sformatf("image %0d intensity: seen %0d (%h), expected %0d or %0d (coordinate taken at cycle %0d)",
+                       item.tag, seen, seen, item.value, other, item.taken));
+      end else if (seen !== expected) begin
         fail($sformatf("image %0d intensity: seen %0d (%h), expected %0d (coordinate taken at cycle %0d)",
-                       item.tag, res_data[16 * i +: 16], res_data[16 * i +: 16], item.value, item.taken));
+                       item.tag, seen, seen, expected, item.taken));
       end
       intensities_checked = intensities_checked + 1;
       if (latency_watch && cycle - int'(item.taken) > latency_worst) begin
@@ -827,6 +866,7 @@ module cie_tb;
         return;
       end
       item = expected_results.pop_front();
+      void'(expected_other.pop_front());
       if (tag >= 0 && int'(item.tag) != tag) begin
         fail($sformatf("res_last of image %0d on a beat of image %0d", item.tag, tag));
       end
@@ -1395,6 +1435,8 @@ module cie_tb;
     tag_first_west[tag] = -1;
     tag_epoch[tag] = -1;
     tag_early[tag] = 0;
+    tag_other[tag] = 1'b0;
+    tag_choice[tag] = 0;
     image_jobs.push_back(job);
   endtask
 
@@ -2271,6 +2313,305 @@ module cie_tb;
   endtask
 
 
+  // TEST: RESET CROSSING
+  // Resets of the minimum length, swept over every cycle of the transfers
+  // between the domains: the configuration and status handshakes and the
+  // in-reset flags. Images are held between probes, so each probe image
+  // runs with a known configuration.
+  localparam real CROSSING_CORE_NS     = 100.0;
+  localparam int  CROSSING_RING_CYCLES = 10;
+  localparam int  CROSSING_CLUSTERS    = 48;
+  localparam int  CROSSING_WRITE_SWEEP = 14;   // ring cycles from the first byte of a write
+  localparam int  CROSSING_CORE_SWEEP  = 120;  // clk cycles from the last byte of a write
+  localparam int  CROSSING_STATUS_CORE = 60;   // clk cycles after a core reset's release
+  localparam int  CROSSING_STATUS_RING = 8;    // ring cycles after a ring reset's release
+  localparam int  CROSSING_RING_GAP    = 8;    // shortest ring cycles high between two ring resets
+  localparam int  CROSSING_FLAG_CORE   = 64;   // clk cycles from the core pin to the ring pin
+  localparam int  CROSSING_FLAG_RING   = 112;  // clk cycles from the ring pin to the core pin
+
+  int crossing_first;
+  int crossing_probes;
+  int crossing_old_sets;
+  int crossing_new_sets;
+  int crossing_ready_min;
+  int crossing_ready_max;
+
+  function automatic logic [8:0] crossing_offset();
+    int magnitude;
+    magnitude = 16 + random_below(RNG_TEST, 200);
+    return random_percent(RNG_TEST, 50) ? 9'(magnitude) : 9'(-magnitude);
+  endfunction
+
+  // Registration off with a nonzero override, so that neither the reset
+  // values nor a cleared set can pass for it. An extra write sends the set
+  // once more, which changes the parity of the toggles.
+  task automatic crossing_override(input logic [8:0] x, input logic [8:0] y, input bit extra_send);
+    hold_images();
+    core_config_changing = 1'b1;
+    register_write(ADDRESS_OVERRIDE, {7'd0, y, 7'd0, x});
+    register_write(ADDRESS_CONTROL, 32'h0);
+    if (extra_send) register_write(ADDRESS_CONTROL, 32'h0);
+    wait_ns(600.0);
+    core_control = 1'b0;
+    core_override_x = x;
+    core_override_y = y;
+    core_config_changing = 1'b0;
+  endtask
+
+  task automatic crossing_expect(input logic control, input logic [8:0] x, input logic [8:0] y);
+    core_control = control;
+    core_override_x = x;
+    core_override_y = y;
+    core_other_valid = 1'b0;
+    core_config_changing = 1'b0;
+  endtask
+
+  task automatic crossing_queue(output int tag);
+    queue_image(crossing_first + 1 + random_below(RNG_TEST, 3), FAULT_NONE, 0, tag);
+    crossing_probes = crossing_probes + 1;
+  endtask
+
+  // Coordinates follow once the image has started, so none is offered to a
+  // copy that has not yet taken the image.
+  task automatic crossing_finish(input int tag, input string where);
+    int waited, base;
+    waited = 0;
+    while (!tag_started[tag]) begin
+      wait_cycles(1);
+      waited = waited + 1;
+      if (waited > 20000) begin
+        fail($sformatf("%s: image %0d never started", where, tag));
+        return;
+      end
+    end
+    if (random_pool_base < 0) new_clusters(RANDOM_POOL, RNG_TEST, random_pool_base);
+    base = random_pool_base + random_below(RNG_TEST, RANDOM_POOL - CROSSING_CLUSTERS + 1);
+    queue_coordinates(tag, base, CROSSING_CLUSTERS, 0, 1'b1, -1, 0, GROUP_PLAIN, 0, 0);
+    wait_idle(where, 20000);
+    if (tag_choice[tag] == 1) crossing_new_sets = crossing_new_sets + 1;
+    if (tag_choice[tag] == 2) crossing_old_sets = crossing_old_sets + 1;
+  endtask
+
+  task automatic crossing_release(input int tag);
+    int waited;
+    image_hold = 1'b0;
+    waited = 0;
+    while (!tag_started[tag] && waited < 20000) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+    image_hold = 1'b1;
+  endtask
+
+  task automatic crossing_release_in_ring_reset(input int tag);
+    crossing_release(tag);
+    if (ring_rst_n !== 1'b0) fail($sformatf("bench: probe image %0d started after the ring reset", tag));
+  endtask
+
+  // The image is offered once the core's port reset holds, and must wait
+  // for the configuration after the release. The delay from the rise of the
+  // pin to its first beat is kept.
+  task automatic crossing_offer(input int tag, input logic control, input logic [8:0] x, input logic [8:0] y);
+    int released, waited;
+    wait (rst_n === 1'b0);
+    wait_cycles(8);
+    crossing_expect(control, x, y);
+    image_hold = 1'b0;
+    wait (rst_n === 1'b1);
+    released = cycle;
+    waited = 0;
+    while (!tag_started[tag] && waited < 20000) begin
+      wait_cycles(1);
+      waited = waited + 1;
+    end
+    image_hold = 1'b1;
+    if (tag_started[tag]) begin
+      if (cycle - released < crossing_ready_min) crossing_ready_min = cycle - released;
+      if (cycle - released > crossing_ready_max) crossing_ready_max = cycle - released;
+    end
+  endtask
+
+  task automatic crossing_step(input string name);
+    $display("reset_crossing: from cycle %0d, %s", cycle, name);
+  endtask
+
+  // Two ring resets, the pin high for gap ring cycles between them. The
+  // probe image starts during the second reset and must keep the core's set.
+  task automatic ring_reset_pair(input int gap);
+    int tag;
+    ring_reset_pulse(CROSSING_RING_CYCLES);
+    repeat (gap - 1) @(negedge ring_clk);
+    crossing_queue(tag);
+    fork
+      ring_reset_pulse(CROSSING_RING_CYCLES);
+      begin
+        repeat (8) @(negedge ring_clk);
+        crossing_release_in_ring_reset(tag);
+      end
+    join
+    crossing_finish(tag, $sformatf("ring reset %0d ring cycles after a ring reset", gap));
+    check_status($sformatf("ring reset %0d ring cycles after a ring reset", gap));
+  endtask
+
+  task automatic ring_pin_pulse_ns(input real length_ns);
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic test_reset_crossing();
+    int count, tag;
+    logic [8:0] old_x, old_y, new_x, new_y;
+    ring_frame_t frame;
+    watchdog_ns = 3000000.0;
+    load_scene("workload", crossing_first, count);
+    if (count < 4) return;
+    crossing_probes = 0;
+    crossing_old_sets = 0;
+    crossing_new_sets = 0;
+    crossing_ready_min = 1000000;
+    crossing_ready_max = 0;
+    start_run();
+    image_hold = 1'b1;
+
+    // ring reset in each ring cycle of a configuration write and its
+    // transfer; the probe image starts while the ring is still in reset
+    crossing_step("ring resets over a configuration write");
+    for (int k = 1; k <= CROSSING_WRITE_SWEEP; k++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        old_x = crossing_offset();
+        old_y = crossing_offset();
+        new_x = crossing_offset();
+        new_y = crossing_offset();
+        crossing_override(old_x, old_y, parity);
+        crossing_queue(tag);
+        core_config_changing = 1'b1;
+        frame = make_frame(8'h00, {1'b1, ADDRESS_OVERRIDE}, {7'd0, new_y, 7'd0, new_x}, 6, 1);
+        ring_send(frame);
+        while (!ring_started[frame.id % RING_IDS]) @(negedge ring_clk);
+        repeat (k - 1) @(negedge ring_clk);
+        fork
+          ring_reset_pulse(CROSSING_RING_CYCLES);
+          begin
+            repeat (8) @(negedge ring_clk);
+            crossing_expect(1'b0, new_x, new_y);
+            core_other_valid = 1'b1;
+            core_other_control = 1'b0;
+            core_other_x = old_x;
+            core_other_y = old_y;
+            crossing_release_in_ring_reset(tag);
+            core_other_valid = 1'b0;
+            core_config_changing = 1'b1;
+          end
+        join
+        crossing_finish(tag, $sformatf("ring reset %0d ring cycles into a write", k));
+        wait_ns(1000.0);
+        crossing_expect(1'b1, 9'd0, 9'd0);
+        crossing_queue(tag);
+        crossing_release(tag);
+        crossing_finish(tag, $sformatf("after a ring reset %0d ring cycles into a write", k));
+        register_check(ADDRESS_CONTROL, 32'h1, "after a ring reset in a write");
+        register_check(ADDRESS_OVERRIDE, 32'h0, "after a ring reset in a write");
+      end
+    end
+
+    // core reset in each clk cycle of a configuration transfer; the ring
+    // node sends the new set again after the reset
+    crossing_step("core resets over a configuration write");
+    crossing_override(crossing_offset(), crossing_offset(), 1'b0);
+    for (int k = 0; k < CROSSING_CORE_SWEEP; k++) begin
+      new_x = crossing_offset();
+      new_y = crossing_offset();
+      crossing_queue(tag);
+      core_config_changing = 1'b1;
+      frame = make_frame(8'h00, {1'b1, ADDRESS_OVERRIDE}, {7'd0, new_y, 7'd0, new_x}, 6, 1);
+      ring_send(frame);
+      while (!ring_started[frame.id % RING_IDS]) @(negedge ring_clk);
+      repeat (6) @(negedge ring_clk);
+      wait_cycles(k);
+      fork
+        core_reset_pulse(CROSSING_CORE_NS);
+        crossing_offer(tag, 1'b0, new_x, new_y);
+      join
+      crossing_finish(tag, $sformatf("core reset %0d cycles after a write", k));
+    end
+
+    // core reset in each clk cycle of the first status and configuration
+    // transfers after a core reset
+    crossing_step("core resets after a core reset");
+    for (int k = 0; k < CROSSING_STATUS_CORE; k++) begin
+      core_reset_pulse(CROSSING_CORE_NS);
+      wait_cycles(k);
+      core_reset_pulse(CROSSING_CORE_NS);
+      check_status($sformatf("core reset %0d cycles after a core reset", k));
+      crossing_queue(tag);
+      crossing_release(tag);
+      crossing_finish(tag, $sformatf("core reset %0d cycles after a core reset", k));
+      check_status($sformatf("image after a core reset %0d cycles after a core reset", k));
+    end
+
+    // ring reset in each ring cycle of the status and configuration
+    // transfers that follow a ring reset
+    crossing_step("ring resets after a ring reset");
+    ring_reset_pulse(CROSSING_RING_CYCLES);
+    wait_ns(1000.0);
+    crossing_expect(1'b1, 9'd0, 9'd0);
+    for (int k = 0; k < CROSSING_STATUS_RING; k++) ring_reset_pair(CROSSING_RING_GAP + k);
+
+    // both resets, the second pin falling in each clk cycle of the first
+    // domain's flag round trip; the core must end with the reset values
+    crossing_step("both resets over the flag round trips");
+    for (int first_core = 1; first_core >= 0; first_core--) begin
+      for (int k = 0; k < (first_core ? CROSSING_FLAG_CORE : CROSSING_FLAG_RING); k++) begin
+        crossing_override(crossing_offset(), crossing_offset(), 1'b0);
+        crossing_queue(tag);
+        core_config_changing = 1'b1;
+        fork
+          begin
+            if (!first_core) wait_cycles(k);
+            core_reset_pulse(CROSSING_CORE_NS);
+          end
+          begin
+            wait_cycles(first_core ? k + 1 : 1);
+            ring_pin_pulse_ns(CROSSING_RING_CYCLES * 10.0);
+          end
+          crossing_offer(tag, 1'b1, 9'd0, 9'd0);
+        join
+        crossing_finish(tag, $sformatf("%s reset, then the %s reset %0d cycles later", first_core ? "core" : "ring",
+                                       first_core ? "ring" : "core", k));
+        register_check(ADDRESS_CONTROL, 32'h1, "after both resets");
+        register_check(ADDRESS_OVERRIDE, 32'h0, "after both resets");
+      end
+    end
+
+    check_status("reset crossing end");
+    $display("reset_crossing: %0d probe images, %0d core resets, %0d took the old set and %0d the new one",
+             crossing_probes, core_resets, crossing_old_sets, crossing_new_sets);
+    $display("reset_crossing: first image beat %0d to %0d clk cycles after a core reset pin rises",
+             crossing_ready_min, crossing_ready_max);
+  endtask
+
+  // TEST: RESET REPEAT
+  // A ring reset that follows another after 1 to 8 ring cycles high. At the
+  // shortest gaps the core still acknowledges the first flag when the second
+  // reset starts.
+  localparam int REPEAT_ROUNDS = 4;
+
+  task automatic test_reset_repeat();
+    int count;
+    watchdog_ns = 1000000.0;
+    load_scene("workload", crossing_first, count);
+    if (count < 4) return;
+    crossing_probes = 0;
+    start_run();
+    image_hold = 1'b1;
+    crossing_expect(1'b1, 9'd0, 9'd0);
+    for (int round = 0; round < REPEAT_ROUNDS; round++) begin
+      for (int gap = 1; gap <= CROSSING_RING_GAP; gap++) ring_reset_pair(gap);
+    end
+    $display("reset_repeat: %0d probe images", crossing_probes);
+  endtask
+
   // MAIN
   initial begin
     errors = 0;
@@ -2338,6 +2679,10 @@ module cie_tb;
     core_override_x = 9'd0;
     core_override_y = 9'd0;
     core_config_changing = 1'b0;
+    core_other_valid = 1'b0;
+    core_other_control = 1'b1;
+    core_other_x = 9'd0;
+    core_other_y = 9'd0;
     images_ended = 0;
     random_pool_base = -1;
     feeding = 1'b0;
@@ -2369,6 +2714,10 @@ module cie_tb;
       tag_epoch[t] = -1;
       tag_loaded_cycle[t] = 0;
       tag_early[t] = 0;
+      tag_other[t] = 1'b0;
+      tag_other_x[t] = 0;
+      tag_other_y[t] = 0;
+      tag_choice[t] = 0;
     end
     for (int i = 0; i < RING_IDS; i++) begin
       ring_done[i] = 1'b0;
@@ -2402,15 +2751,17 @@ module cie_tb;
 
     $display("test %s seed %0d lanes %0d clk %0.5f ns", test_name, seed, lanes, clk_period_ns);
     case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "arbitration":  test_arbitration();
-      "backpressure": test_backpressure();
-      "resets":       test_resets();
-      "edges":        test_edges();
-      "ring":         test_ring();
-      "pairing":      test_pairing();
-      default:        fail({"unknown test ", test_name});
+      "workload":       test_workload();
+      "latency":        test_latency();
+      "arbitration":    test_arbitration();
+      "backpressure":   test_backpressure();
+      "resets":         test_resets();
+      "edges":          test_edges();
+      "ring":           test_ring();
+      "pairing":        test_pairing();
+      "reset_crossing": test_reset_crossing();
+      "reset_repeat":   test_reset_repeat();
+      default:          fail({"unknown test ", test_name});
     endcase
 
     // nothing may be left over
