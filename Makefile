@@ -25,6 +25,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
 -include tb/array/array.mk
+-include tb/skew.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the sha256 of its inputs, its command line and its
@@ -148,6 +149,7 @@ FINAL_DIR := build/cie/final
 
 project_checks:
 	status=0; \
+	$(MAKE) --no-print-directory bench_skew || status=1; \
 	$(MAKE) --no-print-directory check_scan SCAN_NETLIST=$(FINAL_DIR)/cie.v || status=1; \
 	$(MAKE) --no-print-directory check_reset_x || status=1; \
 	$(MAKE) --no-print-directory check_vt VT_DEF=$(FINAL_DIR)/cie.def || status=1; \

@@ -70,7 +70,8 @@
    "+test=pairing",
    "+test=resets +seed=1",
    "+test=resets +seed=2",
-   "+test=resets +seed=3"
+   "+test=resets +seed=3",
+   "+test=reset_crossing"
   ],
   "timescale": "1ns/1ps"
  },

@@ -111,7 +111,7 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - +26.4 (+30.6)
      - 0 (0)
      - +11.9 (+11.9), FF
-     - 11
+     - 0 (11 was read before the router's last iteration)
      - 0
      - 7,352
      - ``grid_1.rst``
@@ -125,5 +125,35 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0 (deck), 0 (router)
      - 7,352 (49,055 cells)
      - ``signoff_2.rst``
+   * - flow runs 5 to 9
+     - ``e924eca`` with the netlist rewrite
+     - GDS
+     - +12.4 to +28.1
+     - 0
+     - +5.5 to +12.8, FF
+     - 0 to 1
+     - 0
+     - 48,860 to 53,861 cells
+     - ``closure_1.rst``
+   * - sign-off 3
+     - as flow run 7
+     - GDS, whole sign-off: PASS
+     - +23.7 (sign-off)
+     - 0
+     - +9.5 (FF, sign-off)
+     - 0
+     - 0 (deck), 0 (router)
+     - 7,476 (49,199 cells)
+     - ``closure_1.rst``
+   * - flow runs 10 to 14
+     - product window rhe(q, 5)
+     - GDS
+     - +11.6 to +15.4
+     - 0
+     - +12.9 to +13.7, FF
+     - 1 to 6
+     - 0
+     - 49,138 to 49,150 cells
+     - ``closure_1.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.
