@@ -165,3 +165,19 @@ command = "make check_abutted_pair_ff VIEWS_DIR=build/faults/views_b"
 says = "FAIL pair ff"
 needs = ["build/views/cie_ff.lib"]
 release = true
+
+[[fault]]
+name = "integration_port_misspelled"
+build = "mkdir -p build/faults/integration && for mode in func shift; do sed 's/coord_w_valid/coord_w_vaild/' constraints/integration/cie_$mode.sdc > build/faults/integration/cie_$mode.sdc; done"
+command = "make check_integration_sdc INTEGRATION_SDC_DIR=build/faults/integration"
+says = "port 'coord_w_vaild' not found"
+needs = ["build/cie/final/cie.v", "build/cie/final/cie.spef"]
+release = true
+
+[[fault]]
+name = "shift_view_scan_hold_late"
+build = "mkdir -p build/faults/views_s && cp build/views/cie_shift_ff.lib build/faults/views_s/ && python3 tests/faults/shift_liberty_arc.py --lib build/faults/views_s/cie_shift_ff.lib --pin 'scan_in[15]' --timing-type hold_rising --add-ps 150"
+command = "make check_abutted_pair_shift_ff VIEWS_DIR=build/faults/views_s"
+says = "FAIL pair ff"
+needs = ["build/views/cie_shift_ff.lib"]
+release = true
