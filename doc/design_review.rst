@@ -168,9 +168,12 @@ Second review
      - The flag rises first; toggles and their data clear only once the far
        side has returned the flag or is itself in reset; the reset's
        minimum length covers that round trip.
-     - the handshake rules of the specification; bench run
-       ``resets``, with the limitation that simulation cannot skew the two
-       synchronizers
+     - ``make bench_skew``: runs ``resets`` and ``reset_crossing`` (each
+       reset at its minimum length, in each cycle of a crossing transfer)
+       with a synchronizer model that adds a random extra cycle, under
+       eight seeds. A copy of the RTL without the flag-first ordering
+       fails them; the design passes. Run ``reset_repeat`` (two ring
+       resets 1 to 3 ring cycles apart) fails and is listed as open.
    * - S6
      - The ring has no frame boundary, so a node leaving reset in mid-frame
        takes a data byte as a hop count and executes the rest.

@@ -2,51 +2,113 @@ Integration notes
 =================
 
 These notes are for the chip team that places four ``cie`` copies side by
-side. Ports, frames and registers are in the interface description; the
-figures below come from the run named in each section (see ``runs/``).
+side. Ports, frames and registers are in the interface description. Every
+figure names the run that made it (see ``runs/``); sign-off 4 is the
+closing run of the released layout.
 
-Outline and abutment
---------------------
+Placing four copies
+-------------------
 
-The macro is an L: its bounding box is about 215 x 134 um (width to height
-1.6), with a notch of 30% of the width by 35% of the height cut out of the
-north-east corner for the top level's thermal sensor. No cell, wire or
-strap of the block enters the notch. Copies abut west to east with their
-bounding boxes touching.
+The block is an L. Its bounding box is 214.488 x 134.190 um (width to
+height 1.60), with a notch of 64.368 x 46.980 um (30% of the width, 35% of
+the height) cut out of the north-east corner for the chip's thermal sensor
+of each copy. No cell, wire or strap of the block enters the notch.
 
+- The four copies stand in one row, west to east, all in the same
+  orientation (R0, north up), at a pitch of 214.488 um, so their bounding
+  boxes touch. The notches then stand at the same place in each copy.
 - Coordinate and ring ports sit on M4, west inputs and east outputs at
-  identical y offsets, all below the notch's height, so the east pins of
-  one copy meet the west pins of the next pin to pin.
+  identical y offsets below the notch, so the east pins of one copy meet
+  the west pins of the next pin to pin. ``flow/pin_order.csv`` gives every
+  signal pin's edge, layer and offset.
 - Every other port is on the south edge on M5: the image bus towards the
-  south-west, the result stream under the notch, and the clocks and resets
-  in the middle.
+  south-west, the result stream under the notch, and clocks, resets and
+  scan in the middle.
 - The west-most copy's west inputs and the east-most copy's east outputs
   are the chip's ends of the chain. Tie ``coord_w_valid`` and
   ``ring_w_valid`` low at the west end and ``coord_e_ready`` high at the
   east end.
+- The LEF abstract gives the outline as a rectangle with the L as an
+  OVERLAP polygon, and blocks every occupied layer over the L alone, so
+  the notch stays free of the block's shapes. The platform's technology
+  LEF has its OVERLAP layer commented out. A reader without the layer
+  skips the polygon, which comes last, and keeps the rest. The chip's
+  technology LEF must define OVERLAP for a placer to see the L.
 
-Clocks and resets
------------------
+Clocks
+------
 
-- ``clk`` (1.125 GHz) and ``ring_clk`` (100 MHz) enter on the south edge
-  and are asynchronous to each other. In route 4, ``clk`` reached its
-  registers and macros 197 to 225 ps after the pin at SS, and ``ring_clk``
-  73 to 75 ps.
-- The west input and east output registers of each pass-through hang on
-  one branch of their clock (within 2.3 ps in route 4), so the next copy's
-  west register is timed against this copy's east register with equal
-  latencies. The chip's clock tree must deliver the same pin arrival to all
-  four copies within the skew that the abutted-pair check allows.
-- Both resets are asynchronous at the pin and must be held low for at
-  least 100 ns with both clocks running. Either may be applied alone; the
-  interface description gives the outcome.
+``clk`` (1.125 GHz) and ``ring_clk`` (100 MHz) enter on the south edge and
+are asynchronous to each other. The chip must deliver each to the four
+copies' pins at the same time, within the skew that its own flat timing
+allows. Inside the block (sign-off 4, ``make check_clock_tree``):
+
+.. list-table:: Clock arrival after the pin, ps
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Latest sink (insertion)
+     - Earliest register
+     - Skew at registers
+   * - ``clk``
+     - SS
+     - 229.8
+     - 202.4
+     - 27.5
+   * - ``clk``
+     - FF
+     - 133.7
+     - 114.6
+     - 19.1
+   * - ``ring_clk``
+     - SS
+     - 74.2
+     - 71.9
+     - 2.4
+   * - ``ring_clk``
+     - FF
+     - 43.5
+     - 41.0
+     - 2.5
+
+The west input and east output registers of each pass-through hang on one
+branch of their clock, within 3.2 ps of each other at SS and 3.8 ps at FF,
+so the next copy's west register is timed against this copy's east
+register with equal latencies. Two abutted copies timed from the views
+alone keep at least 99.7 ps of hold at FF on the coordinate links, 108.9 ps
+on ready and 132.9 ps on the ring (model check B). Inside the block, hold
+at FF is at least 13.1 ps (sign-off's slack check), which leaves margin for
+the few ps by which flat timing of the copies reads worse than the block
+alone.
+
+Resets
+------
+
+Both resets are asynchronous at the pin and synchronized in their own
+domain. Each must be held low for at least 100 ns (10 ``ring_clk``
+cycles) with both clocks running. Either may be applied alone, and the two
+may be released in either order; the interface description gives the
+outcome of each. After a core reset ``img_ready`` stays low until the ring
+node has sent the configuration again.
+
+Two ring resets must be at least 4 ``ring_clk`` cycles apart (pin high in
+between). With 1 to 3 cycles, the ring node can take the core's
+acknowledgement of the first reset as one of the second, and an image that
+starts before the resend can run with a cleared configuration. This is a
+known weakness of the design (``make bench_skew``, run ``reset_repeat``),
+listed as open. We advise 100 ns between resets.
 
 Register ring
 -------------
 
-A node executes a frame whose hop count reaches it at zero, so a copy is
-addressed by its position: hop count 0 is the copy nearest the ring
-controller. Each copy adds two ``ring_clk`` cycles to the ring.
+A frame is six bytes with ``ring_w_valid`` high throughout and low for at
+least one cycle between frames. A node executes a frame whose hop count
+reaches it at zero, so a copy is addressed by its position: hop count 0 is
+the copy nearest the ring controller. Frames of another length are
+forwarded but never executed. After a ring reset a node waits for a low on
+``ring_w_valid`` before it takes a frame. Each copy adds two ``ring_clk``
+cycles to the ring.
 
 Power
 -----
@@ -55,9 +117,20 @@ The supply pins are the M9 straps of the block's mesh (1.6 um wide, on a
 21.6 um pitch), for VDD and VSS. The chip connects its M9 or bump layer to
 them. The specification allows 2% of static drop per rail for the whole
 chip, shared between the levels. Fed at its own M9 pins, the block drops
-1.01% on VDD (7.0 mV) and 0.67% on VSS with 59.2 mW (sign-off 2; an
-estimate, since the SRAMs have typical views only), so the chip's grid
-above it has 0.99% of VDD left.
+0.86% on VDD (6.0 mV) and 0.61% on VSS (4.3 mV) at 59.1 mW (sign-off 4;
+estimates, since the SRAMs have typical views only). The chip's grid above
+the block therefore has 1.14% of VDD and 1.39% of VSS left.
+
+Scan
+----
+
+The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with
+``scan_en`` high. Chains 0 to 14 run on ``clk`` and hold 531 or 532 flops
+each; chain 15 holds the 188 flops of the ring domain and runs on
+``ring_clk``. The scan flops have only a QN output, so the data inverts
+at each stage. ``make check_scan`` shifts patterns through every chain of
+the routed netlist and compares what leaves each ``scan_out``. At the chip, ``scan_out[i]`` of one copy drives ``scan_in[i]`` of its east
+neighbour; the shift-mode figures at the chain ends are below.
 
 Timing at the ports
 -------------------
@@ -65,12 +138,11 @@ Timing at the ports
 The block is closed with 310 ps outside for the coordinate ports (the
 abutted neighbour), 440 ps for the south ports and 4 ns for the ring ports,
 counted from the mean clock arrival at the block's registers. ``make
-views`` writes Liberty views at SS, TT and FF and the LEF abstract into
-``build/views``. The abstract gives the L as an OVERLAP polygon, which needs
-an OVERLAP layer in the chip's technology LEF. Two abutted copies timed
-from the views alone meet setup and hold at SS and FF with at least 97 ps
-of hold slack. The SS view is up to 15.3 ps pessimistic on some input
-arcs against the extracted layout (see the README).
+views`` writes Liberty views at SS, TT and FF and the LEF abstract, and
+shift-mode views at SS and FF; the release commits the first four in
+``views/``. Every port arc of the SS, TT and FF views lies within 10 ps of
+OpenSTA's timing of the extracted layout (model check A, 618 arcs at each
+corner, sign-off 4).
 
 Hand-off
 --------
@@ -134,14 +206,16 @@ The block counts its port budgets from the mean clock arrival at its
 registers. The integration files count them from the clock ports instead,
 with the arrival at SS added, so their port delays hold at SS and for the
 routed layout that the arrivals were measured on. At another corner the
-delays move by the difference in arrival.
+delays move by the difference in arrival, which the clock section above
+bounds. The arrivals are those of the closing layout (sign-off 4), as
+``make check_integration_sdc`` reports them.
 
-======== ================ ================ ================
-Clock    SS early / late  TT early / late  FF early / late
-======== ================ ================ ================
-clk      197.3 / 232.3 ps 145.8 / 170.1 ps 116.3 / 135.9 ps
-ring_clk 68.2 / 80.3 ps   49.9 / 58.5 ps   39.7 / 46.3 ps
-======== ================ ================ ================
+======== ===================
+Clock    SS early / late
+======== ===================
+clk      198.1 / 232.5 ps
+ring_clk 67.0 / 79.2 ps
+======== ===================
 
 Two points go beyond the block's own files:
 
@@ -171,6 +245,8 @@ slack. Every chain meets the plan's 20 ps of hold:
 ====== ==================== =====================================
 Corner Worst setup slack    Worst hold slack
 ====== ==================== =====================================
-SS     9565.7 ps (chain 14) 181.5 ps (chain 15)
-FF     9738.6 ps (chain 14) 83.7 ps (chain 15), 85.2 ps (chain 9)
+SS     9570.6 ps (chain 2)  178.5 ps (chain 15)
+FF     9756.4 ps (chain 0)  82.0 ps (chain 15)
 ====== ==================== =====================================
+
+These figures come from the views of the closing layout (sign-off 4).
