@@ -155,5 +155,15 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0
      - 49,138 to 49,150 cells
      - ``closure_1.rst``
+   * - sign-off 4
+     - ``2749c2f``, clean checkout
+     - GDS, whole sign-off: PASS
+     - +19.7 (sign-off)
+     - 0
+     - +13.1 (FF, sign-off)
+     - 1
+     - 0 (deck), 0 (router)
+     - 7,487 (49,139 cells)
+     - ``signoff_4.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.

@@ -1,0 +1,90 @@
+Release 1.0
+===========
+
+Release 1.0 is the layout of sign-off 4: ``make signoff`` from a clean
+checkout of commit ``2749c2f`` with an empty build folder, then ``make
+handoff HANDOFF_RUN='sign-off 4'``, then ``signoff run signoff/cie.toml
+--release``. The run record is ``runs/signoff_4.rst``. The release is not
+signed off: one project run fails, and the release bars of the sign-off
+command therefore cannot pass (below).
+
+Hand-off files
+--------------
+
+``make handoff`` collects these files in ``build/handoff`` with a manifest
+of their sizes and SHA-256 sums, the commit and the run. The integration
+notes describe each one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Checked by
+     - Result in sign-off 4
+   * - ``cie.gds``
+     - sign-off ``drc``, ``lvs``, ``routing``; the manifest compares it with
+       the GDS that sign-off read
+     - pass
+   * - ``cie.lef``
+     - ``make check_abstract`` (read back with and without OVERLAP);
+       sign-off ``rebuilt`` against ``views/cie.lef``
+     - pass
+   * - ``cie_ss.lib``, ``cie_tt.lib``, ``cie_ff.lib``
+     - model check A against the extracted layout; model check B (abutted
+       pair) at SS and FF; sign-off ``rebuilt`` against ``views/``
+     - pass: 0 of 618 arcs off at each corner; pair hold +99.7 ps at FF
+   * - ``cie_shift_ss.lib``, ``cie_shift_ff.lib``
+     - model check B in shift mode, with the scan chains in series
+     - pass: scan link hold +82.0 ps at FF
+   * - ``cie.v``, ``cie_physical.v``
+     - sign-off ``equiv`` and ``rtl`` (routed netlist against the RTL);
+       ``make handoff`` compares the logic cells of the two
+     - pass
+   * - ``cie.spef``
+     - sign-off ``parasitics`` (its own extraction) and the project checks
+       that read it
+     - pass
+   * - ``cie_func.sdc``, ``cie_shift.sdc``
+     - ``make check_integration_sdc``: every name matched, no
+       unconstrained endpoint, port slacks equal to the block SDC's
+     - pass
+   * - ``pin_order.csv``
+     - ``make check_pin_order`` on the routed DEF
+     - pass
+   * - ``signoff_report.json``, ``signoff.csv``, ``signoff.txt``
+     - the manifest compares the record's figures with the report
+     - SIGNOFF PASS
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - ``make bench_skew``, run ``reset_repeat``
+     - 6 of 8 skew seeds fail; gaps of 1 to 3 ring cycles between two ring
+       resets, never 4 or more
+     - The ring node clears its configuration handshake once it sees the
+       core's acknowledgement, and an acknowledgement of the previous reset
+       is still high for up to 3 ring cycles after it ends. The integration
+       notes ask for 4 ring cycles between resets.
+   * - Global-route overflow
+     - 1 gcell edge, 1 track over the cut capacity, tracks free; detailed
+       routing clean
+     - The gcell at (54.2, 40) um, where the west bank meets the lower
+       transpose buffer, keeps 7 tracks under the macros' halos. Three
+       changes to the cut were tried (``runs/closure_1.rst``).
+   * - Registration range
+     - within half a pixel up to 1 1/4 to 2 1/4 pixels of shift by
+       contrast; none at 100 counts or less over the background
+     - The 16x16 patch and the 16-bit forward transform; exact arithmetic
+       reaches 1 1/4 pixels at every contrast (``runs/registration_range.rst``)
+   * - OVERLAP layer
+     - the L outline is seen only with OVERLAP in the technology LEF
+     - The platform's technology LEF comments the layer out.
+   * - Power and IR drop
+     - 59.1 mW, 0.86% VDD, estimates
+     - The SRAMs have typical-only views.

@@ -11,138 +11,158 @@ SS (0.63 V, 100 C) with 5% OCV, in an L-shaped outline. The chip places four
 copies abutted west to east; the coordinate stream and the register ring pass
 through each copy.
 
-![Routed layout](runs/cie_routed.png)
+![Floorplan](runs/cie_floorplan.png)
 
-The picture shows the routed L-shaped block: the four pixel banks along the
-north edge against the notch wall, the four 256x32 macros stacked two high
-west of them, and the notch cut out of the north-east corner. The placement
-density map is in `runs/cie_placed.png`.
+The floorplan of the released layout: the four pixel banks along the north
+edge against the notch wall, the two template and two transpose buffers
+stacked two high west of them, the standard cells in blue, the notch for the
+chip's thermal sensor, and the pins by interface. The routed view is
+`runs/cie_routed.png`, the placement density `runs/cie_placed.png`.
 
-**Status: not signed off.** The whole sign-off gives SIGNOFF PASS on the
-routed layout (`runs/signoff_2.rst`), but one of the project's own checks
-fails: the SS view's port timing differs from the extracted layout by up
-to 15.3 ps against a 10 ps limit (`signoff/pending`).
+**Status: release 1.0 is not signed off.** The whole sign-off gives SIGNOFF
+PASS on the routed layout, and both model checks pass, but one of the
+project's own runs fails: two ring resets 1 to 3 ring cycles apart can leave
+an image with a cleared configuration (`make bench_skew`, run
+`reset_repeat`; `signoff/pending`). The other open items are listed below.
 
 ## Targets and results
 
-Sign-off figures come from the whole run of `runs/signoff_2.rst` (flow at
-commit `e924eca`, RTL frozen at `3794810`; recorded in `runs/signoff.csv`);
-bench figures from the same run's bench check; the project's own checks
-from `make project_checks` on the same layout.
+Figures come from sign-off 4, the closing run: `make signoff` from a clean
+checkout of commit `2749c2f` with an empty build folder (record
+`runs/signoff_4.rst`, figures in `runs/signoff.csv`), and the project checks
+of the same run. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, core | 1,125 MHz at SS with OCV | setup slack +30.6 ps at SS, TNS 0 | sign-off `slack` |
-| Hold | at SS and FF, 8 ps uncertainty | +33.2 ps at SS, +11.9 ps at FF | sign-off `slack` |
-| Image period x lanes | at most 6,400 cycles | 1,327 x 4 = 5,308 | bench `workload` |
+| Clock, core | 1,125 MHz at SS with OCV | setup slack +19.7 ps at SS, TNS 0 | sign-off `slack` |
+| Hold | at SS and FF, 8 ps uncertainty | +29.5 ps at SS, +13.1 ps at FF | sign-off `slack` |
+| Image period x lanes | at most 6,400 cycles | 1,323 x 4 = 5,292 | bench `workload` |
 | Latency, no conflicts | at most 16 cycles | 13 | bench `latency` |
-| Sampling time S (cycle model) | plan: about 1,391 at 4 lanes | 1,400 mean, 1,429 worst image | `runs/cycle_model.rst` |
-| Cells | about 50,000 placed | 49,055 placed, 40,450 synthesized, at LANES = 4 | sign-off `placement`, `size` |
-| Utilization | 52% at the first floorplan | 52% sized from synthesis, 58.0% routed over the L (51.7% over the bounding box) | `make check_floorplan`, sign-off |
-| Outline | L, 1.6:1, notch 30% x 35% | die 214.5 x 134.2 um, notch 64.4 x 47.0 um | see "RTL freeze" |
-| Clock tree | insertion at most 350 ps, skew within 80 ps | clk 234.7 ps and 32.7 ps at SS; ring_clk 76.4 ps and 1.6 ps | `make check_clock_tree` |
-| Pass-through registers | one branch, within 15 ps | within 2.3 ps (coordinate), 0.9 ps (ring) in route 4 | `make check_clock_tree` |
-| SLVT share | at most 35% of cells | 6.9%; flops and clock cells all LVT | `make check_vt` |
-| Routing layers | signals through M7, M8 and M9 for power | signals on M2 to M7, 0 router violations | sign-off `routing`, floorplan check |
-| IR drop | within 2% per rail | 1.01% VDD (7.0 mV), 0.67% VSS, estimate | sign-off `ir` |
+| Cells | about 50,000 placed | 49,139 placed, 40,460 synthesized (sign-off's count), at LANES = 4 | flow, sign-off `record` |
+| Utilization | 52% at the freeze | 52.5% at the floorplan (synthesized cells and macros over the L-shaped core), 58.5% routed with taps (cells 7,609 um2, macros 7,022 um2, core 25,010 um2) | floorplan log, `make utilization` |
+| Outline | L, 1.6:1, notch 30% x 35% | die 214.488 x 134.190 um, notch 64.368 x 46.980 um, as frozen | `make check_floorplan` |
+| Clock tree | insertion at most 350 ps, skew within 80 ps | clk 229.8 ps and 27.5 ps at SS; ring_clk 74.2 ps and 2.4 ps | `make check_clock_tree` |
+| Pass-through registers | one branch, within 15 ps | within 3.2 ps (coordinate), 0.9 ps (ring) at SS | `make check_clock_tree` |
+| SLVT share | at most 35% of cells | 5.8%; flops and clock cells all LVT | `make check_vt` |
+| Routing layers | signals through M7, M8 and M9 for power | signals on M2 to M7, 0 router violations | sign-off `routing` |
+| IR drop | within 2% per rail | 0.86% VDD (6.0 mV), 0.61% VSS (4.3 mV), estimate | sign-off `ir` |
 | DRC, LVS | no class beyond a stock block's | 0 markers outside the stock rules; LVS clean | sign-off `drc`, `lvs` |
-| Power | | 59.2 mW, estimate (typical-only SRAM views) | sign-off `power` |
-| Model timing | views within 10 ps of the layout | FF within 10 ps; SS 21 arcs off, up to 15.3 ps; TT 2 arcs (open) | `make check_model_timing` |
-| Abutted pair | setup and hold at SS and FF, 20 ps hold margin | worst hold +97.6 ps (FF), worst setup +240.2 ps (SS) | `make check_abutted_pair` |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.2% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 100% of control | sign-off `mutants` |
+| Power | | 59.1 mW at TT on the workload, estimate | sign-off `power` |
+| Model timing (check A) | views within 10 ps of the layout | 0 of 618 arcs off at SS, TT and FF | `make check_model_timing` |
+| Abutted pair (check B) | setup and hold at SS and FF | hold +99.7 ps at FF, setup +326.0 ps at SS; scan links hold +82.0 ps at FF | `make check_abutted_pair`, `check_abutted_pair_shift` |
+| Coverage | 90% of lines and branches | 99.1% lines, 97.9% branches | sign-off `coverage` |
+| Mutants | 85% of all, 70% of control | 100% of all (30 of 30), 100% of control | sign-off `mutants` |
 
 `LANES` is 4. Synthesized cell counts were 38,105 at three lanes, 40,381 at
 four, 43,671 at five and 45,803 at six. Only three and four lanes can meet
-their throughput targets (see the specification, "Image schedule and
-throughput"), and four comes nearest to 50,000. The placed count stays under
-the estimate; it is reported, not padded.
+their throughput targets (specification, "Image schedule and throughput"),
+and four comes nearest to 50,000. The placed count stays under the
+estimate; it is reported, not padded.
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface description, integration notes and the review
   table (`doc/`), with the protocol's rules from the Murphi models.
-- Bit-exact reference model with its vector generator and a cycle model of
-  the sampling (`model/`, `tests/cases/`).
-- Full RTL at four lanes and a top-level testbench of ten runs; coverage and
-  mutants pass.
-- Constraints by mode, synthesis, equivalence, and the flow through clock
-  tree, routing and GDS on the designed L floorplan with 16 scan chains.
-- The whole sign-off: SIGNOFF PASS on the routed layout, all 28 checks.
+- Bit-exact reference model with its vector generator, a cycle model of the
+  sampling, and the measured registration range (`model/`, `tests/cases/`,
+  `runs/registration_range.rst`).
+- Full RTL at four lanes; a top-level testbench of twelve sign-off runs; a
+  four-copy array bench (`make bench_array`); coverage and mutants pass with
+  no survivor.
+- Constraints by mode, synthesis, a netlist step that rewrites gates with
+  inputs on one net, equivalence, and the flow through clock tree, routing
+  and GDS on the frozen L floorplan with 16 scan chains.
+- The whole sign-off: SIGNOFF PASS, with the release views rebuilt equal to
+  the committed ones and the planted faults caught.
 - The project's own checks: scan shift through every chain, four-state
-  reset simulation, Vt mix, clock tree, floorplan rules, and the abutted
-  pair.
+  reset, Vt mix, clock tree, floorplan and frozen outline, pin order, both
+  model checks in both modes, the integration SDCs.
+- Hand-off: `make handoff` (`doc/release.rst`).
 
-Open (`signoff/pending`):
-- The SS view's port timing differs from OpenSTA's timing of the extracted
-  layout by up to 15.3 ps on 21 input arcs, and the TT view on 2 (limit
-  10 ps). The views' writer counts about 12 ps more where a cell has two
-  inputs on one net.
-- Registration of a dim image shifted by 4 pixels lands on a wrong peak
-  (listed as a known miss in the model's checks).
-- Two mutants survive (an age-compare bit of the bank arbiter and one lane's
-  free flag); they need sharper tests.
-- One copy is simulated; synchronizer skew in the reset handshakes is not
-  exercised by simulation.
-- The LEF's L outline uses an OVERLAP layer, which the platform's technology
-  LEF leaves out; a chip flow must define it to see the L.
+Open:
+- `reset_repeat` under synchronizer skew fails for 6 of 8 seeds: with two
+  ring resets 1 to 3 ring cycles apart, the ring node takes the core's
+  acknowledgement of the first reset as one of the second and clears its
+  handshake early. The integration notes ask for at least 4 ring cycles
+  between resets. A fix in the RTL needs its own protocol model run.
+- Global routing ends with one gcell edge one track over the cut capacity,
+  at (54.2, 40) um where the west bank meets the lower transpose buffer,
+  with tracks free; detailed routing is clean. Three changes to the cut were
+  tried (`runs/closure_1.rst`).
+- Registration is right within half a pixel up to 1 1/4 to 2 1/4 pixels of
+  shift depending on contrast, and not at all for spots 100 counts or less
+  over the background (specification, "Registration range").
+- The LEF's L outline uses an OVERLAP layer, which the platform's
+  technology LEF leaves out; a chip flow must define it to see the L.
+- The array bench gives all copies the same clock edges; skew between
+  copies is covered only by the abutted-pair timing.
 
 Flat timing across a hierarchy does not apply: the block is one level.
 
 ## RTL freeze
 
-The RTL is frozen at commit `3794810`, the last commit that changed `rtl/`.
-Later RTL changes need a reason from a report, a review or a failing test,
-and are listed here. The outline is frozen with it:
+The RTL was frozen at commit `3794810`. Later RTL changes need a reason from
+a report, a review or a failing test, and are listed here:
+
+- `cie_registration`: the template product keeps rhe(q, 5) instead of
+  rhe(q, 2), with the same saturation (commit `94e44b3`). The run record
+  "Registration range of the model" found 114 and 132 of the 256 product
+  bins saturated for workload and bright images, which then registered
+  within half a pixel only up to 1/2 pixel of shift; with the new window,
+  2 1/4 pixels.
+
+The outline is frozen with it and stands in the flow as fixed figures:
 
 | Item | Value |
 |---|---|
 | Die polygon (um) | (0, 0) (0, 134.190) (150.120, 134.190) (150.120, 87.210) (214.488, 87.210) (214.488, 0) |
-| Bounding box | 214.488 x 134.190 um, width to height 1.60 |
+| Bounding box | 214.488 x 134.190 um, width to height 1.60, 28,782 um2 |
 | Notch | 64.368 x 46.980 um (30.0% of the width, 35.0% of the height) |
 | Die area over the L | 25,758 um2 |
 | Core | the die less 1.08 um on every side; 25,010 um2 over the L |
-| Utilization | sized to 52% from the synthesized netlist's cells and the macros; 54.8% at the floorplan with scan flops, 57.7% routed |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `cie.sv` is the top |
-| `tb/` | top-level testbench and its file list; `tb/unit/` unit benches |
-| `model/` | reference model, vector generator, cycle model |
-| `tests/cases/` | generated vectors (by `python3 model/gen_cases.py`) |
+| `tb/` | top-level testbench; `tb/array/` four copies; `tb/models/` the skewed synchronizer; `tb/unit/` unit benches |
+| `model/` | reference model, vector generators, cycle model, registration range |
+| `tests/cases/` | generated vectors (by `python3 model/gen_cases.py` and `model/gen_arbitration.py`) |
+| `tests/faults/` | planted faults for the project's own checks |
 | `protocol/` | Murphi models of the sampling protocol (`make model`) |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, pins, macros, power grid, scan, placement, clock tree, routing and view scripts |
-| `scripts/` | the project's own layout checks |
-| `signoff/` | sign-off configuration and locked limits |
+| `constraints/` | SDC for the `func` and `shift` modes; `integration/` the chip team's copies |
+| `flow/` | netlist rewrite, floorplan, pin order, macros, power grid, scan, clock tree, routing, views and hand-off scripts |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `views/` | released LEF and Liberty views, generated by `make views` |
 | `tools/` | everything that names the team's tools |
-| `doc/` | specification, interface, review table, verification |
-| `runs/` | run table, run records and the layout picture |
+| `doc/` | specification, interface, review table, verification, integration, release |
+| `runs/` | run table, run records and the layout pictures |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
-OpenROAD-flow-scripts with the asap7 platform, OpenROAD, Verilator and
-Python 3 with numpy. Synthesis, place and route, simulation and equivalence
-run on the team's tools, listed in `tools/README.rst`. `make model` also
-needs the Debian package `rumur`.
+OpenROAD-flow-scripts with the asap7 platform, OpenROAD and OpenSTA,
+Verilator, Yosys, KLayout's Python module and Python 3 with numpy.
+Synthesis, place and route, simulation and equivalence run on the team's
+tools, listed in `tools/README.rst`. `make model` also needs the Debian
+package `rumur`.
 
 ## Commands
 
 | Command | Does |
 |---|---|
 | `bash .ci/run` | the test command: model checks and `make ci` |
-| `make ci` | bench, coverage and mutants in sign-off, synthesis, placement, equivalence, early sign-off, floorplan, scan, Vt and reset checks |
+| `make ci` | bench, coverage and mutants in sign-off, the array bench, synthesis, placement, equivalence, early sign-off, floorplan, pin order, scan, Vt and reset checks |
 | `make gds` | the flow to the routed, filled layout and its GDS in `build/cie/final` |
-| `make signoff` | rebuild to GDS, the whole sign-off, then the project's own checks |
-| `make views` | Liberty views at SS, TT and FF and the LEF abstract |
-| `make bench` | `signoff run signoff/cie.toml --only lock,design,bench,coverage,mutants` |
+| `make signoff` | rebuild to GDS and views, the whole sign-off, then the project's own checks |
+| `make handoff HANDOFF_RUN=NAME` | the hand-off files and their manifest in `build/handoff` |
+| `make views` | Liberty views at SS, TT and FF, shift views at SS and FF, the LEF abstract |
+| `make bench`, `make bench_array`, `make bench_skew` | sign-off's bench, coverage and mutants; four copies; synchronizer skew |
 | `make synth`, `make lanes` | synthesis, and cell counts at three to six lanes |
-| `make place`, `make picture` | the flow through detailed placement, and the picture |
 | `make model` | the Murphi model checks, outside CI |
-| `python3 model/cycle_model.py` | S and P by lane count |
 
 `build/` holds every result; it may be a link to a cache folder.
