@@ -226,8 +226,10 @@ forwarded the tail of such a frame, where the interface description says
 it must wait for ``ring_w_valid`` to be low for one cycle. The node took
 the cycle in which its input flop is still held by the port reset as that
 gap. With the node fixed to count only a low seen after the port reset,
-all ten runs pass in the sign-off's bench check. The workload gives
-``image_cycles`` 1,327 at four lanes, and the latency run gives 13 cycles.
+all ten runs pass in the sign-off's bench check. The workload gave
+``image_cycles`` 1,327 at four lanes, and the latency run 13 cycles. With
+the twelve runs of today and the vectors of the product window rhe(q, 5),
+sign-off 4 gives 1,323 and 13 (``runs/signoff_4.rst``).
 
 Array testbench
 ---------------
@@ -315,8 +317,9 @@ Results
 
 All nine runs pass in the four-state simulator and in Verilator. The
 whole target takes 13 s of wall time with four threads. At full rate the chain of four gives an image period of 1,342
-cycles, against 1,327 for one copy in the workload run. No limit is
-applied to this figure.
+cycles, against 1,327 for one copy in the workload run, both with the
+vectors of the product window rhe(q, 2); with rhe(q, 5) they are 1,344 and
+1,323. No limit is applied to this figure.
 
 .. list-table:: ``+test=core_reset +seed=1``
    :header-rows: 1
@@ -603,8 +606,8 @@ Not covered
 - The template rate (one template beat every other cycle) and the other
   causes of ``img_ready`` low. These are seen only through throughput and
   results.
-- Registration beyond the model's scenes, for example dim images shifted by
-  4 pixels, a miss that the model already lists.
+- Registration beyond the model's scenes. The model's own range is
+  measured in ``runs/registration_range.rst``.
 
 Coverage and mutants
 --------------------
@@ -624,7 +627,9 @@ order or of dispatch timing can catch them. The ``arbitration`` run was
 added for them. With it, the sign-off's bench, coverage and mutant checks
 pass with 99.3% of lines and 98.2% of branches covered, and all 30 mutants
 of the same draw and all 20 in control logic are caught. The
-``arbitration`` run catches both former survivors.
+``arbitration`` run catches both former survivors. In sign-off 4, with
+``reset_crossing`` as the twelfth run and the new vectors, coverage is
+99.1% of lines and 97.9% of branches, and mutants stay at 100% and 100%.
 
 Protocol counterexamples
 ------------------------
