@@ -95,11 +95,14 @@ committed = "views/cie_ff.lib"
 built = "build/views/cie_ff.lib"
 
 # FAULTS OF THE PROJECT'S OWN CHECKS
-# Each plants a bad input in a copy and runs the check on it.
+# Each command runs the check on the built file as it stands, once on a
+# clean copy and once after the build line has damaged that file in the
+# copy. Checks whose make target would remake a layout file read a copy of
+# it in build/faults instead.
 [[fault]]
 name = "scan_in_tied_low"
-build = "mkdir -p build/faults && sed -e \"0,/\\.SI(/s/\\.SI([^)]*)/.SI(1'b0)/\" build/cie/final/cie.v > build/faults/scan_si_tied.v"
-command = "make check_scan SCAN_NETLIST=build/faults/scan_si_tied.v"
+build = "sed -i -e \"0,/\\.SI(/s/\\.SI([^)]*)/.SI(1'b0)/\" build/cie/final/cie.v"
+command = "make check_scan SCAN_NETLIST=build/cie/final/cie.v"
 says = "check_scan: FAIL"
 needs = ["build/cie/final/cie.v"]
 release = true
@@ -112,72 +115,72 @@ says = "unknown control output samples"
 
 [[fault]]
 name = "rvt_scan_flop"
-build = "mkdir -p build/faults && sed -e '0,/SDFHx1_ASAP7_75t_L/s/SDFHx1_ASAP7_75t_L/SDFHx1_ASAP7_75t_R/' build/cie/final/cie.def > build/faults/vt_flop_rvt.def"
-command = "make check_vt VT_DEF=build/faults/vt_flop_rvt.def"
+build = "sed -i -e '0,/SDFHx1_ASAP7_75t_L/s/SDFHx1_ASAP7_75t_L/SDFHx1_ASAP7_75t_R/' build/cie/final/cie.def"
+command = "make check_vt VT_DEF=build/cie/final/cie.def"
 says = "flops are not LVT"
 needs = ["build/cie/final/cie.def"]
 release = true
 
 [[fault]]
 name = "slow_clock_leaf"
-build = "mkdir -p build/faults && sed -e '/- clkbuf_leaf_1_clk /s/BUFx12_ASAP7_75t_L/HB4xp67_ASAP7_75t_L/' build/cie/final/cie.def > build/faults/clock_slow_leaf.def"
-command = "make check_clock_tree CLOCK_DEF=build/faults/clock_slow_leaf.def CLOCK_SPEF=build/cie/final/cie.spef"
+build = "sed -i -e '/- clkbuf_leaf_1_clk /s/BUFx12_ASAP7_75t_L/HB4xp67_ASAP7_75t_L/' build/cie/final/cie.def"
+command = "make check_clock_tree CLOCK_DEF=build/cie/final/cie.def CLOCK_SPEF=build/cie/final/cie.spef"
 says = "check_clock_tree func: FAIL"
 needs = ["build/cie/final/cie.def", "build/cie/final/cie.spef"]
 release = true
 
 [[fault]]
 name = "die_not_frozen"
-build = "mkdir -p build/faults && sed -e 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 214920 0 ) ( 214920 87210 ) ( 150120 87210 ) ( 150120 134190 ) ( 0 134190 ) ;/' build/cie/final/cie.def > build/faults/die_wider.def"
-command = "make check_floorplan PD_CHECK_DEF=build/faults/die_wider.def"
+build = "sed -i -e 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 214920 0 ) ( 214920 87210 ) ( 150120 87210 ) ( 150120 134190 ) ( 0 134190 ) ;/' build/cie/final/cie.def"
+command = "mkdir -p build/faults && cp build/cie/final/cie.def build/faults/floorplan.def && make check_floorplan PD_CHECK_DEF=build/faults/floorplan.def"
 says = "FAIL: the die is the frozen L"
 needs = ["build/cie/final/cie.def"]
 release = true
 
 [[fault]]
 name = "clk_pin_moved"
-build = "mkdir -p build/faults && sed -e '/- clk + NET/,/FIXED/ s/( 107244 42 )/( 107724 42 )/' build/cie/final/cie.def > build/faults/clk_moved.def"
-command = "make check_pin_order PIN_DEF=build/faults/clk_moved.def"
+build = "sed -i -e '/- clk + NET/,/FIXED/ s/( 107244 42 )/( 107724 42 )/' build/cie/final/cie.def"
+command = "make check_pin_order PIN_DEF=build/cie/final/cie.def"
 says = "clk is at"
 needs = ["build/cie/final/cie.def"]
 release = true
 
 [[fault]]
 name = "abstract_pin_missing"
-build = "mkdir -p build/faults/views_lef && python3 -c \"import re; t = open('build/views/cie.lef').read(); open('build/faults/views_lef/cie.lef', 'w').write(re.sub(r'\\n  PIN coord_w_valid\\n.*?\\n  END coord_w_valid\\n', '\\n', t, count=1, flags=re.S))\""
-command = "make check_abstract VIEWS_DIR=build/faults/views_lef"
+build = "python3 -c \"import re; t = open('build/views/cie.lef').read(); open('build/views/cie.lef', 'w').write(re.sub(r'\\n  PIN coord_w_valid\\n.*?\\n  END coord_w_valid\\n', '\\n', t, count=1, flags=re.S))\""
+command = "make check_abstract"
 says = "pins missing from the abstract: coord_w_valid"
 needs = ["build/views/cie.lef", "build/cie/orfs/results/asap7/cie/base/6_final.def"]
 release = true
 
 [[fault]]
 name = "view_setup_arc_late"
-build = "mkdir -p build/faults/views_a && cp build/views/cie_ss.lib build/faults/views_a/ && python3 tests/faults/shift_liberty_arc.py --lib build/faults/views_a/cie_ss.lib --pin 'coord_w_data[0]' --timing-type setup_rising --add-ps 30"
-command = "make check_model_timing_ss VIEWS_DIR=build/faults/views_a"
+build = "python3 tests/faults/shift_liberty_arc.py --lib build/views/cie_ss.lib --pin 'coord_w_data[0]' --timing-type setup_rising --add-ps 30"
+command = "make check_model_timing_ss"
 says = "FAIL ports ss"
 needs = ["build/views/cie_ss.lib", "build/cie/orfs/results/asap7/cie/base/6_final.v", "build/cie/orfs/results/asap7/cie/base/6_final.spef"]
 release = true
 
 [[fault]]
 name = "view_hold_arc_late"
-build = "mkdir -p build/faults/views_b && cp build/views/cie_ff.lib build/faults/views_b/ && python3 tests/faults/shift_liberty_arc.py --lib build/faults/views_b/cie_ff.lib --pin 'coord_w_data[0]' --timing-type hold_rising --add-ps 150"
-command = "make check_abutted_pair_ff VIEWS_DIR=build/faults/views_b"
+build = "python3 tests/faults/shift_liberty_arc.py --lib build/views/cie_ff.lib --pin 'coord_w_data[0]' --timing-type hold_rising --add-ps 150"
+command = "make check_abutted_pair_ff"
 says = "FAIL pair ff"
 needs = ["build/views/cie_ff.lib"]
 release = true
 
 [[fault]]
 name = "integration_port_misspelled"
-build = "mkdir -p build/faults/integration && for mode in func shift; do sed 's/coord_w_valid/coord_w_vaild/' constraints/integration/cie_$mode.sdc > build/faults/integration/cie_$mode.sdc; done"
-command = "make check_integration_sdc INTEGRATION_SDC_DIR=build/faults/integration"
+build = "sed -i -e 's/coord_w_valid/coord_w_vaild/' constraints/integration/cie_func.sdc constraints/integration/cie_shift.sdc"
+command = "make check_integration_sdc"
 says = "port 'coord_w_vaild' not found"
 needs = ["build/cie/final/cie.v", "build/cie/final/cie.spef"]
 release = true
 
 [[fault]]
 name = "shift_view_scan_hold_late"
-build = "mkdir -p build/faults/views_s && cp build/views/cie_shift_ff.lib build/faults/views_s/ && python3 tests/faults/shift_liberty_arc.py --lib build/faults/views_s/cie_shift_ff.lib --pin 'scan_in[15]' --timing-type hold_rising --add-ps 150"
-command = "make check_abutted_pair_shift_ff VIEWS_DIR=build/faults/views_s"
+build = "python3 tests/faults/shift_liberty_arc.py --lib build/views/cie_shift_ff.lib --pin 'scan_in[15]' --timing-type hold_rising --add-ps 150"
+command = "make check_abutted_pair_shift_ff"
 says = "FAIL pair ff"
 needs = ["build/views/cie_shift_ff.lib"]
 release = true
