@@ -4,9 +4,11 @@ Release 1.0
 Release 1.0 is the layout of sign-off 4: ``make signoff`` from a clean
 checkout of commit ``2749c2f`` with an empty build folder, then ``make
 handoff HANDOFF_RUN='sign-off 4'``, then ``signoff run signoff/cie.toml
---release``. The run record is ``runs/signoff_4.rst``. The release is not
-signed off: one project run fails, and the release bars of the sign-off
-command therefore cannot pass (below).
+--release`` at commit ``cca0d7b``, which changes only the fault entries of
+the sign-off configuration. The records are ``runs/signoff_4.rst`` and
+``runs/release_1.rst``. The release run gives SIGNOFF PASS with all 11
+planted faults caught, but the release is not signed off: the project's
+own run ``reset_repeat`` fails (below).
 
 Hand-off files
 --------------

@@ -19,11 +19,13 @@ stacked two high west of them, the standard cells in blue, the notch for the
 chip's thermal sensor, and the pins by interface. The routed view is
 `runs/cie_routed.png`, the placement density `runs/cie_placed.png`.
 
-**Status: release 1.0 is not signed off.** The whole sign-off gives SIGNOFF
-PASS on the routed layout, and both model checks pass, but one of the
-project's own runs fails: two ring resets 1 to 3 ring cycles apart can leave
-an image with a cleared configuration (`make bench_skew`, run
-`reset_repeat`; `signoff/pending`). The other open items are listed below.
+**Status: release 1.0 (layout of commit `2749c2f`) is not signed off.**
+The whole sign-off gives SIGNOFF PASS on the routed layout, the release
+run of the sign-off command passes with every planted fault caught, and
+both model checks pass, but one of the project's own runs fails: two ring
+resets 1 to 3 ring cycles apart can leave an image with a cleared
+configuration (`make bench_skew`, run `reset_repeat`; `signoff/pending`).
+The release and its open items are in `doc/release.rst`.
 
 ## Targets and results
 
