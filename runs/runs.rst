@@ -165,5 +165,15 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0 (deck), 0 (router)
      - 7,487 (49,139 cells)
      - ``signoff_4.rst``
+   * - release 1
+     - ``cca0d7b`` on the build of sign-off 4
+     - hand-off and release run: PASS
+     - +19.7 (sign-off)
+     - 0
+     - +13.1 (FF, sign-off)
+     - 1
+     - 0 (deck), 0 (router)
+     - 7,487 (49,139 cells)
+     - ``release_1.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.
