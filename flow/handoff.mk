@@ -7,8 +7,8 @@ ifndef PNR_EXE
 include tools/pnr.mk
 endif
 
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
 HANDOFF_RUN ?=
 HANDOFF_FINAL ?= build/cie/final
 HANDOFF_VIEWS ?= build/views
@@ -40,7 +40,12 @@ HANDOFF_INPUTS = $(foreach copy,$(HANDOFF_COPIES),$(word 2,$(subst =, ,$(copy)))
 # The GDS and DEF must be those the sign-off read, named as its report
 # names them. A file left out of this list is marked as not compared in
 # the manifest.
-HANDOFF_SIGNED = build/cie/final/cie.gds=$(HANDOFF_FINAL)/cie.gds build/cie/final/cie.def=$(HANDOFF_FINAL)/cie.def
+HANDOFF_SIGNED ?= build/cie/final/cie.gds=$(HANDOFF_FINAL)/cie.gds build/cie/final/cie.def=$(HANDOFF_FINAL)/cie.def
+
+# Files that must equal an earlier release's byte for byte, each as
+# NAME=REFERENCE. An ECO that keeps the abstract names the LEF and the pin
+# order here.
+HANDOFF_SAME_AS ?=
 
 .PHONY: handoff
 
@@ -67,6 +72,13 @@ handoff:
 	@$(HANDOFF_PYTHON) scripts/handoff.py netlists --logical $(HANDOFF_DIR).partial/cie.v \
 	  --physical $(HANDOFF_DIR).partial/cie_physical.v
 	@$(HANDOFF_PYTHON) scripts/check_pin_order.py --def $(HANDOFF_FINAL)/cie.def --order $(HANDOFF_DIR).partial/pin_order.csv
+	@for pair in $(HANDOFF_SAME_AS); do \
+	  name=$${pair%%=*}; reference=$${pair#*=}; \
+	  [ -s "$$reference" ] || { echo "handoff: reference $$reference is missing or empty"; exit 1; }; \
+	  cmp -s $(HANDOFF_DIR).partial/$$name "$$reference" \
+	    || { echo "handoff: $$name differs from $$reference"; exit 1; }; \
+	  echo "handoff: $$name equals $$reference byte for byte"; \
+	done
 
 	@$(HANDOFF_PYTHON) scripts/handoff.py summary --report $(HANDOFF_REPORT) --out $(HANDOFF_DIR).partial/signoff.txt
 	@$(HANDOFF_PYTHON) scripts/handoff.py manifest --dir $(HANDOFF_DIR).partial --run '$(HANDOFF_RUN)' \
