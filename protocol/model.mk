@@ -4,7 +4,7 @@
 MODEL_DIR        := build/model
 MODEL_THREADS    := 4
 MODEL_TIME_LIMIT := 300
-MODELS           := sampling_messages sampling_pipeline
+MODELS           := sampling_messages sampling_pipeline config_handshake
 MODEL_FAULTS     := $(sort $(wildcard protocol/faults/*.patch))
 
 .PHONY: model model-faults
