@@ -1,0 +1,53 @@
+# FUNCTIONAL ECO LAYOUT
+# The patched RTL of eco/$(ECO_NAME) is synthesized as release 1.0 was, and
+# its changed logic is copied into release 1.0's routed database. Every
+# stage writes under $(ECO_BUILD) and runs again only when the content of
+# its inputs changes.
+ECO_STAMPS = $(ECO_BUILD)/stamps
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth
+ECO_REDUCED_DIR = $(ECO_BUILD)/reduced
+ECO_DIFF_DIR = $(ECO_BUILD)/diff
+
+# Release 1.0's layout, which the ECO starts from
+ECO_START_NETLIST ?= build/cie/reduced/cie.v
+ECO_START_RESULTS ?= build/cie/orfs/results/asap7/cie/base
+ECO_START_DB = $(ECO_START_RESULTS)/6_final.odb
+ECO_START_SDC = $(ECO_START_RESULTS)/6_final.sdc
+ECO_START_SPEF = $(ECO_START_RESULTS)/6_final.spef
+
+eco_field = $(shell python3 -c 'import json, sys; v = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
+  print(" ".join(v))' $(ECO_SRC)/design.json $(1) 2>/dev/null)
+
+.PHONY: eco_synth eco_diff
+
+# SYNTHESIS
+# The synthesis target's own command and inputs, with the patched copy's
+# RTL, then the netlist rewrite of flow/flow.mk.
+eco_synth: eco_src
+eco_synth: STAMP_DIR = $(ECO_STAMPS)
+eco_synth: RTL_FILES = $(call eco_field,files)
+eco_synth: RTL_INCLUDES = $(call eco_field,inc)
+eco_synth:
+	@[ -n "$(strip $(RTL_FILES))" ] || { echo "$@: $(ECO_SRC)/design.json lists no files"; exit 1; }
+	$(call run_if_changed,synth,$(SYNTH_INPUTS),rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR) \
+	  && $(call synth_command,$(ECO_SYNTH_DIR),),$(ECO_SYNTH_DIR)/$(TOP).v,$(synth_signature))
+	@cat $(ECO_SYNTH_DIR)/cells.rpt
+	$(call run_if_changed,reduce,$(ECO_SYNTH_DIR)/$(TOP).v flow/reduce_inputs.py $(PD_REDUCE_LIBS), \
+	  mkdir -p $(ECO_REDUCED_DIR) && python3 flow/reduce_inputs.py $(addprefix --lib ,$(PD_REDUCE_LIBS)) \
+	  $(foreach pattern,$(PD_REDUCE_DONT_USE),--dont-use '$(pattern)') --in $(ECO_SYNTH_DIR)/$(TOP).v \
+	  --out $(ECO_REDUCED_DIR)/$(TOP).v --report $(ECO_REDUCED_DIR)/reduce.rpt,$(ECO_REDUCED_DIR)/$(TOP).v,)
+
+# DIFFERENCE
+# Endpoints whose logic changed, the gates to copy, the gates left dead,
+# and the estimate of the sign-off figures. The patch lists what the
+# layout script copies, by the cells of release 1.0's final netlist.
+ECO_DIFF_INPUTS = $(ECO_START_NETLIST) $(ECO_REDUCED_DIR)/$(TOP).v build/cie/final/$(TOP).v \
+  flow/eco_diff.py $(STD_LIBS) $(MACRO_LIBS)
+
+eco_diff: STAMP_DIR = $(ECO_STAMPS)
+eco_diff: eco_synth
+	$(call run_if_changed,diff,$(ECO_DIFF_INPUTS),mkdir -p $(ECO_DIFF_DIR) && python3 flow/eco_diff.py \
+	  $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --old $(ECO_START_NETLIST) --new $(ECO_REDUCED_DIR)/$(TOP).v \
+	  --layout build/cie/final/$(TOP).v --report $(ECO_DIFF_DIR)/diff.rpt --patch $(ECO_DIFF_DIR)/patch.tcl, \
+	  $(ECO_DIFF_DIR)/patch.tcl,)
+	@sed -n '1,16p' $(ECO_DIFF_DIR)/diff.rpt
