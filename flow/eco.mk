@@ -51,3 +51,38 @@ eco_diff: eco_synth
 	  --layout build/cie/final/$(TOP).v --report $(ECO_DIFF_DIR)/diff.rpt --patch $(ECO_DIFF_DIR)/patch.tcl, \
 	  $(ECO_DIFF_DIR)/patch.tcl,)
 	@sed -n '1,16p' $(ECO_DIFF_DIR)/diff.rpt
+
+# LAYOUT
+# The layout script edits release 1.0's final database and writes it as
+# the fill stage of a flow folder of the ECO's own, from which the flow's
+# final report writes the DEF, netlist and SPEF, and its merge the GDS.
+ECO_WORK = $(ECO_BUILD)/orfs
+ECO_RESULTS = $(ECO_WORK)/results/asap7/cie/base
+ECO_FINAL = $(ECO_BUILD)/final
+ECO_THREADS ?= 8
+ECO_ORFS = $(MAKE) --no-print-directory -f $(PD_FLOW_HOME)/Makefile DESIGN_CONFIG=$(PD_CONFIG) \
+  WORK_HOME=$(abspath $(ECO_WORK)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS) \
+  CIE_NETLIST=$(abspath $(ECO_REDUCED_DIR)/$(TOP).v) CIE_SDC=$(abspath $(PD_SDC))
+ECO_LAYOUT_INPUTS = $(ECO_DIFF_DIR)/patch.tcl $(ECO_START_DB) $(ECO_START_SDC) $(ECO_START_SPEF) $(PD_SDC) \
+  flow/eco_layout.tcl flow/layer_rc.tcl flow/report_stage.tcl $(PD_CONFIG)
+
+define eco_layout_commands
+rm -rf $(ECO_WORK) $(ECO_FINAL) && mkdir -p $(ECO_FINAL) \
+&& $(ECO_ORFS) run RUN_SCRIPT=$(PD_ROOT)/flow/eco_layout.tcl RUN_LOG_NAME_STEM=eco_layout \
+  CIE_START_DB=$(abspath $(ECO_START_DB)) CIE_START_SDC=$(abspath $(ECO_START_SDC)) \
+  CIE_START_SPEF=$(abspath $(ECO_START_SPEF)) CIE_PATCH=$(abspath $(ECO_DIFF_DIR)/patch.tcl) \
+&& [ -f $(ECO_RESULTS)/6_1_fill.odb ] \
+&& $(ECO_ORFS) do-6_report \
+&& $(ECO_ORFS) run RUN_SCRIPT=$(PD_ROOT)/flow/report_stage.tcl RUN_LOG_NAME_STEM=6_final_report \
+  CIE_STAGE=6_final CIE_PARASITICS=extracted \
+&& $(ECO_ORFS) do-gds \
+&& cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(TOP).def && cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(TOP).v \
+&& cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/$(TOP).spef && cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(TOP).gds
+endef
+
+.PHONY: eco_layout
+eco_layout: STAMP_DIR = $(ECO_STAMPS)
+eco_layout: eco_diff
+	$(call run_if_changed,layout,$(ECO_LAYOUT_INPUTS),$(eco_layout_commands),$(ECO_FINAL)/$(TOP).gds,$(PNR_VERSION))
+	@sed -n '1,8p' $(ECO_WORK)/reports/asap7/cie/base/eco_layout.rpt
+	@cat $(ECO_WORK)/reports/asap7/cie/base/6_final_corners.rpt
