@@ -86,3 +86,21 @@ eco_layout: eco_diff
 	$(call run_if_changed,layout,$(ECO_LAYOUT_INPUTS),$(eco_layout_commands),$(ECO_FINAL)/$(TOP).gds,$(PNR_VERSION))
 	@sed -n '1,8p' $(ECO_WORK)/reports/asap7/cie/base/eco_layout.rpt
 	@cat $(ECO_WORK)/reports/asap7/cie/base/6_final_corners.rpt
+
+# VIEWS
+# flow/views.mk's recipes on the ECO's final database. The abstract must
+# come out exactly as release 1.0's committed one: the ECO moves no pin
+# and no edge.
+ECO_VIEWS = $(ECO_BUILD)/views
+ECO_RELEASE_LEF ?= views/$(TOP).lef
+ECO_VIEWS_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.def \
+  $(VIEWS_SDC) $(VIEWS_SHIFT_SDC) flow/views.mk flow/views.tcl flow/abstract.tcl
+
+.PHONY: eco_views
+eco_views: STAMP_DIR = $(ECO_STAMPS)
+eco_views: eco_layout
+	$(call run_if_changed,views,$(ECO_VIEWS_INPUTS),$(MAKE) --no-print-directory views \
+	  VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS),$(ECO_VIEWS)/$(TOP).lef,$(PNR_VERSION))
+	@cmp $(ECO_VIEWS)/$(TOP).lef $(ECO_RELEASE_LEF) \
+	  && echo "eco_views: $(ECO_VIEWS)/$(TOP).lef is byte for byte $(ECO_RELEASE_LEF)" \
+	  || { echo "eco_views: $(ECO_VIEWS)/$(TOP).lef differs from $(ECO_RELEASE_LEF)"; exit 1; }
