@@ -64,7 +64,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(PD_FLOW_HOME)/Makefile DESIGN_CONFI
   WORK_HOME=$(abspath $(ECO_WORK)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS) \
   CIE_NETLIST=$(abspath $(ECO_REDUCED_DIR)/$(TOP).v) CIE_SDC=$(abspath $(PD_SDC))
 ECO_LAYOUT_INPUTS = $(ECO_DIFF_DIR)/patch.tcl $(ECO_START_DB) $(ECO_START_SDC) $(ECO_START_SPEF) $(PD_SDC) \
-  flow/eco_layout.tcl flow/layer_rc.tcl flow/report_stage.tcl $(PD_CONFIG)
+  flow/eco_layout.tcl flow/eco_report.tcl flow/layer_rc.tcl flow/report_stage.tcl $(PD_CONFIG)
 
 define eco_layout_commands
 rm -rf $(ECO_WORK) $(ECO_FINAL) && mkdir -p $(ECO_FINAL) \
@@ -75,6 +75,7 @@ rm -rf $(ECO_WORK) $(ECO_FINAL) && mkdir -p $(ECO_FINAL) \
 && $(ECO_ORFS) do-6_report \
 && $(ECO_ORFS) run RUN_SCRIPT=$(PD_ROOT)/flow/report_stage.tcl RUN_LOG_NAME_STEM=6_final_report \
   CIE_STAGE=6_final CIE_PARASITICS=extracted \
+&& $(ECO_ORFS) run RUN_SCRIPT=$(PD_ROOT)/flow/eco_report.tcl RUN_LOG_NAME_STEM=eco_report \
 && $(ECO_ORFS) do-gds \
 && cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(TOP).def && cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(TOP).v \
 && cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/$(TOP).spef && cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/$(TOP).gds
@@ -86,6 +87,7 @@ eco_layout: eco_diff
 	$(call run_if_changed,layout,$(ECO_LAYOUT_INPUTS),$(eco_layout_commands),$(ECO_FINAL)/$(TOP).gds,$(PNR_VERSION))
 	@sed -n '1,8p' $(ECO_WORK)/reports/asap7/cie/base/eco_layout.rpt
 	@cat $(ECO_WORK)/reports/asap7/cie/base/6_final_corners.rpt
+	@cat $(ECO_WORK)/reports/asap7/cie/base/eco_endpoints.rpt
 
 # VIEWS
 # flow/views.mk's recipes on the ECO's final database. The abstract must

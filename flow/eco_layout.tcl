@@ -233,6 +233,7 @@ foreach entry $eco_pins {
 
 # CHANGED ENDPOINTS
 set endpoint_count 0
+set eco_ends {}
 foreach entry $eco_endpoints {
   lassign $entry inst_name pin ref
   if {$inst_name eq ""} {
@@ -247,6 +248,7 @@ foreach entry $eco_endpoints {
       utl::error FLW 1010 "Endpoint $inst_name is not in the layout."
     }
     reconnect [$inst findITerm $pin] [patch_net $ref]
+    lappend eco_ends "$inst_name/$pin"
   }
   incr endpoint_count
 }
@@ -494,6 +496,7 @@ foreach entry $eco_clocks {
   [$inst findITerm SI] connect $scan_in_net
   touch $scan_in_net
   reconnect [$next findITerm SI] $qn_net
+  lappend eco_ends "$name/D" "$name/SI" "[$next getName]/SI"
   dict set chain_of $name $chain
   lset chain_lengths $chain [expr {[lindex $chain_lengths $chain] + 1}]
   utl::info FLW 1017 "$name: clock from [$clock_neighbour getName], chain $chain ahead of [$next getName]."
@@ -535,13 +538,15 @@ legalize
 # Timing is repaired on the new and changed nets only: every other cell
 # and net is dont_touch meanwhile. Repair sees the flow's margins: the
 # hold margin, the SRAM clock pins' hold uncertainty and the input ports'
-# lowered minimum delays (flow/post_cts.tcl).
+# lowered minimum delays (flow/post_cts.tcl). The flow's dont-use list
+# keeps the flops on LVT.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
 set_clock_uncertainty -hold $::env(CIE_MACRO_HOLD_UNCERTAINTY) $sram_clock_pins
 set port_hold_margin [expr {-1.0 * $::env(CIE_PORT_HOLD_MARGIN)}]
 set_input_delay {*}$outside -min $port_hold_margin [concat $coord_inputs $south_inputs]
 set_input_delay {*}$ring_outside -min $port_hold_margin [concat $ring_inputs $ring_scan_in]
 
+set_dont_use $::env(DONT_USE_CELLS)
 set held_insts {}
 foreach inst [$block getInsts] {
   if {![dict exists $eco_movable [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -619,6 +624,9 @@ puts $report "chains before $start_lengths"
 puts $report "chains after $chain_lengths_after"
 foreach entry $added {
   puts $report "added [join $entry { }]"
+}
+foreach pin $eco_ends {
+  puts $report "endpoint $pin"
 }
 foreach entry $removed {
   puts $report "removed [join $entry { }]"
