@@ -461,7 +461,7 @@ def main():
         f"new netlist {args.new}: {len(new.cells)} cells, {len(new_registers)} registers",
         f"endpoints compared {len(common)}",
         f"endpoints same structure {len(same)}",
-        f"endpoints new structure, same function {len(restructured)}",
+        f"endpoints new structure, equal on {args.patterns} random patterns {len(restructured)}",
         f"endpoints changed {len(changed)}",
         f"registers added {len(added_registers)}",
         f"registers removed {len(removed_registers)}",
