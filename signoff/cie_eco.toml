@@ -2,9 +2,30 @@ include = "signoff/cie.limits.toml"
 design = "build/eco/reset_handshake/src/design.json"
 
 [files]
-synth = "build/cie/synth/cie.v"
-def = "build/cie/final/cie.def"
-gds = "build/cie/final/cie.gds"
+synth = "build/eco/reset_handshake/synth/cie.v"
+def = "build/eco/reset_handshake/final/cie.def"
+gds = "build/eco/reset_handshake/final/cie.gds"
+
+# ECO TARGETS
+# Set from the netlist difference of the patch before its first layout
+# run: 150 cells copied, 141 left dead and 357 nets touched. The cells
+# allow 30 for repair buffers; the nets allow 40% for neighbours that the
+# router takes up again. No unchanged cell may move.
+[[goal]]
+figure = "cells_added"
+max = 180
+
+[[goal]]
+figure = "cells_removed"
+max = 170
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 500
 
 # MODES
 [[mode]]
