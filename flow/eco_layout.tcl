@@ -143,7 +143,7 @@ utl::info FLW 1004 "Chains before: $chain_lengths"
 set flops_by_source [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
-    dict lappend flops_by_source [clock_source $inst] $inst
+    dict lappend flops_by_source [clock_source $inst] [$inst getName]
   }
 }
 
@@ -255,6 +255,7 @@ foreach entry $eco_endpoints {
 
 # REMOVED REGISTERS
 # The chain is closed over each one before it goes.
+set removed_registers {}
 foreach name $eco_removed_registers {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -277,13 +278,14 @@ foreach name $eco_removed_registers {
     touch [$iterm getNet]
     $iterm disconnect
   }
+  lappend removed_registers [list $name [[$inst getMaster] getName]]
   odb::dbInst_destroy $inst
 }
 
 # DEAD GATES
 # A cell that drives nothing any more goes, and so do the cells that
 # then drive nothing, back to the registers.
-set removed {}
+set removed $removed_registers
 proc drives_nothing {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -456,7 +458,14 @@ foreach entry $eco_clocks {
   if {![dict exists $flops_by_source $source]} {
     utl::error FLW 1015 "No flop of the layout is clocked from $source."
   }
-  set clock_neighbour [nearest [dict get $flops_by_source $source] $x $y]
+  set live_flops {}
+  foreach flop_name [dict get $flops_by_source $source] {
+    set flop [$block findInst $flop_name]
+    if {$flop ne "NULL"} {
+      lappend live_flops $flop
+    }
+  }
+  set clock_neighbour [nearest $live_flops $x $y]
   [$inst findITerm CLK] connect [[$clock_neighbour findITerm CLK] getNet]
   touch [[$clock_neighbour findITerm CLK] getNet]
   [$inst findITerm SE] connect [[$clock_neighbour findITerm SE] getNet]
