@@ -106,3 +106,15 @@ eco_views: eco_layout
 	@cmp $(ECO_VIEWS)/$(TOP).lef $(ECO_RELEASE_LEF) \
 	  && echo "eco_views: $(ECO_VIEWS)/$(TOP).lef is byte for byte $(ECO_RELEASE_LEF)" \
 	  || { echo "eco_views: $(ECO_VIEWS)/$(TOP).lef differs from $(ECO_RELEASE_LEF)"; exit 1; }
+
+# FROZEN TABLE
+# The cells that the layout stage removed and the registers that it added
+# are the frozen check's exceptions. The committed table must equal this
+# one, which sign-off compares.
+ECO_FROZEN = $(ECO_BUILD)/cie_eco_frozen.toml
+ECO_FROZEN_START := build/cie/final/$(TOP).def
+
+.PHONY: eco_frozen
+eco_frozen: eco_layout
+	python3 flow/eco_frozen.py --report $(ECO_WORK)/reports/asap7/cie/base/eco_layout.rpt \
+	  --start $(ECO_FROZEN_START) --out $(ECO_FROZEN)
