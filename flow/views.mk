@@ -35,6 +35,28 @@ views_libs = $(foreach vt,$(VIEWS_VTS),$(addprefix $(VIEWS_LIB_DIR)/asap7sc7p5t_
   SIMPLE_$(vt)VT_$(call views_kit_corner,$(1))_nldm_211120.lib.gz)) $(VIEWS_SRAM_LIBS)
 VIEWS_TECH_LEF = $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef
 
+# CLOCK GATES HELD OPEN
+# The kit's clock gate passes the rising edge only through its default
+# arc, and OpenSTA disables that arc once the condition of the gate's
+# falling-only arc, ENA + !ENA * SE, is constant. With the scan enable held
+# high, every register behind a gate would lose its clock in shift. Timing
+# in shift mode reads copies of the SEQ libraries without that condition,
+# as sign-off does.
+VIEWS_GATE_LIB_DIR = $(VIEWS_DIR)/liberty
+views_gate_libs = $(foreach lib,$(call views_libs,$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))), \
+  $(VIEWS_GATE_LIB_DIR)/$(notdir $(lib)),$(lib)))
+
+# views_gate_copies CORNER: write the copies, failing where the condition is not found
+define views_gate_copies
+mkdir -p $(VIEWS_GATE_LIB_DIR); \
+for lib in $(foreach lib,$(call views_libs,$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib))); do \
+  copy=$(VIEWS_GATE_LIB_DIR)/$$(basename $$lib); \
+  perl -0pe '$$n += s/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g; END { exit !$$n }' \
+    $$lib > $$copy.$$$$ && mv $$copy.$$$$ $$copy \
+    || { rm -f $$copy.$$$$; echo "$@: no clock gate condition found in $$lib"; exit 1; }; \
+done
+endef
+
 views_need_files = @for input in $(1); do \
   [ -f "$$input" ] || { echo "$@: input $$input is missing"; exit 1; }; done
 views_need_tools = @for tool in $(1); do \
@@ -117,6 +139,9 @@ check_abstract:
 	@tail -1 $(VIEWS_DIR)/check_abstract_overlap.log
 
 # ALL VIEWS
+# The integration constraints (constraints/integration/integration.mk) are
+# written with the views, since sign-off compares both with their committed
+# copies.
 views:
 	@for corner in $(VIEWS_CORNERS); do \
 	  $(MAKE) --no-print-directory view_$$corner || exit 1; \
@@ -124,6 +149,7 @@ views:
 	@$(MAKE) --no-print-directory views_shift
 	@$(MAKE) --no-print-directory views_abstract
 	@$(MAKE) --no-print-directory check_abstract
+	@$(MAKE) --no-print-directory integration_sdc
 	@ls -l $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cie_$(corner).lib) $(VIEWS_DIR)/cie.lef
 
 # MODEL CHECK A

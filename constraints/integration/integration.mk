@@ -1,13 +1,18 @@
 # INTEGRATION CONSTRAINTS
-# The chip team's copies of the block constraints, read into OpenSTA with
-# the routed netlist, its SPEF and the SS libraries. Each must be read
-# without a message, leave no endpoint unconstrained or register unclocked,
-# and give the block constraints' slack at a set of port paths. Include
-# after flow/views.mk, whose library lists and session runner it uses.
+# The chip team's copies of the block constraints, written from templates
+# with the clock arrivals of a routed layout, and their check. The check
+# reads them into OpenSTA with the routed netlist, its SPEF and the SS
+# libraries. Each must be read without a message, leave no endpoint
+# unconstrained or register unclocked, and give the block constraints'
+# slack at a set of port paths. Both steps read the SEQ copies of
+# flow/views.mk, so that shift mode keeps the clocks behind the gates.
+# Include after flow/views.mk, whose library lists and session runner it
+# uses.
 INTEGRATION_SDC_DIR ?= constraints/integration
 INTEGRATION_MODES := func shift
-INTEGRATION_NETLIST ?= build/cie/final/cie.v
-INTEGRATION_SPEF ?= build/cie/final/cie.spef
+INTEGRATION_LAYOUT ?= build/cie/final
+INTEGRATION_NETLIST ?= $(INTEGRATION_LAYOUT)/cie.v
+INTEGRATION_SPEF ?= $(INTEGRATION_LAYOUT)/cie.spef
 INTEGRATION_DIR ?= build/integration
 INTEGRATION_CORNER := ss
 INTEGRATION_TOLERANCE := 0.002
@@ -15,39 +20,50 @@ INTEGRATION_PORTS := coord_w_data[3] coord_e_ready coord_w_ready coord_e_data[3]
   img_ready res_data[3] ring_w_data[2] ring_e_data[2] scan_in[2] scan_out[2] scan_in[15] scan_out[15] \
   rst_n ring_rst_n
 
-# CLOCK GATES HELD OPEN
-# The kit's clock gate passes the rising edge only through its default
-# arc, and OpenSTA disables that arc once the condition of the gate's
-# falling-only arc, ENA + !ENA * SE, is constant. With the scan enable held
-# high, every register behind a gate would lose its clock in shift. The
-# check reads copies of the SEQ libraries without that condition in both
-# modes, as sign-off does.
-INTEGRATION_LIB_DIR = $(INTEGRATION_DIR)/liberty
-integration_libs = $(foreach lib,$(call views_libs,$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))), \
-  $(INTEGRATION_LIB_DIR)/$(notdir $(lib)),$(lib)))
+# GENERATED CONSTRAINTS
+# The files are written from templates beside them, with the clock
+# arrivals of the layout in INTEGRATION_LAYOUT at INTEGRATION_CORNER, one
+# timing session for each mode. The committed copies are those of the
+# released layout, and sign-off compares them with the ones built. Another
+# layout, such as an ECO's, writes to a folder of its own:
+#   make integration_sdc INTEGRATION_LAYOUT=build/eco/NAME/final INTEGRATION_DIR=build/eco/NAME/integration
+# and check_integration_sdc then takes INTEGRATION_SDC_DIR=build/eco/NAME/integration/sdc as well.
+INTEGRATION_OUT = $(INTEGRATION_DIR)/sdc
 
-# integration_mend CORNER: write the copies, failing where the condition is not found
-define integration_mend
-mkdir -p $(INTEGRATION_LIB_DIR); \
-for lib in $(foreach lib,$(call views_libs,$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib))); do \
-  copy=$(INTEGRATION_LIB_DIR)/$$(basename $$lib); \
-  perl -0pe '$$n += s/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g; END { exit !$$n }' \
-    $$lib > $$copy.$$$$ && mv $$copy.$$$$ $$copy \
-    || { rm -f $$copy.$$$$; echo "$@: no clock gate condition found in $$lib"; exit 1; }; \
-done
-endef
+.PHONY: integration_sdc
 
+integration_sdc_%:
+	$(call views_need_tools,$(STA) perl)
+	$(call views_need_files,constraints/integration/cie_$*.sdc.in constraints/cie_$*.sdc $(INTEGRATION_NETLIST) \
+	  $(INTEGRATION_SPEF) $(call views_libs,$(INTEGRATION_CORNER)))
+	@$(call views_gate_copies,$(INTEGRATION_CORNER))
+	@mkdir -p $(INTEGRATION_OUT)
+	@rm -f $(INTEGRATION_OUT)/arrivals_$*.txt $(INTEGRATION_OUT)/cie_$*.sdc
+	@$(call views_run,$(STA) -no_splash,scripts/integration_arrivals.tcl,$(INTEGRATION_OUT)/arrivals_$*.log, \
+	  CIE_LIBS='$(call views_gate_libs,$(INTEGRATION_CORNER))' CIE_NETLIST=$(INTEGRATION_NETLIST) \
+	  CIE_SPEF=$(INTEGRATION_SPEF) CIE_BLOCK_SDC=constraints/cie_$*.sdc CIE_CORNER=$(INTEGRATION_CORNER) \
+	  CIE_ARRIVALS=$(INTEGRATION_OUT)/arrivals_$*.txt)
+	@$(VIEWS_PYTHON) scripts/write_integration_sdc.py --template constraints/integration/cie_$*.sdc.in \
+	  --arrivals $(INTEGRATION_OUT)/arrivals_$*.txt --output $(INTEGRATION_OUT)/cie_$*.sdc
+	@sed -n 's/^reference /$*: /p' $(INTEGRATION_OUT)/arrivals_$*.txt
+
+integration_sdc:
+	@for mode in $(INTEGRATION_MODES); do \
+	  $(MAKE) --no-print-directory integration_sdc_$$mode || exit 1; \
+	done
+
+# CHECK
 .PHONY: check_integration_sdc
 
 check_integration_sdc_%:
 	$(call views_need_tools,$(STA) perl)
 	$(call views_need_files,$(INTEGRATION_SDC_DIR)/cie_$*.sdc constraints/cie_$*.sdc $(INTEGRATION_NETLIST) \
 	  $(INTEGRATION_SPEF) $(call views_libs,$(INTEGRATION_CORNER)))
-	@$(call integration_mend,$(INTEGRATION_CORNER))
+	@$(call views_gate_copies,$(INTEGRATION_CORNER))
 	@mkdir -p $(INTEGRATION_DIR)
 	@rm -f $(INTEGRATION_DIR)/$*.txt $(INTEGRATION_DIR)/check_integration_sdc_$*.rpt
 	@$(call views_run,$(STA) -no_splash,scripts/check_integration_sdc.tcl,$(INTEGRATION_DIR)/$*.log, \
-	  CIE_LIBS='$(call integration_libs,$(INTEGRATION_CORNER))' CIE_NETLIST=$(INTEGRATION_NETLIST) \
+	  CIE_LIBS='$(call views_gate_libs,$(INTEGRATION_CORNER))' CIE_NETLIST=$(INTEGRATION_NETLIST) \
 	  CIE_SPEF=$(INTEGRATION_SPEF) CIE_SDC=$(INTEGRATION_SDC_DIR)/cie_$*.sdc CIE_BLOCK_SDC=constraints/cie_$*.sdc \
 	  CIE_PORTS='$(INTEGRATION_PORTS)' CIE_RESULTS=$(INTEGRATION_DIR)/$*.txt)
 	@$(VIEWS_PYTHON) scripts/check_integration_sdc.py --mode $* --sdc $(INTEGRATION_SDC_DIR)/cie_$*.sdc \
