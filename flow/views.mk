@@ -70,8 +70,8 @@ env $(4) timeout $(VIEWS_TIMEOUT) $(1) -threads $(VIEWS_THREADS) -exit $(2) > $(
   echo "$@: $(2) failed, see $(3)"; exit 1; }
 endef
 
-.PHONY: views views_shift views_abstract check_abstract check_model_timing check_abutted_pair \
-  check_abutted_pair_shift
+.PHONY: views views_shift views_abstract check_abstract check_model_timing check_shift_views \
+  check_abutted_pair check_abutted_pair_shift
 
 # LIBERTY VIEWS
 # One session for each corner, with only that corner's libraries loaded
@@ -183,6 +183,42 @@ check_model_timing:
 	@status=0; \
 	for corner in $(VIEWS_CORNERS); do \
 	  $(MAKE) --no-print-directory check_model_timing_$$corner || status=1; \
+	done; exit $$status
+
+# MODEL CHECK A IN SHIFT
+# The shift-mode views against the routed layout at SS and FF, as above,
+# from the shift SDC that they are written from. The layout reads the SEQ
+# copies, since with the kit's libraries the chains that begin or end
+# behind a clock gate have no port path at all. Every chain must also have
+# setup and hold arcs at its scan_in and a clock-to-output arc at its
+# scan_out, from its own clock: ring_clk for chain 15, clk for the others.
+SHIFT_VIEW_CHAINS := 16
+SHIFT_VIEW_CLOCK := clk
+SHIFT_VIEW_CHAIN_CLOCKS := 15=ring_clk
+
+check_shift_views_%:
+	$(call views_need_tools,$(STA) perl)
+	$(call views_need_files,$(VIEWS_DIR)/cie_shift_$*.lib $(VIEWS_RESULTS)/6_final.v $(VIEWS_SPEF) $(VIEWS_SHIFT_SDC) \
+	  $(call views_libs,$*) tests/cases/cie_one.v)
+	@$(call views_gate_copies,$*)
+	@rm -f $(VIEWS_DIR)/shift_ports_layout_$*.txt $(VIEWS_DIR)/shift_ports_view_$*.txt $(VIEWS_DIR)/check_shift_views_$*.rpt
+	@$(call views_run,$(STA) -no_splash,scripts/check_views_ports.tcl,$(VIEWS_DIR)/shift_ports_layout_$*.log, \
+	  CIE_LIBS='$(call views_gate_libs,$*)' CIE_DB= CIE_NETLIST=$(VIEWS_RESULTS)/6_final.v CIE_TOP=cie \
+	  CIE_SPEF=$(VIEWS_SPEF) CIE_SDC=$(VIEWS_SHIFT_SDC) CIE_LATENCY_FREE_PORTS='$(VIEWS_LATENCY_FREE_PORTS)' \
+	  CIE_INPUT_SLEWS='$(VIEWS_INPUT_SLEWS)' CIE_TABLE=$(VIEWS_DIR)/shift_ports_layout_$*.txt)
+	@$(call views_run,$(STA) -no_splash,scripts/check_views_ports.tcl,$(VIEWS_DIR)/shift_ports_view_$*.log, \
+	  CIE_LIBS='$(VIEWS_DIR)/cie_shift_$*.lib $(VIEWS_SRAM_LIBS)' CIE_DB= CIE_NETLIST=tests/cases/cie_one.v \
+	  CIE_TOP=cie_one CIE_SPEF= CIE_SDC=$(VIEWS_SHIFT_SDC) CIE_LATENCY_FREE_PORTS='$(VIEWS_LATENCY_FREE_PORTS)' \
+	  CIE_INPUT_SLEWS='$(VIEWS_INPUT_SLEWS)' CIE_TABLE=$(VIEWS_DIR)/shift_ports_view_$*.txt)
+	@$(VIEWS_PYTHON) scripts/check_views.py shift --corner $* --view $(VIEWS_DIR)/cie_shift_$*.lib \
+	  --layout $(VIEWS_DIR)/shift_ports_layout_$*.txt --model $(VIEWS_DIR)/shift_ports_view_$*.txt \
+	  --tolerance $(VIEWS_TOLERANCE) --chains $(SHIFT_VIEW_CHAINS) --clock $(SHIFT_VIEW_CLOCK) \
+	  $(addprefix --chain-clock ,$(SHIFT_VIEW_CHAIN_CLOCKS)) --report $(VIEWS_DIR)/check_shift_views_$*.rpt
+
+check_shift_views:
+	@status=0; \
+	for corner in $(VIEWS_SHIFT_CORNERS); do \
+	  $(MAKE) --no-print-directory check_shift_views_$$corner || status=1; \
 	done; exit $$status
 
 # MODEL CHECK B

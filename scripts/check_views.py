@@ -21,14 +21,14 @@ ARC_CHECKS = {
 CLOCK_ONLY = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
 
 
-def read_view_arcs(path):
-    arcs = set()
-    insertion = {}
+def read_groups(path):
+    groups = []
     pin = None
-    timing = None
+    group = None
+    table = None
     depth = 0
     pin_depth = None
-    timing_depth = None
+    group_depth = None
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         match = re.match(r'\s*pin\("([^"]+)"\)\s*\{', line)
         if match:
@@ -36,32 +36,42 @@ def read_view_arcs(path):
         elif re.match(r"\s*timing\(\)\s*\{", line):
             if pin is None:
                 raise CheckError(f"{path}:{number}: timing group outside a pin")
-            timing, timing_depth = {}, depth
-        elif timing is not None:
-            match = re.match(r'\s*(related_pin|timing_type)\s*:\s*"?([^";]+)"?\s*;', line)
+            group, group_depth, table = {"pin": pin, "line": number, "tables": {}}, depth, None
+        elif group is not None:
+            match = re.match(r'\s*(related_pin|timing_type|sdf_cond)\s*:\s*"?([^";]+)"?\s*;', line)
             if match:
-                timing[match.group(1)] = match.group(2)
-            match = re.match(r'\s*cell_rise\(\S+\)\s*\{', line)
-            if match and timing.get("timing_type", "").endswith("clock_tree_path"):
-                timing["table"] = True
+                group[match.group(1)] = match.group(2)
+            match = re.match(r"\s*(\w+)\(\S*\)\s*\{", line)
+            if match:
+                table = match.group(1)
             match = re.match(r'\s*values\("([-\d.eE+]+)', line)
-            if match and timing.pop("table", False):
-                insertion[(pin, timing["timing_type"])] = float(match.group(1))
+            if match and table is not None and table not in group["tables"]:
+                group["tables"][table] = float(match.group(1))
         depth += line.count("{") - line.count("}")
-        if timing is not None and depth <= timing_depth:
-            kind = timing.get("timing_type")
-            if kind in ARC_CHECKS:
-                if "related_pin" not in timing:
-                    raise CheckError(f"{path}:{number}: {pin} has a {kind} arc without a related pin")
-                for check in ARC_CHECKS[kind]:
-                    arcs.add((pin, timing["related_pin"], check))
-            elif kind not in CLOCK_ONLY:
-                raise CheckError(f"{path}:{number}: {pin} has an arc of type {kind}, which this check does not time")
-            timing = None
+        if group is not None and depth <= group_depth:
+            groups.append(group)
+            group = None
         if pin is not None and depth <= pin_depth:
             pin = None
     if depth != 0:
         raise CheckError(f"{path}: braces do not balance")
+    return groups
+
+
+def read_view_arcs(path):
+    arcs = set()
+    insertion = {}
+    for group in read_groups(path):
+        pin, kind = group["pin"], group.get("timing_type")
+        if kind in ARC_CHECKS:
+            if "related_pin" not in group:
+                raise CheckError(f"{path}:{group['line']}: {pin} has a {kind} arc without a related pin")
+            for check in ARC_CHECKS[kind]:
+                arcs.add((pin, group["related_pin"], check))
+        elif kind not in CLOCK_ONLY:
+            raise CheckError(f"{path}:{group['line']}: {pin} has an arc of type {kind}, which this check does not time")
+        elif kind.endswith("clock_tree_path") and "cell_rise" in group["tables"]:
+            insertion[(pin, kind)] = group["tables"]["cell_rise"]
     if not arcs:
         raise CheckError(f"{path}: no port arcs")
     return arcs, insertion
@@ -110,7 +120,7 @@ def name(key):
     return f"{key[0]} {key[1]} {key[2]} at {key[3]:g} ps input slew"
 
 
-def check_ports(args):
+def check_ports(args, title="Model check A"):
     view_arcs, insertion = read_view_arcs(args.view)
     layout, through_sram = read_ports(args.layout)
     model, _ = read_ports(args.model)
@@ -134,7 +144,7 @@ def check_ports(args):
             faults.append(f"{name(key)}: view {model[key]:.2f} ps, layout {layout[key]:.2f} ps, "
                           f"off by {difference:+.2f} ps")
 
-    lines = [f"Model check A, corner {args.corner}: {len(view_arcs)} port arcs of {args.view} against the layout, "
+    lines = [f"{title}, corner {args.corner}: {len(view_arcs)} port arcs of {args.view} against the layout, "
              f"at input slews of {', '.join(f'{slew:g}' for slew in slews)} ps",
              f"tolerance {args.tolerance:.1f} ps; a positive difference is a view more optimistic than the layout",
              "",
@@ -150,6 +160,119 @@ def check_ports(args):
                      f"{through_sram['sram_out']} out ({through_sram['sram_all']} SRAM endpoints found by the same search)")
     else:
         faults.append("the layout's table gives no count of port paths through the SRAMs")
+    return lines, faults
+
+
+# SHIFT VIEWS
+# Model check A on a shift-mode view, and then each scan chain: setup and
+# hold arcs at its scan_in and a clock-to-output arc, late and early, at
+# its scan_out, all from the chain's clock, with rise and fall tables, and
+# each timed within the tolerance on both sides. The writer puts a
+# clock-to-output arc's early times in a group with an sdf_cond.
+SCAN_ARCS = {"in": ("setup_rising", "hold_rising"), "out": ("rising_edge",)}
+SCAN_TABLES = {"setup_rising": ("rise_constraint", "fall_constraint"),
+               "hold_rising": ("rise_constraint", "fall_constraint"),
+               "rising_edge": ("cell_rise", "cell_fall")}
+SCAN_CHECKS = {"in": ("setup", "hold"), "out": ("late", "early")}
+
+
+def chain_clocks(args):
+    clocks = {chain: args.clock for chain in range(args.chains)}
+    for entry in args.chain_clock:
+        chain, _, clock = entry.partition("=")
+        if not chain.isdigit() or int(chain) not in clocks or not clock:
+            raise CheckError(f"cannot read --chain-clock {entry}")
+        clocks[int(chain)] = clock
+    return clocks
+
+
+def scan_arc_faults(groups, chain, clock):
+    faults = []
+    counts = {}
+    for side, kinds in SCAN_ARCS.items():
+        port = f"scan_{side}[{chain}]"
+        found = [group for group in groups if group["pin"] == port]
+        for group in found:
+            if group.get("related_pin") != clock:
+                faults.append(f"{port} has a {group.get('timing_type')} arc from {group.get('related_pin')}, "
+                              f"not from its chain's clock {clock}")
+        for kind in kinds:
+            arcs = [group for group in found if group.get("timing_type") == kind and group.get("related_pin") == clock]
+            if kind == "rising_edge":
+                late = [group for group in arcs if "sdf_cond" not in group]
+                early = [group for group in arcs if "sdf_cond" in group]
+                if not late:
+                    faults.append(f"{port} has no late {kind} arc from {clock}")
+                if not early:
+                    faults.append(f"{port} has no early {kind} arc from {clock}")
+            elif not arcs:
+                faults.append(f"{port} has no {kind} arc from {clock}")
+            for group in arcs:
+                missing = [table for table in SCAN_TABLES[kind] if table not in group["tables"]]
+                if missing:
+                    faults.append(f"{port} {kind} arc from {clock} (line {group['line']}) has no "
+                                  f"{' or '.join(missing)} values")
+            counts[kind] = len(arcs)
+    return faults, counts
+
+
+def check_shift(args):
+    lines, faults = check_ports(args, "Shift view check")
+    clocks = chain_clocks(args)
+    groups = read_groups(args.view)
+    layout, _ = read_ports(args.layout)
+    model, _ = read_ports(args.model)
+    slews = sorted({key[3] for key in layout})
+
+    for side in SCAN_ARCS:
+        indices = {int(match.group(1)) for group in groups
+                   for match in [re.fullmatch(rf"scan_{side}\[(\d+)\]", group["pin"])] if match}
+        extra = sorted(indices - set(clocks))
+        if extra:
+            faults.append(f"the view has arcs at scan_{side} bits {extra}, beyond the {args.chains} chains")
+    for (port, clock, check, slew) in sorted(layout):
+        match = re.fullmatch(r"scan_(?:in|out)\[(\d+)\]", port)
+        if match and clocks.get(int(match.group(1))) != clock:
+            faults.append(f"the layout times {port} against {clock} ({check} at {slew:g} ps input slew)")
+
+    totals = defaultdict(int)
+    rows = []
+    worst = {}
+    for chain, clock in sorted(clocks.items()):
+        arc_faults, counts = scan_arc_faults(groups, chain, clock)
+        faults.extend(arc_faults)
+        for kind, count in counts.items():
+            totals[kind] += count
+        row = [f"{chain:>5}", f"{clock:<9}"]
+        for side, checks in SCAN_CHECKS.items():
+            port = f"scan_{side}[{chain}]"
+            for check in checks:
+                differences = []
+                for slew in slews:
+                    key = (port, clock, check, slew)
+                    if key not in layout:
+                        faults.append(f"the layout has no {check} path at {port} from {clock} at {slew:g} ps input slew")
+                    elif key not in model:
+                        faults.append(f"the view gives no {check} path at {port} from {clock} at {slew:g} ps input slew")
+                    else:
+                        differences.append(model[key] - layout[key])
+                if differences:
+                    difference = max(differences, key=abs)
+                    row.append(f"{difference:>+8.2f}")
+                    if check not in worst or abs(difference) > abs(worst[check][0]):
+                        worst[check] = (difference, port)
+                else:
+                    row.append(f"{'-':>8}")
+        rows.append(" ".join(row))
+
+    lines += ["",
+              f"Scan chains: {args.chains}, on {', '.join(sorted(set(clocks.values())))}; "
+              f"arcs found: {totals['setup_rising']} setup, {totals['hold_rising']} hold, "
+              f"{totals['rising_edge']} clock-to-output groups (late and early)",
+              "view minus layout slack in ps, the largest over the input slews:",
+              f"{'chain':>5} {'clock':<9} {'setup':>8} {'hold':>8} {'late':>8} {'early':>8}"]
+    lines += rows
+    lines += [f"worst {check}: {difference:+.2f} ps at {port}" for check, (difference, port) in worst.items()]
     return lines, faults
 
 
@@ -205,6 +328,16 @@ def main():
     ports.add_argument("--model", required=True)
     ports.add_argument("--tolerance", type=float, required=True)
     ports.add_argument("--report", required=True)
+    shift = commands.add_parser("shift")
+    shift.add_argument("--corner", required=True)
+    shift.add_argument("--view", required=True)
+    shift.add_argument("--layout", required=True)
+    shift.add_argument("--model", required=True)
+    shift.add_argument("--tolerance", type=float, required=True)
+    shift.add_argument("--chains", type=int, required=True)
+    shift.add_argument("--clock", required=True)
+    shift.add_argument("--chain-clock", action="append", default=[])
+    shift.add_argument("--report", required=True)
     pair = commands.add_parser("pair")
     pair.add_argument("--corner", required=True)
     pair.add_argument("--view", required=True)
@@ -215,7 +348,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        lines, faults = (check_ports if args.command == "ports" else check_pair)(args)
+        lines, faults = {"ports": check_ports, "shift": check_shift, "pair": check_pair}[args.command](args)
     except (CheckError, OSError, ValueError) as error:
         print(f"FAIL {args.command} {args.corner}: {error}")
         return 1
