@@ -207,15 +207,32 @@ registers. The integration files count them from the clock ports instead,
 with the arrival at SS added, so their port delays hold at SS and for the
 routed layout that the arrivals were measured on. At another corner the
 delays move by the difference in arrival, which the clock section above
-bounds. The arrivals are those of the closing layout (sign-off 4), as
-``make check_integration_sdc`` reports them.
+bounds.
 
-======== ===================
-Clock    SS early / late
-======== ===================
-clk      198.1 / 232.5 ps
-ring_clk 67.0 / 79.2 ps
-======== ===================
+Both files are generated. ``make integration_sdc`` reads the final netlist
+and SPEF of the layout in ``INTEGRATION_LAYOUT`` (by default
+``build/cie/final``) into OpenSTA at SS, one session for each mode, with the
+block's own SDC. For each clock it takes the register nearest the mean
+arrival, as the block's port budgets do, and fills its early and late
+arrival into the templates ``constraints/integration/cie_func.sdc.in`` and
+``cie_shift.sdc.in``. The files go to ``build/integration/sdc``, and the
+committed copies are those of the released layout. Sign-off compares them
+with the ones built, so a changed arrival, or a file edited by hand, fails
+it. The arrivals of the closing layout (sign-off 4) are the same in both
+modes:
+
+======== ===================== =========================================
+Clock    SS early / late       Reference register
+======== ===================== =========================================
+clk      198.115 / 232.464 ps  ``u_sampling.u_pixel_select.g_lane[2]``
+                               ``.g_corner[2].corner_pixel[2]``
+ring_clk 66.965 / 79.225 ps    ``u_ring_node.write_data[12]``
+======== ===================== =========================================
+
+Generated for that layout, both files have the same commands and numbers
+as the copies written by hand before them. An ECO's layout gets files of
+its own with ``INTEGRATION_LAYOUT=build/eco/NAME/final`` and
+``INTEGRATION_DIR=build/eco/NAME/integration``.
 
 Two points go beyond the block's own files:
 
@@ -232,12 +249,38 @@ Two points go beyond the block's own files:
 netlist, its SPEF and the SS libraries. No name is unmatched and
 ``check_setup -verbose`` reports nothing. The block's files, read in the same
 session, give the same setup and hold slack at 16 ports to within
-0.001 ps. After a new layout the check fails and prints the new arrivals.
+0.001 ps. On files of an older layout the check fails and prints the new
+arrivals.
 
 At the chip the scan chains run through the copies: ``scan_out[i]`` of one
 copy drives ``scan_in[i]`` of its east neighbour, and chain 15 runs on
-``ring_clk``. ``make views_shift`` writes shift-mode views at SS and FF, and
-``make check_abutted_pair_shift`` times two abutted copies from them with
+``ring_clk``. ``make views_shift`` writes shift-mode views at SS and FF, each
+in a session with only its own corner's libraries loaded, from the shift SDC
+without its port drivers.
+
+``make check_shift_views`` compares both views with OpenSTA's timing of the
+extracted layout, from the same SDC, as model check A does for the
+functional views. The layout is timed with the SEQ copies. With the kit's
+libraries, chains 0, 7, 8, 10 and 11, which begin and end behind a clock
+gate, have no port path at all at SS. Every chain must have setup and hold
+arcs at its ``scan_in`` and a clock-to-output arc, late and early, at its
+``scan_out``, all from its own clock, and every port arc must lie within
+10 ps of the layout. On the closing layout (sign-off 4) all 650 port arcs of
+each view pass:
+
+====== ========================= ====================================
+Corner Scan arcs                 Largest difference, scan ports / all
+====== ========================= ====================================
+SS     16 setup, 16 hold, 32 CQ  1.39 ps (``scan_out[15]``) / 3.92 ps
+FF     16 setup, 16 hold, 32 CQ  0.38 ps (``scan_out[15]``) / 0.63 ps
+====== ========================= ====================================
+
+CQ counts the clock-to-output groups, one late and one early for each
+``scan_out``. The largest difference over all ports is the hold of
+``res_ready`` at SS and the setup of ``coord_w_data[7]`` at FF, with the
+view the more pessimistic in both.
+
+``make check_abutted_pair_shift`` times two abutted copies from the views with
 their chains in series and both clocks at 10 ns. The link has no wire delay
 in this check, and a routed link between the south-edge pins only adds hold
 slack. Every chain meets the plan's 20 ps of hold:
