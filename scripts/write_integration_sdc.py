@@ -53,7 +53,6 @@ def value(expression, corner, clocks, used):
         clock = match.group(1)
         if clock not in clocks:
             raise GeneratorError(f"no arrival for clock {clock}")
-        used.add(clock)
         return clocks[clock]["pin"]
 
     total, position = Decimal(0), 0
@@ -80,13 +79,18 @@ def value(expression, corner, clocks, used):
 def generate(template, arrivals):
     corner, clocks = read_arrivals(arrivals)
     used = set()
-    text = Path(template).read_text()
-    try:
-        text = re.sub(r"@\{([^}]*)\}", lambda match: value(match.group(1), corner, clocks, used), text)
-    except GeneratorError as error:
-        raise GeneratorError(f"{template}: {error}") from None
+    lines = []
+    for number, line in enumerate(Path(template).read_text().splitlines(keepends=True), 1):
+        found = set()
+        try:
+            lines.append(re.sub(r"@\{([^}]*)\}", lambda match: value(match.group(1), corner, clocks, found), line))
+        except GeneratorError as error:
+            raise GeneratorError(f"{template}:{number}: {error}") from None
+        if not line.lstrip().startswith("#"):
+            used |= found
+    text = "".join(lines)
     if "@{" in text:
-        raise GeneratorError(f"{template}: a placeholder is not closed")
+        raise GeneratorError(f"{template}: a placeholder is not closed on its line")
     unused = sorted(set(clocks) - used)
     if unused:
         raise GeneratorError(f"{template}: no port counts from clock {', '.join(unused)}")
