@@ -35,6 +35,28 @@ views_libs = $(foreach vt,$(VIEWS_VTS),$(addprefix $(VIEWS_LIB_DIR)/asap7sc7p5t_
   SIMPLE_$(vt)VT_$(call views_kit_corner,$(1))_nldm_211120.lib.gz)) $(VIEWS_SRAM_LIBS)
 VIEWS_TECH_LEF = $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef
 
+# CLOCK GATES HELD OPEN
+# The kit's clock gate passes the rising edge only through its default
+# arc, and OpenSTA disables that arc once the condition of the gate's
+# falling-only arc, ENA + !ENA * SE, is constant. With the scan enable held
+# high, every register behind a gate would lose its clock in shift. Timing
+# in shift mode reads copies of the SEQ libraries without that condition,
+# as sign-off does.
+VIEWS_GATE_LIB_DIR = $(VIEWS_DIR)/liberty
+views_gate_libs = $(foreach lib,$(call views_libs,$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))), \
+  $(VIEWS_GATE_LIB_DIR)/$(notdir $(lib)),$(lib)))
+
+# views_gate_copies CORNER: write the copies, failing where the condition is not found
+define views_gate_copies
+mkdir -p $(VIEWS_GATE_LIB_DIR); \
+for lib in $(foreach lib,$(call views_libs,$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib))); do \
+  copy=$(VIEWS_GATE_LIB_DIR)/$$(basename $$lib); \
+  perl -0pe '$$n += s/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g; END { exit !$$n }' \
+    $$lib > $$copy.$$$$ && mv $$copy.$$$$ $$copy \
+    || { rm -f $$copy.$$$$; echo "$@: no clock gate condition found in $$lib"; exit 1; }; \
+done
+endef
+
 views_need_files = @for input in $(1); do \
   [ -f "$$input" ] || { echo "$@: input $$input is missing"; exit 1; }; done
 views_need_tools = @for tool in $(1); do \
@@ -48,8 +70,8 @@ env $(4) timeout $(VIEWS_TIMEOUT) $(1) -threads $(VIEWS_THREADS) -exit $(2) > $(
   echo "$@: $(2) failed, see $(3)"; exit 1; }
 endef
 
-.PHONY: views views_shift views_abstract check_abstract check_model_timing check_abutted_pair \
-  check_abutted_pair_shift
+.PHONY: views views_shift views_abstract check_abstract check_model_timing check_shift_views \
+  check_abutted_pair check_abutted_pair_shift
 
 # LIBERTY VIEWS
 # One session for each corner, with only that corner's libraries loaded
@@ -117,6 +139,9 @@ check_abstract:
 	@tail -1 $(VIEWS_DIR)/check_abstract_overlap.log
 
 # ALL VIEWS
+# The integration constraints (constraints/integration/integration.mk) are
+# written with the views, since sign-off compares both with their committed
+# copies.
 views:
 	@for corner in $(VIEWS_CORNERS); do \
 	  $(MAKE) --no-print-directory view_$$corner || exit 1; \
@@ -124,6 +149,7 @@ views:
 	@$(MAKE) --no-print-directory views_shift
 	@$(MAKE) --no-print-directory views_abstract
 	@$(MAKE) --no-print-directory check_abstract
+	@$(MAKE) --no-print-directory integration_sdc
 	@ls -l $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/cie_$(corner).lib) $(VIEWS_DIR)/cie.lef
 
 # MODEL CHECK A
@@ -157,6 +183,42 @@ check_model_timing:
 	@status=0; \
 	for corner in $(VIEWS_CORNERS); do \
 	  $(MAKE) --no-print-directory check_model_timing_$$corner || status=1; \
+	done; exit $$status
+
+# MODEL CHECK A IN SHIFT
+# The shift-mode views against the routed layout at SS and FF, as above,
+# from the shift SDC that they are written from. The layout reads the SEQ
+# copies, since with the kit's libraries the chains that begin or end
+# behind a clock gate have no port path at all. Every chain must also have
+# setup and hold arcs at its scan_in and a clock-to-output arc at its
+# scan_out, from its own clock: ring_clk for chain 15, clk for the others.
+SHIFT_VIEW_CHAINS := 16
+SHIFT_VIEW_CLOCK := clk
+SHIFT_VIEW_CHAIN_CLOCKS := 15=ring_clk
+
+check_shift_views_%:
+	$(call views_need_tools,$(STA) perl)
+	$(call views_need_files,$(VIEWS_DIR)/cie_shift_$*.lib $(VIEWS_RESULTS)/6_final.v $(VIEWS_SPEF) $(VIEWS_SHIFT_SDC) \
+	  $(call views_libs,$*) tests/cases/cie_one.v)
+	@$(call views_gate_copies,$*)
+	@rm -f $(VIEWS_DIR)/shift_ports_layout_$*.txt $(VIEWS_DIR)/shift_ports_view_$*.txt $(VIEWS_DIR)/check_shift_views_$*.rpt
+	@$(call views_run,$(STA) -no_splash,scripts/check_views_ports.tcl,$(VIEWS_DIR)/shift_ports_layout_$*.log, \
+	  CIE_LIBS='$(call views_gate_libs,$*)' CIE_DB= CIE_NETLIST=$(VIEWS_RESULTS)/6_final.v CIE_TOP=cie \
+	  CIE_SPEF=$(VIEWS_SPEF) CIE_SDC=$(VIEWS_SHIFT_SDC) CIE_LATENCY_FREE_PORTS='$(VIEWS_LATENCY_FREE_PORTS)' \
+	  CIE_INPUT_SLEWS='$(VIEWS_INPUT_SLEWS)' CIE_TABLE=$(VIEWS_DIR)/shift_ports_layout_$*.txt)
+	@$(call views_run,$(STA) -no_splash,scripts/check_views_ports.tcl,$(VIEWS_DIR)/shift_ports_view_$*.log, \
+	  CIE_LIBS='$(VIEWS_DIR)/cie_shift_$*.lib $(VIEWS_SRAM_LIBS)' CIE_DB= CIE_NETLIST=tests/cases/cie_one.v \
+	  CIE_TOP=cie_one CIE_SPEF= CIE_SDC=$(VIEWS_SHIFT_SDC) CIE_LATENCY_FREE_PORTS='$(VIEWS_LATENCY_FREE_PORTS)' \
+	  CIE_INPUT_SLEWS='$(VIEWS_INPUT_SLEWS)' CIE_TABLE=$(VIEWS_DIR)/shift_ports_view_$*.txt)
+	@$(VIEWS_PYTHON) scripts/check_views.py shift --corner $* --view $(VIEWS_DIR)/cie_shift_$*.lib \
+	  --layout $(VIEWS_DIR)/shift_ports_layout_$*.txt --model $(VIEWS_DIR)/shift_ports_view_$*.txt \
+	  --tolerance $(VIEWS_TOLERANCE) --chains $(SHIFT_VIEW_CHAINS) --clock $(SHIFT_VIEW_CLOCK) \
+	  $(addprefix --chain-clock ,$(SHIFT_VIEW_CHAIN_CLOCKS)) --report $(VIEWS_DIR)/check_shift_views_$*.rpt
+
+check_shift_views:
+	@status=0; \
+	for corner in $(VIEWS_SHIFT_CORNERS); do \
+	  $(MAKE) --no-print-directory check_shift_views_$$corner || status=1; \
 	done; exit $$status
 
 # MODEL CHECK B
