@@ -130,10 +130,14 @@ ci:
 	$(MAKE) --no-print-directory check_reset_x
 
 # WHOLE SIGN-OFF
-# Rebuilds every stage to GDS and the hand-off views, runs the sign-off
-# command whole, then the project's own checks. The views come first, since
-# sign-off compares the committed release views with them. Outside CI.
+# Rebuilds release 1.0 to GDS and its views and signs it off, then builds
+# the handshake ECO on that layout and signs it off with its own
+# configuration, then runs the project's own checks on the ECO's layout.
+# The views come before each sign-off run, since it compares the
+# committed release views with them. Outside CI.
 SIGNOFF_OUT := build/signoff/cie
+ECO_SIGNOFF_CONFIG := signoff/cie_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/cie_eco
 
 signoff:
 	$(MAKE) --no-print-directory synth
@@ -141,26 +145,49 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory project_checks || status=1; \
+	$(MAKE) --no-print-directory eco_release || status=1; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory project_checks_eco || status=1; \
 	exit $$status
 
-# The project's own checks on the final layout: scan shift through every
-# chain, the four-state reset run, the Vt mix, the clock tree, the floorplan
-# rules, and the hand-off views with both model checks.
-FINAL_DIR := build/cie/final
+# The ECO's layout, its views, its frozen table and its integration SDCs
+eco_release:
+	$(MAKE) --no-print-directory eco_views
+	$(MAKE) --no-print-directory eco_frozen
+	$(MAKE) --no-print-directory integration_sdc INTEGRATION_LAYOUT=$(ECO_FINAL) INTEGRATION_DIR=$(ECO_BUILD)/integration
+
+# The project's own checks on a final layout: the synchronizer skew runs,
+# scan shift through every chain, the four-state reset run, the Vt mix, the
+# clock tree, the floorplan rules, the pin order, the hand-off views with
+# both model checks and the shift views, and the integration SDCs.
+# project_checks takes release 1.0's layout, project_checks_eco the ECO's.
+PROJECT_FINAL ?= build/cie/final
+PROJECT_RESULTS ?= $(PD_RESULTS)
+PROJECT_VIEWS ?= build/views
+PROJECT_SDC ?= constraints/integration
+PROJECT_SKEW ?= bench_skew
+PROJECT_RESET ?=
 
 project_checks:
 	status=0; \
-	$(MAKE) --no-print-directory bench_skew || status=1; \
-	$(MAKE) --no-print-directory check_scan SCAN_NETLIST=$(FINAL_DIR)/cie.v || status=1; \
-	$(MAKE) --no-print-directory check_reset_x || status=1; \
-	$(MAKE) --no-print-directory check_vt VT_DEF=$(FINAL_DIR)/cie.def || status=1; \
-	$(MAKE) --no-print-directory check_clock_tree CLOCK_DEF=$(FINAL_DIR)/cie.def CLOCK_SPEF=$(FINAL_DIR)/cie.spef || status=1; \
-	$(MAKE) --no-print-directory check_floorplan PD_CHECK_DEF=$(FINAL_DIR)/cie.def || status=1; \
-	$(MAKE) --no-print-directory check_pin_order PIN_DEF=$(FINAL_DIR)/cie.def || status=1; \
-	$(MAKE) --no-print-directory check_model_timing || status=1; \
-	$(MAKE) --no-print-directory check_abutted_pair || status=1; \
-	$(MAKE) --no-print-directory check_abutted_pair_shift || status=1; \
-	$(MAKE) --no-print-directory check_integration_sdc || status=1; \
-	$(MAKE) --no-print-directory picture_floorplan || status=1; \
+	for target in $(PROJECT_SKEW); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	$(MAKE) --no-print-directory check_scan SCAN_NETLIST=$(PROJECT_FINAL)/cie.v || status=1; \
+	$(MAKE) --no-print-directory check_reset_x $(PROJECT_RESET) || status=1; \
+	$(MAKE) --no-print-directory check_vt VT_DEF=$(PROJECT_FINAL)/cie.def || status=1; \
+	$(MAKE) --no-print-directory check_clock_tree CLOCK_DEF=$(PROJECT_FINAL)/cie.def CLOCK_SPEF=$(PROJECT_FINAL)/cie.spef || status=1; \
+	$(MAKE) --no-print-directory check_floorplan PD_CHECK_DEF=$(PROJECT_FINAL)/cie.def || status=1; \
+	$(MAKE) --no-print-directory check_pin_order PIN_DEF=$(PROJECT_FINAL)/cie.def || status=1; \
+	$(MAKE) --no-print-directory check_model_timing VIEWS_RESULTS=$(PROJECT_RESULTS) VIEWS_DIR=$(PROJECT_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory check_shift_views VIEWS_RESULTS=$(PROJECT_RESULTS) VIEWS_DIR=$(PROJECT_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory check_abutted_pair VIEWS_DIR=$(PROJECT_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory check_abutted_pair_shift VIEWS_DIR=$(PROJECT_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory check_integration_sdc INTEGRATION_LAYOUT=$(PROJECT_FINAL) INTEGRATION_SDC_DIR=$(PROJECT_SDC) || status=1; \
+	$(MAKE) --no-print-directory picture_floorplan PD_RESULTS=$(PROJECT_RESULTS) || status=1; \
 	exit $$status
+
+# The reset run reads the patched RTL and the ECO's synthesized netlist.
+project_checks_eco:
+	$(MAKE) --no-print-directory project_checks PROJECT_FINAL=$(ECO_FINAL) PROJECT_RESULTS=$(ECO_RESULTS) \
+	  PROJECT_VIEWS=$(ECO_VIEWS) PROJECT_SDC=$(ECO_BUILD)/integration/sdc \
+	  PROJECT_SKEW="eco_bench_skew eco_bench_skew_base eco_bench_array" \
+	  PROJECT_RESET="RESET_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v 'RTL_FILES=\$$(call eco_field,files)'"
