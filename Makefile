@@ -166,13 +166,13 @@ PROJECT_RESULTS ?= $(PD_RESULTS)
 PROJECT_VIEWS ?= build/views
 PROJECT_SDC ?= constraints/integration
 PROJECT_SKEW ?= bench_skew
-PROJECT_RESET ?=
+PROJECT_RESET ?= check_reset_x
 
 project_checks:
 	status=0; \
 	for target in $(PROJECT_SKEW); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	$(MAKE) --no-print-directory check_scan SCAN_NETLIST=$(PROJECT_FINAL)/cie.v || status=1; \
-	$(MAKE) --no-print-directory check_reset_x $(PROJECT_RESET) || status=1; \
+	$(MAKE) --no-print-directory $(PROJECT_RESET) || status=1; \
 	$(MAKE) --no-print-directory check_vt VT_DEF=$(PROJECT_FINAL)/cie.def || status=1; \
 	$(MAKE) --no-print-directory check_clock_tree CLOCK_DEF=$(PROJECT_FINAL)/cie.def CLOCK_SPEF=$(PROJECT_FINAL)/cie.spef || status=1; \
 	$(MAKE) --no-print-directory check_floorplan PD_CHECK_DEF=$(PROJECT_FINAL)/cie.def || status=1; \
@@ -185,9 +185,8 @@ project_checks:
 	$(MAKE) --no-print-directory picture_floorplan PD_RESULTS=$(PROJECT_RESULTS) || status=1; \
 	exit $$status
 
-# The reset run reads the patched RTL and the ECO's synthesized netlist.
 project_checks_eco:
 	$(MAKE) --no-print-directory project_checks PROJECT_FINAL=$(ECO_FINAL) PROJECT_RESULTS=$(ECO_RESULTS) \
 	  PROJECT_VIEWS=$(ECO_VIEWS) PROJECT_SDC=$(ECO_BUILD)/integration/sdc \
 	  PROJECT_SKEW="eco_bench_skew eco_bench_skew_base eco_bench_array" \
-	  PROJECT_RESET="RESET_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v 'RTL_FILES=\$$(call eco_field,files)'"
+	  PROJECT_RESET=check_reset_x_eco

@@ -98,14 +98,41 @@ ECO_RELEASE_LEF ?= views/$(TOP).lef
 ECO_VIEWS_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.def \
   $(VIEWS_SDC) $(VIEWS_SHIFT_SDC) flow/views.mk flow/views.tcl flow/abstract.tcl
 
-.PHONY: eco_views
+.PHONY: eco_views check_eco_abstract
 eco_views: STAMP_DIR = $(ECO_STAMPS)
 eco_views: eco_layout
 	$(call run_if_changed,views,$(ECO_VIEWS_INPUTS),$(MAKE) --no-print-directory views \
 	  VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS),$(ECO_VIEWS)/$(TOP).lef,$(PNR_VERSION))
+	$(MAKE) --no-print-directory check_eco_abstract
+
+# The chip team keeps release 1.0's abstract: the ECO's LEF must equal it
+# byte for byte, and the pin order read from the ECO's DEF must equal the
+# one read from release 1.0's.
+ECO_START_DEF ?= build/cie/final/$(TOP).def
+
+check_eco_abstract:
+	@for file in $(ECO_VIEWS)/$(TOP).lef $(ECO_RELEASE_LEF) $(ECO_FINAL)/$(TOP).def $(ECO_START_DEF); do \
+	  [ -s $$file ] || { echo "$@: $$file is missing or empty"; exit 1; }; \
+	done
 	@cmp $(ECO_VIEWS)/$(TOP).lef $(ECO_RELEASE_LEF) \
-	  && echo "eco_views: $(ECO_VIEWS)/$(TOP).lef is byte for byte $(ECO_RELEASE_LEF)" \
-	  || { echo "eco_views: $(ECO_VIEWS)/$(TOP).lef differs from $(ECO_RELEASE_LEF)"; exit 1; }
+	  && echo "$@: $(ECO_VIEWS)/$(TOP).lef is byte for byte $(ECO_RELEASE_LEF)" \
+	  || { echo "$@: FAIL, $(ECO_VIEWS)/$(TOP).lef differs from $(ECO_RELEASE_LEF)"; exit 1; }
+	@mkdir -p $(ECO_BUILD)/pin_order
+	@python3 scripts/pin_order_from_def.py --def $(ECO_START_DEF) --out $(ECO_BUILD)/pin_order/start.csv
+	@python3 scripts/pin_order_from_def.py --def $(ECO_FINAL)/$(TOP).def --out $(ECO_BUILD)/pin_order/eco.csv
+	@cmp <(tail -n +2 $(ECO_BUILD)/pin_order/start.csv) <(tail -n +2 $(ECO_BUILD)/pin_order/eco.csv) \
+	  && echo "$@: the pin order of $(ECO_FINAL)/$(TOP).def is release 1.0's" \
+	  || { echo "$@: FAIL, the pin order of $(ECO_FINAL)/$(TOP).def differs from release 1.0's"; exit 1; }
+
+# FOUR-STATE RESET OF THE PATCHED RTL
+# The project's reset run on the patched copy and, unless ECO_RESET_NETLIST
+# is empty, on the ECO's synthesized netlist.
+ECO_RESET_NETLIST ?= $(ECO_SYNTH_DIR)/$(TOP).v
+
+.PHONY: check_reset_x_eco
+check_reset_x_eco:
+	@[ -f $(ECO_SRC)/design.json ] || { echo "$@: $(ECO_SRC) is missing (make eco_src)"; exit 1; }
+	$(MAKE) --no-print-directory check_reset_x RESET_NETLIST=$(ECO_RESET_NETLIST) 'RTL_FILES=$(call eco_field,files)'
 
 # FROZEN TABLE
 # The cells that the layout stage removed and the registers that it added
