@@ -164,7 +164,7 @@ eco_release:
 PROJECT_FINAL ?= build/cie/final
 PROJECT_RESULTS ?= $(PD_RESULTS)
 PROJECT_VIEWS ?= build/views
-PROJECT_SDC ?= constraints/integration
+PROJECT_SDC ?= constraints/integration/release_1.0
 PROJECT_SKEW ?= bench_skew
 PROJECT_RESET ?= check_reset_x
 

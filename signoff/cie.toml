@@ -76,23 +76,33 @@ from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
 # RELEASED VIEWS
-# The LEF and the Liberty views committed for the release must equal the
-# ones that make views builds from this layout.
+# Release 1.0's Liberty views and integration SDCs are kept under
+# release_1.0/, since views/ and constraints/integration/ hold release
+# 1.1's. Each must equal the one that make views builds from this layout.
+# Both releases have the same LEF.
 [[rebuilt]]
 committed = "views/cie.lef"
 built = "build/views/cie.lef"
 
 [[rebuilt]]
-committed = "views/cie_ss.lib"
+committed = "views/release_1.0/cie_ss.lib"
 built = "build/views/cie_ss.lib"
 
 [[rebuilt]]
-committed = "views/cie_tt.lib"
+committed = "views/release_1.0/cie_tt.lib"
 built = "build/views/cie_tt.lib"
 
 [[rebuilt]]
-committed = "views/cie_ff.lib"
+committed = "views/release_1.0/cie_ff.lib"
 built = "build/views/cie_ff.lib"
+
+[[rebuilt]]
+committed = "constraints/integration/release_1.0/cie_func.sdc"
+built = "build/integration/sdc/cie_func.sdc"
+
+[[rebuilt]]
+committed = "constraints/integration/release_1.0/cie_shift.sdc"
+built = "build/integration/sdc/cie_shift.sdc"
 
 # FAULTS OF THE PROJECT'S OWN CHECKS
 # Each command runs the check on the built file as it stands, once on a
@@ -171,10 +181,10 @@ release = true
 
 [[fault]]
 name = "integration_port_misspelled"
-build = "sed -i -e 's/coord_w_valid/coord_w_vaild/' constraints/integration/cie_func.sdc constraints/integration/cie_shift.sdc"
-command = "make check_integration_sdc"
+build = "sed -i -e 's/coord_w_valid/coord_w_vaild/' build/integration/sdc/cie_func.sdc build/integration/sdc/cie_shift.sdc"
+command = "make check_integration_sdc INTEGRATION_SDC_DIR=build/integration/sdc"
 says = "port 'coord_w_vaild' not found"
-needs = ["build/cie/final/cie.v", "build/cie/final/cie.spef"]
+needs = ["build/cie/final/cie.v", "build/cie/final/cie.spef", "build/integration/sdc/cie_func.sdc", "build/integration/sdc/cie_shift.sdc"]
 release = true
 
 [[fault]]
@@ -184,3 +194,12 @@ command = "make check_abutted_pair_shift_ff"
 says = "FAIL pair ff"
 needs = ["build/views/cie_shift_ff.lib"]
 release = true
+
+[[fault]]
+name = "shift_view_scan_setup_missing"
+build = "python3 tests/faults/drop_liberty_arc.py --lib build/views/cie_shift_ss.lib --pin 'scan_in[15]' --timing-type setup_rising"
+command = "make check_shift_views_ss"
+says = "scan_in[15] has no setup_rising arc from ring_clk"
+needs = ["build/views/cie_shift_ss.lib", "build/cie/orfs/results/asap7/cie/base/6_final.v", "build/cie/orfs/results/asap7/cie/base/6_final.spef"]
+release = true
+
