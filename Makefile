@@ -150,11 +150,10 @@ signoff:
 	$(MAKE) --no-print-directory project_checks_eco || status=1; \
 	exit $$status
 
-# The ECO's layout, its views, its frozen table and its integration SDCs
+# The ECO's layout, its views and integration SDCs, and its frozen table
 eco_release:
 	$(MAKE) --no-print-directory eco_views
 	$(MAKE) --no-print-directory eco_frozen
-	$(MAKE) --no-print-directory integration_sdc INTEGRATION_LAYOUT=$(ECO_FINAL) INTEGRATION_DIR=$(ECO_BUILD)/integration
 
 # The project's own checks on a final layout: the synchronizer skew runs,
 # scan shift through every chain, the four-state reset run, the Vt mix, the

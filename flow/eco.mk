@@ -96,13 +96,16 @@ eco_layout: eco_diff
 ECO_VIEWS = $(ECO_BUILD)/views
 ECO_RELEASE_LEF ?= views/$(TOP).lef
 ECO_VIEWS_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.def \
-  $(VIEWS_SDC) $(VIEWS_SHIFT_SDC) flow/views.mk flow/views.tcl flow/abstract.tcl
+  $(VIEWS_SDC) $(VIEWS_SHIFT_SDC) flow/views.mk flow/views.tcl flow/abstract.tcl \
+  $(wildcard constraints/integration/*.sdc.in) constraints/integration/integration.mk \
+  scripts/integration_arrivals.tcl scripts/write_integration_sdc.py
 
 .PHONY: eco_views check_eco_abstract
 eco_views: STAMP_DIR = $(ECO_STAMPS)
 eco_views: eco_layout
 	$(call run_if_changed,views,$(ECO_VIEWS_INPUTS),$(MAKE) --no-print-directory views \
-	  VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS),$(ECO_VIEWS)/$(TOP).lef,$(PNR_VERSION))
+	  VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS) INTEGRATION_LAYOUT=$(ECO_FINAL) \
+	  INTEGRATION_DIR=$(ECO_BUILD)/integration,$(ECO_VIEWS)/$(TOP).lef,$(PNR_VERSION))
 	$(MAKE) --no-print-directory check_eco_abstract
 
 # The chip team keeps release 1.0's abstract: the ECO's LEF must equal it
