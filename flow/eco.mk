@@ -148,3 +148,14 @@ ECO_FROZEN_START := build/cie/final/$(TOP).def
 eco_frozen: eco_layout
 	python3 flow/eco_frozen.py --report $(ECO_WORK)/reports/asap7/cie/base/eco_layout.rpt \
 	  --start $(ECO_FROZEN_START) --out $(ECO_FROZEN)
+
+# HAND-OFF OF THE ECO'S RELEASE
+# The hand-off of the ECO's layout, signed off with signoff/cie_eco.toml.
+# Its LEF and pin order must be release 1.0's byte for byte.
+.PHONY: handoff_eco
+handoff_eco:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff_eco HANDOFF_WORK=build/handoff_eco_work \
+	  HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_VIEWS=$(ECO_VIEWS) HANDOFF_SDC=constraints/integration \
+	  HANDOFF_REPORT=build/signoff/cie_eco/report.json \
+	  HANDOFF_SIGNED='$(ECO_FINAL)/$(TOP).gds=$(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).def=$(ECO_FINAL)/$(TOP).def' \
+	  HANDOFF_SAME_AS='$(TOP).lef=build/views/$(TOP).lef pin_order.csv=flow/pin_order.csv'
