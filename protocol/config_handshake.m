@@ -142,13 +142,13 @@ begin
   return flag & acknowledged;
 end;
 
-function handshake_idle(reset: boolean; flag: boolean; acknowledged: boolean;
-                        far_flag: boolean; acknowledging: boolean): boolean;
+function handshake_idle(reset: boolean; flag: boolean; far_flag: boolean;
+                        acknowledging: boolean): boolean;
 begin
   if RELEASE_1_0 then
     return reset | flag | far_flag;
   end;
-  return reset | flag | acknowledged | far_flag | acknowledging;
+  return reset | flag | far_flag | acknowledging;
 end;
 
 -- RING EDGE
@@ -168,8 +168,7 @@ begin
   far_flag := core_flag_sync.stage2;
   acknowledged := ring_seen_sync.stage2;
   clearing := handshake_clear(ring_reset, ring_in_reset, acknowledged, far_flag);
-  idle := handshake_idle(ring_reset, ring_in_reset, acknowledged, far_flag,
-                         core_reset_seen);
+  idle := handshake_idle(ring_reset, ring_in_reset, far_flag, core_reset_seen);
   send_now := send_pending & !idle & config_ack_sync.stage2 = config_toggle;
   status_take := STATUS_HANDSHAKE & !idle & status_toggle_sync.stage2 != status_seen;
   old_toggle := config_toggle;
@@ -283,8 +282,7 @@ begin
   far_flag := ring_flag_sync.stage2;
   acknowledged := core_seen_sync.stage2;
   clearing := handshake_clear(core_reset, core_in_reset, acknowledged, far_flag);
-  idle := handshake_idle(core_reset, core_in_reset, acknowledged, far_flag,
-                         ring_reset_seen);
+  idle := handshake_idle(core_reset, core_in_reset, far_flag, ring_reset_seen);
   take := !idle & config_toggle_sync.stage2 != config_seen;
   status_send := STATUS_HANDSHAKE & !idle & status_ack_sync.stage2 = status_toggle;
   old_seen := config_seen;

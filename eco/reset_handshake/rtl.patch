@@ -1,6 +1,6 @@
 --- a/rtl/cie_ring_node.sv
 +++ b/rtl/cie_ring_node.sv
-@@ -67,19 +67,33 @@
+@@ -67,19 +67,32 @@
      .data_out(status_toggle_sync)
    );
  
@@ -27,16 +27,15 @@
 -  // domain's reset flag, or is in reset itself, so the core never sees a
 -  // toggle move before the flag.
 +  // The handshake flops are cleared only on an acknowledgement of the raised
-+  // flag. The node stays idle until its own flag and acknowledgement are low
-+  // again, and for one cycle after the core's flag is seen low, because the
-+  // core's toggles can arrive one cycle after its flag.
++  // flag. The node stays idle for one cycle more after the core's flag is
++  // seen low, because the core's toggles can arrive one cycle after its flag.
    logic handshake_clear;
    logic handshake_idle;
  
 -  assign handshake_clear = ~rst_n & (ring_reset_seen_sync | core_in_reset_sync);
 -  assign handshake_idle  = ~rst_n | ring_in_reset | core_in_reset_sync;
 +  assign handshake_clear = ring_in_reset & ring_reset_seen_sync;
-+  assign handshake_idle  = ~rst_n | ring_in_reset | ring_reset_seen_sync | core_in_reset_sync | core_reset_seen;
++  assign handshake_idle  = ~rst_n | ring_in_reset | core_in_reset_sync | core_reset_seen;
  
    // RING INPUT REGISTER
    logic       in_valid;
@@ -66,15 +65,15 @@
 -  // The handshake flops are cleared only once the ring has seen this
 -  // domain's reset flag, or is in reset itself.
 +  // The handshake flops are cleared only on an acknowledgement of the raised
-+  // flag. The core stays idle until its own flag and acknowledgement are low
-+  // again, and for one cycle after the ring's flag is seen low.
++  // flag. The core stays idle for one cycle more after the ring's flag is
++  // seen low.
    logic handshake_clear;
    logic handshake_idle;
  
 -  assign handshake_clear = ~rst_n & (core_reset_seen_sync | ring_in_reset_sync);
 -  assign handshake_idle  = ~rst_n | core_in_reset | ring_in_reset_sync;
 +  assign handshake_clear = core_in_reset & core_reset_seen_sync;
-+  assign handshake_idle  = ~rst_n | core_in_reset | core_reset_seen_sync | ring_in_reset_sync | ring_reset_seen;
++  assign handshake_idle  = ~rst_n | core_in_reset | ring_in_reset_sync | ring_reset_seen;
  
    // CONFIGURATION RECEIVE
    // A set is taken whole in one cycle; the registration unit samples it when
