@@ -4,10 +4,11 @@ const
   RING_RESETS: 2;             -- of these at most so many ring resets
   CORE_RESETS: 2;             -- and at most so many core resets
   WRITES: 1;                  -- configuration writes in one run
-  RESET_CYCLES: 7;            -- shortest domain reset, in ring cycles
-  RING_EDGES: 2;              -- most ring edges between two core edges, 0 for any
+  RESET_CYCLES: 0;            -- shortest domain reset, in ring cycles
+  RING_EDGES: 0;              -- most ring edges between two core edges, 0 for any
   STATUS_HANDSHAKE: true;
   POWER_UP: true;             -- also start from unknown handshake flops
+  POWER_UP_ROUNDS: 4;         -- power-up resets hold so many edges of each clock in turn
   RELEASE_1_0: false;         -- the reset rules of release 1.0
 
   -- configuration sets
@@ -75,6 +76,9 @@ var
   core_resets: 0..CORE_RESETS;
   writes: 0..WRITES;
   ring_edges: 0..RING_EDGES;       -- since the last core edge
+  quiet: boolean;                 -- no more resets or writes
+  power_up_rounds: 0..POWER_UP_ROUNDS;
+  power_up_core_edge: boolean;    -- a core edge in the current round
 
   -- ghosts
   config_transfer: transfer_t;
@@ -244,7 +248,7 @@ begin
   status_bus_changed := false;
 
   -- resets
-  if ring_reset & ring_reset_length < RESET_CYCLES then
+  if ring_reset & ring_reset_length + 1 < RESET_CYCLES then
     ring_reset_length := ring_reset_length + 1;
   end;
   if core_reset & core_reset_length < RESET_CYCLES then
@@ -252,6 +256,9 @@ begin
   end;
   if reset_change then
     if ring_reset then
+      if !ring_in_reset then
+        cover "a ring reset ends before its flag rises" true;
+      end;
       ring_reset := false;
       undefine ring_reset_length;
     else
@@ -262,6 +269,10 @@ begin
   end;
   if RING_EDGES > 0 then
     ring_edges := ring_edges + 1;
+  end;
+  if power_up_rounds < POWER_UP_ROUNDS & power_up_core_edge then
+    power_up_rounds := power_up_rounds + 1;
+    power_up_core_edge := false;
   end;
 end;
 
@@ -355,6 +366,9 @@ begin
   -- reset
   if reset_change then
     if core_reset then
+      if !core_in_reset then
+        cover "a core reset ends before its flag rises" true;
+      end;
       core_reset := false;
       undefine core_reset_length;
     else
@@ -364,6 +378,9 @@ begin
     end;
   end;
   ring_edges := 0;
+  if power_up_rounds < POWER_UP_ROUNDS then
+    power_up_core_edge := true;
+  end;
 end;
 
 -- RULES
@@ -378,9 +395,10 @@ ruleset late0: boolean; late1: boolean; late2: boolean; late3: boolean;
     (!late2 | changed(config_ack_sync, config_seen)) &
     (!late3 | changed(status_toggle_sync, status_toggle)) &
     (!reset_change |
-      (ring_reset & ring_reset_length = RESET_CYCLES) |
-      (!ring_reset & ring_resets < RING_RESETS & resets_left())) &
-    (!write | (!ring_reset & writes < WRITES))
+      (ring_reset & ring_reset_length + 1 >= RESET_CYCLES &
+        power_up_rounds = POWER_UP_ROUNDS) |
+      (!ring_reset & !quiet & ring_resets < RING_RESETS & resets_left())) &
+    (!write | (!ring_reset & !quiet & writes < WRITES))
   ==>
   var late: array[0..3] of boolean;
   begin
@@ -400,8 +418,9 @@ ruleset late0: boolean; late1: boolean; late2: boolean; late3: boolean;
     (!late2 | changed(config_toggle_sync, config_toggle)) &
     (!late3 | changed(status_ack_sync, status_seen)) &
     (!reset_change |
-      (core_reset & core_reset_length = RESET_CYCLES) |
-      (!core_reset & core_resets < CORE_RESETS & resets_left()))
+      (core_reset & core_reset_length = RESET_CYCLES &
+        power_up_rounds = POWER_UP_ROUNDS) |
+      (!core_reset & !quiet & core_resets < CORE_RESETS & resets_left()))
   ==>
   var late: array[0..3] of boolean;
   begin
@@ -411,6 +430,14 @@ ruleset late0: boolean; late1: boolean; late2: boolean; late3: boolean;
     late[3] := late3;
     core_edge(late, reset_change);
   end;
+end;
+
+-- The liveness check starts from every state with no more events to come.
+rule "no more resets or writes"
+  !quiet
+==>
+begin
+  quiet := true;
 end;
 
 -- START
@@ -434,6 +461,9 @@ begin
   core_resets := 0;
   writes := 0;
   ring_edges := 0;
+  quiet := false;
+  power_up_rounds := POWER_UP_ROUNDS;
+  power_up_core_edge := false;
   cancel(config_transfer);
   status_in_flight := false;
   ring_config := RESET_SET;
@@ -490,6 +520,7 @@ ruleset ring_flag: boolean; core_flag: boolean; ring_seen: boolean;
     core_reset_length := 0;
     ring_resets := 1;
     core_resets := 1;
+    power_up_rounds := 0;
     ring_in_reset := ring_flag;
     core_in_reset := core_flag;
     core_reset_seen := core_seen;
@@ -531,11 +562,13 @@ cover "the core takes a written set after resets"
   ring_resets + core_resets = RESETS & config_ready & core_config >= FIRST_WRITE;
 
 -- LIVENESS
--- Both ends get back to idle with the ring's configuration in the core.
+-- Once no reset or write is to come, both ends get back to idle with the
+-- ring's configuration in the core.
 liveness "both ends idle with the configuration delivered"
-  !ring_reset & !core_reset &
-  !ring_in_reset & !core_in_reset & !ring_reset_seen & !core_reset_seen &
-  !send_pending & config_toggle = config_seen & !config_transfer.in_flight &
-  config_ready & core_config = ring_config &
-  ring_seen_sync.stage2 = false & core_seen_sync.stage2 = false &
-  ring_flag_sync.stage2 = false & core_flag_sync.stage2 = false;
+  !quiet |
+  (!ring_reset & !core_reset &
+   !ring_in_reset & !core_in_reset & !ring_reset_seen & !core_reset_seen &
+   !send_pending & config_toggle = config_seen & !config_transfer.in_flight &
+   config_ready & core_config = ring_config &
+   !ring_seen_sync.stage2 & !core_seen_sync.stage2 &
+   !ring_flag_sync.stage2 & !core_flag_sync.stage2);
