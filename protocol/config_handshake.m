@@ -256,7 +256,7 @@ begin
   end;
   if reset_change then
     if ring_reset then
-      if !ring_in_reset then
+      if !ring_in_reset | RELEASE_1_0 then
         cover "a ring reset ends before its flag rises" true;
       end;
       ring_reset := false;
@@ -366,7 +366,7 @@ begin
   -- reset
   if reset_change then
     if core_reset then
-      if !core_in_reset then
+      if !core_in_reset | RELEASE_1_0 then
         cover "a core reset ends before its flag rises" true;
       end;
       core_reset := false;
@@ -543,13 +543,13 @@ invariant "configuration: an image starts with a cleared or mixed set"
   !config_ready | core_reset | (core_config != CLEARED & core_config != MIXED);
 
 -- COVERAGE
-cover "a flag waits for a stale acknowledgement"
+cover "a ring flag waits for a stale acknowledgement"
   RELEASE_1_0 | (ring_reset & !ring_in_reset & ring_seen_sync.stage2);
 
 cover "a core flag waits for a stale acknowledgement"
   RELEASE_1_0 | (core_reset & !core_in_reset & core_seen_sync.stage2);
 
-cover "a flag outlasts its reset until it is acknowledged"
+cover "a ring flag outlasts its reset until it is acknowledged"
   RELEASE_1_0 | (!ring_reset & ring_in_reset & !ring_seen_sync.stage2);
 
 cover "a configuration is in flight as a ring reset starts"
