@@ -425,8 +425,14 @@ Resets
 ------
 
 Both resets are asynchronous at the pin and are synchronized in their own
-domain. Each must be held low for at least 100 ns (10 ``ring_clk`` cycles);
-the derivation is in the specification, section "Resets".
+domain. Each must be held low for at least 100 ns (10 ``ring_clk`` cycles),
+and at power-up both must be low together for that long. From release 1.1
+any spacing between resets is allowed, a ring reset and a core reset may
+overlap in any way, and a reset may come during or just after a
+configuration write. In release 1.0, two ring resets less than about 3 ring
+cycles apart could give the core a cleared configuration, and two core
+resets as close could leave a mixed snapshot in STATUS. The rules are in the
+specification, section "Resets".
 
 - A core reset clears the loader, the registration unit, the coordinate
   input, the window, the lanes and the result output. Images in the banks
@@ -439,8 +445,10 @@ the derivation is in the specification, section "Resets".
 - No port takes or offers a transfer in any cycle in which logic behind it
   is in reset: the port flops enter reset one cycle before the rest of the
   domain and leave it one cycle after.
-- While either domain is in reset, the handshakes between the domains are
-  idle, and no transfer between them is lost or made up.
+- While either domain is in reset, and until its in-reset flag has been
+  acknowledged and has fallen, the handshakes between the domains are idle,
+  and no transfer between them is lost or made up. A set that the core
+  takes is always one that the ring node sent whole.
 
 Where requests meet
 -------------------

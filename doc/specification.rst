@@ -404,22 +404,48 @@ The clock of a domain must run while its reset is low.
 The domains exchange configuration and status through toggle handshakes
 with two-flop synchronizers and data that is captured only once the toggle
 has crossed. Each domain also sends a synchronized in-reset flag to the
-other. A domain entering reset raises its flag before it clears its
-handshake state, and clears its toggles and data only once the other
-domain has acknowledged the flag, so that the far side never sees a toggle
-change before the flag. While either flag is set, both ends of every
-handshake are idle. After either domain leaves reset, the ring node sends
-the whole configuration again.
+other, and the other acknowledges it with a registered copy of the flag as
+it sees it. From release 1.1 both ends follow these rules:
 
-The minimum reset length follows from the slower clock. The reset passes
-two synchronizer flops and one delay flop (3 cycles). The in-reset flag
-crosses to the far side (up to 3 far cycles) and its acknowledgement comes
-back (up to 3 near cycles) before the toggles clear. With the ring clock at
-10 ns, that is at most 9 ring cycles for a ring reset, and 3 core cycles
-plus 3 ring cycles plus 3 core cycles (under 40 ns) for a core reset. Every
-core pipeline is cleared in the first cycle of the domain reset, since all
-flops reset synchronously. Both resets must therefore be held for at least
-100 ns, which is 10 ring cycles or 113 core cycles.
+#. A domain in reset raises its flag only while it sees the far side's
+   acknowledgement of its previous flag low.
+#. The flag stays up until the acknowledgement is seen high and the domain
+   reset has ended, even if that is after the reset.
+#. A domain clears its toggles, seen bits and data only in a cycle in which
+   its flag is up and it sees the acknowledgement high.
+#. A domain that sees the far flag acknowledges it and clears its own toggle
+   and seen bits while it sees it.
+#. An end of a handshake is idle in its domain reset, while its own flag is
+   up, while it sees the far flag, and for one cycle after it sees the far
+   flag fall, because the far side's toggles can arrive one cycle after its
+   flag.
+#. After either domain leaves reset, the ring node sends the whole
+   configuration again.
+
+Release 1.0 held the flag for exactly the domain reset and cleared the
+handshake as soon as it saw either the acknowledgement or the far flag, so
+the acknowledgement of a reset a few cycles earlier could clear it while the
+far side was still taking transfers.
+
+A reset that begins while the acknowledgement of its domain's previous flag
+is still high, and ends before that acknowledgement is seen low, raises no
+flag. This is safe, because such a reset comes within a few cycles of the
+previous flag's fall, and the configuration that the ring node sends after
+the previous reset still reaches the core after it.
+
+The handshake's Murphi model (``make model``) checks these rules at any
+ratio and interleaving of the two clocks, with synchronizers that take 2 or
+3 destination cycles, for two resets of either domain at any spacing and of
+any length from one cycle, before, during or after a configuration write.
+No minimum spacing between resets is needed. At power-up, where the flags,
+acknowledgements and toggles start at unknown values, both resets must be
+asserted together and held together for at least four ring cycles.
+
+Every core pipeline is cleared in the first cycle of the domain reset, since
+all flops reset synchronously. Both resets must be held for at least 100 ns,
+which is 10 ring cycles or 113 core cycles. This covers the four ring cycles
+that power-up needs with margin, and a pin pulse of less than a cycle may
+not pass the synchronizer at all.
 
 Image schedule and throughput
 -----------------------------
