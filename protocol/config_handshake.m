@@ -155,6 +155,14 @@ begin
   return reset | flag | far_flag | acknowledging;
 end;
 
+function acknowledge_next(reset: boolean; far_flag: boolean): boolean;
+begin
+  if RELEASE_1_0 then
+    return far_flag;
+  end;
+  return far_flag & !reset;
+end;
+
 -- RING EDGE
 procedure ring_edge(late: array[0..3] of boolean; reset_change: boolean;
                     write: boolean);
@@ -238,7 +246,7 @@ begin
 
   -- flags
   ring_in_reset := flag_next(ring_reset, ring_in_reset, acknowledged);
-  core_reset_seen := far_flag;
+  core_reset_seen := acknowledge_next(ring_reset, far_flag);
 
   -- synchronizers
   clock_sync(core_flag_sync, core_in_reset, late[0]);
@@ -354,7 +362,7 @@ begin
 
   -- flags
   core_in_reset := flag_next(core_reset, core_in_reset, acknowledged);
-  ring_reset_seen := far_flag;
+  ring_reset_seen := acknowledge_next(core_reset, far_flag);
 
   -- synchronizers
   clock_sync(ring_flag_sync, ring_in_reset, late[0]);
@@ -551,6 +559,12 @@ cover "a core flag waits for a stale acknowledgement"
 
 cover "a ring flag outlasts its reset until it is acknowledged"
   RELEASE_1_0 | (!ring_reset & ring_in_reset & !ring_seen_sync.stage2);
+
+cover "a core reset holds the acknowledgement of a waiting ring flag low"
+  RELEASE_1_0 | (!ring_reset & ring_in_reset & core_reset);
+
+cover "a ring reset holds the acknowledgement of a waiting core flag low"
+  RELEASE_1_0 | (!core_reset & core_in_reset & ring_reset);
 
 cover "a configuration is in flight as a ring reset starts"
   ring_reset & !ring_in_reset & config_transfer.in_flight;
