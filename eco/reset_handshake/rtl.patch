@@ -1,6 +1,6 @@
 --- a/rtl/cie_ring_node.sv
 +++ b/rtl/cie_ring_node.sv
-@@ -67,19 +67,32 @@
+@@ -67,19 +67,40 @@
      .data_out(status_toggle_sync)
    );
  
@@ -8,7 +8,9 @@
 +  // The flag rises in reset only once the core's acknowledgement of the last
 +  // flag is seen low, and after the reset stays up until the acknowledgement
 +  // is seen high, so a stale acknowledgement never clears the handshake.
-+  always_ff @(posedge clk) begin
+   always_ff @(posedge clk) begin
+-    ring_in_reset   <= ~rst_n;
+-    core_reset_seen <= core_in_reset_sync;
 +    if (ring_reset_seen_sync) begin
 +      if (rst_n) begin
 +        ring_in_reset <= 1'b0;
@@ -16,16 +18,23 @@
 +    end else if (!rst_n) begin
 +      ring_in_reset <= 1'b1;
 +    end
-+  end
-+
-   always_ff @(posedge clk) begin
--    ring_in_reset   <= ~rst_n;
-     core_reset_seen <= core_in_reset_sync;
    end
  
 -  // The handshake flops are cleared only once the core has seen this
 -  // domain's reset flag, or is in reset itself, so the core never sees a
 -  // toggle move before the flag.
++  // ACKNOWLEDGEMENT OF THE FAR FLAG
++  // Held low in this domain's own reset. At power-up this gives the far
++  // flag a known acknowledgement to wait on, so the loop through both
++  // synchronizers leaves X in four-state simulation.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      core_reset_seen <= 1'b0;
++    end else begin
++      core_reset_seen <= core_in_reset_sync;
++    end
++  end
++
 +  // The handshake flops are cleared only on an acknowledgement of the raised
 +  // flag. The node stays idle for one cycle more after the core's flag is
 +  // seen low, because the core's toggles can arrive one cycle after its flag.
@@ -41,13 +50,15 @@
    logic       in_valid;
 --- a/rtl/cie_core_config.sv
 +++ b/rtl/cie_core_config.sv
-@@ -67,18 +67,30 @@
+@@ -67,18 +67,38 @@
      .data_out(status_ack_sync)
    );
  
 +  // RESET FLAG
 +  // The same rules as the ring node's flag.
-+  always_ff @(posedge clk) begin
+   always_ff @(posedge clk) begin
+-    core_in_reset   <= ~rst_n;
+-    ring_reset_seen <= ring_in_reset_sync;
 +    if (core_reset_seen_sync) begin
 +      if (rst_n) begin
 +        core_in_reset <= 1'b0;
@@ -55,15 +66,22 @@
 +    end else if (!rst_n) begin
 +      core_in_reset <= 1'b1;
 +    end
-+  end
-+
-   always_ff @(posedge clk) begin
--    core_in_reset   <= ~rst_n;
-     ring_reset_seen <= ring_in_reset_sync;
    end
  
 -  // The handshake flops are cleared only once the ring has seen this
 -  // domain's reset flag, or is in reset itself.
++  // ACKNOWLEDGEMENT OF THE FAR FLAG
++  // Held low in this domain's own reset. At power-up this gives the far
++  // flag a known acknowledgement to wait on, so the loop through both
++  // synchronizers leaves X in four-state simulation.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      ring_reset_seen <= 1'b0;
++    end else begin
++      ring_reset_seen <= ring_in_reset_sync;
++    end
++  end
++
 +  // The handshake flops are cleared only on an acknowledgement of the raised
 +  // flag. The core stays idle for one cycle more after the ring's flag is
 +  // seen low.
