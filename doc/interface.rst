@@ -426,7 +426,9 @@ Resets
 
 Both resets are asynchronous at the pin and are synchronized in their own
 domain. Each must be held low for at least 100 ns (10 ``ring_clk`` cycles),
-and at power-up both must be low together for that long. From release 1.1
+and at power-up both must be low together for that long. Release 1.1 relies
+on this minimum, because a reset of a few cycles can confuse the in-reset
+handshake when further resets follow. From release 1.1
 any spacing between resets is allowed, a ring reset and a core reset may
 overlap in any way, and a reset may come during or just after a
 configuration write. In release 1.0, two ring resets less than about 3 ring
@@ -449,6 +451,8 @@ specification, section "Resets".
   acknowledged and has fallen, the handshakes between the domains are idle,
   and no transfer between them is lost or made up. A set that the core
   takes is always one that the ring node sent whole.
+- After both resets at power-up every control output is known in a
+  four-state simulation, with no flop that needs an initial value.
 
 Where requests meet
 -------------------

@@ -421,6 +421,8 @@ it sees it. From release 1.1 both ends follow these rules:
    flag.
 #. After either domain leaves reset, the ring node sends the whole
    configuration again.
+#. A domain holds its acknowledgement of the far flag low while it is in
+   reset.
 
 Release 1.0 held the flag for exactly the domain reset and cleared the
 handshake as soon as it saw either the acknowledgement or the far flag, so
@@ -433,19 +435,29 @@ flag. This is safe, because such a reset comes within a few cycles of the
 previous flag's fall, and the configuration that the ring node sends after
 the previous reset still reaches the core after it.
 
+Rule 7 lets the flags leave X in a four-state simulation. Without it each
+flag waits on an acknowledgement that depends on the flag itself through both
+synchronizers, so after power-up no flag or toggle would ever be known. With
+it both acknowledgements are low in reset, each domain raises its flag, and
+the flags stay up until the far side leaves reset and acknowledges them.
+
 The handshake's Murphi model (``make model``) checks these rules at any
 ratio and interleaving of the two clocks, with synchronizers that take 2 or
 3 destination cycles, for two resets of either domain at any spacing and of
 any length from one cycle, before, during or after a configuration write.
 No minimum spacing between resets is needed. At power-up, where the flags,
 acknowledgements and toggles start at unknown values, both resets must be
-asserted together and held together for at least four ring cycles.
+asserted together and held together for at least four ring cycles. With
+three resets, rule 7 needs each reset to last at least 6 ring cycles, with
+the core clock at least as fast as the ring clock. A shorter reset can hold
+its acknowledgement low just after the far flag fell, and the far side then
+takes the acknowledgement of its old flag for one of its new flag.
 
 Every core pipeline is cleared in the first cycle of the domain reset, since
 all flops reset synchronously. Both resets must be held for at least 100 ns,
 which is 10 ring cycles or 113 core cycles. This covers the four ring cycles
-that power-up needs with margin, and a pin pulse of less than a cycle may
-not pass the synchronizer at all.
+that power-up needs and the 6 ring cycles of rule 7 with margin, and a pin
+pulse of less than a cycle may not pass the synchronizer at all.
 
 Image schedule and throughput
 -----------------------------
