@@ -9,6 +9,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 from pathlib import Path
+from types import SimpleNamespace
 
 
 class DiffError(Exception):
@@ -284,9 +285,6 @@ def main():
     cells = read_cells(args.lib)
     old = Netlist(args.old, cells)
     new = Netlist(args.new, cells)
-    layout_cells = {}
-    for match in INSTANCE.finditer(Path(args.layout).read_text()):
-        layout_cells[plain(match.group(2))] = match.group(1)
     if set(old.inputs) != set(new.inputs) or set(old.outputs) != set(new.outputs):
         raise DiffError("the two netlists have different ports")
 
@@ -337,121 +335,379 @@ def main():
         if inst and pin == "CLK":
             raise DiffError(f"the clock of {inst} changes, which the layout script does not handle")
 
-    # NEW LOGIC
-    # Walk back from each changed or added endpoint through the patched
-    # netlist. A net whose structure release 1.0 has, driven by a cell that
-    # the layout still holds, is reused; every other gate is copied.
-    old_by_id = {}
-    for net in old.driver:
-        old_by_id.setdefault(old_structure.of(net), net)
+    # LAYOUT CONNECTIONS
+    # The final netlist holds repair buffers and inverter pairs that the
+    # rewritten netlist lacks, and repair may have moved loads across an
+    # inverter of release 1.0. Pins and loads are compared in both through
+    # buffers and inverters, by polarity.
+    layout = Netlist(args.layout, cells)
+    layout_cells = layout.cells
 
-    def old_driver_present(net):
+    def repeater(cell):
+        return re.match(r"(BUF|HB|INV)", cell) is not None
+
+    def source(netlist, net):
+        inverted = False
+        for _ in range(64):
+            driver = netlist.driver.get(net)
+            if driver is None or driver[0] == "" or not repeater(netlist.cells[driver[0]]):
+                return driver, inverted
+            inverted ^= netlist.cells[driver[0]].startswith("INV")
+            net = netlist.pins[driver[0]].get("A")
+        return None, inverted
+
+    def dependents(netlist, net):
+        found = set()
+        stack = [(net, False)]
+        seen = set()
+        while stack:
+            current, inverted = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in netlist.loads.get(current, []):
+                if inst and repeater(netlist.cells[inst]):
+                    flip = inverted ^ netlist.cells[inst].startswith("INV")
+                    stack.extend((n, flip) for p, n in netlist.pins[inst].items()
+                                 if p in cells[netlist.cells[inst]]["outputs"])
+                else:
+                    found.add((inst, pin, inverted))
+        return found
+
+    def old_loads(net):
+        found = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            for inst, pin in old.loads.get(current, []):
+                if inst and kind_name(old.cells[inst]) == "BUF":
+                    stack.extend(n for p, n in old.pins[inst].items() if p in cells[old.cells[inst]]["outputs"])
+                else:
+                    found.add((inst, pin))
+        return found
+
+    gate_checked = {}
+
+    def layout_keeps_gate(gate):
+        """The layout holds the gate, of its family, with every input on
+        the same source as in the rewritten netlist."""
+        if gate not in gate_checked:
+            cell = old.cells[gate]
+            keeps = gate in layout_cells and kind_name(layout_cells[gate]) == kind_name(cell)
+            for pin in cells[cell]["inputs"] if keeps else []:
+                net = old.pins[gate].get(pin, "'0")
+                if net in ("'0", "'1"):
+                    keeps = keeps and layout.pins[gate].get(pin, "'0") == net
+                    continue
+                keeps = keeps and source(layout, layout.pins[gate].get(pin)) == source(old, net)
+            gate_checked[gate] = keeps
+        return gate_checked[gate]
+
+    def layout_keeps_loads(net):
+        """The layout net on the old driver's pin reaches exactly the old loads."""
         inst, pin = old.driver[net]
-        if inst == "":
-            return True
-        if inst not in layout_cells:
+        layout_net = layout.pins.get(inst, {}).get(pin)
+        return layout_net is not None and dependents(layout, layout_net) == dependents(old, net)
+
+    def layout_keeps_tree(net):
+        """The buffers and inverters behind the net's first other driver
+        reach the same loads, by polarity, in both."""
+        driver, _ = source(old, net)
+        if driver is None or driver[0] == "":
             return False
-        return kind_name(layout_cells[inst]) == kind_name(old.cells[inst]) or is_register(old.cells[inst])
+        return layout_keeps_loads(old.pins[driver[0]][driver[1]])
 
-    new_nets = {}
-    reference = {}
-    copied = []
-    pending = []
+    def unbuffered(net):
+        for _ in range(64):
+            driver = new.driver.get(net)
+            if driver is None or driver[0] == "" or kind_name(new.cells[driver[0]]) != "BUF":
+                return net
+            net = new.pins[driver[0]].get("A")
+        return net
 
-    def resolve(net):
-        """Where a net of the patched netlist comes from in the layout."""
-        if net in reference:
-            return reference[net]
-        if net in ("'0", "'1"):
-            raise DiffError("a constant connection is not supported; synthesis gives tie cells")
-        driver = new.driver.get(net)
-        if driver is None:
-            raise DiffError(f"net {net} of the patched netlist has no driver")
-        inst, pin = driver
-        if inst == "":
-            reference[net] = ("port", pin)
-            return reference[net]
-        if inst in new_registers and inst in added_registers:
+    def same_function(old_gate, new_gate, pin):
+        old_cell, new_cell = cells[old.cells[old_gate]], cells[new.cells[new_gate]]
+        if not old_cell["combinational"] or not new_cell["combinational"]:
+            return False
+        if kind_name(old.cells[old_gate]) in ("BUF",) or kind_name(old.cells[old_gate]).startswith("TIE"):
+            return False
+        return (old_cell["inputs"] == new_cell["inputs"] and pin in old_cell["outputs"]
+                and old_cell["outputs"] == new_cell["outputs"])
+
+    # MATCHED GATES
+    # Both netlists are walked back together from each changed endpoint.
+    # A gate of release 1.0 is kept, and only its differing inputs are
+    # reconnected, where the patched netlist has a gate of the same
+    # function in its place and every live load of its output wants the
+    # new value. Gates whose loads disagree are dropped until none is left.
+    removed_register_set = set(removed_registers)
+
+    # An inverter of release 1.0 is also kept where the patched netlist
+    # has the inverse of the new value on a net of its own.
+    inverted = {}
+    for inst, cell in new.cells.items():
+        if cell.startswith("INV"):
+            inverted.setdefault(new.pins[inst].get("A"), new.pins[inst].get("Y"))
+
+    def plan(assumed_dead, forbidden):
+        wanted = {end: unbuffered(new_ends[end]) for end in changed}
+        kept_old = {}
+        gate_pair = {}
+        clashes = set()
+        stack = [(wanted[end], old_ends[end]) for end in changed]
+        while stack:
+            new_net, old_net = stack.pop()
+            if old_net in ("'0", "'1") or old_structure.of(old_net) == new_structure.of(new_net):
+                continue
+            if old_net in kept_old:
+                if kept_old[old_net] != new_net:
+                    clashes.add(old_net)
+                continue
+            old_driver, new_driver = old.driver.get(old_net), new.driver.get(new_net)
+            if not old_driver or not new_driver or old_driver[0] == "" or new_driver[0] == "":
+                continue
+            (old_gate, old_pin), (new_gate, new_pin) = old_driver, new_driver
+            if old_pin == new_pin and same_function(old_gate, new_gate, old_pin):
+                inputs = {pin: unbuffered(new.pins[new_gate].get(pin, "'0"))
+                          for pin in cells[old.cells[old_gate]]["inputs"]}
+            elif old.cells[old_gate].startswith("INV") and inverted.get(new_net):
+                inputs = {"A": inverted[new_net]}
+                new_gate = f"INV({inverted[new_net]})"
+            else:
+                continue
+            if old_gate in forbidden or not layout_keeps_gate(old_gate) or not layout_keeps_tree(old_net):
+                continue
+            kept_old[old_net] = new_net
+            gate_pair[old_gate] = (new_gate, inputs)
+            for pin, net in inputs.items():
+                stack.append((net, old.pins[old_gate].get(pin, "'0")))
+        for old_net in clashes:
+            kept_old.pop(old_net, None)
+            gate_pair.pop(old.driver[old_net][0], None)
+
+        def load_agrees(load, new_net):
+            inst, pin = load
+            if load in wanted:
+                return wanted[load] == new_net
+            if inst in removed_register_set or inst in assumed_dead:
+                return True
+            if inst and cells[old.cells[inst]]["combinational"] and inst in gate_pair:
+                return gate_pair[inst][1].get(pin) == new_net
+            return False
+
+        settled = False
+        while not settled:
+            settled = True
+            for old_net, new_net in list(kept_old.items()):
+                if not all(load_agrees(load, new_net) for load in old_loads(old_net)):
+                    del kept_old[old_net]
+                    del gate_pair[old.driver[old_net][0]]
+                    settled = False
+
+        # RECONNECTED PINS
+        # Inputs of kept gates, and endpoints, that take a new value. Where
+        # every load of an old net takes the same new value, the new logic
+        # drives that net in place of its old driver, so its loads and their
+        # wiring stay.
+        rewires = []
+        for old_gate, (_, inputs) in gate_pair.items():
+            for pin, new_net in inputs.items():
+                old_net = old.pins[old_gate].get(pin, "'0")
+                if old_net in kept_old or (old_net not in ("'0", "'1")
+                                           and old_structure.of(old_net) == new_structure.of(new_net)):
+                    continue
+                rewires.append(((old_gate, pin), old_net, new_net))
+        for end in changed:
+            if old_ends[end] not in kept_old:
+                rewires.append((end, old_ends[end], wanted[end]))
+
+        by_old_net = defaultdict(list)
+        for load, old_net, new_net in rewires:
+            by_old_net[old_net].append((load, new_net))
+        redriven = {}
+        for old_net, entries in by_old_net.items():
+            targets = {new_net for _, new_net in entries}
+            driver = old.driver.get(old_net)
+            if len(targets) != 1 or driver is None or driver[0] == "":
+                continue
+            if not cells[old.cells[driver[0]]]["combinational"] or driver[0] not in layout_cells:
+                continue
+            loads = {load for load in old_loads(old_net)
+                     if load[0] not in assumed_dead and load[0] not in removed_register_set}
+            if any(inst == "" for inst, _ in loads) or loads != {load for load, _ in entries}:
+                continue
+            if layout_keeps_loads(old_net):
+                redriven[old_net] = targets.pop()
+        pin_rewires = [(load, new_net) for load, old_net, new_net in rewires if old_net not in redriven]
+
+        # Repair may have hung loads of an inverter's input on a repeater
+        # of its output. Such an inverter is kept only if its input is
+        # redriven or its output's loads are as in release 1.0.
+        unsafe = {load[0] for load, _ in pin_rewires if load[0] in gate_pair and repeater(old.cells[load[0]])
+                  and not layout_keeps_loads(old.pins[load[0]]["Y"])}
+
+        # NEW LOGIC
+        # The new values are built back from the patched netlist. A net whose
+        # structure release 1.0 has, on an old net that the patch leaves
+        # alone and whose driver the layout still holds, is reused; every
+        # other gate is copied.
+        replaced_nets = set(kept_old) | set(redriven)
+        old_by_id = defaultdict(list)
+        for net in old.driver:
+            if net not in replaced_nets:
+                old_by_id[old_structure.of(net)].append(net)
+
+        def old_driver_present(net):
+            inst, pin = old.driver[net]
+            if inst == "":
+                return True
+            if inst not in layout_cells:
+                return False
+            return kind_name(layout_cells[inst]) == kind_name(old.cells[inst]) or is_register(old.cells[inst])
+
+        new_nets = {}
+        reference = {}
+        copied = []
+        pending = []
+
+        def resolve(net):
+            """Where a net of the patched netlist comes from in the layout."""
+            if net in reference:
+                return reference[net]
+            if net in ("'0", "'1"):
+                raise DiffError("a constant connection is not supported; synthesis gives tie cells")
+            driver = new.driver.get(net)
+            if driver is None:
+                raise DiffError(f"net {net} of the patched netlist has no driver")
+            inst, pin = driver
+            if inst == "":
+                reference[net] = ("port", pin)
+                return reference[net]
+            if inst in new_registers and inst in added_registers:
+                reference[net] = ("new", f"{args.prefix}net_{len(new_nets)}")
+                new_nets[net] = reference[net][1]
+                return reference[net]
+            if not cells[new.cells[inst]]["combinational"]:
+                reference[net] = ("old", inst, pin)
+                return reference[net]
+            kind = kind_name(new.cells[inst])
+            if not kind.startswith("TIE"):
+                for match in old_by_id.get(new_structure.of(net), []):
+                    if old_driver_present(match):
+                        old_inst, old_pin = old.driver[match]
+                        reference[net] = ("port", old_pin) if old_inst == "" else ("old", old_inst, old_pin)
+                        return reference[net]
             reference[net] = ("new", f"{args.prefix}net_{len(new_nets)}")
             new_nets[net] = reference[net][1]
+            copied.append(inst)
+            pending.append(inst)
             return reference[net]
-        if not cells[new.cells[inst]]["combinational"]:
-            reference[net] = ("old", inst, pin)
-            return reference[net]
-        match = old_by_id.get(new_structure.of(net))
-        kind = kind_name(new.cells[inst])
-        if match is not None and not kind.startswith("TIE") and old_driver_present(match):
-            old_inst, old_pin = old.driver[match]
-            reference[net] = ("port", old_pin) if old_inst == "" else ("old", old_inst, old_pin)
-            return reference[net]
-        reference[net] = ("new", f"{args.prefix}net_{len(new_nets)}")
-        new_nets[net] = reference[net][1]
-        copied.append(inst)
-        pending.append(inst)
-        return reference[net]
 
-    def chase(net):
-        resolve(net)
-        while pending:
-            inst = pending.pop()
-            for pin, input_net in new.pins[inst].items():
-                if pin in cells[new.cells[inst]]["inputs"]:
-                    resolve(input_net)
+        def chase(net):
+            resolve(net)
+            while pending:
+                inst = pending.pop()
+                for pin, input_net in new.pins[inst].items():
+                    if pin in cells[new.cells[inst]]["inputs"]:
+                        resolve(input_net)
 
-    for end in changed + added_ends:
-        chase(new_ends[end])
-    for register in added_registers:
-        for pin, net in new.pins[register].items():
-            if pin in cells[new.cells[register]]["outputs"]:
-                resolve(net)
+        for _, new_net in pin_rewires:
+            chase(new_net)
+        for new_net in redriven.values():
+            chase(new_net)
+        for end in added_ends:
+            chase(new_ends[end])
+        for register in added_registers:
+            for pin, net in new.pins[register].items():
+                if pin in cells[new.cells[register]]["outputs"]:
+                    resolve(net)
 
-    # DEAD LOGIC
-    # Release 1.0's gates that no kept endpoint or reused net reaches
-    # any more, and its removed registers.
-    kept_nets = [old_ends[end] for end in old_ends
-                 if end[0] not in removed_registers and end not in set(changed)]
-    kept_nets += [old.pins[ref[1]][ref[2]] if ref[1] in old.pins else None
-                  for ref in reference.values() if ref[0] == "old"]
-    kept_nets += [ref[1] for ref in reference.values() if ref[0] == "port"]
+        # DEAD LOGIC
+        # Release 1.0's gates that no kept endpoint or reused net reaches
+        # any more, and its removed registers. Reconnected pins and redriven
+        # nets no longer lead back to their old drivers.
+        cut_pins = {load for load, _ in pin_rewires}
+        kept_nets = [old_ends[end] for end in old_ends if end[0] not in removed_register_set and end not in cut_pins]
+        kept_nets += [old.pins[ref[1]][ref[2]] if ref[1] in old.pins else None
+                      for ref in reference.values() if ref[0] == "old"]
+        kept_nets += [ref[1] for ref in reference.values() if ref[0] == "port"]
 
-    def cone(starts):
-        seen_gates = set()
-        stack = [net for net in starts if net is not None]
-        seen_nets = set()
-        while stack:
-            net = stack.pop()
-            if net in seen_nets:
-                continue
-            seen_nets.add(net)
-            driver = old.driver.get(net)
-            if not driver or driver[0] == "" or not cells[old.cells[driver[0]]]["combinational"]:
-                continue
-            seen_gates.add(driver[0])
-            for pin in cells[old.cells[driver[0]]]["inputs"]:
-                stack.append(old.pins[driver[0]].get(pin, "'0"))
-        return seen_gates
+        def cone(starts, cut_pins=frozenset(), cut_nets=frozenset()):
+            seen_gates = set()
+            stack = [net for net in starts if net is not None]
+            seen_nets = set()
+            while stack:
+                net = stack.pop()
+                if net in seen_nets or net in cut_nets:
+                    continue
+                seen_nets.add(net)
+                driver = old.driver.get(net)
+                if not driver or driver[0] == "" or not cells[old.cells[driver[0]]]["combinational"]:
+                    continue
+                seen_gates.add(driver[0])
+                for pin in cells[old.cells[driver[0]]]["inputs"]:
+                    if (driver[0], pin) not in cut_pins:
+                        stack.append(old.pins[driver[0]].get(pin, "'0"))
+            return seen_gates
 
-    before = cone(old_ends.values())
-    after = cone(kept_nets)
-    dead = sorted(before - after)
+        before = cone(old_ends.values())
+        after = cone(kept_nets, cut_pins, set(redriven))
+        dead = sorted(before - after)
+
+        return SimpleNamespace(gate_pair=gate_pair, kept_old=kept_old, redriven=redriven,
+                               pin_rewires=pin_rewires, reference=reference, new_nets=new_nets,
+                               copied=copied, dead=dead, resolve=resolve, unsafe=unsafe)
+
+    forbidden = set()
+
+    def settled_plan(assumed_dead):
+        while True:
+            made = plan(assumed_dead, forbidden)
+            if not made.unsafe:
+                return made
+            forbidden.update(made.unsafe)
+
+    # A load that is dead once the patch is in need not agree. The plan is
+    # made again, taking the last plan's dead gates as dead, for as long
+    # as the gates so taken stay dead in the plan that results.
+    result = settled_plan(set())
+    assumed = set(result.dead)
+    for _ in range(8):
+        trial = settled_plan(assumed)
+        if assumed <= set(trial.dead):
+            result = trial
+            if set(trial.dead) == assumed:
+                break
+            assumed = set(trial.dead)
+        else:
+            assumed &= set(trial.dead)
+    gate_pair, kept_old, redriven = result.gate_pair, result.kept_old, result.redriven
+    pin_rewires, reference, new_nets = result.pin_rewires, result.reference, result.new_nets
+    copied, dead, resolve = result.copied, result.dead, result.resolve
 
     # NET ESTIMATE
-    # New nets, release 1.0's nets that gain or lose a pin, and two scan
-    # nets for each added or removed register.
+    # New nets, release 1.0's nets that gain or lose a pin or change
+    # driver, and two scan nets for each added or removed register.
     touched = set()
     for net, ref in reference.items():
         if ref[0] == "old":
             touched.add(old.pins[ref[1]][ref[2]])
-    for end in changed:
-        touched.add(old_ends[end])
+    for load, new_net in pin_rewires:
+        touched.add(old_ends[load] if load in old_ends else old.pins[load[0]].get(load[1]))
+    touched |= set(redriven)
     for gate in dead:
         for pin, net in old.pins[gate].items():
             if pin in cells[old.cells[gate]]["inputs"]:
                 touched.add(net)
     dead_outputs = {net for gate in dead for pin, net in old.pins[gate].items()
                     if pin in cells[old.cells[gate]]["outputs"]}
-    touched -= dead_outputs
-    rerouted = len(touched) + len(new_nets) + 2 * (len(added_registers) + len(removed_registers))
+    touched -= dead_outputs - set(redriven)
+    touched.discard("'0")
+    touched.discard("'1")
+    new_touched = {ref[1] for net, ref in reference.items() if ref[0] == "new"} - set(new_nets[n] for n in redriven.values() if n in new_nets)
+    rerouted = len(touched) + len(new_touched) + 2 * (len(added_registers) + len(removed_registers))
+    endpoint_rewires = [(load, new_net) for load, new_net in pin_rewires if load in old_ends]
+    gate_rewires = [(load, new_net) for load, new_net in pin_rewires if load not in old_ends]
 
     # REPORT
     copied_gates = [inst for inst in copied if inst not in new_registers]
@@ -465,6 +721,10 @@ def main():
         f"endpoints changed {len(changed)}",
         f"registers added {len(added_registers)}",
         f"registers removed {len(removed_registers)}",
+        f"gates kept with new inputs {len(gate_pair)}",
+        f"gate pins reconnected {len(gate_rewires)}",
+        f"endpoints reconnected {len(endpoint_rewires)}",
+        f"nets given a new driver {len(redriven)}",
         f"gates copied {len(copied_gates)}",
         f"gates dead {len(dead)}",
         f"nets new {len(new_nets)}",
@@ -481,6 +741,9 @@ def main():
     lines += [f"register removed {name}" for name in removed_registers]
     lines += [f"changed {inst or 'port'} {pin}" for inst, pin in changed]
     lines += [f"restructured {inst or 'port'} {pin}" for inst, pin in restructured]
+    lines += [f"kept {old_gate} {old.cells[old_gate]} as {new_gate}" for old_gate, (new_gate, _) in sorted(gate_pair.items())]
+    lines += [f"redriven {old_net} by {new_net}" for old_net, new_net in sorted(redriven.items())]
+    lines += [f"reconnected {inst} {pin} to {new_net}" for (inst, pin), new_net in gate_rewires]
     lines += [f"copied {inst} {new.cells[inst]}" for inst in copied_gates]
     lines += [f"dead {inst} {old.cells[inst]}" for inst in dead]
     Path(args.report).write_text("\n".join(lines) + "\n")
@@ -524,9 +787,22 @@ def main():
         patch.append(f"  {{{tcl_word(register)} {ref_text(ref)}}}")
     patch.append("}")
     patch.append("set eco_endpoints {")
-    for end in changed:
-        ref = resolve(new_ends[end])
-        patch.append(f"  {{{tcl_word(end[0])} {tcl_word(end[1])} {ref_text(ref)}}}")
+    for (inst, pin), new_net in endpoint_rewires:
+        patch.append(f"  {{{tcl_word(inst)} {tcl_word(pin)} {ref_text(resolve(new_net))}}}")
+    patch.append("}")
+    patch.append("set eco_changed_endpoints {")
+    for inst, pin in changed:
+        if inst:
+            patch.append(f"  {{{tcl_word(inst)} {tcl_word(pin)}}}")
+    patch.append("}")
+    patch.append("set eco_gate_pins {")
+    for (inst, pin), new_net in gate_rewires:
+        patch.append(f"  {{{tcl_word(inst)} {tcl_word(pin)} {ref_text(resolve(new_net))}}}")
+    patch.append("}")
+    patch.append("set eco_redriven {")
+    for old_net, new_net in sorted(redriven.items()):
+        inst, pin = old.driver[old_net]
+        patch.append(f"  {{{tcl_word(inst)} {tcl_word(pin)} {ref_text(resolve(new_net))}}}")
     patch.append("}")
     patch.append("set eco_removed_registers {")
     patch += [f"  {tcl_word(name)}" for name in removed_registers]

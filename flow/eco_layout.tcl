@@ -224,6 +224,36 @@ foreach entry $eco_cells {
     lappend new_flops $inst
   }
 }
+# REDRIVEN NETS
+# Where every load of an old net takes the new value, the new logic
+# drives the layout's net and its old driver is left to the sweep, so
+# that the loads and their buffers keep their wiring. A net that already
+# exists takes the loads instead.
+foreach entry $eco_redriven {
+  lassign $entry inst_name pin ref
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1021 "Driver $inst_name of a redriven net is not in the layout."
+  }
+  set driver [$inst findITerm $pin]
+  set net [$driver getNet]
+  touch $net
+  if {[lindex $ref 0] eq "new" && ![dict exists $made_nets [lindex $ref 1]]} {
+    $driver disconnect
+    set dead_net [odb::dbNet_create $block "${inst_name}__eco_dead"]
+    $driver connect $dead_net
+    touch $dead_net
+    dict set made_nets [lindex $ref 1] $net
+  } else {
+    set target [patch_net $ref]
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        reconnect $iterm $target
+      }
+    }
+  }
+}
+
 foreach entry $eco_pins {
   lassign $entry name pin ref
   set iterm [[$block findInst $name] findITerm $pin]
@@ -251,6 +281,27 @@ foreach entry $eco_endpoints {
     lappend eco_ends "$inst_name/$pin"
   }
   incr endpoint_count
+}
+
+# Changed endpoints that keep their net are reported with the others
+foreach entry $eco_changed_endpoints {
+  lassign $entry inst_name pin
+  if {"$inst_name/$pin" ni $eco_ends} {
+    lappend eco_ends "$inst_name/$pin"
+  }
+}
+
+# RECONNECTED GATE PINS
+# Inputs of release 1.0's gates that the patch keeps with a new value
+set gate_pin_count 0
+foreach entry $eco_gate_pins {
+  lassign $entry inst_name pin ref
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1022 "Kept gate $inst_name is not in the layout."
+  }
+  reconnect [$inst findITerm $pin] [patch_net $ref]
+  incr gate_pin_count
 }
 
 # REMOVED REGISTERS
@@ -631,6 +682,8 @@ puts $report "nets rerouted [llength $rerouted]"
 puts $report "nets emptied and removed $empty_nets"
 puts $report "chains before $start_lengths"
 puts $report "chains after $chain_lengths_after"
+puts $report "gate pins reconnected $gate_pin_count"
+puts $report "nets redriven [llength $eco_redriven]"
 foreach entry $added {
   puts $report "added [join $entry { }]"
 }
