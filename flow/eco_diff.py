@@ -453,6 +453,7 @@ def main():
         wanted = {end: unbuffered(new_ends[end]) for end in changed}
         kept_old = {}
         gate_pair = {}
+        relied = set()
         clashes = set()
         stack = [(wanted[end], old_ends[end]) for end in changed]
         while stack:
@@ -489,10 +490,13 @@ def main():
             inst, pin = load
             if load in wanted:
                 return wanted[load] == new_net
-            if inst in removed_register_set or inst in assumed_dead:
+            if inst in removed_register_set:
                 return True
             if inst and cells[old.cells[inst]]["combinational"] and inst in gate_pair:
                 return gate_pair[inst][1].get(pin) == new_net
+            if inst in assumed_dead:
+                relied.add(inst)
+                return True
             return False
 
         settled = False
@@ -532,12 +536,14 @@ def main():
                 continue
             if not cells[old.cells[driver[0]]]["combinational"] or driver[0] not in layout_cells:
                 continue
-            loads = {load for load in old_loads(old_net)
-                     if load[0] not in assumed_dead and load[0] not in removed_register_set}
+            loads = {load for load in old_loads(old_net) if load[0] not in removed_register_set}
+            taken_dead = {inst for inst, _ in loads if inst in assumed_dead and inst not in gate_pair}
+            loads = {load for load in loads if load[0] not in taken_dead}
             if any(inst == "" for inst, _ in loads) or loads != {load for load, _ in entries}:
                 continue
             if layout_keeps_loads(old_net):
                 redriven[old_net] = targets.pop()
+                relied.update(taken_dead)
         pin_rewires = [(load, new_net) for load, old_net, new_net in rewires if old_net not in redriven]
 
         # Repair may have hung loads of an inverter's input on a repeater
@@ -656,7 +662,8 @@ def main():
 
         return SimpleNamespace(gate_pair=gate_pair, kept_old=kept_old, redriven=redriven,
                                pin_rewires=pin_rewires, reference=reference, new_nets=new_nets,
-                               copied=copied, dead=dead, resolve=resolve, unsafe=unsafe)
+                               copied=copied, dead=dead, resolve=resolve, unsafe=unsafe,
+                               relied=relied)
 
     forbidden = set()
 
@@ -668,19 +675,19 @@ def main():
             forbidden.update(made.unsafe)
 
     # A load that is dead once the patch is in need not agree. The plan is
-    # made again, taking the last plan's dead gates as dead, for as long
-    # as the gates so taken stay dead in the plan that results.
+    # made again, taking the dead gates of earlier plans as dead, and is
+    # accepted only if every gate that it took as dead is dead in it.
     result = settled_plan(set())
     assumed = set(result.dead)
     for _ in range(8):
         trial = settled_plan(assumed)
-        if assumed <= set(trial.dead):
+        if trial.relied <= set(trial.dead):
             result = trial
-            if set(trial.dead) == assumed:
+            if set(trial.dead) <= assumed:
                 break
-            assumed = set(trial.dead)
+            assumed |= set(trial.dead)
         else:
-            assumed &= set(trial.dead)
+            assumed -= trial.relied - set(trial.dead)
     gate_pair, kept_old, redriven = result.gate_pair, result.kept_old, result.redriven
     pin_rewires, reference, new_nets = result.pin_rewires, result.reference, result.new_nets
     copied, dead, resolve = result.copied, result.dead, result.resolve
