@@ -4,6 +4,7 @@ and write the patch that the layout script copies into the database."""
 
 import argparse
 import gzip
+import itertools
 import random
 import re
 import sys
@@ -434,6 +435,43 @@ def main():
         return (old_cell["inputs"] == new_cell["inputs"] and pin in old_cell["outputs"]
                 and old_cell["outputs"] == new_cell["outputs"])
 
+    # LIKE PINS
+    # Orders of a cell's inputs that leave every output as it is (A1 with
+    # A2, or the terms of an AO22). A kept gate takes the order under
+    # which most of its inputs already match.
+    orders = {}
+
+    def like_orders(cell):
+        if cell not in orders:
+            inputs = cells[cell]["inputs"]
+            count = len(inputs)
+            found = [tuple(range(count))]
+            if 1 < count <= 6:
+                width = 1 << count
+                mask = (1 << width) - 1
+                columns = [sum(1 << row for row in range(width) if row >> index & 1) for index in range(count)]
+                outputs = [functions[(cell, pin)] for pin in cells[cell]["outputs"]]
+                reference = [output(columns, mask) for output in outputs]
+                for order in itertools.permutations(range(count)):
+                    if order != found[0] and all(
+                            output([columns[index] for index in order], mask) == value
+                            for output, value in zip(outputs, reference)):
+                        found.append(order)
+            orders[cell] = found
+        return orders[cell]
+
+    def best_order(old_gate, new_gate):
+        pins = cells[old.cells[old_gate]]["inputs"]
+        old_ids = [old_structure.of(old.pins[old_gate].get(pin, "'0")) for pin in pins]
+        new_nets = [unbuffered(new.pins[new_gate].get(pin, "'0")) for pin in pins]
+        new_ids = [new_structure.of(net) for net in new_nets]
+        best, best_score = None, -1
+        for order in like_orders(old.cells[old_gate]):
+            score = sum(old_ids[index] == new_ids[order[index]] for index in range(len(pins)))
+            if score > best_score:
+                best, best_score = order, score
+        return {pin: new_nets[best[index]] for index, pin in enumerate(pins)}
+
     # MATCHED GATES
     # Both netlists are walked back together from each changed endpoint.
     # A gate of release 1.0 is kept, and only its differing inputs are
@@ -469,8 +507,7 @@ def main():
                 continue
             (old_gate, old_pin), (new_gate, new_pin) = old_driver, new_driver
             if old_pin == new_pin and same_function(old_gate, new_gate, old_pin):
-                inputs = {pin: unbuffered(new.pins[new_gate].get(pin, "'0"))
-                          for pin in cells[old.cells[old_gate]]["inputs"]}
+                inputs = best_order(old_gate, new_gate)
             elif old.cells[old_gate].startswith("INV") and inverted.get(new_net):
                 inputs = {"A": inverted[new_net]}
                 new_gate = f"INV({inverted[new_net]})"
