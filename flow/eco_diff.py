@@ -153,6 +153,15 @@ class Netlist:
         for port in self.outputs:
             self.loads[port].append(("", port))
 
+    def rename(self, name, new_name):
+        self.cells[new_name] = self.cells.pop(name)
+        self.pins[new_name] = self.pins.pop(name)
+        for net, (inst, pin) in list(self.driver.items()):
+            if inst == name:
+                self.driver[net] = (new_name, pin)
+        for net in self.pins[new_name].values():
+            self.loads[net] = [(new_name if inst == name else inst, pin) for inst, pin in self.loads.get(net, [])]
+
 
 # STRUCTURE
 class Structure:
@@ -291,6 +300,30 @@ def main():
 
     # REGISTERS
     old_registers = {name for name, cell in old.cells.items() if is_register(cell)}
+    new_registers = {name for name, cell in new.cells.items() if is_register(cell)}
+    added_registers = sorted(new_registers - old_registers)
+    removed_registers = sorted(old_registers - new_registers)
+
+    # A register that synthesis names by a new flop type ($_DFF_P_ that
+    # became $_DFFE_PP_ with an enable) is the same register: it keeps
+    # release 1.0's flop, its clock leaf and its place in the scan chain,
+    # and only its D input changes.
+    def register_base(name):
+        return re.sub(r"\$_\w+_$", "", name)
+
+    removed_by_base = defaultdict(list)
+    for name in removed_registers:
+        removed_by_base[register_base(name)].append(name)
+    renamed = []
+    for name in added_registers:
+        candidates = removed_by_base.get(register_base(name), [])
+        if len(candidates) != 1:
+            continue
+        old_name = candidates[0]
+        if old.cells[old_name] != new.cells[name] or old.pins[old_name].get("CLK") != new.pins[name].get("CLK"):
+            continue
+        new.rename(name, old_name)
+        renamed.append((name, old_name))
     new_registers = {name for name, cell in new.cells.items() if is_register(cell)}
     added_registers = sorted(new_registers - old_registers)
     removed_registers = sorted(old_registers - new_registers)
@@ -765,6 +798,7 @@ def main():
         f"endpoints changed {len(changed)}",
         f"registers added {len(added_registers)}",
         f"registers removed {len(removed_registers)}",
+        f"registers renamed {len(renamed)}",
         f"gates kept with new inputs {len(gate_pair)}",
         f"gate pins reconnected {len(gate_rewires)}",
         f"endpoints reconnected {len(endpoint_rewires)}",
@@ -783,6 +817,7 @@ def main():
     ]
     lines += [f"register added {name}" for name in added_registers]
     lines += [f"register removed {name}" for name in removed_registers]
+    lines += [f"register renamed {name} as {old_name}" for name, old_name in renamed]
     lines += [f"changed {inst or 'port'} {pin}" for inst, pin in changed]
     lines += [f"restructured {inst or 'port'} {pin}" for inst, pin in restructured]
     lines += [f"kept {old_gate} {old.cells[old_gate]} as {new_gate}" for old_gate, (new_gate, _) in sorted(gate_pair.items())]
