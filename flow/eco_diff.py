@@ -463,7 +463,7 @@ def main():
         old_cell, new_cell = cells[old.cells[old_gate]], cells[new.cells[new_gate]]
         if not old_cell["combinational"] or not new_cell["combinational"]:
             return False
-        if kind_name(old.cells[old_gate]) in ("BUF",) or kind_name(old.cells[old_gate]).startswith("TIE"):
+        if kind_name(old.cells[old_gate]) == "BUF" or kind_name(old.cells[old_gate]).startswith("TIE"):
             return False
         return (old_cell["inputs"] == new_cell["inputs"] and pin in old_cell["outputs"]
                 and old_cell["outputs"] == new_cell["outputs"])
