@@ -85,7 +85,7 @@ endef
 eco_layout: STAMP_DIR = $(ECO_STAMPS)
 eco_layout: eco_diff
 	$(call run_if_changed,layout,$(ECO_LAYOUT_INPUTS),$(eco_layout_commands),$(ECO_FINAL)/$(TOP).gds,$(PNR_VERSION))
-	@sed -n '1,8p' $(ECO_WORK)/reports/asap7/cie/base/eco_layout.rpt
+	@sed -n '1,10p' $(ECO_WORK)/reports/asap7/cie/base/eco_layout.rpt
 	@cat $(ECO_WORK)/reports/asap7/cie/base/6_final_corners.rpt
 	@cat $(ECO_WORK)/reports/asap7/cie/base/eco_endpoints.rpt
 
