@@ -27,6 +27,7 @@ include tools/tools.mk
 -include tb/array/array.mk
 -include tb/skew.mk
 -include eco/eco.mk
+-include eco/reset_handshake/bench.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the sha256 of its inputs, its command line and its

@@ -1,0 +1,117 @@
+# HANDSHAKE ECO BENCH
+# The patched bench on the patched RTL (make eco_src) and on release 1.0's
+# RTL (make eco_base). Every run reads the copies in the build folder, so
+# the committed bench and RTL stay as released.
+ECO_BENCH_OUT := build/signoff_eco_bench
+ECO_SIGNOFF_CONFIG := signoff/cie_eco.toml
+ECO_COPY_FILES = $(shell find $(1)/rtl $(1)/tb $(1)/tests -type f 2>/dev/null | sort) $(1)/design.json
+
+# eco_need COPY,TARGET: the copy must be there
+eco_need = @[ -f $(1)/design.json ] || { echo "$@: $(1) is missing, run make $(2) first"; exit 1; }
+
+.PHONY: eco_bench eco_bench_skew eco_bench_skew_base eco_bench_array
+
+# SIGN-OFF BENCH
+# The sign-off command's bench, coverage and mutants on the patched copy,
+# skipped while the copy, the configuration and the command are unchanged.
+eco_bench:
+	$(call eco_need,$(ECO_SRC),eco_src)
+	$(call run_if_changed,eco_bench,$(call ECO_COPY_FILES,$(ECO_SRC)) $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_LIMITS),$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(ECO_BENCH_OUT),$(ECO_BENCH_OUT)/report.json,$(SIGNOFF_VERSION))
+
+# SKEW RUNS
+# tb/skew.mk's runs, and the reset pairs of every domain order, each pair
+# run sweeping the spacings 0 to 8, at 32 skew seeds. The file list names
+# the copy's bench, and skew_bench maps its rtl/ lines to the copy's RTL.
+ECO_SKEW_DIR := $(ECO_BUILD)/skew
+ECO_SKEW_SEEDS := $(shell seq 1 32)
+ECO_SKEW_PAIRS := ring_ring core_core ring_core core_ring
+ECO_SKEW_RUNS := resets:1 resets:2 resets:3 reset_crossing:1 reset_repeat:1 \
+  $(foreach pair,$(ECO_SKEW_PAIRS),reset_repeat.$(pair):1)
+
+eco_bench_skew eco_bench_skew_base: SKEW_SEEDS = $(ECO_SKEW_SEEDS)
+eco_bench_skew eco_bench_skew_base: SKEW_RUNS = $(ECO_SKEW_RUNS)
+eco_bench_skew: SKEW_FILE_LIST = $(ECO_SKEW_DIR)/src.f
+eco_bench_skew_base: SKEW_FILE_LIST = $(ECO_SKEW_DIR)/base.f
+
+# eco_skew_list COPY,LIST: the copy's skew file list
+eco_skew_list = mkdir -p $(dir $(2)) && sed 's|^tb/|$(1)/tb/|' $(1)/tb/cie_tb_skew.f > $(2)
+
+# eco_skew_table OUT: pass and fail by run, then failing pair runs by
+# domain order and spacing, from the bench's own line for each spacing
+define eco_skew_table
+awk '$$3 == "skew" && $$4 == "seed" { name = $$1 " " $$2; runs[name]++; count[name, $$6]++; if (!(name in seen)) { seen[name] = 1; order[++names] = name } } \
+  END { printf "%-36s %5s %5s %5s\n", "run", "pass", "fail", "error"; \
+        for (n = 1; n <= names; n++) printf "%-36s %5d %5d %5d\n", order[n], count[order[n], "PASS"], count[order[n], "FAIL"], count[order[n], "ERROR"] }' \
+  $(1)/summary.txt; \
+echo "reset pairs: failing runs by spacing in ring cycles (of $(words $(SKEW_SEEDS)) seeds), with spacings not reached"; \
+printf '%-10s' spacing; for spacing in 0 1 2 3 4 5 6 7 8; do printf ' %3d' $$spacing; done; echo; \
+for pair in $(ECO_SKEW_PAIRS); do \
+  cat $(1)/reset_repeat.$$pair-*.log 2>/dev/null | awk -v pair=$$pair -v runs=$(words $(SKEW_SEEDS)) \
+    '$$1 == "reset_repeat:" && $$2 == pair && $$3 == "spacing" { verdict = $$5; sub(/,$$/, "", verdict); result[$$4, verdict]++ } \
+     END { line = sprintf("%-10s", pair); missing = ""; \
+           for (s = 0; s <= 8; s++) { line = line sprintf(" %3d", result[s, "fail"]); \
+             gone = runs - result[s, "pass"] - result[s, "fail"]; if (gone) missing = missing sprintf(" %d at %d", gone, s) } \
+           print line (missing == "" ? "" : "   not reached:" missing) }'; \
+done
+endef
+
+eco_bench_skew:
+	$(call eco_need,$(ECO_SRC),eco_src)
+	@$(call eco_skew_list,$(ECO_SRC),$(SKEW_FILE_LIST))
+	@status=0; \
+	($(call skew_bench,$(ECO_SRC)/rtl,$(ECO_SKEW_DIR)/src)) || status=1; \
+	$(call eco_skew_table,$(ECO_SKEW_DIR)/src); \
+	exit $$status
+
+# Release 1.0's RTL must keep failing as recorded, and in no other way. The
+# runs in ECO_BASE_FAILING fail with some seed and no other run fails, no
+# run ends in an error, every failure is an image that ran with a set it
+# must not have, and the pair runs fail only for ring resets
+# ECO_BASE_SPACINGS ring cycles apart. The core's early clear after two
+# close core resets was never seen to change an image, so the core pairs
+# must pass.
+ECO_BASE_FAILING := reset_repeat reset_repeat.ring_ring
+ECO_BASE_SPACINGS := 1 2 3
+
+# eco_base_verdict OUT: the checks above on the base runs in OUT
+define eco_base_verdict
+out=$(1); \
+[ -f $$out/summary.txt ] || { echo "$@: no summary was written"; exit 1; }; \
+$(call eco_skew_table,$$out); \
+status=0; \
+if awk '$$6 == "ERROR" { found = 1 } END { exit !found }' $$out/summary.txt; then echo "$@: a run on release 1.0's RTL ended in an error"; status=1; fi; \
+for test in $$(awk '$$6 == "FAIL" { print $$1 }' $$out/summary.txt | sort -u); do \
+  case " $(ECO_BASE_FAILING) " in *" $$test "*) ;; *) echo "$@: $$test fails on release 1.0's RTL"; status=1;; esac; \
+done; \
+for test in $(ECO_BASE_FAILING); do \
+  awk -v test=$$test '$$1 == test && $$6 == "FAIL" { found = 1 } END { exit !found }' $$out/summary.txt \
+    || { echo "$@: $$test passes with every seed on release 1.0's RTL"; status=1; }; \
+done; \
+odd=$$(cat $$out/*.log | grep '^BENCH FAIL' | grep -v -c -E '^BENCH FAIL cycle [0-9]+ \([0-9.]+ ns\): image [0-9]+ intensity: |^BENCH FAIL [0-9]+ errors in test '); \
+[ $$odd = 0 ] || { echo "$@: $$odd failures other than an image with a wrong set"; status=1; }; \
+odd=$$(cat $$out/reset_repeat.*.log | awk '$$1 == "reset_repeat:" && $$3 == "spacing" && $$5 != "pass" \
+  && !($$2 == "ring_ring" && index(" $(ECO_BASE_SPACINGS) ", " " $$4 " ")) { print $$2, $$4 }' | sort -u | tr '\n' ' '); \
+[ -z "$$odd" ] || { echo "$@: reset pairs fail where release 1.0 passes: $$odd"; status=1; }; \
+reached=$$(cat $$out/reset_repeat.*.log | grep -c -E '^reset_repeat: [a-z_]+ spacing [0-9]+ '); \
+expected=$$(( $(words $(ECO_SKEW_PAIRS)) * 9 * $(words $(SKEW_SEEDS)) )); \
+[ $$reached = $$expected ] || { echo "$@: $$reached of $$expected pair blocks reached"; status=1; }; \
+failed=$$(awk '$$6 == "FAIL"' $$out/summary.txt | wc -l); \
+[ $$status = 0 ] && echo "$@: $$failed runs fail on release 1.0's RTL, all of the expected kind"; \
+exit $$status
+endef
+
+eco_bench_skew_base:
+	$(call eco_need,$(ECO_BASE),eco_base)
+	@$(call eco_skew_list,$(ECO_BASE),$(SKEW_FILE_LIST))
+	@($(call skew_bench,$(ECO_BASE)/rtl,$(ECO_SKEW_DIR)/base)) || true
+	@$(call eco_base_verdict,$(ECO_SKEW_DIR)/base)
+
+# ARRAY BENCH
+# tb/array's runs with the file list pointed at the patched copy.
+ECO_ARRAY_DIR := $(ECO_BUILD)/array
+
+eco_bench_array:
+	$(call eco_need,$(ECO_SRC),eco_src)
+	@mkdir -p $(ECO_ARRAY_DIR)
+	@sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' -e 's|^tb/|$(ECO_SRC)/tb/|' $(ECO_SRC)/tb/array/cie_array_tb.f > $(ECO_ARRAY_DIR)/files.f
+	@$(MAKE) --no-print-directory bench_array ARRAY_LIST=$(ECO_ARRAY_DIR)/files.f ARRAY_DIR=$(ECO_ARRAY_DIR)
