@@ -118,6 +118,9 @@ ci:
 	@[ -f flow/flow.mk ] || { echo "ci: flow/flow.mk is missing"; exit 1; }
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory bench_array
+	$(MAKE) --no-print-directory eco_src
+	$(MAKE) --no-print-directory eco_bench
+	$(MAKE) --no-print-directory eco_bench_array
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(PLACE_GLOBAL_TARGET)
 	@[ -n "$(PLACE_GLOBAL_NETLIST)" ] && [ -n "$(PLACE_GLOBAL_DEF)" ] || { echo "ci: the flow sets no PLACE_GLOBAL_NETLIST or PLACE_GLOBAL_DEF"; exit 1; }
