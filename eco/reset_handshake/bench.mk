@@ -3,7 +3,7 @@
 # RTL (make eco_base). Every run reads the copies in the build folder, so
 # the committed bench and RTL stay as released.
 ECO_BENCH_OUT := build/signoff_eco_bench
-ECO_SIGNOFF_CONFIG := signoff/cie_eco.toml
+ECO_SIGNOFF_CONFIG ?= signoff/cie_eco.toml
 ECO_COPY_FILES = $(shell find $(1)/rtl $(1)/tb $(1)/tests -type f 2>/dev/null | sort) $(1)/design.json
 
 # eco_need COPY,TARGET: the copy must be there

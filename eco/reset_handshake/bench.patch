@@ -179,7 +179,7 @@
      image_jobs.push_back(job);
    endtask
  
-@@ -2606,12 +2660,238 @@
+@@ -2606,12 +2660,241 @@
      start_run();
      image_hold = 1'b1;
      crossing_expect(1'b1, 9'd0, 9'd0);
@@ -224,6 +224,7 @@
 +  bit    repeat_second_down;
 +  int    repeat_pair_count;
 +  int    repeat_took [0:3];   // probe images by set: not told apart, ring's, held before the pair, written
++  int    repeat_single;       // probe images with one set allowed
 +
 +  function automatic string pair_name(input int pair);
 +    case (pair)
@@ -350,7 +351,8 @@
 +      end
 +    join
 +    crossing_finish(tag, where);
-+    repeat_took[tag_choice[tag]] = repeat_took[tag_choice[tag]] + 1;
++    if (second_core) repeat_single = repeat_single + 1;
++    else repeat_took[tag_choice[tag]] = repeat_took[tag_choice[tag]] + 1;
 +    repeat_pair_count = repeat_pair_count + 1;
 +
 +    // the ring's set from the next image on, and in the registers
@@ -396,6 +398,7 @@
 +    end
 +    watchdog_ns = $realtime + 200000.0 + 150000.0 * (last_pair - first_pair + 1) * (last_spacing - first_spacing + 1);
 +    repeat_pair_count = 0;
++    repeat_single = 0;
 +    for (int k = 0; k < 4; k++) repeat_took[k] = 0;
 +    image_hold = 1'b1;
 +    for (int pair = first_pair; pair <= last_pair; pair++) begin
@@ -411,14 +414,14 @@
 +    wait_ns(600.0);
 +    repeat_image(set, "one write after the last pair");
 +    repeat_expect(set, 1'b0, set, 1'b0, set);
-+    $display("reset_repeat: %0d pairs; probe images took the ring's set %0d times, the set held before %0d, the written set %0d, sets not told apart %0d",
-+             repeat_pair_count, repeat_took[1], repeat_took[2], repeat_took[3], repeat_took[0]);
++    $display("reset_repeat: %0d pairs, %0d probe images with one set allowed; the others took the ring's set %0d times, the set held before %0d, the written set %0d, and %0d gave no intensity that told their sets apart",
++             repeat_pair_count, repeat_single, repeat_took[1], repeat_took[2], repeat_took[3], repeat_took[0]);
 +  endtask
 +
    // MAIN
    initial begin
      errors = 0;
-@@ -2683,6 +2963,10 @@
+@@ -2683,6 +2966,10 @@
      core_other_control = 1'b1;
      core_other_x = 9'd0;
      core_other_y = 9'd0;
@@ -429,7 +432,7 @@
      images_ended = 0;
      random_pool_base = -1;
      feeding = 1'b0;
-@@ -2718,6 +3002,12 @@
+@@ -2718,6 +3005,12 @@
        tag_other_x[t] = 0;
        tag_other_y[t] = 0;
        tag_choice[t] = 0;
@@ -442,7 +445,7 @@
      end
      for (int i = 0; i < RING_IDS; i++) begin
        ring_done[i] = 1'b0;
-@@ -2749,8 +3039,27 @@
+@@ -2749,8 +3042,27 @@
      rx_active = 1'b0;
      model_reset();
  
@@ -471,7 +474,7 @@
        "workload":       test_workload();
        "latency":        test_latency();
        "arbitration":    test_arbitration();
-@@ -2759,7 +3068,10 @@
+@@ -2759,7 +3071,10 @@
        "edges":          test_edges();
        "ring":           test_ring();
        "pairing":        test_pairing();
