@@ -646,3 +646,221 @@ The two counterexamples of the protocol models are covered as follows:
   entry for ever, which stops retirement, and every run that samples
   (``workload`` first) would stop on its watchdog or on stuck traffic. No
   run was made with that fault put in.
+
+Release 1.1: reset handshake
+----------------------------
+
+Release 1.1 changes the reset handshake between the ring node and the core
+(specification, section "Resets"). Its RTL and bench changes are patches
+under ``eco/reset_handshake``. ``make eco_src`` applies both to a copy in
+the build folder, and ``make eco_base`` applies only the bench patch to a
+copy of release 1.0's RTL, so every run below is made on both RTLs while
+release 1.0's files stay as committed. On release 1.0's RTL the patched
+bench gives the same log as release 1.0's bench in the twelve sign-off
+runs and in ``reset_repeat`` (four-state simulator, fixed latency), and in
+all 40 runs of ``make bench_skew``.
+
+Reset pairs
+~~~~~~~~~~~
+
+``reset_repeat`` with ``+domains`` runs pairs of resets of the minimum
+length (10 ring cycles, 113 ``clk`` cycles), of one domain or of both in
+either order: ``ring_ring``, ``core_core``, ``ring_core`` and
+``core_ring``, first domain first. The second pin falls N ring cycles after
+the first one rises, for N from 0 to 8. Each pin moves at a falling edge of
+its own clock, so at spacing 0 two ring resets merge into one of 200 ns,
+while the core pin is high for one ``clk`` cycle between two core resets.
+For each order and spacing there are four pairs. Three start during an
+OVERRIDE write, 1 to 4, 5 to 8 and 9 to 12 ring cycles after its first
+byte, and one starts after the write has reached the core.
+
+Each pair is checked as follows:
+
+- Before the pair, CONTROL and OVERRIDE are written with a new set, and one
+  image must run with it.
+- A probe image is released 8 ring cycles into the second reset. After a
+  core reset it must run with the ring's set. After a ring reset it may
+  also run with a set that the core still holds: the set from before the
+  pair or the written one (``ring_ring``), or the set sent after the core
+  reset (``core_ring``). The ring's set is then the reset values.
+- 1 µs later the next image must run with the ring's set, CONTROL and
+  OVERRIDE must read it, and STATUS and LAST_OFFSET must match the bench's
+  model.
+- After the last pair, both registers and then OVERRIDE alone are written,
+  and the image after each write must run with the new set.
+
+The sets have registration off and an override of 16 to 215 in magnitude,
+so a cleared set, or one mixed from two sets, gives other intensities than
+any allowed set. Each intensity drops the allowed sets that it does not
+match, and the image keeps the last set left. An image of the pairs reports
+only its first wrong intensity, so a run goes on through all its spacings
+and prints one line for each (``reset_repeat: ring_ring spacing 2 pass``).
+The port checks of the reset windows run throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Plusargs
+     - Runs
+   * - ``+test=reset_repeat``
+     - Release 1.0's run, unchanged.
+   * - ``+test=reset_repeat +domains=D``
+     - The pairs of order D (or ``all``) at spacings 0 to 8, or at one
+       spacing with ``+spacing=N``.
+   * - ``+test=reset_repeat.D`` or ``reset_repeat.D.N``
+     - The same, for run lists that carry only a test and a seed.
+   * - ``+test=reset_crossing +domains=all``
+     - ``reset_crossing``, then every pair. This replaces ``reset_crossing``
+       among the sign-off's twelve runs.
+
+In ``make eco_bench`` the new sign-off run has 2.53 million ``clk``
+cycles and took 15 s in Verilator, and the twelve runs took 20.4 s
+together.
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Target
+     - Runs
+     - Time
+   * - ``make eco_bench``
+     - The sign-off command's bench, coverage and mutants on the patched
+       copy, into ``build/signoff_eco_bench``. Skipped while its inputs are
+       unchanged. Run in CI.
+     - 2 min 31 s
+   * - ``make eco_bench_skew``
+     - ``make bench_skew``'s runs and one run of each pair order, at skew
+       seeds 1 to 32 (288 runs) on the patched copy. Every run must pass.
+     - 6 min 15 s
+   * - ``make eco_bench_skew_base``
+     - The same runs on release 1.0's RTL. Passes only if ``reset_repeat``
+       and the ``ring_ring`` pairs fail with some seed, no other run fails,
+       no run ends in an error, every failure is an image with a set it
+       must not have, and the pairs fail only at spacings 1 to 3.
+     - 6 min 12 s
+   * - ``make eco_bench_array``
+     - The array bench's nine runs on the patched copy. Run in CI.
+     - 12 to 17 s
+
+The times are wall-clock times on the shared machine, with the two skew
+targets side by side and four simulator threads each. Both skew targets
+print a table of the runs and of the failing pair runs by spacing.
+
+Results
+~~~~~~~
+
+With skew seeds 1 to 32 (``make eco_bench_skew`` and
+``make eco_bench_skew_base``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Release 1.0, failing
+     - Release 1.1, failing
+   * - ``resets +seed=1``, ``2`` and ``3``
+     - 0 of 32 each
+     - 0 of 32 each
+   * - ``reset_crossing``
+     - 0 of 32
+     - 0 of 32
+   * - ``reset_repeat``
+     - 25 of 32
+     - 0 of 32
+   * - ``reset_repeat.ring_ring``
+     - 24 of 32
+     - 0 of 32
+   * - ``reset_repeat.core_core``
+     - 0 of 32
+     - 0 of 32
+   * - ``reset_repeat.ring_core``
+     - 0 of 32
+     - 0 of 32
+   * - ``reset_repeat.core_ring``
+     - 0 of 32
+     - 0 of 32
+
+On release 1.0's RTL the ``ring_ring`` runs fail at spacing 2 with 21
+seeds and at spacing 3 with 12, and at no other spacing. Every failure is
+a probe image that ran with none of the allowed sets, as in the recorded
+miss. The core pairs pass at every spacing on both RTLs, so the early
+clear at the core end has still not been seen to change an image. Over the
+128 pair runs on release 1.1 there were 4,608 pairs. Of the 2,304 probe
+images that could choose, 999 took the ring's set, 1,177 the set held
+before the pair and 128 the written set.
+
+With the RTL patch, ``make eco_bench`` passes the bench, coverage and
+mutant checks. Coverage is 99.075% of the lines and 97.991% of the
+branches (release 1.0 in sign-off 4: 99.066% and 97.945%), and no line or
+branch of the ring node or the core's configuration is left uncovered. The
+mutant check catches 30 of 30 mutants over all modules and 20 of 20 in
+control logic. Two drawn mutants touch the changed logic, the ring flag's
+falling value inverted and the core's idle term stuck at 0 where it gates
+a configuration take, and both are caught. ``make eco_bench_array`` passes
+all nine runs.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+- The probe image, on release 1.0's RTL (above).
+- The next image, on a copy of release 1.0's RTL whose ring node sends no
+  set after a ring reset (both causes of the resend taken out), with fixed
+  latency and ``+domains=all``. It failed in every pair that the run
+  reached, the first six spacings of ``ring_ring``, before the run stopped
+  at 25 failures.
+- The write after the last pair, on a copy of release 1.0's RTL whose ring
+  node sends the set after a CONTROL write but not after an OVERRIDE
+  write. Only that check failed, since every reset resends the set.
+- The verdict of ``make eco_bench_skew_base``, on copies of its run folder
+  edited to pass every run, to fail a ``core_core`` run at spacing 5, to
+  end a run in an error, to add a watchdog failure and to drop one
+  spacing's line. Each made the target fail with its reason.
+
+We also changed rules of the fix in copies of the patched RTL, and made
+``resets +seed=1``, ``reset_crossing``, ``reset_repeat`` and the four pair
+runs on each with skew seeds 1 to 8 (56 runs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Copy
+     - Result
+   * - Ring node clears its handshake on any acknowledgement seen in
+       reset, one left from the last reset included (release 1.0's clear)
+     - ``reset_repeat`` and ``ring_ring`` fail with all 8 seeds, at
+       spacings 2 and 3
+   * - The same, and the core not idle in the cycle after the ring flag
+       falls
+     - The same
+   * - Either flag raised without waiting for the old acknowledgement to
+       fall; the core's clear taken as in release 1.0; either end not
+       idle in the cycle after the far flag falls; and three pairs of these
+     - All runs pass
+
+With the flag raised from a flop and the clear taken from the flag, the
+flag leads the cleared toggles by one ring cycle (about 11 ``clk`` cycles)
+at the core, which one late cycle cannot overtake. Waiting for the old
+acknowledgement is therefore a margin against more skew than the model
+gives. At the core end an early clear changes only a status snapshot and
+an acknowledgement, as in release 1.0. We did not trace why the idle
+cycles are not seen. These rules are left to the protocol model of the
+handshakes, whose fault patches take them out.
+
+What these runs leave out:
+
+- The sign-off runs the pairs with fixed latency, so they cover the new
+  logic for coverage and mutants but cannot show the hazard. Only the skew
+  runs can, and the sign-off does not read them.
+- Every skew run uses bench seed 1, so the write offsets and the sets are
+  the same for all 32 skew seeds of a pair order.
+- Pairs of more than two resets, and resets longer than the minimum except
+  the merged pair at spacing 0.
+- The gate-level runs of a whole sign-off will repeat the longer
+  ``reset_crossing`` run. Their time with it has not been measured.
