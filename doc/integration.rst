@@ -92,12 +92,23 @@ may be released in either order; the interface description gives the
 outcome of each. After a core reset ``img_ready`` stays low until the ring
 node has sent the configuration again.
 
-Two ring resets must be at least 4 ``ring_clk`` cycles apart (pin high in
-between). With 1 to 3 cycles, the ring node can take the core's
+From release 1.1 no spacing between resets is needed: the handshake's
+model (specification, "Resets") passes two resets of either domain at any
+spacing, and the reset pairs of the bench pass at spacings of 0 to 8 ring
+cycles under synchronizer skew. Three conditions remain, and the chip must
+meet them:
+
+- each reset is held low for at least 100 ns, which covers the 6 ring
+  cycles that three resets in a row need;
+- at power-up both resets are asserted together and held together for at
+  least 4 ring cycles;
+- the core clock runs at least as fast as ``ring_clk``, as it does in both
+  modes.
+
+Release 1.0 needs at least 4 ``ring_clk`` cycles (pin high) between two ring
+resets. With 1 to 3 cycles its ring node can take the core's
 acknowledgement of the first reset as one of the second, and an image that
-starts before the resend can run with a cleared configuration. This is a
-known weakness of the design (``make bench_skew``, run ``reset_repeat``),
-listed as open. We advise 100 ns between resets.
+starts before the resend can run with a cleared configuration.
 
 Register ring
 -------------
