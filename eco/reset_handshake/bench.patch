@@ -1,3 +1,14 @@
+--- a/design.json
++++ b/design.json
+@@ -71,7 +71,7 @@
+    "+test=resets +seed=1",
+    "+test=resets +seed=2",
+    "+test=resets +seed=3",
+-   "+test=reset_crossing"
++   "+test=reset_crossing +domains=all"
+   ],
+   "timescale": "1ns/1ps"
+  },
 --- a/tb/cie_tb.sv
 +++ b/tb/cie_tb.sv
 @@ -62,6 +62,9 @@
@@ -486,14 +497,117 @@
        "reset_repeat":   test_reset_repeat();
        default:          fail({"unknown test ", test_name});
      endcase
---- a/design.json
-+++ b/design.json
-@@ -71,7 +71,7 @@
-    "+test=resets +seed=1",
-    "+test=resets +seed=2",
-    "+test=resets +seed=3",
--   "+test=reset_crossing"
-+   "+test=reset_crossing +domains=all"
-   ],
-   "timescale": "1ns/1ps"
-  },
+--- a/tb/cie_tb_skew.f
++++ b/tb/cie_tb_skew.f
+@@ -2,6 +2,7 @@
+ tb/cie_tb_fakeram7_256x32.sv
+ tb/cie_tb_clock_gate_cell.sv
+ tb/models/cie_sync_skew.sv
++tb/cie_tb_status_check.sv
+ rtl/cie_reset_sync.sv
+ rtl/cie_clock_gate.sv
+ rtl/cie_sram_256x128.sv
+--- /dev/null
++++ b/tb/cie_tb_status_check.sv
+@@ -0,0 +1,101 @@
++`timescale 1ns/1ps
++
++module cie_tb_status_check (
++  input logic        clk,
++  input logic        ring_clk,
++  input logic        status_toggle,
++  input logic [33:0] status_data,
++  input logic        core_idle,
++  input logic        ring_rst_n,
++  input logic        ring_core_in_reset,
++  input logic        ring_idle,
++  input logic        ring_toggle_sync,
++  input logic        ring_seen,
++  input logic [33:0] status_shadow
++);
++
++  // CORE SNAPSHOTS
++  // The core's outputs are read before each clk edge, so a change is seen
++  // one edge late and is judged by the idle term from before the edge that
++  // made it. Only a toggle out of idle sends a snapshot. Any other change,
++  // a clear in particular, withdraws it.
++  logic        core_toggle;
++  logic [33:0] core_data;
++  logic        core_was_idle;
++  bit          snapshot_live;
++  real         core_edge_ns;
++  real         changed_ns;     // clk edge of the last change
++
++  // RING LOADS
++  logic [33:0] ring_shadow;
++  bit          ring_loaded;
++  real         ring_edge_ns;
++  real         load_ns;
++
++  initial begin
++    core_was_idle = 1'b1;
++    snapshot_live = 1'b0;
++    core_edge_ns = -1.0;
++    changed_ns = -1.0;
++    ring_loaded = 1'b0;
++    ring_edge_ns = -1.0;
++    load_ns = -2.0;
++    $display("status snapshot check in %m");
++  end
++
++  always @(posedge clk) begin
++    if (status_toggle !== core_toggle || status_data !== core_data) begin
++      snapshot_live = !core_was_idle && status_toggle !== core_toggle;
++      changed_ns = core_edge_ns;
++      if (changed_ns == load_ns) begin
++        cie_tb.fail($sformatf("status shadow: loaded at %0.3f ns, at the clk edge that changed the core's snapshot",
++                              load_ns));
++      end
++    end
++    core_toggle = status_toggle;
++    core_data = status_data;
++    core_was_idle = (core_idle !== 1'b0);
++    core_edge_ns = $realtime;
++  end
++
++  // The load condition is the node's own. A load must take the core's live
++  // snapshot, unchanged since the last ring edge, so that no shadow bit can
++  // come from a value in change. The shadow may also move to zero in reset,
++  // but never otherwise without a load.
++  always @(posedge ring_clk) begin
++    bit load;
++    load = (ring_rst_n === 1'b1) && (ring_core_in_reset === 1'b0) && (ring_idle === 1'b0)
++           && ((ring_toggle_sync != ring_seen) === 1'b1);
++    if (load) begin
++      if (status_toggle !== core_toggle || status_data !== core_data || changed_ns > ring_edge_ns) begin
++        cie_tb.fail($sformatf("status shadow: loaded %h, toggle %b, in a ring cycle in which the core's snapshot changed",
++                              status_data, status_toggle));
++      end else if (!snapshot_live) begin
++        cie_tb.fail($sformatf("status shadow: loaded %h, toggle %b, withdrawn by the core at %0.3f ns",
++                              status_data, status_toggle, changed_ns));
++      end
++      load_ns = $realtime;
++    end
++    if (status_shadow !== ring_shadow && !ring_loaded && status_shadow !== 34'd0) begin
++      cie_tb.fail($sformatf("status shadow: changed from %h to %h without a load", ring_shadow, status_shadow));
++    end
++    ring_shadow = status_shadow;
++    ring_loaded = load;
++    ring_edge_ns = $realtime;
++  end
++
++endmodule
++
++bind cie cie_tb_status_check u_status_check (
++  .clk               (clk),
++  .ring_clk          (ring_clk),
++  .status_toggle     (status_toggle),
++  .status_data       (status_data),
++  .core_idle         (u_core_config.handshake_idle),
++  .ring_rst_n        (u_ring_node.rst_n),
++  .ring_core_in_reset(u_ring_node.core_in_reset_sync),
++  .ring_idle         (u_ring_node.handshake_idle),
++  .ring_toggle_sync  (u_ring_node.status_toggle_sync),
++  .ring_seen         (u_ring_node.status_seen),
++  .status_shadow     (u_ring_node.status_shadow)
++);
