@@ -63,15 +63,18 @@ eco_bench_skew:
 	$(call eco_skew_table,$(ECO_SKEW_DIR)/src); \
 	exit $$status
 
-# Release 1.0's RTL must keep failing as recorded, and in no other way. The
-# runs in ECO_BASE_FAILING fail with some seed and no other run fails, no
-# run ends in an error, every failure is an image that ran with a set it
-# must not have, and the pair runs fail only for ring resets
-# ECO_BASE_SPACINGS ring cycles apart. The core's early clear after two
-# close core resets was never seen to change an image, so the core pairs
-# must pass.
-ECO_BASE_FAILING := reset_repeat reset_repeat.ring_ring
-ECO_BASE_SPACINGS := 1 2 3
+# Release 1.0's RTL must keep failing exactly as recorded. Each run in
+# ECO_BASE_IMAGE_RUNS and ECO_BASE_STATUS_RUNS fails with some seed and no
+# other run fails, no run ends in an error, and every failure is of its
+# run's kind: an image that ran with a set it must not have, or a status
+# shadow load that the snapshot check refuses. The pair runs fail at
+# exactly the pair orders and spacings of ECO_BASE_PAIR_FAILS.
+ECO_BASE_IMAGE_RUNS := reset_repeat reset_repeat.ring_ring
+ECO_BASE_STATUS_RUNS := reset_crossing reset_repeat.core_core
+ECO_BASE_FAILING := $(ECO_BASE_IMAGE_RUNS) $(ECO_BASE_STATUS_RUNS)
+ECO_BASE_PAIR_FAILS := ring_ring:2 ring_ring:3 core_core:2 core_core:3 core_core:4
+ECO_FAIL_PREFIX := ^BENCH FAIL cycle [0-9]+ \([0-9.]+ ns\):
+ECO_FAIL_TOTAL := ^BENCH FAIL [0-9]+ errors in test
 
 # eco_base_verdict OUT: the checks above on the base runs in OUT
 define eco_base_verdict
@@ -87,16 +90,22 @@ for test in $(ECO_BASE_FAILING); do \
   awk -v test=$$test '$$1 == test && $$6 == "FAIL" { found = 1 } END { exit !found }' $$out/summary.txt \
     || { echo "$@: $$test passes with every seed on release 1.0's RTL"; status=1; }; \
 done; \
-odd=$$(cat $$out/*.log | grep '^BENCH FAIL' | grep -v -c -E '^BENCH FAIL cycle [0-9]+ \([0-9.]+ ns\): image [0-9]+ intensity: |^BENCH FAIL [0-9]+ errors in test '); \
-[ $$odd = 0 ] || { echo "$@: $$odd failures other than an image with a wrong set"; status=1; }; \
-odd=$$(cat $$out/reset_repeat.*.log | awk '$$1 == "reset_repeat:" && $$3 == "spacing" && $$5 != "pass" \
-  && !($$2 == "ring_ring" && index(" $(ECO_BASE_SPACINGS) ", " " $$4 " ")) { print $$2, $$4 }' | sort -u | tr '\n' ' '); \
-[ -z "$$odd" ] || { echo "$@: reset pairs fail where release 1.0 passes: $$odd"; status=1; }; \
+odd=0; \
+for log in $$out/*.log; do \
+  name=$$(basename $$log .log); test=$${name%-*-*}; kind='$(ECO_FAIL_TOTAL)'; \
+  case " $(ECO_BASE_IMAGE_RUNS) " in *" $$test "*) kind="$$kind|$(ECO_FAIL_PREFIX) image [0-9]+ intensity: ";; esac; \
+  case " $(ECO_BASE_STATUS_RUNS) " in *" $$test "*) kind="$$kind|$(ECO_FAIL_PREFIX) status shadow: ";; esac; \
+  odd=$$(( odd + $$(grep '^BENCH FAIL' $$log | grep -v -c -E "$$kind") )); \
+done; \
+[ $$odd = 0 ] || { echo "$@: $$odd failures not of their run's kind"; status=1; }; \
+seen=$$(cat $$out/reset_repeat.*.log | awk '$$1 == "reset_repeat:" && $$3 == "spacing" && $$5 != "pass" { print $$2 ":" $$4 }' | sort -u | tr '\n' ' '); \
+expected=$$(echo $(ECO_BASE_PAIR_FAILS) | tr ' ' '\n' | sort -u | tr '\n' ' '); \
+[ "$$seen" = "$$expected" ] || { echo "$@: reset pairs fail at $$seen, recorded $$expected"; status=1; }; \
 reached=$$(cat $$out/reset_repeat.*.log | grep -c -E '^reset_repeat: [a-z_]+ spacing [0-9]+ '); \
 expected=$$(( $(words $(ECO_SKEW_PAIRS)) * 9 * $(words $(SKEW_SEEDS)) )); \
 [ $$reached = $$expected ] || { echo "$@: $$reached of $$expected pair blocks reached"; status=1; }; \
 failed=$$(awk '$$6 == "FAIL"' $$out/summary.txt | wc -l); \
-[ $$status = 0 ] && echo "$@: $$failed runs fail on release 1.0's RTL, all of the expected kind"; \
+[ $$status = 0 ] && echo "$@: $$failed runs fail on release 1.0's RTL, all as recorded"; \
 exit $$status
 endef
 
