@@ -658,7 +658,8 @@ copy of release 1.0's RTL, so every run below is made on both RTLs while
 release 1.0's files stay as committed. On release 1.0's RTL the patched
 bench gives the same log as release 1.0's bench in the twelve sign-off
 runs and in ``reset_repeat`` (four-state simulator, fixed latency), and in
-all 40 runs of ``make bench_skew``.
+all 40 runs of ``make bench_skew``. The status snapshot check below was
+added later and is not part of that comparison.
 
 Reset pairs
 ~~~~~~~~~~~
@@ -696,6 +697,33 @@ match, and the image keeps the last set left. An image of the pairs reports
 only its first wrong intensity, so a run goes on through all its spacings
 and prints one line for each (``reset_repeat: ring_ring spacing 2 pass``).
 The port checks of the reset windows run throughout.
+
+Status snapshot check
+~~~~~~~~~~~~~~~~~~~~~
+
+A register read is far too slow to see the core end's hazard, in which
+the node takes a status snapshot while the core clears it (protocol
+notes, "Two core resets, stale ring acknowledgement"). The skew runs
+therefore bind a checker into the design (``tb/cie_tb_status_check.sv``).
+It is listed only in the skew file list, because the sign-off's bench may
+not reach inside the design, so the sign-off's runs do not contain it.
+
+The checker reads the core's ``status_toggle`` and ``status_data`` at
+every ``clk`` edge. A toggle made while the core was not idle sends a
+snapshot, and any other change, a clear in particular, withdraws it. At
+every ring edge where the node loads ``status_shadow`` (the node's own
+load condition), the checker requires:
+
+- the core's outputs unchanged since the previous ring edge, so that no
+  shadow bit can come from a value in change,
+- a snapshot that was sent and not withdrawn.
+
+A change of the shadow to a nonzero value without a load also fails. RTL
+simulation gives no mixed bits, so the checker judges when a load takes
+place, which is where a mix would come from. Each failure is a bench
+failure of the run, with a line that begins ``status shadow:``. There is
+about one load every six ring cycles, for example 8,182 in one
+``core_core`` run on release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -736,19 +764,21 @@ Commands
    * - ``make eco_bench_skew``
      - ``make bench_skew``'s runs and one run of each pair order, at skew
        seeds 1 to 32 (288 runs) on the patched copy. Every run must pass.
-     - 6 min 15 s
+     - 5 min 44 s
    * - ``make eco_bench_skew_base``
-     - The same runs on release 1.0's RTL. Passes only if ``reset_repeat``
-       and the ``ring_ring`` pairs fail with some seed, no other run fails,
-       no run ends in an error, every failure is an image with a set it
-       must not have, and the pairs fail only at spacings 1 to 3.
-     - 6 min 12 s
+     - The same runs on release 1.0's RTL. Passes only if it fails
+       exactly as recorded below: ``reset_repeat`` and the ``ring_ring``
+       pairs with images that ran with a set they must not have,
+       ``reset_crossing`` and the ``core_core`` pairs with status shadow
+       loads, no other run failing and none ending in an error, and the
+       pairs failing at exactly the recorded orders and spacings.
+     - 5 min 40 s
    * - ``make eco_bench_array``
      - The array bench's nine runs on the patched copy. Run in CI.
      - 12 to 17 s
 
-The times are wall-clock times on the shared machine, with the two skew
-targets side by side and four simulator threads each. Both skew targets
+The skew times are wall-clock times on the shared machine, with the two
+targets run one after the other and four simulator threads each. Both skew targets
 print a table of the runs and of the failing pair runs by spacing.
 
 Results
@@ -768,7 +798,7 @@ With skew seeds 1 to 32 (``make eco_bench_skew`` and
      - 0 of 32 each
      - 0 of 32 each
    * - ``reset_crossing``
-     - 0 of 32
+     - 32 of 32
      - 0 of 32
    * - ``reset_repeat``
      - 25 of 32
@@ -777,7 +807,7 @@ With skew seeds 1 to 32 (``make eco_bench_skew`` and
      - 24 of 32
      - 0 of 32
    * - ``reset_repeat.core_core``
-     - 0 of 32
+     - 32 of 32
      - 0 of 32
    * - ``reset_repeat.ring_core``
      - 0 of 32
@@ -787,10 +817,18 @@ With skew seeds 1 to 32 (``make eco_bench_skew`` and
      - 0 of 32
 
 On release 1.0's RTL the ``ring_ring`` runs fail at spacing 2 with 21
-seeds and at spacing 3 with 12, and at no other spacing. Every failure is
-a probe image that ran with none of the allowed sets, as in the recorded
-miss. The core pairs pass at every spacing on both RTLs, so the early
-clear at the core end has still not been seen to change an image. Over the
+seeds and at spacing 3 with 12, and at no other spacing. Every failure of
+``reset_repeat`` and ``ring_ring`` is a probe image that ran with none of
+the allowed sets, as in the recorded miss. The ``core_core`` runs fail at
+spacing 2 and 3 with all 32 seeds and at spacing 4 with 8, and
+``reset_crossing`` fails with every seed in its phase of core resets
+after a core reset. All of these failures come from the status snapshot
+check: the node loads a snapshot of zeros that the core withdrew on the
+ring's stale acknowledgement, or loads in the ring cycle in which the core
+cleared it. This is the core end's counterexample of the protocol model.
+No image took a wrong set in the core pairs, so the early clear changes
+only the status. The ``ring_core`` and ``core_ring`` pairs pass on both
+RTLs. On release 1.1 every run passes with the check. Over the
 128 pair runs on release 1.1 there were 4,608 pairs. Of the 2,304 probe
 images that could choose, 999 took the ring's set, 1,177 the set held
 before the pair and 128 the written set.
@@ -809,6 +847,15 @@ Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 - The probe image, on release 1.0's RTL (above).
+- The status snapshot check's load rules, on release 1.0's RTL (above).
+  The same check fails ``reset_crossing`` on release 1.0 with fixed
+  latency too (14 failures with bench seed 1).
+- The status snapshot check's rule against a shadow change without a
+  load, on a copy of release 1.1's RTL whose node loads the shadow in
+  every cycle that it is not idle, without waiting for the toggle. With
+  skew seed 1 ``resets +seed=1`` and ``reset_repeat.core_core`` each
+  stopped at 25 failures, all of this rule. Without the check both runs
+  pass on that copy.
 - The next image, on a copy of release 1.0's RTL whose ring node sends no
   set after a ring reset (both causes of the resend taken out), with fixed
   latency and ``+domains=all``. It failed in every pair that the run
@@ -820,7 +867,11 @@ Checks seen to fail
 - The verdict of ``make eco_bench_skew_base``, on copies of its run folder
   edited to pass every run, to fail a ``core_core`` run at spacing 5, to
   end a run in an error, to add a watchdog failure and to drop one
-  spacing's line. Each made the target fail with its reason.
+  spacing's line. Each made the target fail with its reason. After the
+  snapshot check was added, the new verdict was run again on copies edited
+  to add a status shadow line to a ``ring_ring`` log, to fail a
+  ``core_core`` run at spacing 5 and to pass every ``core_core`` run at
+  spacing 4. Each made it fail.
 
 We also changed rules of the fix in copies of the patched RTL, and made
 ``resets +seed=1``, ``reset_crossing``, ``reset_repeat`` and the four pair
@@ -842,22 +893,31 @@ runs on each with skew seeds 1 to 8 (56 runs):
    * - Either flag raised without waiting for the old acknowledgement to
        fall; the core's clear taken as in release 1.0; either end not
        idle in the cycle after the far flag falls; and three pairs of these
-     - All runs pass
+     - All runs pass (before the status snapshot check)
+   * - The core's clear taken as in release 1.0, with the status snapshot
+       check (``reset_repeat.core_core``, skew seeds 1 to 8)
+     - Fails with all 8 seeds, at spacings 2 and 3 (seed 4 also at 4, seed
+       6 only at 3)
 
 With the flag raised from a flop and the clear taken from the flag, the
 flag leads the cleared toggles by one ring cycle (about 11 ``clk`` cycles)
 at the core, which one late cycle cannot overtake. Waiting for the old
 acknowledgement is therefore a margin against more skew than the model
 gives. At the core end an early clear changes only a status snapshot and
-an acknowledgement, as in release 1.0. We did not trace why the idle
-cycles are not seen. These rules are left to the protocol model of the
+an acknowledgement, as in release 1.0, and the status snapshot check now
+sees that change. We did not trace why the idle cycles are not seen, and
+the other copies were not run again with the check. These rules are left to the protocol model of the
 handshakes, whose fault patches take them out.
 
 What these runs leave out:
 
 - The sign-off runs the pairs with fixed latency, so they cover the new
   logic for coverage and mutants but cannot show the hazard. Only the skew
-  runs can, and the sign-off does not read them.
+  runs can, and the sign-off does not read them. The status snapshot
+  check is not in the sign-off's runs at all.
+- On release 1.0, 8 of the 32 ``reset_crossing`` skew runs stop at the
+  bench's limit of 25 failures in the phase of core resets after a core
+  reset, so their later phases go unchecked on that RTL.
 - Every skew run uses bench seed 1, so the write offsets and the sets are
   the same for all 32 skew seeds of a pair order.
 - Pairs of more than two resets, and resets longer than the minimum except
