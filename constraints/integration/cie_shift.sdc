@@ -32,27 +32,27 @@ set_load 10 [all_outputs]
 # count from the clock ports and hold at SS. The block's budgets count
 # from the mean clock arrival at its registers, here at the register nearest
 # that mean, measured on the routed layout at SS:
-#   clk       198.115 ps early, 232.464 ps late (u_sampling.u_pixel_select.g_lane[2].g_corner[2].corner_pixel[2]$_DFF_P_/CLK)
-#   ring_clk  66.965 ps early, 79.225 ps late (u_ring_node.write_data[12]$_DFFE_PP_/CLK)
+#   clk       198.128 ps early, 232.478 ps late (u_sampling.u_pixel_select.g_lane[2].g_corner[2].corner_pixel[2]$_DFF_P_/CLK)
+#   ring_clk  67.103 ps early, 79.373 ps late (u_ring_node.write_data[9]$_DFFE_PP_/CLK)
 # An input's -max is its budget plus the late arrival and its -min the early
 # arrival. An output's -max is its budget less the late arrival and its -min
 # the early arrival, negated.
 
 # Coordinates and south ports
-set_input_delay -clock clk -min 198.115 [get_ports {coord_w_valid coord_w_data[*] coord_e_ready img_valid img_ctrl[*] img_data[*] res_ready scan_en}]
-set_input_delay -clock clk -max 4232.464 [get_ports {coord_w_valid coord_w_data[*] coord_e_ready img_valid img_ctrl[*] img_data[*] res_ready scan_en}]
-set_input_delay -clock clk -min 198.115 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -max 4232.464 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk -min -198.115 [get_ports {coord_w_ready coord_e_valid coord_e_data[*] img_ready res_valid res_last res_keep[*] res_data[*]}]
-set_output_delay -clock clk -max 3767.536 [get_ports {coord_w_ready coord_e_valid coord_e_data[*] img_ready res_valid res_last res_keep[*] res_data[*]}]
-set_output_delay -clock clk -min -198.115 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -max 3767.536 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock clk -min 198.128 [get_ports {coord_w_valid coord_w_data[*] coord_e_ready img_valid img_ctrl[*] img_data[*] res_ready scan_en}]
+set_input_delay -clock clk -max 4232.478 [get_ports {coord_w_valid coord_w_data[*] coord_e_ready img_valid img_ctrl[*] img_data[*] res_ready scan_en}]
+set_input_delay -clock clk -min 198.128 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -max 4232.478 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk -min -198.128 [get_ports {coord_w_ready coord_e_valid coord_e_data[*] img_ready res_valid res_last res_keep[*] res_data[*]}]
+set_output_delay -clock clk -max 3767.522 [get_ports {coord_w_ready coord_e_valid coord_e_data[*] img_ready res_valid res_last res_keep[*] res_data[*]}]
+set_output_delay -clock clk -min -198.128 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -max 3767.522 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # Register ring and scan chain 15, which runs on the ring clock
-set_input_delay -clock ring_clk -min 66.965 [get_ports {ring_w_valid ring_w_data[*] scan_in[15]}]
-set_input_delay -clock ring_clk -max 4079.225 [get_ports {ring_w_valid ring_w_data[*] scan_in[15]}]
-set_output_delay -clock ring_clk -min -66.965 [get_ports {ring_e_valid ring_e_data[*] scan_out[15]}]
-set_output_delay -clock ring_clk -max 3920.775 [get_ports {ring_e_valid ring_e_data[*] scan_out[15]}]
+set_input_delay -clock ring_clk -min 67.103 [get_ports {ring_w_valid ring_w_data[*] scan_in[15]}]
+set_input_delay -clock ring_clk -max 4079.373 [get_ports {ring_w_valid ring_w_data[*] scan_in[15]}]
+set_output_delay -clock ring_clk -min -67.103 [get_ports {ring_e_valid ring_e_data[*] scan_out[15]}]
+set_output_delay -clock ring_clk -max 3920.627 [get_ports {ring_e_valid ring_e_data[*] scan_out[15]}]
 
 # RESETS
 # Both resets are asynchronous at the pin and go only to the synchronizer of their
