@@ -1,5 +1,54 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout with a functional ECO of the reset
+handshake between the ring node and the core (``runs/eco_1.rst``). It is
+built by ``make signoff``, which builds release 1.0 first and the ECO on
+its routed database, and signed off with ``signoff/cie_eco.toml``: the same
+locked limits, a ``[frozen]`` table that starts from release 1.0's layout,
+and the ECO's own targets. The hand-off is ``make handoff_eco``. The
+records are ``runs/signoff_5.rst`` and ``runs/release_2.rst``.
+
+What changed for the chip team:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``cie.v``, ``cie_physical.v``
+     - 35 gates added and 28 removed around the two in-reset flags and the
+       clear and idle terms of both handshake ends; no register added or
+       removed, scan chains unchanged
+   * - ``cie.gds``, ``cie.spef``
+     - the same cells in the same places, except the 35 new cells in free
+       sites; 105 nets routed again
+   * - ``cie_ss.lib``, ``cie_tt.lib``, ``cie_ff.lib``, shift views
+     - ``ring_clk``'s minimum period 810 ps at SS (was 757), from the
+       longer handshake logic; its pin capacitance up by 0.035 fF; setup
+       and hold of seven ``coord_w_data`` bits moved by up to 2.6 ps, where
+       neighbouring nets were routed again; every other entry within 1% or
+       0.5 ps
+   * - ``cie_func.sdc``, ``cie_shift.sdc``
+     - ``ring_clk`` arrival 67.133 / 79.344 ps (was 66.965 / 79.225),
+       ``clk`` 198.118 / 232.467 ps (was 198.115 / 232.464)
+   * - Integration notes
+     - no spacing is needed between resets; each reset still lasts at
+       least 100 ns, the power-up resets overlap by at least 4 ring cycles
+       and the core clock is at least as fast as ``ring_clk``
+
+What did not change: the LEF (``make check_eco_abstract`` and ``make
+handoff_eco`` compare it byte for byte with release 1.0's), the pin order
+(read from both DEFs and compared), the outline, the port list, the
+placement of every other cell and the clock tree's buffers.
+
+Open items of release 1.1 are those of release 1.0 below, less the first.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the layout of sign-off 4: ``make signoff`` from a clean
 checkout of commit ``2749c2f`` with an empty build folder, then ``make
@@ -11,7 +60,7 @@ planted faults caught, but the release is not signed off: the project's
 own run ``reset_repeat`` fails (below).
 
 Hand-off files
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` collects these files in ``build/handoff`` with a manifest
 of their sizes and SHA-256 sums, the commit and the run. The integration
@@ -58,7 +107,7 @@ notes describe each one.
      - SIGNOFF PASS
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
