@@ -173,7 +173,8 @@ Second review
        with a synchronizer model that adds a random extra cycle, under
        eight seeds. A copy of the RTL without the flag-first ordering
        fails them; the design passes. Run ``reset_repeat`` (two ring
-       resets 1 to 3 ring cycles apart) fails and is listed as open.
+       resets 1 to 3 ring cycles apart) fails on release 1.0 and passes
+       from release 1.1 (case L5).
    * - S6
      - The ring has no frame boundary, so a node leaving reset in mid-frame
        takes a data byte as a hop count and executes the rest.
@@ -238,4 +239,23 @@ handled as the review cases above.
      - Repair sees 12 ps more hold uncertainty at the SRAMs' clock pins
        and 10 ps more at every input port.
      - sign-off's hold check at FF; the abutted-pair model check
+   * - L5
+     - Two ring resets 1 to 3 ring cycles apart: the ring node takes the
+       core's acknowledgement of the first flag for one of the second,
+       clears its configuration handshake while the core still takes
+       transfers, and an image runs with a cleared set. At the core end,
+       two core resets 2 to 4 ring cycles apart let the ring node load a
+       status snapshot that the core had withdrawn.
+     - high
+     - Release 1.1 (a functional ECO): a flag rises only after the
+       acknowledgement of the previous one is seen low and stays up until
+       it is seen high, the handshake clears only on that, each end stays
+       idle one cycle after the far flag falls, and each domain holds its
+       acknowledgement low in its own reset (specification, "Resets").
+     - the handshake model (``make model``, with release 1.0's rules as
+       fault patches in ``make model-faults``); ``make eco_bench_skew``
+       (reset pairs of both domains at spacings 0 to 8, 32 skew seeds,
+       with the status snapshot check) and ``make eco_bench_skew_base``
+       (release 1.0's RTL fails as recorded); ``make check_reset_x_eco``
+       on the ECO's netlist; sign-off 5 of ``signoff/cie_eco.toml``
 
