@@ -170,6 +170,7 @@ PROJECT_VIEWS ?= build/views
 PROJECT_SDC ?= constraints/integration/release_1.0
 PROJECT_SKEW ?= bench_skew
 PROJECT_RESET ?= check_reset_x
+PROJECT_PICTURE ?= picture_floorplan
 
 project_checks:
 	status=0; \
@@ -185,11 +186,11 @@ project_checks:
 	$(MAKE) --no-print-directory check_abutted_pair VIEWS_DIR=$(PROJECT_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory check_abutted_pair_shift VIEWS_DIR=$(PROJECT_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory check_integration_sdc INTEGRATION_LAYOUT=$(PROJECT_FINAL) INTEGRATION_SDC_DIR=$(PROJECT_SDC) || status=1; \
-	$(MAKE) --no-print-directory picture_floorplan PD_RESULTS=$(PROJECT_RESULTS) || status=1; \
+	$(MAKE) --no-print-directory $(PROJECT_PICTURE) || status=1; \
 	exit $$status
 
 project_checks_eco:
 	$(MAKE) --no-print-directory project_checks PROJECT_FINAL=$(ECO_FINAL) PROJECT_RESULTS=$(ECO_RESULTS) \
 	  PROJECT_VIEWS=$(ECO_VIEWS) PROJECT_SDC=$(ECO_BUILD)/integration/sdc \
-	  PROJECT_SKEW="eco_bench_skew eco_bench_skew_base eco_bench_array" \
-	  PROJECT_RESET=check_reset_x_eco
+	  PROJECT_SKEW="eco_src eco_bench_skew eco_base eco_bench_skew_base eco_bench_array" \
+	  PROJECT_RESET=check_reset_x_eco PROJECT_PICTURE=picture_floorplan_eco

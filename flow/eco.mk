@@ -159,3 +159,12 @@ handoff_eco:
 	  HANDOFF_REPORT=build/signoff/cie_eco/report.json \
 	  HANDOFF_SIGNED='$(ECO_FINAL)/$(TOP).gds=$(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).def=$(ECO_FINAL)/$(TOP).def' \
 	  HANDOFF_SAME_AS='$(TOP).lef=build/views/$(TOP).lef pin_order.csv=flow/pin_order.csv'
+
+# PICTURE
+# The README's floorplan picture, drawn from the ECO's final DEF.
+.PHONY: picture_floorplan_eco
+picture_floorplan_eco: STAMP_DIR = $(ECO_STAMPS)
+picture_floorplan_eco:
+	$(call run_if_changed,picture,$(ECO_RESULTS)/6_final.def flow/picture_floorplan.py $(PD_PICTURE_LEFS), \
+	  python3 flow/picture_floorplan.py --def $(ECO_RESULTS)/6_final.def $(addprefix --lef ,$(PD_PICTURE_LEFS)) \
+	  --out $(PD_FLOORPLAN_PICTURE),$(PD_FLOORPLAN_PICTURE),)
