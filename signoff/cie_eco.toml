@@ -235,3 +235,18 @@ says = "scan_in[15] has no setup_rising arc from ring_clk"
 needs = ["build/eco/reset_handshake/views/cie_shift_ss.lib", "build/eco/reset_handshake/orfs/results/asap7/cie/base/6_final.v", "build/eco/reset_handshake/orfs/results/asap7/cie/base/6_final.spef"]
 release = true
 
+
+[[fault]]
+name = "status_load_without_toggle"
+patch = "tests/faults/status_load_without_toggle.patch"
+build = "make eco_src"
+command = "make eco_bench_skew ECO_SKEW_SEEDS=1 ECO_SKEW_RUNS=resets:1"
+says = "status shadow:"
+
+[[fault]]
+name = "release_1_0_fails_elsewhere"
+build = "sed -i -e '0,/^resets +seed=1 .* PASS /s/ PASS / FAIL /' build/eco/reset_handshake/skew/base/summary.txt"
+command = "make check_eco_skew_base"
+says = "resets fails on release 1.0's RTL"
+needs = ["build/eco/reset_handshake/skew/base/summary.txt"]
+release = true

@@ -124,3 +124,9 @@ eco_bench_array:
 	@mkdir -p $(ECO_ARRAY_DIR)
 	@sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' -e 's|^tb/|$(ECO_SRC)/tb/|' $(ECO_SRC)/tb/array/cie_array_tb.f > $(ECO_ARRAY_DIR)/files.f
 	@$(MAKE) --no-print-directory bench_array ARRAY_LIST=$(ECO_ARRAY_DIR)/files.f ARRAY_DIR=$(ECO_ARRAY_DIR)
+
+# The verdict alone, on the base runs already in the build folder
+.PHONY: check_eco_skew_base
+check_eco_skew_base: SKEW_SEEDS = $(ECO_SKEW_SEEDS)
+check_eco_skew_base:
+	@$(call eco_base_verdict,$(ECO_SKEW_DIR)/base)
