@@ -19,3 +19,23 @@ cie,setup_slack_ns,0.019707
 cie,synth_cells,40460
 cie,timed_endpoints,34526
 cie,wire_length_um,324660
+cie_eco,bench_cycles,15747
+cie_eco,bench_image_cycles,1323
+cie_eco,bench_lanes,4
+cie_eco,bench_latency_cycles,13
+cie_eco,bench_steady_from_ns,6723
+cie_eco,bench_steady_to_ns,12601
+cie_eco,cell_area_um2,7487.57
+cie_eco,core_area_um2,28033.7
+cie_eco,die_area_um2,28782.1
+cie_eco,excepted_endpoints,252
+cie_eco,exceptions,18
+cie_eco,hold_slack_ns,0.013126
+cie_eco,lane_image_cycles,5292
+cie_eco,max_delays_ns,10.8889
+cie_eco,period_ns,0.88888
+cie_eco,power_mw,59.0608
+cie_eco,setup_slack_ns,0.019707
+cie_eco,synth_cells,41204
+cie_eco,timed_endpoints,34526
+cie_eco,wire_length_um,324923
