@@ -175,5 +175,35 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0 (deck), 0 (router)
      - 7,487 (49,139 cells)
      - ``release_1.rst``
+   * - ECO 1, first layout
+     - ``ffd2d4d`` working tree (first RTL patch, whole cones copied), on release 1.0's database
+     - GDS, sign-off ``goals``: FAIL (515 nets rerouted, target 500)
+     - +19.7 (sign-off)
+     - 0
+     - +13.1 (FF, sign-off)
+     - 1
+     - 0 (deck), 0 (router)
+     - 153 cells added, 146 removed
+     - ``eco_1.rst``
+   * - ECO 1, gates kept
+     - ``51e4095``, clean checkout (sign-off 5)
+     - GDS, both sign-offs: PASS
+     - +19.7 (sign-off)
+     - 0
+     - +13.1 (FF, sign-off)
+     - 1
+     - 0 (deck), 0 (router)
+     - 7,488 (49,146 cells); 35 added, 28 removed, 105 nets rerouted
+     - ``eco_1.rst``, ``signoff_5.rst``
+   * - release 2 (release 1.1)
+     - the build of sign-off 5
+     - hand-off and release run
+     - +19.7 (sign-off)
+     - 0
+     - +13.1 (FF, sign-off)
+     - 1
+     - 0 (deck), 0 (router)
+     - 7,488 (49,146 cells)
+     - ``release_2.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.

@@ -19,21 +19,24 @@ stacked two high west of them, the standard cells in blue, the notch for the
 chip's thermal sensor, and the pins by interface. The routed view is
 `runs/cie_routed.png`, the placement density `runs/cie_placed.png`.
 
-**Status: release 1.0 (layout of commit `2749c2f`) is not signed off.**
-The whole sign-off gives SIGNOFF PASS on the routed layout, the release
-run of the sign-off command passes with every planted fault caught, and
-both model checks pass, but one of the project's own runs fails: two ring
-resets 1 to 3 ring cycles apart can leave an image with a cleared
-configuration (`make bench_skew`, run `reset_repeat`; `signoff/pending`).
-The release and its open items are in `doc/release.rst`.
+**Status: release 1.1 (commit `51e4095`) is signed off.** Release 1.1 is
+release 1.0's layout with a functional ECO of the reset handshake between
+the ring node and the core (`eco/reset_handshake`, `runs/eco_1.rst`). In
+sign-off 5, `make signoff` from a clean checkout of `51e4095` with an empty
+build folder, the sign-off command gives SIGNOFF PASS for release 1.0
+(`signoff/cie.toml`) and for the ECO (`signoff/cie_eco.toml`), and every
+project check passes on the ECO's layout. Release 1.0 (layout of commit
+`2749c2f`) stays buildable and is not signed off: two ring resets 1 to 3
+ring cycles apart can leave an image with a cleared configuration. The
+releases and their open items are in `doc/release.rst`.
 
 ## Targets and results
 
-Figures come from sign-off 4, the closing run: `make signoff` from a clean
-checkout of commit `2749c2f` with an empty build folder (record
-`runs/signoff_4.rst`, figures in `runs/signoff.csv`), and the project checks
-of the same run. Figures that rest on the SRAMs' typical-only views are
-estimates.
+Figures are release 1.1's and come from sign-off 5: `make signoff` from a
+clean checkout of commit `51e4095` with an empty build folder (record
+`runs/signoff_5.rst`, figures in `runs/signoff.csv` under `cie_eco`), and
+the project checks of the same run on the ECO's layout. Figures that rest on
+the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -41,19 +44,21 @@ estimates.
 | Hold | at SS and FF, 8 ps uncertainty | +29.5 ps at SS, +13.1 ps at FF | sign-off `slack` |
 | Image period x lanes | at most 6,400 cycles | 1,323 x 4 = 5,292 | bench `workload` |
 | Latency, no conflicts | at most 16 cycles | 13 | bench `latency` |
-| Cells | about 50,000 placed | 49,139 placed, 40,460 synthesized (sign-off's count), at LANES = 4 | flow, sign-off `record` |
+| Cells | about 50,000 placed | 49,146 placed; 41,204 in the patched RTL's synthesis (sign-off's count; release 1.0: 40,460), at LANES = 4 | sign-off `placement`, `size` |
 | Utilization | 52% at the freeze | 52.5% at the floorplan (synthesized cells and macros over the L-shaped core), 58.5% routed with taps (cells 7,609 um2, macros 7,022 um2, core 25,010 um2) | floorplan log, `make utilization` |
 | Outline | L, 1.6:1, notch 30% x 35% | die 214.488 x 134.190 um, notch 64.368 x 46.980 um, as frozen | `make check_floorplan` |
-| Clock tree | insertion at most 350 ps, skew within 80 ps | clk 229.8 ps and 27.5 ps at SS; ring_clk 74.2 ps and 2.4 ps | `make check_clock_tree` |
+| Clock tree | insertion at most 350 ps, skew within 80 ps | clk 229.9 ps and 27.5 ps at SS; ring_clk 74.4 ps and 2.3 ps | `make check_clock_tree` |
 | Pass-through registers | one branch, within 15 ps | within 3.2 ps (coordinate), 0.9 ps (ring) at SS | `make check_clock_tree` |
-| SLVT share | at most 35% of cells | 5.8%; flops and clock cells all LVT | `make check_vt` |
+| SLVT share | at most 35% of cells | 4.8% (2,356 of 49,146); flops and clock cells all LVT | `make check_vt` |
 | Routing layers | signals through M7, M8 and M9 for power | signals on M2 to M7, 0 router violations | sign-off `routing` |
 | IR drop | within 2% per rail | 0.86% VDD (6.0 mV), 0.61% VSS (4.3 mV), estimate | sign-off `ir` |
 | DRC, LVS | no class beyond a stock block's | 0 markers outside the stock rules; LVS clean | sign-off `drc`, `lvs` |
 | Power | | 59.1 mW at TT on the workload, estimate | sign-off `power` |
 | Model timing (check A) | views within 10 ps of the layout | 0 of 618 arcs off at SS, TT and FF | `make check_model_timing` |
 | Abutted pair (check B) | setup and hold at SS and FF | hold +99.7 ps at FF, setup +326.0 ps at SS; scan links hold +82.0 ps at FF | `make check_abutted_pair`, `check_abutted_pair_shift` |
-| Coverage | 90% of lines and branches | 99.1% lines, 97.9% branches | sign-off `coverage` |
+| Shift views | scan arcs present, within 10 ps of the layout | all 16 chains, worst 1.4 ps at SS | `make check_shift_views` |
+| ECO targets | at most 180 cells added, 170 removed, 500 nets rerouted, none moved | 35 added, 28 removed, 105 rerouted, 0 moved; LEF and pin order equal to release 1.0's | sign-off `frozen`, `goals`; `make check_eco_abstract` |
+| Coverage | 90% of lines and branches | 99.1% lines, 98.0% branches | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 100% of all (30 of 30), 100% of control | sign-off `mutants` |
 
 `LANES` is 4. Synthesized cell counts were 38,105 at three lanes, 40,381 at
@@ -66,7 +71,8 @@ estimate; it is reported, not padded.
 
 Closed:
 - Specification, interface description, integration notes and the review
-  table (`doc/`), with the protocol's rules from the Murphi models.
+  table (`doc/`), with the protocol's rules from the Murphi models,
+  including the configuration handshake across resets.
 - Bit-exact reference model with its vector generator, a cycle model of the
   sampling, and the measured registration range (`model/`, `tests/cases/`,
   `runs/registration_range.rst`).
@@ -76,19 +82,35 @@ Closed:
 - Constraints by mode, synthesis, a netlist step that rewrites gates with
   inputs on one net, equivalence, and the flow through clock tree, routing
   and GDS on the frozen L floorplan with 16 scan chains.
-- The whole sign-off: SIGNOFF PASS, with the release views rebuilt equal to
-  the committed ones and the planted faults caught.
-- The project's own checks: scan shift through every chain, four-state
-  reset, Vt mix, clock tree, floorplan and frozen outline, pin order, both
-  model checks in both modes, the integration SDCs.
-- Hand-off: `make handoff` (`doc/release.rst`).
+- Release 1.1: the reset handshake fixed at both ends as a functional ECO
+  on release 1.0's routed database, with the LEF and pin order unchanged;
+  the reset pairs of both domains pass at every spacing under synchronizer
+  skew (`make eco_bench_skew`, 288 runs), and release 1.0's RTL fails them
+  as recorded (`make eco_bench_skew_base`).
+- Both sign-off configurations: SIGNOFF PASS, with the release views and
+  integration SDCs rebuilt equal to the committed ones and the planted
+  faults caught.
+- The project's own checks on the ECO's layout: synchronizer skew runs,
+  scan shift through every chain, four-state reset, Vt mix, clock tree,
+  floorplan and frozen outline, pin order, both model checks in both modes,
+  the shift views' scan arcs, the integration SDCs.
+- Hand-off: `make handoff_eco` for release 1.1, `make handoff` for release
+  1.0 (`doc/release.rst`).
 
 Open:
-- `reset_repeat` under synchronizer skew fails for 6 of 8 seeds: with two
-  ring resets 1 to 3 ring cycles apart, the ring node takes the core's
-  acknowledgement of the first reset as one of the second and clears its
-  handshake early. The integration notes ask for at least 4 ring cycles
-  between resets. A fix in the RTL needs its own protocol model run.
+- Release 1.0 is not signed off (its `reset_repeat` miss); the chip team
+  should take release 1.1.
+- Release 1.1's handshake relies on each reset lasting at least 6 ring
+  cycles once three resets follow each other, and on a core clock at least
+  as fast as the ring clock (specification, "Resets"); the 100 ns minimum
+  covers it. The three-reset cases are run by hand, outside `make model`.
+- The model's rule that a domain holds its acknowledgement low in reset is
+  covered only by the four-state reset run on the netlist: no model
+  property fails without it, and no planted fault removes it.
+- The status snapshot check reaches inside the design, so it runs only in
+  the skew runs, not in sign-off's bench. Some rules of the fix (the
+  flag's wait for a low acknowledgement, the idle cycle after a far flag
+  falls) are not seen by any bench run (`doc/verification.rst`).
 - Global routing ends with one gcell edge one track over the cut capacity,
   at (54.2, 40) um where the west bank meets the lower transpose buffer,
   with tracks free; detailed routing is clean. Three changes to the cut were
@@ -115,6 +137,12 @@ a report, a review or a failing test, and are listed here:
   within half a pixel only up to 1/2 pixel of shift; with the new window,
   2 1/4 pixels.
 
+- Release 1.1 changes `cie_ring_node` and `cie_core_config` only through
+  the patch `eco/reset_handshake/rtl.patch`, applied to a copy in the build
+  folder, so that `rtl/` still builds release 1.0. The reason is case L5
+  of the review table and the model's counterexamples in
+  `protocol/README.rst`.
+
 The outline is frozen with it and stands in the flow as fixed figures:
 
 | Item | Value |
@@ -134,12 +162,13 @@ The outline is frozen with it and stands in the flow as fixed figures:
 | `model/` | reference model, vector generators, cycle model, registration range |
 | `tests/cases/` | generated vectors (by `python3 model/gen_cases.py` and `model/gen_arbitration.py`) |
 | `tests/faults/` | planted faults for the project's own checks |
-| `protocol/` | Murphi models of the sampling protocol (`make model`) |
+| `protocol/` | Murphi models of the sampling protocol and of the configuration handshake across resets (`make model`) |
+| `eco/` | functional ECOs: RTL and bench patches and their make targets |
 | `constraints/` | SDC for the `func` and `shift` modes; `integration/` the chip team's copies |
 | `flow/` | netlist rewrite, floorplan, pin order, macros, power grid, scan, clock tree, routing, views and hand-off scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `views/` | released LEF and Liberty views, generated by `make views` |
+| `signoff/` | sign-off configurations of release 1.0 and of the ECO, locked limits, the ECO's frozen table and the pending list |
+| `views/` | release 1.1's LEF and Liberty views, generated by `make eco_views`; release 1.0's Liberty in `views/release_1.0/` |
 | `tools/` | everything that names the team's tools |
 | `doc/` | specification, interface, review table, verification, integration, release |
 | `runs/` | run table, run records and the layout pictures |
@@ -158,12 +187,15 @@ package `rumur`.
 | Command | Does |
 |---|---|
 | `bash .ci/run` | the test command: model checks and `make ci` |
-| `make ci` | bench, coverage and mutants in sign-off, the array bench, synthesis, placement, equivalence, early sign-off, floorplan, pin order, scan, Vt and reset checks |
+| `make ci` | bench, coverage and mutants in sign-off on both RTLs, the array bench on both, synthesis, placement, equivalence, early sign-off, floorplan, pin order, scan, Vt and reset checks |
 | `make gds` | the flow to the routed, filled layout and its GDS in `build/cie/final` |
-| `make signoff` | rebuild to GDS and views, the whole sign-off, then the project's own checks |
+| `make signoff` | release 1.0 to GDS and views and its sign-off, then the ECO, its views and its sign-off, then the project's own checks on the ECO's layout |
+| `make eco_release` | the ECO on release 1.0's routed database: synthesis, netlist difference, layout, views, frozen table |
+| `make handoff_eco HANDOFF_RUN=NAME` | release 1.1's hand-off files in `build/handoff_eco` |
 | `make handoff HANDOFF_RUN=NAME` | the hand-off files and their manifest in `build/handoff` |
 | `make views` | Liberty views at SS, TT and FF, shift views at SS and FF, the LEF abstract |
-| `make bench`, `make bench_array`, `make bench_skew` | sign-off's bench, coverage and mutants; four copies; synchronizer skew |
+| `make bench`, `make bench_array`, `make bench_skew` | sign-off's bench, coverage and mutants; four copies; synchronizer skew (release 1.0's RTL) |
+| `make eco_bench`, `eco_bench_array`, `eco_bench_skew`, `eco_bench_skew_base` | the same on release 1.1's RTL, and the skew runs on release 1.0's RTL with release 1.1's bench |
 | `make synth`, `make lanes` | synthesis, and cell counts at three to six lanes |
 | `make model` | the Murphi model checks, outside CI |
 
