@@ -9,8 +9,10 @@ handshake between the ring node and the core (``runs/eco_1.rst``). It is
 built by ``make signoff``, which builds release 1.0 first and the ECO on
 its routed database, and signed off with ``signoff/cie_eco.toml``: the same
 locked limits, a ``[frozen]`` table that starts from release 1.0's layout,
-and the ECO's own targets. The hand-off is ``make handoff_eco``. The
-records are ``runs/signoff_5.rst`` and ``runs/release_2.rst``.
+and the ECO's own targets. The hand-off is ``make handoff_eco``. Sign-off 5 gives SIGNOFF PASS for both configurations with every project
+check passing, and the release run of ``signoff/cie_eco.toml`` passes with
+all 15 planted faults caught, so release 1.1 is signed off. The records are
+``runs/signoff_5.rst`` and ``runs/release_2.rst``.
 
 What changed for the chip team:
 

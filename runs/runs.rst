@@ -197,7 +197,7 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - ``eco_1.rst``, ``signoff_5.rst``
    * - release 2 (release 1.1)
      - the build of sign-off 5
-     - hand-off and release run
+     - hand-off and release run: PASS
      - +19.7 (sign-off)
      - 0
      - +13.1 (FF, sign-off)

@@ -25,7 +25,10 @@ the ring node and the core (`eco/reset_handshake`, `runs/eco_1.rst`). In
 sign-off 5, `make signoff` from a clean checkout of `51e4095` with an empty
 build folder, the sign-off command gives SIGNOFF PASS for release 1.0
 (`signoff/cie.toml`) and for the ECO (`signoff/cie_eco.toml`), and every
-project check passes on the ECO's layout. Release 1.0 (layout of commit
+project check passes on the ECO's layout. The hand-off (`make handoff_eco`)
+keeps release 1.0's LEF and pin order byte for byte, and the release run of
+the ECO's configuration passes with all 15 planted faults caught
+(`runs/release_2.rst`). Release 1.0 (layout of commit
 `2749c2f`) stays buildable and is not signed off: two ring resets 1 to 3
 ring cycles apart can leave an image with a cleared configuration. The
 releases and their open items are in `doc/release.rst`.
