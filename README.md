@@ -17,7 +17,8 @@ The floorplan of the released layout: the four pixel banks along the north
 edge against the notch wall, the two template and two transpose buffers
 stacked two high west of them, the standard cells in blue, the notch for the
 chip's thermal sensor, and the pins by interface. The routed view is
-`runs/cie_routed.png`, the placement density `runs/cie_placed.png`.
+`runs/cie_routed.png`, the placement density `runs/cie_placed.png` (both of
+release 1.0, which the ECO changes in 35 cells).
 
 **Status: release 1.1 (commit `51e4095`) is signed off.** Release 1.1 is
 release 1.0's layout with a functional ECO of the reset handshake between
