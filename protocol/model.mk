@@ -6,10 +6,13 @@ MODEL_THREADS    := 4
 MODEL_TIME_LIMIT := 300
 MODELS           := sampling_messages sampling_pipeline config_handshake
 MODEL_FAULTS     := $(sort $(wildcard protocol/faults/*.patch))
+MODEL_RUNS       := $(patsubst %,protocol/runs/config_%.patch,two_writes \
+                    three_resets three_resets_of_4_cycles \
+                    three_resets_of_6_cycles three_resets_of_10_cycles)
 
-.PHONY: model model-faults
+.PHONY: model model-faults model-resets
 
-$(MODEL_DIR) $(MODEL_DIR)/faults:
+$(MODEL_DIR) $(MODEL_DIR)/faults $(MODEL_DIR)/resets:
 	mkdir -p $@
 
 $(MODEL_DIR)/%.c: protocol/%.m | $(MODEL_DIR)
@@ -63,6 +66,48 @@ model-faults: | $(MODEL_DIR)/faults
 	    echo "$$name: FAIL, not caught by \"$$expect\" (see $$base.log)"; failed=1; \
 	  else \
 	    echo "$$name: caught by \"$$expect\""; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Larger runs of the handshake model, each a patch that names the result it
+# must give: pass, or the property that must report the error. A run that is
+# to fail is checked on one thread, because on four the first error found can
+# change (three resets of 4 ring cycles then stopped on the configuration
+# property first).
+model-resets: | $(MODEL_DIR)/resets
+	@failed=0; \
+	for run in $(MODEL_RUNS); do \
+	  name=$$(basename $$run .patch); \
+	  model=$$(sed -n 's/^Model: //p' $$run); \
+	  expect=$$(sed -n 's/^Expect: //p' $$run); \
+	  options=$$(sed -n 's/^Rumur: //p' $$run); \
+	  base=$(MODEL_DIR)/resets/$$name; \
+	  if [ -z "$$model" ] || [ -z "$$expect" ]; then \
+	    echo "$$name: FAIL, no Model or Expect line"; exit 1; \
+	  fi; \
+	  if [ "$$expect" = pass ]; then threads=$(MODEL_THREADS); else threads=1; fi; \
+	  cp protocol/$$model.m $$base.m; \
+	  patch --quiet --batch $$base.m < $$run || exit 1; \
+	  rumur --threads $$threads --colour off $$options --output $$base.c $$base.m || exit 1; \
+	  cc -O2 -mcx16 -o $$base.run $$base.c -lpthread || exit 1; \
+	  start=$$(date +%s); \
+	  timeout $(MODEL_TIME_LIMIT) $$base.run > $$base.log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states,.*/\1/p' $$base.log); \
+	  if [ $$status -eq 124 ]; then \
+	    echo "$$name: FAIL, cut off after $(MODEL_TIME_LIMIT) s"; failed=1; \
+	  elif [ "$$expect" = pass ]; then \
+	    if [ $$status -eq 0 ] && grep -q 'No error found' $$base.log; then \
+	      echo "$$name: pass, $$states states, $$seconds s, $$threads threads"; \
+	    else \
+	      echo "$$name: FAIL, expected to pass, exit $$status (see $$base.log)"; failed=1; \
+	    fi; \
+	  elif [ $$status -ne 0 ] && grep -E 'failed|violated' $$base.log | grep -qF "$$expect"; then \
+	    echo "$$name: fails on \"$$expect\" as expected, $$states states, $$seconds s, 1 thread"; \
+	  else \
+	    echo "$$name: FAIL, expected to fail on \"$$expect\", exit $$status (see $$base.log)"; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed
