@@ -21,7 +21,10 @@ PD_REPORTS = $(PD_WORK)/reports/asap7/cie/base
 PLACE_GLOBAL_DEF = $(PD_RESULTS)/3_3_place_gp.def
 PLACE_GLOBAL_NETLIST = $(PD_RESULTS)/3_3_place_gp.v
 PD_SUMS = $(PD_WORK)/sums
-PD_CONFIG = $(PD_ROOT)/flow/config.mk
+PD_CONFIG ?= $(PD_ROOT)/flow/config.mk
+# A speed grade's configuration includes this one and overrides some of its
+# settings, so the stage checksums read both.
+PD_CONFIG_FILES ?= $(PD_CONFIG)
 
 PD_FLOW_HOME = $(or $(FLOW_HOME),$(error FLOW_HOME must name the installed flow scripts))
 PD_ORFS = $(MAKE) --no-print-directory -f $(PD_FLOW_HOME)/Makefile \
@@ -61,7 +64,7 @@ build/cie/reduced/cie.v: $(PD_SUMS)/reduce.sum
 # scripts, its own sections of flow/config.mk, the router's version and
 # the results it starts from. The checksum file is rewritten only when its
 # content differs, so its date moves only then.
-pd_section = awk -v name='$(1)' '/^\# [A-Z][A-Z ]*$$/ {keep = ($$0 == "\# " name)} keep' $(PD_CONFIG)
+pd_section = awk -v name='$(1)' 'FNR == 1 {keep = 0} /^\# [A-Z][A-Z ]*$$/ {keep = ($$0 == "\# " name)} keep' $(PD_CONFIG_FILES)
 pd_common = echo '$(PNR_VERSION)'; $(call pd_section,DESIGN); \
   $(call pd_section,LIBRARIES AND CORNERS); $(call pd_section,ROUTING LAYERS)
 
@@ -245,3 +248,14 @@ utilization: $(PD_CHECK_DEF)
 check_floorplan: $(PD_CHECK_DEF)
 	$(PD_ORFS) run RUN_SCRIPT=$(PD_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CIE_DEF=$(abspath $(PD_CHECK_DEF)) CIE_CONFIG=$(PD_CONFIG)
+
+# Setup at SS by path class, for one stage's database
+CLASS_STAGE ?= 3_place
+CLASS_PARASITICS ?= placement
+CLASS_WINDOW_PS ?= 60
+
+.PHONY: report_classes
+report_classes:
+	$(PD_ORFS) run RUN_SCRIPT=$(PD_ROOT)/flow/report_classes.tcl RUN_LOG_NAME_STEM=$(CLASS_STAGE)_classes \
+	  CIE_STAGE=$(CLASS_STAGE) CIE_PARASITICS=$(CLASS_PARASITICS) CIE_CLASS_WINDOW=$(CLASS_WINDOW_PS)
+	@cat $(PD_REPORTS)/$(CLASS_STAGE)_classes.rpt

@@ -168,11 +168,11 @@ check_model_timing_%:
 	@rm -f $(VIEWS_DIR)/ports_layout_$*.txt $(VIEWS_DIR)/ports_view_$*.txt
 	@$(call views_run,$(STA) -no_splash,scripts/check_views_ports.tcl,$(VIEWS_DIR)/ports_layout_$*.log, \
 	  CIE_LIBS='$(call views_libs,$*)' CIE_DB= CIE_NETLIST=$(VIEWS_RESULTS)/6_final.v CIE_TOP=cie CIE_SPEF=$(VIEWS_SPEF) \
-	  CIE_SDC=constraints/cie_views.sdc CIE_LATENCY_FREE_PORTS='$(VIEWS_LATENCY_FREE_PORTS)' \
+	  CIE_SDC=$(VIEWS_SDC) CIE_LATENCY_FREE_PORTS='$(VIEWS_LATENCY_FREE_PORTS)' \
 	  CIE_INPUT_SLEWS='$(VIEWS_INPUT_SLEWS)' CIE_TABLE=$(VIEWS_DIR)/ports_layout_$*.txt)
 	@$(call views_run,$(STA) -no_splash,scripts/check_views_ports.tcl,$(VIEWS_DIR)/ports_view_$*.log, \
 	  CIE_LIBS='$(VIEWS_DIR)/cie_$*.lib $(VIEWS_SRAM_LIBS)' CIE_DB= CIE_NETLIST=tests/cases/cie_one.v \
-	  CIE_TOP=cie_one CIE_SPEF= CIE_SDC=constraints/cie_views.sdc \
+	  CIE_TOP=cie_one CIE_SPEF= CIE_SDC=$(VIEWS_SDC) \
 	  CIE_LATENCY_FREE_PORTS='$(VIEWS_LATENCY_FREE_PORTS)' CIE_INPUT_SLEWS='$(VIEWS_INPUT_SLEWS)' \
 	  CIE_TABLE=$(VIEWS_DIR)/ports_view_$*.txt)
 	@$(VIEWS_PYTHON) scripts/check_views.py ports --corner $* --view $(VIEWS_DIR)/cie_$*.lib \

@@ -9,6 +9,10 @@
 # Include after flow/views.mk, whose library lists and session runner it
 # uses.
 INTEGRATION_SDC_DIR ?= constraints/integration
+INTEGRATION_TEMPLATE_func ?= constraints/integration/cie_func.sdc.in
+INTEGRATION_TEMPLATE_shift ?= constraints/integration/cie_shift.sdc.in
+INTEGRATION_BLOCK_SDC_func ?= constraints/cie_func.sdc
+INTEGRATION_BLOCK_SDC_shift ?= constraints/cie_shift.sdc
 INTEGRATION_MODES := func shift
 INTEGRATION_LAYOUT ?= build/cie/final
 INTEGRATION_NETLIST ?= $(INTEGRATION_LAYOUT)/cie.v
@@ -34,16 +38,16 @@ INTEGRATION_OUT = $(INTEGRATION_DIR)/sdc
 
 integration_sdc_%:
 	$(call views_need_tools,$(STA) perl)
-	$(call views_need_files,constraints/integration/cie_$*.sdc.in constraints/cie_$*.sdc $(INTEGRATION_NETLIST) \
+	$(call views_need_files,$(INTEGRATION_TEMPLATE_$*) $(INTEGRATION_BLOCK_SDC_$*) $(INTEGRATION_NETLIST) \
 	  $(INTEGRATION_SPEF) $(call views_libs,$(INTEGRATION_CORNER)))
 	@$(call views_gate_copies,$(INTEGRATION_CORNER))
 	@mkdir -p $(INTEGRATION_OUT)
 	@rm -f $(INTEGRATION_OUT)/arrivals_$*.txt $(INTEGRATION_OUT)/cie_$*.sdc
 	@$(call views_run,$(STA) -no_splash,scripts/integration_arrivals.tcl,$(INTEGRATION_OUT)/arrivals_$*.log, \
 	  CIE_LIBS='$(call views_gate_libs,$(INTEGRATION_CORNER))' CIE_NETLIST=$(INTEGRATION_NETLIST) \
-	  CIE_SPEF=$(INTEGRATION_SPEF) CIE_BLOCK_SDC=constraints/cie_$*.sdc CIE_CORNER=$(INTEGRATION_CORNER) \
+	  CIE_SPEF=$(INTEGRATION_SPEF) CIE_BLOCK_SDC=$(INTEGRATION_BLOCK_SDC_$*) CIE_CORNER=$(INTEGRATION_CORNER) \
 	  CIE_ARRIVALS=$(INTEGRATION_OUT)/arrivals_$*.txt)
-	@$(VIEWS_PYTHON) scripts/write_integration_sdc.py --template constraints/integration/cie_$*.sdc.in \
+	@$(VIEWS_PYTHON) scripts/write_integration_sdc.py --template $(INTEGRATION_TEMPLATE_$*) \
 	  --arrivals $(INTEGRATION_OUT)/arrivals_$*.txt --output $(INTEGRATION_OUT)/cie_$*.sdc
 	@sed -n 's/^reference /$*: /p' $(INTEGRATION_OUT)/arrivals_$*.txt
 
@@ -57,17 +61,17 @@ integration_sdc:
 
 check_integration_sdc_%:
 	$(call views_need_tools,$(STA) perl)
-	$(call views_need_files,$(INTEGRATION_SDC_DIR)/cie_$*.sdc constraints/cie_$*.sdc $(INTEGRATION_NETLIST) \
+	$(call views_need_files,$(INTEGRATION_SDC_DIR)/cie_$*.sdc $(INTEGRATION_BLOCK_SDC_$*) $(INTEGRATION_NETLIST) \
 	  $(INTEGRATION_SPEF) $(call views_libs,$(INTEGRATION_CORNER)))
 	@$(call views_gate_copies,$(INTEGRATION_CORNER))
 	@mkdir -p $(INTEGRATION_DIR)
 	@rm -f $(INTEGRATION_DIR)/$*.txt $(INTEGRATION_DIR)/check_integration_sdc_$*.rpt
 	@$(call views_run,$(STA) -no_splash,scripts/check_integration_sdc.tcl,$(INTEGRATION_DIR)/$*.log, \
 	  CIE_LIBS='$(call views_gate_libs,$(INTEGRATION_CORNER))' CIE_NETLIST=$(INTEGRATION_NETLIST) \
-	  CIE_SPEF=$(INTEGRATION_SPEF) CIE_SDC=$(INTEGRATION_SDC_DIR)/cie_$*.sdc CIE_BLOCK_SDC=constraints/cie_$*.sdc \
+	  CIE_SPEF=$(INTEGRATION_SPEF) CIE_SDC=$(INTEGRATION_SDC_DIR)/cie_$*.sdc CIE_BLOCK_SDC=$(INTEGRATION_BLOCK_SDC_$*) \
 	  CIE_PORTS='$(INTEGRATION_PORTS)' CIE_RESULTS=$(INTEGRATION_DIR)/$*.txt)
 	@$(VIEWS_PYTHON) scripts/check_integration_sdc.py --mode $* --sdc $(INTEGRATION_SDC_DIR)/cie_$*.sdc \
-	  --block-sdc constraints/cie_$*.sdc --results $(INTEGRATION_DIR)/$*.txt \
+	  --block-sdc $(INTEGRATION_BLOCK_SDC_$*) --results $(INTEGRATION_DIR)/$*.txt \
 	  --tolerance $(INTEGRATION_TOLERANCE) --report $(INTEGRATION_DIR)/check_integration_sdc_$*.rpt
 
 check_integration_sdc:
