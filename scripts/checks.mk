@@ -106,6 +106,8 @@ CLOCK_DB ?=
 CLOCK_DEF ?= $(PD_RESULTS)/3_place.def
 CLOCK_SPEF ?=
 CLOCK_MODES := func shift
+CLOCK_SDC_func ?= constraints/cie_func.sdc
+CLOCK_SDC_shift ?= constraints/cie_shift.sdc
 CLOCK_WIRE_LAYER := M5
 CLOCK_MAX_INSERTION := 350
 CLOCK_MAX_SKEW := 80
@@ -114,7 +116,7 @@ CHECK_OPENROAD := openroad
 CLOCK_INPUT := $(CHECK_DIR)/clock_tree/input
 
 clock_tree_env = CLOCK_DEF=$(CLOCK_INPUT).def CLOCK_SPEF=$(if $(CLOCK_SPEF),$(CLOCK_INPUT).spef) \
-  CLOCK_SOURCE='$(or $(CLOCK_DB),$(CLOCK_DEF)) $(CLOCK_SPEF)' CLOCK_MODE=$(1) CLOCK_SDC=constraints/cie_$(1).sdc \
+  CLOCK_SOURCE='$(or $(CLOCK_DB),$(CLOCK_DEF)) $(CLOCK_SPEF)' CLOCK_MODE=$(1) CLOCK_SDC=$(CLOCK_SDC_$(1)) \
   CLOCK_FREE_PORTS='$(if $(filter shift,$(1)),scan_en)' CLOCK_LEFS='$(CHECK_LEFS)' \
   CLOCK_SLOW_LIBS='$(call check_libs,SS) $(CHECK_MACRO_LIBS)' CLOCK_FAST_LIBS='$(call check_libs,FF) $(CHECK_MACRO_LIBS)' \
   CLOCK_RC=$(CHECK_PLATFORM)/setRC.tcl CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) CLOCK_PORTS='clk ring_clk' \
@@ -165,3 +167,17 @@ check_pin_order:
 	$(call need_file,$(PIN_DEF))
 	$(call need_file,$(PIN_ORDER))
 	@$(CHECK_PYTHON) scripts/check_pin_order.py --def $(PIN_DEF) --order $(PIN_ORDER)
+
+# FOOTPRINT OF THE 1250 GRADE
+# Either speed grade goes into the same slot of the array, so the grade's
+# abstract must match release 1.1's in the macro's fields, the OVERLAP
+# outline and every pin's direction, use and port shapes. Seen to fail on
+# a copy of views/cie.lef with clk moved one pitch east:
+#   sed '/^  PIN clk$/,/^  END clk$/ s/RECT  107.232 0 107.256 0.084/RECT  107.712 0 107.736 0.084/' views/cie.lef > build/footprint_check/clk_moved.lef
+#   make check_footprint_1250 FOOTPRINT_LEF=build/footprint_check/clk_moved.lef
+FOOTPRINT_LEF ?= build/cie_1250/views/cie.lef
+FOOTPRINT_REFERENCE ?= views/cie.lef
+
+.PHONY: check_footprint_1250
+check_footprint_1250:
+	@$(CHECK_PYTHON) scripts/compare_lef.py --reference $(FOOTPRINT_REFERENCE) --candidate $(FOOTPRINT_LEF)
