@@ -7,6 +7,7 @@ EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 # With two clocks listed the glitch and crossing rule has to be off, so crossings
 # rest on the sign-off check alone.
 EQ_CLOCKS := clk ring_clk
+EQ_CONTROL_RULE := off
 EQ_HELD := scan_en: 0
 # Scan outputs are tied low in the RTL and stitched in the layout.
 EQ_REMOVED_PORTS := scan_out
@@ -23,7 +24,7 @@ rm -rf $(1) && mkdir -p $(1)/in || exit 1; \
 $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) $(addprefix -I ,$(RTL_INCLUDES)) \
   $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) --findings $(1)/in/findings.txt -o $(1)/in/ref.v \
   $(RTL_FILES) > $(1)/reference.log 2>&1 || { echo "the RTL reference failed, see $(1)/reference.log"; exit 1; }; \
-python3 tools/drop_ports.py $(2) $(1)/in/netlist.v --top $(TOP) $(addprefix --port ,$(EQ_REMOVED_PORTS)) || exit 1; \
+$(if $(EQ_REMOVED_PORTS),python3 tools/drop_ports.py $(2) $(1)/in/netlist.v --top $(TOP) $(addprefix --port ,$(EQ_REMOVED_PORTS)),cp $(2) $(1)/in/netlist.v) || exit 1; \
 if [ -d "$(3)" ]; then cp -r $(3) $(1)/in/hints || exit 1; fi; \
 { printf '%s\n' \
     "input_paths:" \
@@ -36,7 +37,7 @@ if [ -d "$(3)" ]; then cp -r $(3) $(1)/in/hints || exit 1; fi; \
     "golden_x: free" \
     "coarse_cells: true" \
     "clock: $(call eq_quoted,$(EQ_CLOCKS))" \
-    "control_rule: off" \
+    "control_rule: $(EQ_CONTROL_RULE)" \
     "constants: {$(EQ_HELD)}" \
     "threads: $(EQCHECK_THREADS)" \
     "budget_wall_s: $(EQCHECK_WALL_S)" \

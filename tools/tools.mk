@@ -20,6 +20,7 @@ synth_signature = $(SYNTH_VERSION)
 
 # EQUIVALENCE
 include tools/eqcheck.mk
+include tools/divider_proof.mk
 
 # PLACE AND ROUTE
 -include tools/pnr.mk
