@@ -924,3 +924,93 @@ What these runs leave out:
   the merged pair at spacing 0.
 - The gate-level runs of a whole sign-off will repeat the longer
   ``reset_crossing`` run. Their time with it has not been measured.
+
+Netlist against the RTL
+-----------------------
+
+Sign-off's ``rtl`` check compares the final netlist with the RTL register
+by register, with ``scan_en`` held at 0 and the scan outputs left out. It
+proves the ports, every output, every register's clock and reset and every
+macro input. Where it cannot decide a register's next state, it compares
+that point in 64 random runs of 20,000 cycles instead and notes that the
+check is not a full proof. The check still passes in that case.
+
+We ran the check alone on release 1.0's layout. It passed in 305 s, and
+7,650 of the 8,157 registers' next states were proved. 507 of its 25,345
+compare points rest on the random runs, which found no difference. The
+note names only the first three points in alphabetical order, which are in
+the subpixel fit, but most of the 507 are in the FFT engines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Registers left to the random runs
+     - Points
+   * - Twiddle multiply registers of both engines (``g_multiply``)
+     - 324
+   * - Template product (``re_re``, ``re_im``, ``im_re``, ``im_im``)
+     - 112
+   * - Stage outputs of both engines (``data_out``)
+     - 61
+   * - Subpixel fit: ``aligned_divisor`` of both dividers (4 bits) and
+       ``axis_flat`` of both axes
+     - 6
+   * - Sampling: one bit each of two lanes' ``next_x``, ``next_y`` and
+       ``current_fx``, and ``half_release_image[0]``
+     - 4
+
+The ECO's layout was not in the build folder, so the check was not run on
+release 1.1. Its patch changes only the ring node and the core
+configuration, so these units are the same RTL in both releases.
+
+Equivalence proofs
+~~~~~~~~~~~~~~~~~~
+
+The equivalence checker closes this gap for the whole netlist. It proves
+the netlist's outputs and macro pins equal to the RTL's, with the registers
+free rather than paired one to one, so it covers the logic behind all 507
+points but makes no claim register by register. It holds ``scan_en`` at 0
+and, with both clocks listed, does not look for glitches or crossings,
+which are left to sign-off. ``make equivalence`` with these netlists
+passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Netlist
+     - Compared
+     - Time
+   * - Release 1.0's final netlist (``build/cie/final/cie.v``), from the
+       layout that the ``rtl`` check read
+     - 146 outputs, 728 macro pins
+     - 51 s
+   * - Release 1.1's synthesized netlist, against the patched RTL
+     - 146 outputs, 728 macro pins
+     - 45 s
+
+``make equivalence_divider`` synthesizes ``cie_registration_divider`` alone
+with the block's synthesis script and functional SDC, and proves that
+netlist equal to the divider's RTL. The unit has 195 cells, 50 flops and
+one clock gate. Its proof holds no input, because ``scan_en`` reaches only
+the clock gate cell, which is the same in both designs. It keeps the glitch
+rule on, since the unit has one clock. Synthesis and proof take 2 s, and the target runs every
+time. Note that this proves a separate synthesis of the divider, not the
+divider's cells in the block's netlist. The block's synthesis optimizes
+across the divider's ports, so only the whole-netlist proof covers those
+cells. We did not synthesize ``cie_registration`` alone for the
+``axis_flat`` and ``axis_falling`` registers, because it holds both FFT
+engines and the whole-netlist proof covers them.
+
+The divider target was seen to fail on a copy of its netlist with one
+AND2 cell changed to an OR2. The checker found ``quotient[1]`` different
+and the target stopped with make exit 2.
+
+What these proofs leave out:
+
+- Register-by-register pairing of the 507 points. The checker's paired mode
+  was tried on the divider and gave no answer, because the reference's
+  register names do not pair with the netlist's.
+- Scan mode, glitches and crossings in the whole-netlist proofs.
+- Release 1.1's final netlist, which was not built when these proofs ran.
