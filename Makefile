@@ -29,6 +29,7 @@ include tools/tools.mk
 -include eco/eco.mk
 -include eco/reset_handshake/bench.mk
 -include flow/eco.mk
+-include flow/speed_1250.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the sha256 of its inputs, its command line and its
@@ -137,13 +138,17 @@ ci:
 # Rebuilds release 1.0 to GDS and its views and signs it off, then builds
 # the handshake ECO on that layout and signs it off with its own
 # configuration, then runs the project's own checks on the ECO's layout.
-# The views come before each sign-off run, since it compares the
-# committed release views with them. Outside CI.
+# Then the 1,250 MHz grade (release 2.0) is laid out from the ECO's RTL,
+# signed off and checked the same way, and the handshake model's larger
+# runs are repeated. The views come before each sign-off run, since it
+# compares the committed release views with them. Outside CI. The run
+# time is printed at the end.
 SIGNOFF_OUT := build/signoff/cie
 ECO_SIGNOFF_CONFIG := signoff/cie_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/cie_eco
 
 signoff:
+	@date +%s > build/signoff_start.txt
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory gds
 	status=0; \
@@ -152,6 +157,9 @@ signoff:
 	$(MAKE) --no-print-directory eco_release || status=1; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project_checks_eco || status=1; \
+	$(MAKE) --no-print-directory signoff_1250 || status=1; \
+	$(MAKE) --no-print-directory model-resets || status=1; \
+	echo "signoff: $$(( ($$(date +%s) - $$(cat build/signoff_start.txt)) / 60 )) min, exit $$status"; \
 	exit $$status
 
 # The ECO's layout, its views and integration SDCs, and its frozen table
