@@ -123,6 +123,7 @@ ci:
 	$(MAKE) --no-print-directory eco_src
 	$(MAKE) --no-print-directory eco_bench
 	$(MAKE) --no-print-directory eco_bench_array
+	$(MAKE) --no-print-directory bench_1250
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(PLACE_GLOBAL_TARGET)
 	@[ -n "$(PLACE_GLOBAL_NETLIST)" ] && [ -n "$(PLACE_GLOBAL_DEF)" ] || { echo "ci: the flow sets no PLACE_GLOBAL_NETLIST or PLACE_GLOBAL_DEF"; exit 1; }
@@ -133,6 +134,10 @@ ci:
 	$(MAKE) --no-print-directory check_scan SCAN_NETLIST=$(PLACE_GLOBAL_NETLIST)
 	$(MAKE) --no-print-directory check_vt
 	$(MAKE) --no-print-directory check_reset_x
+	$(MAKE) --no-print-directory place_global_1250
+	$(MAKE) --no-print-directory equivalence_1250
+	$(MAKE) --no-print-directory early_1250
+	$(MAKE) --no-print-directory check_pin_order PIN_DEF=$(GRADE_RESULTS)/3_3_place_gp.def
 
 # WHOLE SIGN-OFF
 # Rebuilds release 1.0 to GDS and its views and signs it off, then builds

@@ -141,6 +141,7 @@ picture_routed_1250:
 project_checks_1250:
 	status=0; \
 	$(MAKE) --no-print-directory check_footprint_1250 FOOTPRINT_LEF=$(GRADE_VIEWS)/$(TOP).lef || status=1; \
+	$(MAKE) --no-print-directory equivalence_1250_final || status=1; \
 	$(MAKE) --no-print-directory project_checks PROJECT_FINAL=$(GRADE_FINAL) PROJECT_RESULTS=$(GRADE_RESULTS) \
 	  PROJECT_VIEWS=$(GRADE_VIEWS) PROJECT_SDC=$(GRADE_INTEGRATION)/sdc PROJECT_SKEW= \
 	  PROJECT_RESET=check_reset_x_1250 PROJECT_PICTURE=picture_floorplan_1250 $(GRADE_VIEW_VARS) || status=1; \
@@ -173,3 +174,39 @@ signoff_1250:
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project_checks_1250 || status=1; \
 	exit $$status
+
+# CONTINUOUS INTEGRATION
+# The sign-off command's bench on the grade's description (the locked
+# bench at 800 ps), and the grade's flow through global placement with its
+# early sign-off. The RTL is release 1.1's, whose coverage and mutants
+# make eco_bench runs.
+GRADE_BENCH_OUT := build/signoff_1250_bench
+GRADE_EARLY_OUT := build/signoff_1250_early
+
+.PHONY: bench_1250 place_global_1250 early_1250 equivalence_1250
+bench_1250 early_1250: STAMP_DIR = $(GRADE_STAMPS)
+bench_1250: src_1250
+	$(call run_if_changed,bench_1250,$(call ECO_COPY_FILES,$(ECO_SRC)) $(GRADE_SRC)/design.json $(GRADE_SIGNOFF_CONFIG) \
+	  signoff/cie_1250.limits.toml,$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --only lock$(comma)design$(comma)bench \
+	  --out $(GRADE_BENCH_OUT),$(GRADE_BENCH_OUT)/report.json,$(SIGNOFF_VERSION))
+
+place_global_1250: synth_1250
+	$(MAKE) --no-print-directory place_global $(GRADE_PD)
+
+early_1250:
+	$(call run_if_changed,early_1250,$(GRADE_RESULTS)/3_3_place_gp.def $(GRADE_SDC) constraints/cie_shift.sdc \
+	  $(GRADE_SIGNOFF_CONFIG) signoff/cie_1250.limits.toml $(GRADE_SRC)/design.json,$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) \
+	  --early $(GRADE_RESULTS)/3_3_place_gp.def --out $(GRADE_EARLY_OUT),$(GRADE_EARLY_OUT)/report.json,$(SIGNOFF_VERSION))
+
+# The grade's placed netlist against the patched RTL
+equivalence_1250:
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(GRADE_RESULTS)/3_3_place_gp.v EQ_NAME=cie_1250_place_gp \
+	  EQ_HINTS=$(GRADE_SYNTH_DIR)/stages 'RTL_FILES=$(call eco_field,files)' 'RTL_INCLUDES=$(call eco_field,inc)'
+
+# The grade's final netlist against the patched RTL. It covers every
+# register of the register-level comparison that sign-off leaves to random
+# cycles, with registers free.
+.PHONY: equivalence_1250_final
+equivalence_1250_final:
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(GRADE_FINAL)/$(TOP).v EQ_NAME=cie_1250_final \
+	  EQ_HINTS=$(GRADE_SYNTH_DIR)/stages 'RTL_FILES=$(call eco_field,files)' 'RTL_INCLUDES=$(call eco_field,inc)'
