@@ -259,3 +259,45 @@ handled as the review cases above.
        (release 1.0's RTL fails as recorded); ``make check_reset_x_eco``
        on the ECO's netlist; sign-off 5 of ``signoff/cie_eco.toml``
 
+   * - L6
+     - The frozen table of release 1.1 gave a fixed reason that spoke of
+       replacement registers clocked from the nearest leaf, while the ECO
+       adds no register; a reader of the table takes a clock tree change
+       that did not happen.
+     - low
+     - The reason is written from the ECO's layout report: the removed
+       cells by kind and the added registers, or none.
+     - ``make eco_frozen`` (28 cells removed, 1 buffer, 7 inverters and 20
+       logic gates, no register added); sign-off's ``rebuilt`` check of
+       ``signoff/cie_eco_frozen.toml``
+   * - L7
+     - The reset-length rule of the integration notes (6 ring cycles once
+       three resets follow each other, core clock at least as fast as the
+       ring clock) rested on model runs made by hand, which nothing
+       repeated.
+     - medium
+     - Each larger run of the handshake model is a patch with its expected
+       result, and ``make model-resets`` asserts it, the failing ones by
+       their property. ``make signoff`` runs it.
+     - ``make model-resets`` (five runs, about 6 minutes, outside CI)
+   * - L8
+     - Sign-off's register-level comparison of the netlist with the RTL is
+       not a full proof: 507 of 25,345 compare points of release 1.0 rest
+       on 20,000 random cycles, most in the FFT multiplies and the template
+       product and 6 in the subpixel fit's dividers. Neither the README nor
+       the verification notes said so.
+     - medium
+     - The verification notes say so. The equivalence checker proves the
+       divider alone and the whole final netlists with registers free,
+       which covers the logic behind every one of those points.
+     - ``make equivalence_divider``; ``make equivalence`` of each final
+       netlist (``equivalence_1250_final`` in the project checks of release
+       2.0); verification notes, "Netlist against the RTL"
+   * - L9
+     - The synthesized cell counts did not tie: the README gave 41,204 and
+       40,460 where the ECO record gave 41,212 and 40,468.
+     - low
+     - The README says which count each figure is. The synthesis report
+       counts the eight macros, sign-off's ``synth_cells`` leaves them out,
+       and its ``size`` note counts logic cells without buffers and ties.
+     - README, "Targets and results"; ``runs/signoff.csv``

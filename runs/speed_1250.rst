@@ -1,0 +1,181 @@
+Speed grade at 1,250 MHz: trial and closure
+===========================================
+
+Release 2.0 is release 1.1's block with ``clk`` at 800 ps instead of
+888.88 ps, on the same outline, pins and memories. At 800 ps the 27 ps of
+setup uncertainty and 5% late derate leave about 733 ps of logic and wire
+at SS. Release 1.1 signed off with 19.7 ps of setup slack at 888.88 ps, so
+on paper it misses the new clock by about 70 ps. We first read where that
+time goes and then changed only what the paths asked for.
+
+All runs used 8 threads, the flow of ``flow/config.mk`` unchanged and the
+constraints of ``constraints/cie_1250/`` (release 1.1's with the core
+clock period and the bounds equal to it set to 800 ps). The class tables
+come from ``make report_classes`` (``flow/report_classes.tcl``), which
+puts every setup path of ``clk`` within 60 ps of failing at SS into the
+first class whose start and end it matches.
+
+Trial: release 1.1's netlist at 800 ps
+--------------------------------------
+
+``make trial_1250``: release 1.1's synthesized and rewritten netlist
+(synthesized against 888.88 ps, 41,204 cells without the macros) through
+detailed placement, with ideal clocks and placement parasitics.
+
+::
+
+   corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps
+   slow -6.6 -6.6 16.3 0.0
+   fast 168.1 0.0 -5.5 -16.3
+
+.. list-table:: Trial at placement, setup at SS by class
+   :header-rows: 1
+
+   * - Class
+     - WNS (ps)
+     - TNS (ps)
+     - Failing
+     - Within 60 ps
+   * - FFT stages and their multiplies
+     - -6.6
+     - -6.6
+     - 1
+     - 258
+   * - Lanes (weights and sums)
+     - +9.0
+     - 0
+     - 0
+     - 80
+   * - Registration, product and fit (divider)
+     - +25.8
+     - 0
+     - 0
+     - 88
+   * - Bank arbiter's grant loop
+     - +34.8
+     - 0
+     - 0
+     - 5
+   * - Coordinate chain
+     - +37.4
+     - 0
+     - 0
+     - 3
+   * - Window
+     - +37.5
+     - 0
+     - 0
+     - 2
+   * - Result output (``res_ready`` into the queue)
+     - +49.7
+     - 0
+     - 0
+     - 44
+   * - Bank outputs into the pixel selects, pixel selects
+     - more than +60
+     - 0
+     - 0
+     - 0
+   * - SRAM address and data, clock gate enables, scan enable, loader
+     - more than +60
+     - 0
+     - 0
+     - 0
+
+The one failing endpoint is an FFT stage output
+(``u_engine_b.u_stage1.data_out[0]`` to ``u_engine_b.u_stage2.data_out[15]``,
+739.7 ps against 733.1). The arbiter's grant loop, the pixel selects and the
+coordinate chain past the notch, the risks named in the specification, all
+keep 35 ps or more, and the scan enable is not timed against the
+functional clock in the flow.
+
+To see what the tree and routing take, the same netlist went on to the
+final database (``make trial_1250 TRIAL_STAGE=final``). Repair after the
+tree closed it: +15.0 ps after the tree, +10.7 ps at global routing, +15.2
+ps on the extracted layout, with 12.7 ps of hold at FF, 49,885 cells and
+9.5% SLVT. Sign-off's slack check on that layout gave +18.4 ps of setup and
++12.9 ps of hold (``signoff run --only timing,electrical`` with the trial's
+files). At the final stage the worst classes were the registration unit's
+product and fit (+15.2 ps), the FFT multiplies (+18.3 ps) and the result
+queue behind ``res_ready`` (+18.5 ps, 193 endpoints within 60 ps).
+
+Plan
+----
+
+Only the FFT class missed, by 6.6 ps on one endpoint, and repair closed it
+after the tree. We took the changes in the order that the path reports
+justify:
+
+- Synthesis at the new period. The failing path is a twiddle multiply
+  and butterfly that synthesis had mapped against 888.88 ps. The grade's
+  own synthesis (``make synth_1250``) reads the 800 ps constraints.
+- Vt: no forced swap. Synthesis and repair pick the flavour, flops and
+  clock cells stay LVT through the dont-use lists, and the SLVT share is
+  read at each run against the 35% limit.
+- Placement of the arbiter and pixel selects against the banks: no
+  change, since their classes keep more than 34 ps at placement and more
+  than 47 ps on the extracted layout.
+- Clock tree: no useful skew. The tree's skew is 28 to 30 ps at SS, and
+  the pass-through branches and the abutted pair keep release 1.1's
+  structure.
+- RTL: no change. No class needs one, and the grant loop stays one cycle.
+
+Run 1: the grade's own synthesis
+--------------------------------
+
+``make gds_1250``: release 1.1's RTL synthesized against 800 ps (41,519
+cells without the macros, 6,491 of them SLVT against 4,742 at 888.88 ps),
+then the unchanged flow to GDS.
+
+.. list-table:: Before and after, setup at SS and hold at FF
+   :header-rows: 1
+
+   * - Stage
+     - Trial
+     - Run 1
+   * - Placement, WNS (failing endpoints)
+     - -6.6 ps (1)
+     - +13.8 ps (0)
+   * - Placement, FFT class
+     - -6.6 ps
+     - +25.6 ps
+   * - After the tree
+     - +15.0 ps
+     - +5.0 ps
+   * - Global routing
+     - +10.7 ps
+     - +11.4 ps
+   * - Extracted, the flow's report
+     - +15.2 ps, hold +12.7 ps
+     - +13.9 ps, hold +12.4 ps
+   * - Sign-off slack check
+     - +18.4 ps, hold +12.9 ps
+     - +19.6 ps, hold +12.8 ps
+   * - Placed cells, SLVT share
+     - 49,885, 9.5%
+     - 49,651, 13.7%
+
+On run 1's extracted layout the worst classes are the result queue behind
+``res_ready`` (+13.9 ps), the registration unit's product (+18.3 ps) and
+the FFT multiplies (+20.5 ps). The arbiter, the pixel selects, the
+coordinate chain, the SRAM pins, the clock gate enables and the scan
+enable all keep more than 60 ps. The clock tree has 219 ps of mean
+insertion and 28 ps of skew at SS, and the coordinate pass-through
+registers sit within 4 ps of each other.
+
+Run 1 met 800 ps at the first attempt, so the other levers of the plan
+were not used. Synthesis at the new period bought 20 ps at placement but
+only about 1 ps at sign-off, where repair after the tree had already
+closed the trial. We kept run 1 for release 2.0 because its synthesis
+matches the grade's clock and its placement starts without a failing
+path.
+
+What was not met or not checked here
+------------------------------------
+
+- Global routing of run 1 ends with 8 gcell edges over the cut capacity
+  by 11 tracks, all with free tracks: five where the west bank meets the
+  lower transpose buffer at x = 54.2 um (release 1.1 has one there) and two
+  at (184.7, 56.7) um below the notch. Detailed routing left no violation.
+- The whole sign-off, the project checks and the views of run 1 are in
+  the sign-off record of release 2.0, not here.
