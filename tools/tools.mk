@@ -27,5 +27,6 @@ include tools/divider_proof.mk
 
 # SIMULATION
 SIM := poppy
-# four_state_sim FILELIST,TOP,SEED: a four-state run from unknown values
-four_state_sim = $(SIM) sim --threads 4 --build-threads 4 -f $(1) --top $(2) --seed $(3)
+# four_state_sim FILELIST,TOP,SEED: a four-state run from unknown values, with SIM_PLUSARGS
+SIM_PLUSARGS ?=
+four_state_sim = $(SIM) sim --threads 4 --build-threads 4 -f $(1) --top $(2) --seed $(3) $(SIM_PLUSARGS)
