@@ -138,6 +138,8 @@ ci:
 	$(MAKE) --no-print-directory equivalence_1250
 	$(MAKE) --no-print-directory early_1250
 	$(MAKE) --no-print-directory check_pin_order PIN_DEF=$(GRADE_RESULTS)/3_3_place_gp.def
+	$(MAKE) --no-print-directory check_floorplan PD_CHECK_DEF=$(GRADE_RESULTS)/3_3_place_gp.def $(GRADE_PD)
+	$(MAKE) --no-print-directory check_scan SCAN_NETLIST=$(GRADE_RESULTS)/3_3_place_gp.v
 
 # WHOLE SIGN-OFF
 # Rebuilds release 1.0 to GDS and its views and signs it off, then builds
@@ -153,7 +155,7 @@ ECO_SIGNOFF_CONFIG := signoff/cie_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/cie_eco
 
 signoff:
-	@date +%s > build/signoff_start.txt
+	@mkdir -p build && date +%s > build/signoff_start.txt
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory gds
 	status=0; \

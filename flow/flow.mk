@@ -22,8 +22,7 @@ PLACE_GLOBAL_DEF = $(PD_RESULTS)/3_3_place_gp.def
 PLACE_GLOBAL_NETLIST = $(PD_RESULTS)/3_3_place_gp.v
 PD_SUMS = $(PD_WORK)/sums
 PD_CONFIG ?= $(PD_ROOT)/flow/config.mk
-# A speed grade's configuration includes this one and overrides some of its
-# settings, so the stage checksums read both.
+# Every file that PD_CONFIG reads, for the stage checksums
 PD_CONFIG_FILES ?= $(PD_CONFIG)
 
 PD_FLOW_HOME = $(or $(FLOW_HOME),$(error FLOW_HOME must name the installed flow scripts))

@@ -157,7 +157,7 @@ release = true
 [[fault]]
 name = "die_not_frozen"
 build = "sed -i -e 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 214920 0 ) ( 214920 87210 ) ( 150120 87210 ) ( 150120 134190 ) ( 0 134190 ) ;/' build/cie_1250/final/cie.def"
-command = "mkdir -p build/faults && cp build/cie_1250/final/cie.def build/faults/floorplan.def && make check_floorplan PD_CHECK_DEF=build/faults/floorplan.def"
+command = "mkdir -p build/faults && cp build/cie_1250/final/cie.def build/faults/floorplan.def && make check_floorplan PD_CHECK_DEF=build/faults/floorplan.def PD_WORK=build/cie_1250/orfs PD_SDC=constraints/cie_1250/cie_func.sdc PD_NETLIST=build/cie_1250/reduced/cie.v"
 says = "FAIL: the die is the frozen L"
 needs = ["build/cie_1250/final/cie.def"]
 release = true
