@@ -961,8 +961,13 @@ the subpixel fit, but most of the 507 are in the FFT engines:
      - 4
 
 The ECO's layout was not in the build folder, so the check was not run on
-release 1.1. Its patch changes only the ring node and the core
+release 1.1 here. Its patch changes only the ring node and the core
 configuration, so these units are the same RTL in both releases.
+
+On release 2.0, synthesized against 800 ps, the check proved 7,640 of the
+8,157 registers' next states, and 517 of the 25,345 compare points rest on
+the random runs (whole sign-off of ``signoff/cie_1250.toml``), again with no
+difference found.
 
 Equivalence proofs
 ~~~~~~~~~~~~~~~~~~
@@ -989,6 +994,14 @@ passed:
    * - Release 1.1's synthesized netlist, against the patched RTL
      - 146 outputs, 728 macro pins
      - 45 s
+   * - Release 1.1's final netlist, against the patched RTL, by ``make
+       equivalence_eco_final`` (without hints)
+     - 146 outputs, 728 macro pins
+     - 27 s
+   * - Release 2.0's final netlist (``build/cie_1250/final/cie.v``),
+       against the patched RTL, by ``make equivalence_1250_final``
+     - 146 outputs, 728 macro pins
+     - 48 s
 
 ``make equivalence_divider`` synthesizes ``cie_registration_divider`` alone
 with the block's synthesis script and functional SDC, and proves that
@@ -1013,4 +1026,9 @@ What these proofs leave out:
   was tried on the divider and gave no answer, because the reference's
   register names do not pair with the netlist's.
 - Scan mode, glitches and crossings in the whole-netlist proofs.
-- Release 1.1's final netlist, which was not built when these proofs ran.
+- Register pairing in release 1.1's final netlist. That netlist is release
+  1.0's routed netlist with the ECO's gates copied in. With the hints of the
+  ECO's synthesis the checker found no relation between the registers after
+  12 minutes (exit 2, no answer). Without hints (``make
+  equivalence_eco_final``) it proved the netlist equal to the patched RTL
+  in 27 s, registers free.

@@ -168,3 +168,13 @@ picture_floorplan_eco:
 	$(call run_if_changed,picture,$(ECO_RESULTS)/6_final.def flow/picture_floorplan.py $(PD_PICTURE_LEFS), \
 	  python3 flow/picture_floorplan.py --def $(ECO_RESULTS)/6_final.def $(addprefix --lef ,$(PD_PICTURE_LEFS)) \
 	  --out $(PD_FLOORPLAN_PICTURE),$(PD_FLOORPLAN_PICTURE),)
+
+# FINAL NETLIST AGAINST THE PATCHED RTL
+# The ECO's routed netlist holds release 1.0's gates with the copied ones,
+# so the hints of the ECO's synthesis do not fit it: the proof runs without
+# them. Outside make signoff.
+.PHONY: equivalence_eco_final
+equivalence_eco_final:
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_FINAL)/$(TOP).v EQ_NAME=eco_final EQ_HINTS= \
+	  EQ_DIR=$(ECO_BUILD)/equivalence/final STAMP_DIR=$(ECO_STAMPS) \
+	  'RTL_FILES=$(call eco_field,files)' 'RTL_INCLUDES=$(call eco_field,inc)'
