@@ -138,7 +138,8 @@ ci:
 	$(MAKE) --no-print-directory equivalence_1250
 	$(MAKE) --no-print-directory early_1250
 	$(MAKE) --no-print-directory check_pin_order PIN_DEF=$(GRADE_RESULTS)/3_3_place_gp.def
-	$(MAKE) --no-print-directory check_floorplan PD_CHECK_DEF=$(GRADE_RESULTS)/3_3_place_gp.def $(GRADE_PD)
+	$(MAKE) --no-print-directory place_1250
+	$(MAKE) --no-print-directory check_floorplan PD_CHECK_DEF=$(GRADE_RESULTS)/3_place.def $(GRADE_PD)
 	$(MAKE) --no-print-directory check_scan SCAN_NETLIST=$(GRADE_RESULTS)/3_3_place_gp.v
 
 # WHOLE SIGN-OFF
