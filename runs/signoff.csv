@@ -19,6 +19,26 @@ cie,setup_slack_ns,0.019707
 cie,synth_cells,40460
 cie,timed_endpoints,34526
 cie,wire_length_um,324660
+cie_1250,bench_cycles,16142
+cie_1250,bench_image_cycles,1323
+cie_1250,bench_lanes,4
+cie_1250,bench_latency_cycles,13
+cie_1250,bench_steady_from_ns,6222
+cie_1250,bench_steady_to_ns,11511
+cie_1250,cell_area_um2,7573.01
+cie_1250,core_area_um2,28033.7
+cie_1250,die_area_um2,28782.1
+cie_1250,excepted_endpoints,252
+cie_1250,exceptions,18
+cie_1250,hold_slack_ns,0.012819
+cie_1250,lane_image_cycles,5292
+cie_1250,max_delays_ns,10.8
+cie_1250,period_ns,0.8
+cie_1250,power_mw,64.0135
+cie_1250,setup_slack_ns,0.0196
+cie_1250,synth_cells,41519
+cie_1250,timed_endpoints,34526
+cie_1250,wire_length_um,326062
 cie_eco,bench_cycles,15747
 cie_eco,bench_image_cycles,1323
 cie_eco,bench_lanes,4
