@@ -284,7 +284,7 @@ handled as the review cases above.
      - Sign-off's register-level comparison of the netlist with the RTL is
        not a full proof: 507 of 25,345 compare points of release 1.0 rest
        on 20,000 random cycles, most in the FFT multiplies and the template
-       product and 6 in the subpixel fit's dividers. Neither the README nor
+       product and 6 in the subpixel fit's divider and axis registers. Neither the README nor
        the verification notes said so.
      - medium
      - The verification notes say so. The equivalence checker proves the

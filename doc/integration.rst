@@ -35,6 +35,35 @@ of each copy. No cell, wire or strap of the block enters the notch.
   skips the polygon, which comes last, and keeps the rest. The chip's
   technology LEF must define OVERLAP for a placer to see the L.
 
+Speed grades
+------------
+
+The block comes in two grades of the same function, outline and pins.
+Release 1.1 is closed with ``clk`` at 1,125 MHz and release 2.0 at 1,250
+MHz, both at SS with 5% OCV. Either grade takes the same array slot: the
+LEF outline, every pin shape, the pin order and the port list are equal
+(``make check_footprint_1250`` compares release 2.0's LEF with release
+1.1's and lets only the obstructions differ; in sign-off 6 the two files
+came out byte for byte equal). The chip picks one grade for all
+four copies and takes that release's whole set of files, since the
+Liberty views, the integration SDCs, the netlists, the SPEF and the GDS
+are the grade's own.
+
+- A chip clocked at 1,125 MHz or slower can take either grade. Release
+  2.0 holds more SLVT cells (13.7% against 4.8%) and leaks 1.13 mW at TT
+  against release 1.1's 1.09 mW (sign-off 6, estimates), so release 1.1
+  is the better choice there. The release notes give each grade's power.
+- A chip clocked above 1,125 MHz, up to 1,250 MHz, takes release 2.0.
+- The ring clock, the shift mode, the port budgets in ps, the reset rules
+  and the cycle counts of throughput and latency are the same for both.
+  The minimum reset length of 100 ns is 125 core cycles at 1,250 MHz.
+- The abutted pair was checked for two copies of one grade (model check B
+  at each grade's period). A row that mixes grades was not checked.
+
+Release 2.0's files are under ``views/cie_1250/`` and
+``constraints/cie_1250/integration/``, and ``make handoff_1250`` collects
+them. Release 1.1's stay under ``views/`` and ``constraints/integration/``.
+
 Clocks
 ------
 
@@ -241,7 +270,10 @@ ring_clk 66.965 / 79.225 ps    ``u_ring_node.write_data[12]``
 ======== ===================== =========================================
 
 Generated for that layout, both files have the same commands and numbers
-as the copies written by hand before them. An ECO's layout gets files of
+as the copies written by hand before them. Release 2.0's files, in
+``constraints/cie_1250/integration/``, are written the same way from its
+own template (``clk`` at 800 ps) and layout, with ``clk`` at 201.710 /
+236.471 ps and ``ring_clk`` at 71.505 / 84.374 ps (sign-off 6). An ECO's layout gets files of
 its own with ``INTEGRATION_LAYOUT=build/eco/NAME/final`` and
 ``INTEGRATION_DIR=build/eco/NAME/integration``.
 

@@ -18,7 +18,9 @@ a functional ECO on release 1.0's routed database (``make eco_release``,
 ``flow/eco.mk``):
 
 #. ``eco_synth``: the patched RTL through the same synthesis script and
-   netlist rewrite as release 1.0 (41,212 cells against 40,468).
+   netlist rewrite as release 1.0 (41,212 cells against 40,468 in the
+   synthesis report, which counts the eight macros; sign-off's
+   ``synth_cells`` gives 41,204 and 40,460).
 #. ``eco_diff``: both netlists walked back from every register, port and
    macro input. 116 endpoints differ in function. Where the patched netlist
    has a gate of the same function as release 1.0's, the old gate is kept

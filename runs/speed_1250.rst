@@ -2,10 +2,11 @@ Speed grade at 1,250 MHz: trial and closure
 ===========================================
 
 Release 2.0 is release 1.1's block with ``clk`` at 800 ps instead of
-888.88 ps, on the same outline, pins and memories. At 800 ps the 27 ps of
-setup uncertainty and 5% late derate leave about 733 ps of logic and wire
-at SS. Release 1.1 signed off with 19.7 ps of setup slack at 888.88 ps, so
-on paper it misses the new clock by about 70 ps. We first read where that
+888.88 ps, on the same outline, pins and memories. At 800 ps a register
+path must arrive by about 733 ps at SS, after 27 ps of setup uncertainty
+and about 40 ps of the flops' setup time, and the 5% late derate counts
+against the path. Release 1.1 signed off with 19.7 ps of setup slack at
+888.88 ps, so on paper it misses the new clock by about 70 ps. We first read where that
 time goes and then changed only what the paths asked for.
 
 All runs used 8 threads, the flow of ``flow/config.mk`` unchanged and the
@@ -86,7 +87,7 @@ The one failing endpoint is an FFT stage output
 (``u_engine_b.u_stage1.data_out[0]`` to ``u_engine_b.u_stage2.data_out[15]``,
 739.7 ps against 733.1). The arbiter's grant loop, the pixel selects and the
 coordinate chain past the notch, the risks named in the specification, all
-keep 35 ps or more, and the scan enable is not timed against the
+keep 34.8 ps or more, and the scan enable is not timed against the
 functional clock in the flow.
 
 To see what the tree and routing take, the same netlist went on to the
@@ -115,9 +116,9 @@ justify:
 - Placement of the arbiter and pixel selects against the banks: no
   change, since their classes keep more than 34 ps at placement and more
   than 47 ps on the extracted layout.
-- Clock tree: no useful skew. The tree's skew is 28 to 30 ps at SS, and
-  the pass-through branches and the abutted pair keep release 1.1's
-  structure.
+- Clock tree: no useful skew and no change to the clock script. The
+  trial's tree has 30 ps of skew over the registers at SS, and the
+  pass-through branches keep release 1.1's structure.
 - RTL: no change. No class needs one, and the grant loop stays one cycle.
 
 Run 1: the grade's own synthesis
@@ -160,8 +161,11 @@ On run 1's extracted layout the worst classes are the result queue behind
 the FFT multiplies (+20.5 ps). The arbiter, the pixel selects, the
 coordinate chain, the SRAM pins, the clock gate enables and the scan
 enable all keep more than 60 ps. The clock tree has 219 ps of mean
-insertion and 28 ps of skew at SS, and the coordinate pass-through
-registers sit within 4 ps of each other.
+insertion at SS and 28 ps of skew over the registers, and the coordinate
+pass-through registers sit within 4 ps of each other. The SRAM clock pins
+come out 31 to 37 ps ahead of the registers' mean (release 1.1: 10 ps ahead
+to 2 ps behind), so the project's clock check, which counts the macros,
+reads 48.6 ps of skew at SS against the limit of 80.
 
 Run 1 met 800 ps at the first attempt, so the other levers of the plan
 were not used. Synthesis at the new period bought 20 ps at placement but
@@ -174,8 +178,13 @@ What was not met or not checked here
 ------------------------------------
 
 - Global routing of run 1 ends with 8 gcell edges over the cut capacity
-  by 11 tracks, all with free tracks: five where the west bank meets the
-  lower transpose buffer at x = 54.2 um (release 1.1 has one there) and two
-  at (184.7, 56.7) um below the notch. Detailed routing left no violation.
+  by 11 tracks in all, each with free tracks. The router's last congestion
+  report puts them in five gcells at x = 54.2 um, y = 37.6 to 43.9 um,
+  where the west bank meets the lower transpose buffer (release 1.1 has one
+  edge there). Two more gcells at (184.7, 56.7) um, below the notch, were
+  over only before repair. Detailed routing left no violation.
+- The SRAMs are clocked 31 to 37 ps ahead of the registers, where release
+  1.1 clocks them within 10 ps. Hold into the SRAMs and the skew limit are
+  met, but the cause was not read.
 - The whole sign-off, the project checks and the views of run 1 are in
   the sign-off record of release 2.0, not here.
