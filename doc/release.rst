@@ -1,6 +1,68 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1,250 MHz grade of release 1.1: the same RTL (the
+patched copy that ``make eco_src`` makes), synthesized and laid out afresh
+with ``clk`` at 800 ps, on the same outline, pin order, pin layers and pin
+positions. It is built by ``make gds_1250`` and signed off with
+``signoff/cie_1250.toml``, which includes the locked
+``signoff/cie_1250.limits.toml`` (``cie.limits.toml`` with the 800 ps
+period) and its own design description at 0.8 ns, so that the locked
+bench, the gate simulation and the power workload run at the new clock.
+The hand-off is ``make handoff_1250``. The trial and the closing run are in
+``runs/speed_1250.rst``, the sign-off in ``runs/signoff_6.rst`` and the
+release run in ``runs/release_3.rst``.
+
+What differs for the chip team, against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``cie.v``, ``cie_physical.v``
+     - a new netlist, synthesized against 800 ps and laid out afresh
+       (49,651 placed cells, 13.7% SLVT, against 49,146 and 4.8%); the same
+       registers, clock gates, scan chains and function
+   * - ``cie.gds``, ``cie.spef``
+     - a new placement and routing inside the same outline, with the same
+       macro placement, power grid and pins
+   * - ``cie_ss.lib``, ``cie_tt.lib``, ``cie_ff.lib``, shift views
+     - ``clk``'s minimum period at SS 781.7 ps (release 1.1: 873.6) and
+       ``ring_clk``'s 800.1 ps (809.8); every port arc from the new layout
+   * - ``cie_func.sdc``
+     - ``clk`` at 800 ps and the bounds equal to it (the reset pin and
+       both crossings) at 800 ps; clock arrivals of the new layout
+   * - ``cie_shift.sdc``
+     - clock arrivals of the new layout only
+   * - Power
+     - 64.0 mW at TT on the workload with ``clk`` at 1,250 MHz, of which
+       44.3 mW in the SRAMs and 1.13 mW leakage (release 1.1: 59.1 mW at
+       1,125 MHz, 1.09 mW leakage); estimates, from the SRAMs' typical
+       views
+
+What does not differ: the LEF (``make check_footprint_1250`` compares its
+outline and every pin shape, and in sign-off 6 the file came out byte for
+byte release 1.1's), the pin order
+(``flow/pin_order.csv``, checked on the grade's DEF and at hand-off), the
+port list and function, the throughput and latency in cycles, the ring
+clock, the shift mode and the reset rules of release 1.1.
+
+Sign-off 6 gives SIGNOFF PASS for ``signoff/cie_1250.toml`` with every
+project check passing on the grade's layout, and the release run of
+``runs/release_3.rst`` passes with all 13 planted faults caught, so
+release 2.0 is signed off.
+
+Open items of release 2.0: those of release 1.1, except that global
+routing ends with 8 gcell edges over the cut capacity (11 tracks, all with
+free tracks) instead of one, and detailed routing is clean. A row that
+mixes the two grades was not timed. The four-state reset bench runs its
+core clock at 888.88 ps. The SRAMs are clocked 31 to 37 ps ahead of the
+registers, within the skew limit.
+
 Release 1.1
 -----------
 

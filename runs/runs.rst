@@ -205,5 +205,45 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0 (deck), 0 (router)
      - 7,488 (49,146 cells)
      - ``release_2.rst``
+   * - 1250 trial
+     - ``5a59e3c``: release 1.1's netlist (synthesized at 888.88 ps) at 800 ps
+     - detailed placement; carried on to GDS
+     - -6.6 (placement); +15.2 (+18.4) final
+     - -0.0066 (placement); 0 (0) final
+     - -5.5 (FF, placement); +12.7 (+12.9), FF, final
+     - 8 (placement estimate), 20 (global route)
+     - 0
+     - 49,885 cells final, 9.5% SLVT
+     - ``speed_1250.rst``
+   * - 1250 run 1
+     - ``5a59e3c``: release 1.1's RTL synthesized at 800 ps (41,519 cells)
+     - GDS, whole sign-off of ``signoff/cie_1250.toml``: all but ``record`` passed
+     - +13.8 (placement); +13.9 (+19.6) final
+     - 0 (0)
+     - +12.4 (+12.8), FF
+     - 8
+     - 0
+     - 7,573 (49,651 cells, 13.7% SLVT)
+     - ``speed_1250.rst``
+   * - sign-off 6
+     - ``7cdde6e``, clean checkout, releases 1.0, 1.1 and 2.0
+     - GDS, three whole sign-offs: PASS (142 min with the project checks)
+     - +19.7 (1.1), +19.6 (2.0), sign-off
+     - 0
+     - +13.1 (1.1), +12.8 (2.0), FF, sign-off
+     - 1 (1.1), 8 (2.0)
+     - 0 (deck), 0 (router)
+     - 7,488 (49,146 cells); 7,573 (49,651 cells)
+     - ``signoff_6.rst``
+   * - release 3 (release 2.0)
+     - ``9efabad`` on the build of sign-off 6
+     - hand-off and release run: PASS
+     - +19.6 (sign-off)
+     - 0
+     - +12.8 (FF, sign-off)
+     - 8
+     - 0 (deck), 0 (router)
+     - 7,573 (49,651 cells)
+     - ``release_3.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.
