@@ -64,7 +64,7 @@ Project checks on release 2.0's layout
 ::
 
    compare_lef: PASS, 332 pins, the outline and the MACRO fields equal   (against release 1.1's LEF)
-   eqcheck Verdict: EQUIVALENT (exit 0)        final netlist against the patched RTL, registers free
+   equivalence: EQUIVALENT (exit 0)            final netlist against the patched RTL, registers free
    eco_bench_skew: 288 of 288 runs passed      skew runs at 800 ps, in build/cie_1250/skew
    bench_array: 9 of 9 runs pass               four copies at 800 ps
    check_scan: PASS                            16 chains, 8,157 flops
