@@ -124,6 +124,7 @@ ci:
 	$(MAKE) --no-print-directory eco_bench
 	$(MAKE) --no-print-directory eco_bench_array
 	$(MAKE) --no-print-directory bench_1250
+	$(MAKE) --no-print-directory check_mixed_row
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(PLACE_GLOBAL_TARGET)
 	@[ -n "$(PLACE_GLOBAL_NETLIST)" ] && [ -n "$(PLACE_GLOBAL_DEF)" ] || { echo "ci: the flow sets no PLACE_GLOBAL_NETLIST or PLACE_GLOBAL_DEF"; exit 1; }

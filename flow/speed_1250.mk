@@ -124,7 +124,8 @@ views_1250: gds_1250
 # The root Makefile's project checks on the grade's layout, and the
 # synchronizer skew runs and the array bench of release 1.1's RTL with the
 # core clock at the grade's period. The four-state reset bench fixes its
-# own clock at 888.88 ps.
+# own clock at 888.88 ps. Then a row that mixes the two grades, from the
+# views that both builds wrote (MIXED ROW below).
 GRADE_PERIOD_NS = $(shell awk "BEGIN { print $(GRADE_PERIOD_PS) / 1000 }")
 GRADE_RESET_NETLIST ?= $(GRADE_SYNTH_DIR)/$(TOP).v
 
@@ -151,7 +152,73 @@ project_checks_1250:
 	$(MAKE) --no-print-directory project_checks PROJECT_FINAL=$(GRADE_FINAL) PROJECT_RESULTS=$(GRADE_RESULTS) \
 	  PROJECT_VIEWS=$(GRADE_VIEWS) PROJECT_SDC=$(GRADE_INTEGRATION)/sdc PROJECT_SKEW='bench_skew_1250 bench_array_1250' \
 	  PROJECT_RESET=check_reset_x_1250 PROJECT_PICTURE=picture_floorplan_1250 $(GRADE_VIEW_VARS) $(GRADE_PD) || status=1; \
+	$(MAKE) --no-print-directory check_mixed_row MIXED_VIEWS_11=$(ECO_VIEWS) MIXED_VIEWS_1250=$(GRADE_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory check_mixed_row_shift || status=1; \
 	exit $$status
+
+# MIXED ROW
+# A copy of release 1.1 beside a copy of release 2.0, in either order, timed
+# from their views with the margins of model check B. A row runs no faster
+# than its slowest copy, so functional mode uses release 1.1's period
+# (tests/cases/cie_pair.sdc); shift mode uses the pair's shift constraints.
+# Release 2.0's view is copied with its cell and library renamed cie_1250,
+# so that one session can hold both, and the pair netlist is copied with
+# that copy's cell type changed. Functional mode reads the committed views;
+# shift mode reads the views that each release's build wrote, and the
+# project checks read the built views in both modes. Seen to fail
+# on release 2.0's FF view with the hold arc at coord_w_data[0] made 150 ps
+# later:
+#   cp views/cie_1250/cie_ff.lib build/cie_1250/hold_late_ff.lib
+#   python3 tests/faults/shift_liberty_arc.py --lib build/cie_1250/hold_late_ff.lib \
+#     --pin 'coord_w_data[0]' --timing-type hold_rising --add-ps 150
+#   make check_mixed_row_east_ff MIXED_VIEW_1250_ff=build/cie_1250/hold_late_ff.lib
+MIXED_DIR := $(GRADE_BUILD)/mixed_row
+MIXED_SIDES := west east
+MIXED_CORNERS := ss ff
+MIXED_VIEWS_11 ?= views
+MIXED_VIEWS_1250 ?= views/cie_1250
+MIXED_SHIFT_VIEWS_11 ?= $(ECO_VIEWS)
+MIXED_SHIFT_VIEWS_1250 ?= $(GRADE_VIEWS)
+$(foreach corner,$(MIXED_CORNERS),$(eval MIXED_VIEW_11_$(corner) ?= $$(MIXED_VIEWS_11)/cie_$(corner).lib))
+$(foreach corner,$(MIXED_CORNERS),$(eval MIXED_VIEW_1250_$(corner) ?= $$(MIXED_VIEWS_1250)/cie_$(corner).lib))
+$(foreach corner,$(MIXED_CORNERS),$(eval MIXED_SHIFT_VIEW_11_$(corner) ?= $$(MIXED_SHIFT_VIEWS_11)/cie_shift_$(corner).lib))
+$(foreach corner,$(MIXED_CORNERS),$(eval MIXED_SHIFT_VIEW_1250_$(corner) ?= $$(MIXED_SHIFT_VIEWS_1250)/cie_shift_$(corner).lib))
+
+# mixed_row MODE,SIDE,CORNER,VIEW_11,VIEW_1250,NETLIST,TOP,SDC,GROUPS:
+# release 2.0's copy on SIDE, the other copy release 1.1's
+define mixed_row
+$(call views_need_tools,$(STA) perl)
+$(call views_need_files,$(4) $(5) $(6) $(8))
+@mkdir -p $(MIXED_DIR)
+@perl -pe '$$n += s/^(\s*cell \()"cie"\)/$$1"cie_1250")/; $$l += s/^library \(cie_/library (cie_1250_/; \
+  END { $$? = ($$n == 1 && $$l == 1) ? 0 : 1 }' $(5) > $(MIXED_DIR)/$(1)_$(3)_1250.lib \
+  || { echo "$@: $(5) has not one cell cie and one library"; exit 1; }
+@perl -pe '$$n += s/^  cie u_$(2) \(/  cie_1250 u_$(2) (/; END { $$? = $$n == 1 ? 0 : 1 }' $(6) \
+  > $(MIXED_DIR)/$(1)_$(2).v || { echo "$@: $(6) has not one copy u_$(2)"; exit 1; }
+@rm -f $(MIXED_DIR)/$(1)_$(2)_$(3).txt
+@$(call views_run,$(STA) -no_splash,scripts/check_views_pair.tcl,$(MIXED_DIR)/$(1)_$(2)_$(3).log, \
+  CIE_VIEW='$(4) $(MIXED_DIR)/$(1)_$(3)_1250.lib' CIE_NETLIST=$(MIXED_DIR)/$(1)_$(2).v CIE_TOP=$(7) \
+  CIE_SDC=$(8) CIE_GROUPS='$(9)' CIE_TABLE=$(MIXED_DIR)/$(1)_$(2)_$(3).txt)
+@$(VIEWS_PYTHON) scripts/check_views.py pair --corner $(3) --view '$(4) (release 1.1) and $(5) (release 2.0, $(2))' \
+  --table $(MIXED_DIR)/$(1)_$(2)_$(3).txt --setup-margin $(PAIR_SETUP_MARGIN) \
+  --hold-margin $(PAIR_HOLD_MARGIN) --report $(MIXED_DIR)/check_$(1)_$(2)_$(3).rpt
+endef
+
+.PHONY: check_mixed_row check_mixed_row_shift
+$(foreach side,$(MIXED_SIDES),$(foreach corner,$(MIXED_CORNERS),$(eval \
+check_mixed_row_$(side)_$(corner): ; $$(call mixed_row,func,$(side),$(corner),$$(MIXED_VIEW_11_$(corner)),$$(MIXED_VIEW_1250_$(corner)),$$(PAIR_NETLIST),cie_pair,$$(PAIR_SDC),$$(PAIR_GROUPS)))))
+$(foreach side,$(MIXED_SIDES),$(foreach corner,$(MIXED_CORNERS),$(eval \
+check_mixed_row_shift_$(side)_$(corner): ; $$(call mixed_row,shift,$(side),$(corner),$$(MIXED_SHIFT_VIEW_11_$(corner)),$$(MIXED_SHIFT_VIEW_1250_$(corner)),$$(PAIR_SHIFT_NETLIST),cie_pair_shift,$$(PAIR_SHIFT_SDC),$$(PAIR_SHIFT_GROUPS)))))
+
+check_mixed_row:
+	@status=0; for side in $(MIXED_SIDES); do for corner in $(MIXED_CORNERS); do \
+	  $(MAKE) --no-print-directory check_mixed_row_$${side}_$${corner} || status=1; \
+	done; done; exit $$status
+
+check_mixed_row_shift:
+	@status=0; for side in $(MIXED_SIDES); do for corner in $(MIXED_CORNERS); do \
+	  $(MAKE) --no-print-directory check_mixed_row_shift_$${side}_$${corner} || status=1; \
+	done; done; exit $$status
 
 # HAND-OFF
 # The grade's files in build/handoff_1250. The LEF differs from release

@@ -1,5 +1,9 @@
 # DESIGN
-read_liberty $::env(CIE_VIEW)
+# CIE_VIEW names one view, or several whose cells differ in name (a row
+# of mixed releases).
+foreach view $::env(CIE_VIEW) {
+  read_liberty $view
+}
 read_verilog $::env(CIE_NETLIST)
 link_design $::env(CIE_TOP)
 read_sdc $::env(CIE_SDC)

@@ -203,6 +203,14 @@ needs = ["build/cie_1250/views/cie_ff.lib"]
 release = true
 
 [[fault]]
+name = "mixed_row_hold_late"
+build = "python3 tests/faults/shift_liberty_arc.py --lib build/cie_1250/views/cie_ff.lib --pin 'coord_w_data[0]' --timing-type hold_rising --add-ps 150"
+command = "make check_mixed_row_east_ff MIXED_VIEWS_11=build/eco/reset_handshake/views MIXED_VIEWS_1250=build/cie_1250/views"
+says = "FAIL pair ff"
+needs = ["build/cie_1250/views/cie_ff.lib", "build/eco/reset_handshake/views/cie_ff.lib"]
+release = true
+
+[[fault]]
 name = "integration_port_misspelled"
 build = "sed -i -e 's/coord_w_valid/coord_w_vaild/' build/cie_1250/integration/sdc/cie_func.sdc build/cie_1250/integration/sdc/cie_shift.sdc"
 command = "make check_integration_sdc INTEGRATION_LAYOUT=build/cie_1250/final INTEGRATION_DIR=build/cie_1250/integration INTEGRATION_SDC_DIR=build/cie_1250/integration/sdc INTEGRATION_BLOCK_SDC_func=constraints/cie_1250/cie_func.sdc"
