@@ -258,3 +258,9 @@ report_classes:
 	$(PD_ORFS) run RUN_SCRIPT=$(PD_ROOT)/flow/report_classes.tcl RUN_LOG_NAME_STEM=$(CLASS_STAGE)_classes \
 	  CIE_STAGE=$(CLASS_STAGE) CIE_PARASITICS=$(CLASS_PARASITICS) CIE_CLASS_WINDOW=$(CLASS_WINDOW_PS)
 	@cat $(PD_REPORTS)/$(CLASS_STAGE)_classes.rpt
+
+# The SRAMs' and the registers' clock depth on the final database
+.PHONY: report_clock_depth
+report_clock_depth:
+	$(PD_ORFS) run RUN_SCRIPT=$(PD_ROOT)/flow/report_clock_depth.tcl RUN_LOG_NAME_STEM=6_final_clock_depth
+	@cat $(PD_REPORTS)/6_final_clock_depth.rpt

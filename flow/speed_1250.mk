@@ -95,6 +95,10 @@ gds_1250: synth_1250
 classes_1250:
 	$(MAKE) --no-print-directory report_classes $(GRADE_PD)
 
+.PHONY: clock_depth_1250
+clock_depth_1250:
+	$(MAKE) --no-print-directory report_clock_depth $(GRADE_PD)
+
 # VIEWS
 # flow/views.mk's recipes on the grade's final database, from the grade's
 # constraints. The abstract must keep release 1.1's outline and every pin
