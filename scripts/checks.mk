@@ -62,22 +62,25 @@ check_scan: $(CHECK_CELLS)/cells.json
 # FOUR-STATE RESET
 # The bench runs on the RTL, then on RESET_NETLIST unless it is empty.
 # The simulator's command line (four_state_sim FILE_LIST,TOP,SEED) comes
-# from the tools' make include.
-RESET_DIR := $(CHECK_DIR)/reset
+# from the tools' make include. RESET_TB may name a copy of the bench
+# with another core clock period.
+RESET_DIR ?= $(CHECK_DIR)/reset
+RESET_TB ?= tb/reset/cie_reset_tb.sv
 RESET_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 RESET_MODELS := $(CHECK_MACRO_MODELS) tb/cie_tb_clock_gate_cell.sv
 reset_run = scripts/check_reset_x.sh $(RESET_DIR)/$(1).log timeout $(CHECK_TIMEOUT) \
   $(call four_state_sim,$(RESET_DIR)/$(1).f,cie_reset_tb,1)
 
 check_reset_x: $(if $(RESET_NETLIST),$(CHECK_CELLS)/cells.json)
+	$(call need_file,$(RESET_TB))
 	@[ -n '$(value four_state_sim)' ] || { echo "$@: the tools' make include defines no four_state_sim"; exit 1; }
 	@[ -n "$(strip $(RTL_FILES))" ] || { echo "$@: design.json lists no RTL"; exit 1; }
 	@mkdir -p $(RESET_DIR)
-	@printf '%s\n' $(RESET_MODELS) $(RTL_FILES) tb/reset/cie_reset_tb.sv > $(RESET_DIR)/rtl.f
+	@printf '%s\n' $(RESET_MODELS) $(RTL_FILES) $(RESET_TB) > $(RESET_DIR)/rtl.f
 	@echo "RTL:"; $(call reset_run,rtl)
 ifneq ($(strip $(RESET_NETLIST)),)
 	$(call need_file,$(RESET_NETLIST))
-	@printf '%s\n' $(CHECK_CELLS)/cells.v $(RESET_MODELS) $(RESET_NETLIST) tb/reset/cie_reset_tb.sv > $(RESET_DIR)/netlist.f
+	@printf '%s\n' $(CHECK_CELLS)/cells.v $(RESET_MODELS) $(RESET_NETLIST) $(RESET_TB) > $(RESET_DIR)/netlist.f
 	@echo "Netlist $(RESET_NETLIST):"; $(call reset_run,netlist)
 else
 	@echo "$@: RESET_NETLIST is empty, so the netlist was not simulated"
