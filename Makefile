@@ -180,7 +180,8 @@ eco_release:
 # scan shift through every chain, the four-state reset run, the Vt mix, the
 # clock tree, the floorplan rules, the pin order, the hand-off views with
 # both model checks and the shift views, and the integration SDCs.
-# project_checks takes release 1.0's layout, project_checks_eco the ECO's.
+# project_checks takes release 1.0's layout, project_checks_eco the ECO's,
+# whose final netlist it also proves equal to the patched RTL.
 PROJECT_FINAL ?= build/cie/final
 PROJECT_RESULTS ?= $(PD_RESULTS)
 PROJECT_VIEWS ?= build/views
@@ -207,7 +208,10 @@ project_checks:
 	exit $$status
 
 project_checks_eco:
+	status=0; \
+	$(MAKE) --no-print-directory equivalence_eco_final || status=1; \
 	$(MAKE) --no-print-directory project_checks PROJECT_FINAL=$(ECO_FINAL) PROJECT_RESULTS=$(ECO_RESULTS) \
 	  PROJECT_VIEWS=$(ECO_VIEWS) PROJECT_SDC=$(ECO_BUILD)/integration/sdc \
 	  PROJECT_SKEW="eco_src eco_bench_skew eco_base eco_bench_skew_base eco_bench_array" \
-	  PROJECT_RESET=check_reset_x_eco PROJECT_PICTURE=picture_floorplan_eco
+	  PROJECT_RESET=check_reset_x_eco PROJECT_PICTURE=picture_floorplan_eco || status=1; \
+	exit $$status
