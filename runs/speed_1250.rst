@@ -185,6 +185,96 @@ What was not met or not checked here
   over only before repair. Detailed routing left no violation.
 - The SRAMs are clocked 31 to 37 ps ahead of the registers, where release
   1.1 clocks them within 10 ps. Hold into the SRAMs and the skew limit are
-  met, but the cause was not read.
+  met; the cause was read after sign-off 6 (below).
 - The whole sign-off, the project checks and the views of run 1 are in
   the sign-off record of release 2.0, not here.
+
+Read after sign-off 6
+---------------------
+
+Two of the items above were read on sign-off 6's layouts (the same DEFs,
+byte for byte, in a working build folder).
+
+**The SRAMs' clock.** ``make clock_depth_1250`` and, for release 1.0,
+``make report_clock_depth`` (``flow/report_clock_depth.tcl``) list each
+SRAM clock pin's arrival at SS with the clock cells ahead of it, and the
+registers of ``clk`` by the number of clock cells ahead of them. Release
+1.1 keeps release 1.0's clock tree (the ECO's ``frozen`` check), so release
+1.0's figures stand for it.
+
+.. list-table:: Clock cells ahead of each clock pin and arrival at SS
+   :header-rows: 1
+
+   * - Layout
+     - SRAM clock pins
+     - Registers of ``clk``
+   * - Release 1.0 and 1.1
+     - 5 cells (root, second-level, two leaf-level buffers, the SRAM's own
+       buffer); 219.7 to 231.6 ps
+     - 2,206 at 5 cells (225.6 ps mean), 5,763 at 6 cells (234.9 ps);
+       232.3 ps over all 7,969
+   * - Release 2.0
+     - 4 cells (root, two leaf-level buffers, the SRAM's own buffer);
+       194.3 to 201.3 ps
+     - 1,813 at 5 cells (225.7 ps mean), 6,156 at 6 cells (239.1 ps);
+       236.1 ps over all 7,969
+
+The cause is the level at which the tree builder hung the SRAMs' own
+buffers. The flow takes each SRAM clock pin off the clock net and hangs it
+behind a dont-touch buffer (``flow/cts.tcl``), whose input the tree builder
+then balances as one sink among the registers and clock gates. In release
+2.0 the builder drove a leaf-level buffer straight from the root and hung a
+second leaf-level buffer, which drives six of the SRAM buffers, below it;
+leaf buffer 8 drives the other two. Each SRAM pin so has one buffer fewer
+ahead of it than in release 1.0 and arrives about one buffer stage earlier
+(a stage takes 36 to 53 ps at SS in these trees), while the registers keep
+5 or 6 clock cells. The SRAM buffers stand within 0.3 um of the same places
+in both layouts. An early SRAM clock takes time from the paths into the
+SRAMs (address, data, enables), whose class kept more than 60 ps at SS, and
+gives it to the read paths; for hold it is the other way round, and hold
+passes at both corners in sign-off 6. The layout was not changed for it. A
+next layout that wants the SRAMs at the registers' mean could put one more
+dont-touch buffer ahead of each SRAM buffer.
+
+**A row of mixed grades.** ``make check_mixed_row`` times a release 1.1
+copy beside a release 2.0 copy, in either order, from the committed views
+(sign-off 6's) at release 1.1's period, 888.88 ps, since a row runs no
+faster than its slowest copy, with model check B's margins (setup 0, hold
+20 ps). ``make check_mixed_row_shift`` does the same in shift mode from
+the built shift views. Both are part of release 2.0's project checks; the
+functional one runs in CI.
+
+.. list-table:: Mixed row, worst slack in ps
+   :header-rows: 1
+
+   * - Release 2.0 copy
+     - Coordinate setup SS
+     - Coordinate hold FF
+     - Ready setup SS
+     - Ready hold FF
+     - Ring hold FF
+     - Scan hold FF (shift)
+   * - West
+     - +317.9
+     - +99.4
+     - +294.1
+     - +110.7
+     - +130.5
+     - +86.6
+   * - East
+     - +371.3
+     - +94.7
+     - +209.3
+     - +121.3
+     - +126.4
+     - +80.8
+
+Every group passes at SS and FF in both orders and both modes. The worst
+hold is 80.8 ps (scan links into a release 2.0 copy in the east, FF) and
+the worst setup 209.3 ps (ready, release 2.0 east, SS). For comparison, at
+each grade's own period a row of release 1.1 alone gives 99.7 ps of
+coordinate hold at FF and 326.0 ps of coordinate setup at SS, and a row of
+release 2.0 alone 93.8 ps and 286.7 ps. The check failed as it should on
+release 2.0's FF view with the hold arc at ``coord_w_data[0]`` made 150 ps
+later (-36.4 ps, under 20), and that case is the fault
+``mixed_row_hold_late`` of ``signoff/cie_1250.toml``.
