@@ -291,8 +291,9 @@ handled as the review cases above.
        divider alone and the whole final netlists with registers free,
        which covers the logic behind every one of those points.
      - ``make equivalence_divider``; ``make equivalence`` of each final
-       netlist (``equivalence_1250_final`` in the project checks of release
-       2.0); verification notes, "Netlist against the RTL"
+       netlist (``equivalence_eco_final`` and ``equivalence_1250_final`` in
+       the project checks of releases 1.1 and 2.0); verification notes,
+       "Netlist against the RTL"
    * - L9
      - The synthesized cell counts did not tie: the README gave 41,204 and
        40,460 where the ECO record gave 41,212 and 40,468.
@@ -301,3 +302,25 @@ handled as the review cases above.
        counts the eight macros, sign-off's ``synth_cells`` leaves them out,
        and its ``size`` note counts logic cells without buffers and ties.
      - README, "Targets and results"; ``runs/signoff.csv``
+   * - L10
+     - Both grades take the same array slot, so a chip could put a
+       release 1.1 copy beside a release 2.0 copy, while model check B
+       timed only two copies of one grade. Release 2.0's clock-to-output
+       and insertion differ from release 1.1's.
+     - medium
+     - A check that times a copy of each grade abutted, in either order,
+       at release 1.1's period, in both modes, with model check B's
+       margins. The integration notes say that such a row runs at 1,125
+       MHz at most.
+     - ``make check_mixed_row`` (in CI) and ``make check_mixed_row_shift``
+       in release 2.0's project checks; fault ``mixed_row_hold_late``;
+       ``runs/speed_1250.rst``, "Read after sign-off 6"
+   * - L11
+     - The four-state reset check of release 2.0 ran its core clock at
+       888.88 ps, since the locked reset bench fixes that period; the
+       grade's own clock was never simulated from unknown state.
+     - low
+     - The check runs a copy of the bench written by the make target with
+       the core clock at 800 ps, which must differ from the locked bench in
+       that line alone.
+     - ``make check_reset_x_1250`` in release 2.0's project checks

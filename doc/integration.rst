@@ -44,10 +44,10 @@ MHz, both at SS with 5% OCV. Either grade takes the same array slot: the
 LEF outline, every pin shape, the pin order and the port list are equal
 (``make check_footprint_1250`` compares release 2.0's LEF with release
 1.1's and lets only the obstructions differ; in sign-off 6 the two files
-came out byte for byte equal). The chip picks one grade for all
-four copies and takes that release's whole set of files, since the
-Liberty views, the integration SDCs, the netlists, the SPEF and the GDS
-are the grade's own.
+came out byte for byte equal). The chip takes, for each copy, that
+release's whole set of files, since the Liberty views, the integration
+SDCs, the netlists, the SPEF and the GDS are the grade's own; one grade
+for all four copies is the simple case.
 
 - A chip clocked at 1,125 MHz or slower can take either grade. Release
   2.0 holds more SLVT cells (13.7% against 4.8%) and leaks 1.13 mW at TT
@@ -58,7 +58,14 @@ are the grade's own.
   and the cycle counts of throughput and latency are the same for both.
   The minimum reset length of 100 ns is 125 core cycles at 1,250 MHz.
 - The abutted pair was checked for two copies of one grade (model check B
-  at each grade's period). A row that mixes grades was not checked.
+  at each grade's period) and for a copy of each grade side by side, in
+  either order, at release 1.1's period in both modes (``make
+  check_mixed_row`` and ``check_mixed_row_shift``, from sign-off 6's
+  views): every link passes, the worst hold 80.8 ps at FF (scan links
+  into a release 2.0 copy in the east) and the worst setup 209.3 ps at SS
+  (``runs/speed_1250.rst``, "Read after sign-off 6"). A row that mixes the
+  grades therefore runs at 1,125 MHz at most, and each copy takes its own
+  release's files.
 
 Release 2.0's files are under ``views/cie_1250/`` and
 ``constraints/cie_1250/integration/``, and ``make handoff_1250`` collects

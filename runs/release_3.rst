@@ -72,3 +72,23 @@ Release 2.0 is signed off: sign-off 6 gives SIGNOFF PASS for
 layout, and the release bars pass here with all 13 planted faults caught,
 among them the new ``footprint_pin_moved`` (a pin of the grade's LEF moved
 by one pitch).
+
+Release run with the mixed-row fault
+------------------------------------
+
+After the mixed-row check was added, the release run was repeated on the
+same build (sign-off 6's, layouts and views unchanged) at commit
+``7017a8e``: ``signoff run signoff/cie_1250.toml --release --out
+build/signoff/cie_1250_release2`` (34 minutes).
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 1739 s
+   PASS  faults       14 of 14 items passed, 320 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cie_1250: 30 passed; not applicable: lock, frozen, antenna, levels
+
+   mixed_row_hold_late : the command exited with 2 and printed 'FAIL pair ff'
+
+The other 13 faults were caught with the same messages as above, and the
+figures equal sign-off 6's (setup +19.6 ps, hold +12.8 ps at FF, 64.01 mW).

@@ -245,5 +245,15 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0 (deck), 0 (router)
      - 7,573 (49,651 cells)
      - ``release_3.rst``
+   * - release 3, repeated
+     - ``7017a8e`` on the build of sign-off 6
+     - release run with the mixed-row fault: PASS, 14 of 14 faults
+     - +19.6 (sign-off)
+     - 0
+     - +12.8 (FF, sign-off)
+     - 8
+     - 0 (deck), 0 (router)
+     - 7,573 (49,651 cells)
+     - ``release_3.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.
