@@ -58,10 +58,21 @@ release 2.0 is signed off.
 
 Open items of release 2.0: those of release 1.1, except that global
 routing ends with 8 gcell edges over the cut capacity (11 tracks, all with
-free tracks) instead of one, and detailed routing is clean. A row that
-mixes the two grades was not timed. The four-state reset bench runs its
-core clock at 888.88 ps. The SRAMs are clocked 31 to 37 ps ahead of the
-registers, within the skew limit.
+free tracks) instead of one, and detailed routing is clean. The SRAMs are
+clocked 31 to 37 ps ahead of the registers, within the skew limit; the
+tree builder hung their own buffers one tree level higher than in release
+1.0, and the layout was left so (``runs/speed_1250.rst``, "Read after
+sign-off 6").
+
+Checked after sign-off 6: a row with a copy of each grade side by side
+passes model check B's margins in either order and both modes at release
+1.1's period (worst hold 80.8 ps at FF), so such a row runs at 1,125 MHz
+at most; the release run repeated with that check's fault passes with 14
+of 14 faults caught (``runs/release_3.rst``). Release 2.0's four-state
+reset check now runs a copy of the reset bench with the core clock at 800
+ps. Sign-off 7 (``runs/signoff_7.rst``), a whole ``make signoff`` from a
+clean checkout with these checks, reproduced sign-off 6's figures and
+passed every project check.
 
 Release 1.1
 -----------

@@ -995,7 +995,8 @@ passed:
      - 146 outputs, 728 macro pins
      - 45 s
    * - Release 1.1's final netlist, against the patched RTL, by ``make
-       equivalence_eco_final`` (without hints)
+       equivalence_eco_final`` (without hints; in ``make signoff`` since
+       sign-off 7)
      - 146 outputs, 728 macro pins
      - 27 s
    * - Release 2.0's final netlist (``build/cie_1250/final/cie.v``),

@@ -255,5 +255,15 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0 (deck), 0 (router)
      - 7,573 (49,651 cells)
      - ``release_3.rst``
+   * - sign-off 7
+     - ``8570663``, clean checkout, releases 1.0, 1.1 and 2.0
+     - GDS, three whole sign-offs: PASS (151 min with the project checks, mixed row and reset at 800 ps added)
+     - +19.7 (1.1), +19.6 (2.0), sign-off
+     - 0
+     - +13.1 (1.1), +12.8 (2.0), FF, sign-off
+     - 1 (1.1), 8 (2.0)
+     - 0 (deck), 0 (router)
+     - 7,488 (49,146 cells); 7,573 (49,651 cells)
+     - ``signoff_7.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.

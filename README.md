@@ -24,11 +24,14 @@ floorplan, macros and pins and has a placement and routing of its own
 (`runs/cie_1250_floorplan.png`, `runs/cie_1250_routed.png`).
 
 **Status.** Two releases are signed off, one for each speed grade, in
-sign-off 6: `make signoff` from a clean checkout of commit `7cdde6e` with an
-empty build folder (record `runs/signoff_6.rst`, figures in
+sign-off 7: `make signoff` from a clean checkout of commit `8570663` with an
+empty build folder (record `runs/signoff_7.rst`, figures in
 `runs/signoff.csv`), which gives SIGNOFF PASS for all three sign-off
 configurations and passes every project check on the layouts of releases
-1.1 and 2.0.
+1.1 and 2.0. It reproduced sign-off 6 (commit `7cdde6e`,
+`runs/signoff_6.rst`) figure for figure, with the project checks added
+since: a row of mixed grades, release 2.0's reset check at 800 ps and
+release 1.1's final-netlist proof.
 
 - Release 1.1, the 1,125 MHz part: release 1.0's layout with a functional
   ECO of the reset handshake between the ring node and the core
@@ -47,9 +50,10 @@ The releases and their open items are in `doc/release.rst`.
 
 ## Targets and results
 
-Both grades' figures come from sign-off 6 (commit `7cdde6e`): release 1.1's
-under `cie_eco` and release 2.0's under `cie_1250` in `runs/signoff.csv`,
-and the project checks of the same run on each layout. Release 1.1's
+Both grades' figures come from sign-off 7 (commit `8570663`), equal to
+sign-off 6's: release 1.1's under `cie_eco` and release 2.0's under
+`cie_1250` in `runs/signoff.csv`, and the project checks of the same run
+on each layout. Release 1.1's
 layout and figures came out as in sign-off 5 (`runs/signoff_5.rst`).
 Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -124,9 +128,14 @@ Closed:
   shift through every chain, four-state reset, Vt mix, clock tree,
   floorplan and outline, pin order, both model checks in both modes, the
   shift views' scan arcs, the integration SDCs, and the synchronizer skew
-  runs and the array bench of release 1.1's RTL with the core clock at
-  888.88 ps and, for release 2.0, at 800 ps. Release 2.0's final netlist
-  is proved equal to the RTL.
+  runs, the array bench and the four-state reset bench of release 1.1's
+  RTL with the core clock at 888.88 ps and, for release 2.0, at 800 ps.
+  Both final netlists are proved equal to the patched RTL.
+- A row with a copy of each grade side by side, in either order, timed
+  from the views at release 1.1's period in both modes (`make
+  check_mixed_row`, in CI, and `check_mixed_row_shift`): worst hold 80.8
+  ps at FF, worst setup 209.3 ps at SS (`runs/speed_1250.rst`). Such a row
+  runs at 1,125 MHz at most.
 - The handshake model's larger runs, which set the reset-length rule of
   the integration notes, as `make model-resets` with each recorded result
   asserted, in `make signoff`.
@@ -136,8 +145,8 @@ Closed:
   fit's divider and axis registers. The equivalence checker proves the
   final netlists of all three releases equal to the RTL with registers
   free, which covers that logic (release 2.0's in its project checks,
-  release 1.1's by `make equivalence_eco_final`, release 1.0's by `make
-  equivalence`, the last two outside `make signoff`), and `make
+  release 1.1's by `make equivalence_eco_final`, both in `make signoff`,
+  release 1.0's by `make equivalence` outside it), and `make
   equivalence_divider` proves the divider synthesized alone (verification
   notes, "Netlist against the RTL").
 - Hand-off: `make handoff_1250` for release 2.0, `make handoff_eco` for
@@ -163,13 +172,10 @@ Open:
   2.0, all in five gcells at the same place. Detailed routing is clean in
   both. Three changes to the cut were tried for release 1.0
   (`runs/closure_1.rst`).
-- A row that mixes the two grades was not timed; model check B times two
-  copies of one grade.
-- The four-state reset bench fixes the core clock at 888.88 ps, so release
-  2.0's netlist runs it at that period. In zero-delay simulation only the
-  ratio of the two clocks changes with it.
 - Release 2.0 clocks its SRAMs 31 to 37 ps ahead of the registers (release
-  1.1 within 10 ps), which the skew limit allows; the cause was not read.
+  1.1 within 10 ps), which the skew limit allows. The tree builder hung
+  the SRAMs' own buffers one tree level higher than in release 1.0 (`make
+  clock_depth_1250`, `runs/speed_1250.rst`); the layout was left so.
 - Registration is right within half a pixel up to 1 1/4 to 2 1/4 pixels of
   shift depending on contrast, and not at all for spots 100 counts or less
   over the background (specification, "Registration range").
@@ -261,6 +267,8 @@ package `rumur`.
 | `make eco_bench`, `eco_bench_array`, `eco_bench_skew`, `eco_bench_skew_base` | the same on release 1.1's RTL, and the skew runs on release 1.0's RTL with release 1.1's bench |
 | `make synth`, `make lanes` | synthesis, and cell counts at three to six lanes |
 | `make model`, `make model-resets` | the Murphi model checks, and the handshake model's larger runs with their recorded results, outside CI |
+| `make check_mixed_row`, `check_mixed_row_shift` | a release 1.1 copy beside a release 2.0 copy, either order, SS and FF, functional and shift |
+| `make report_clock_depth`, `clock_depth_1250` | each SRAM clock pin's arrival and clock cells, and the registers by clock depth, on release 1.0's or 2.0's final database |
 | `make equivalence_divider`, `make equivalence_eco_final` | the subpixel fit's divider synthesized alone and proved equal to its RTL; release 1.1's final netlist against the patched RTL |
 
 `build/` holds every result; it may be a link to a cache folder.
