@@ -30,6 +30,7 @@ include tools/tools.mk
 -include eco/reset_handshake/bench.mk
 -include flow/eco.mk
 -include flow/speed_1250.mk
+-include flow/compact.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the sha256 of its inputs, its command line and its

@@ -24,6 +24,10 @@ PD_SUMS = $(PD_WORK)/sums
 PD_CONFIG ?= $(PD_ROOT)/flow/config.mk
 # Every file that PD_CONFIG reads, for the stage checksums
 PD_CONFIG_FILES ?= $(PD_CONFIG)
+# Scripts and files that a derived configuration adds to the floorplan
+PD_FLOORPLAN_FILES ?=
+PD_CTS_FILES ?=
+PD_ROUTE_FILES ?=
 
 PD_FLOW_HOME = $(or $(FLOW_HOME),$(error FLOW_HOME must name the installed flow scripts))
 PD_ORFS = $(MAKE) --no-print-directory -f $(PD_FLOW_HOME)/Makefile \
@@ -79,7 +83,7 @@ pd_always:
 $(PD_SUMS)/floorplan.sum: $(PD_NETLIST) pd_always
 	@[ -f $(PD_NETLIST) ] || { echo "floorplan: no netlist $(PD_NETLIST) (make synth)"; exit 1; }
 	$(call pd_checksum, sha256sum $(PD_NETLIST) $(PD_SDC) \
-	  $(addprefix $(PD_ROOT)/flow/,floorplan.tcl pins.tcl pin_order.csv scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl); \
+	  $(addprefix $(PD_ROOT)/flow/,floorplan.tcl pins.tcl pin_order.csv scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl) $(PD_FLOORPLAN_FILES); \
 	  $(pd_common); $(call pd_section,FLOORPLAN))
 
 $(PD_SUMS)/place_global.sum: $(PD_RESULTS)/2_floorplan.def pd_always
@@ -98,12 +102,12 @@ $(PD_SUMS)/picture.sum: $(PD_RESULTS)/3_place.def pd_always
 # The clock step also reads the SDC on its own, after the tree.
 $(PD_SUMS)/cts.sum: $(PD_RESULTS)/3_place.def pd_always
 	$(call pd_checksum, sha256sum $(PD_RESULTS)/3_place.odb $(PD_RESULTS)/3_place.sdc $(PD_SDC) \
-	  $(addprefix $(PD_ROOT)/flow/,cts.tcl post_cts.tcl report_stage.tcl); \
+	  $(addprefix $(PD_ROOT)/flow/,cts.tcl post_cts.tcl report_stage.tcl) $(PD_CTS_FILES); \
 	  $(pd_common); $(call pd_section,CLOCK TREE))
 
 $(PD_SUMS)/global_route.sum: $(PD_RESULTS)/4_cts.def pd_always
 	$(call pd_checksum, sha256sum $(PD_RESULTS)/4_cts.odb $(PD_RESULTS)/4_cts.sdc \
-	  $(addprefix $(PD_ROOT)/flow/,global_route.tcl report_stage.tcl); \
+	  $(addprefix $(PD_ROOT)/flow/,global_route.tcl report_stage.tcl) $(PD_ROUTE_FILES); \
 	  $(pd_common); $(call pd_section,CLOCK TREE); $(call pd_section,ROUTING))
 
 $(PD_SUMS)/route.sum: $(PD_RESULTS)/5_1_grt.def pd_always
@@ -246,7 +250,7 @@ utilization: $(PD_CHECK_DEF)
 
 check_floorplan: $(PD_CHECK_DEF)
 	$(PD_ORFS) run RUN_SCRIPT=$(PD_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CIE_DEF=$(abspath $(PD_CHECK_DEF)) CIE_CONFIG=$(PD_CONFIG)
+	  CIE_DEF=$(abspath $(PD_CHECK_DEF)) 'CIE_CONFIG=$(PD_CONFIG_FILES)'
 
 # Setup at SS by path class, for one stage's database
 CLASS_STAGE ?= 3_place
@@ -264,3 +268,15 @@ report_classes:
 report_clock_depth:
 	$(PD_ORFS) run RUN_SCRIPT=$(PD_ROOT)/flow/report_clock_depth.tcl RUN_LOG_NAME_STEM=6_final_clock_depth
 	@cat $(PD_REPORTS)/6_final_clock_depth.rpt
+
+# The congestion map of a global route, and its gcell usage by region
+PD_CONGESTION_PICTURE ?= $(PD_WORK)/congestion.png
+.PHONY: picture_congestion
+picture_congestion: $(PD_RESULTS)/5_1_grt.def
+	@mkdir -p $(dir $(PD_CONGESTION_PICTURE))
+	QT_QPA_PLATFORM=offscreen $(PD_ORFS) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  RUN_SCRIPT=$(PD_ROOT)/flow/picture_congestion.tcl RUN_LOG_NAME_STEM=picture_congestion \
+	  CIE_DEF=$(abspath $(PD_RESULTS))/5_1_grt.def CIE_PICTURE=$(abspath $(PD_CONGESTION_PICTURE)) \
+	  CIE_CONGESTION_CSV=$(abspath $(PD_REPORTS))/congestion_map.csv \
+	  CIE_CONGESTION_REPORT=$(abspath $(PD_REPORTS))/congestion_regions.rpt
+	@cat $(PD_REPORTS)/congestion_regions.rpt

@@ -37,8 +37,8 @@ foreach edge {west east} {
   if {[llength $low] == 0} {
     utl::error FLW 981 "No coordinate or ring pin was found on the $edge edge."
   }
-  set y0 [expr {[tcl::mathfunc::min {*}$low] - $depth / 4}]
-  set y1 [expr {[tcl::mathfunc::max {*}$high] + $depth / 4}]
+  set y0 [expr {max([$die yMin], [tcl::mathfunc::min {*}$low] - $depth / 4)}]
+  set y1 [expr {min([$die yMax], [tcl::mathfunc::max {*}$high] + $depth / 4)}]
   if {$edge eq "west"} {
     set x0 [$die xMin]
     set x1 [expr {[$die xMin] + $depth}]

@@ -1,13 +1,16 @@
 # SETTINGS
-# Values are read from flow/config.mk; a setting that is missing fails.
-set config [open $::env(CIE_CONFIG)]
+# Values are read from the flow's configuration files, in order, so that a
+# later file overrides an earlier one; a setting that is missing fails.
 set settings [dict create]
-while {[gets $config line] >= 0} {
-  if {[regexp {^\s*(?:export\s+)?([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach path $::env(CIE_CONFIG) {
+  set config [open $path]
+  while {[gets $config line] >= 0} {
+    if {[regexp {^\s*(?:export\s+)?([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 proc setting {name} {
   if {![dict exists $::settings $name]} {
     puts "FAIL: setting $name is missing from $::env(CIE_CONFIG)"
@@ -93,10 +96,20 @@ puts [format "Notch of the die %.3f x %.3f um from (%.3f %.3f), of the core from
 
 check [expr {[llength [[$block getDieAreaPolygon] getPoints]] == 6}] "the die is a polygon of six corners"
 
-# The outline frozen with the RTL, in um: die box and north-east notch.
-# These figures stand here on their own, so that a changed setting fails.
-set frozen_die {0 0 214.488 134.190}
-set frozen_notch {150.120 87.210 214.488 134.190}
+# The outline frozen for each footprint, in um: die box and north-east
+# notch. These figures stand here on their own, so that a changed setting
+# fails. Releases 1.0 to 2.0 have the footprint frozen with the RTL.
+set frozen_outlines {
+  release_1 {{0 0 214.488 134.190} {150.120 87.210 214.488 134.190}}
+  compact {{0 0 191.808 119.880} {134.244 78.030 191.808 119.880}}
+}
+set footprint [expr {[dict exists $settings CIE_FOOTPRINT] ? [dict get $settings CIE_FOOTPRINT] : "release_1"}]
+if {![dict exists $frozen_outlines $footprint]} {
+  puts "FAIL: no frozen outline for the footprint $footprint"
+  exit 1
+}
+lassign [dict get $frozen_outlines $footprint] frozen_die frozen_notch
+puts "Footprint $footprint"
 set placed_die [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
 set placed_notch [list [um $notch_x] [um $notch_y] [um [$die xMax]] [um [$die yMax]]]
 set same_outline 1

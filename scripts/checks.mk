@@ -164,7 +164,7 @@ endif
 #   sed '/- clk + NET/,/FIXED/ s/( 107244 42 )/( 107724 42 )/' build/cie/final/cie.def > build/checks/clk_moved.def
 #   make check_pin_order PIN_DEF=build/checks/clk_moved.def
 PIN_DEF ?= build/cie/final/cie.def
-PIN_ORDER := flow/pin_order.csv
+PIN_ORDER ?= flow/pin_order.csv
 
 check_pin_order:
 	$(call need_file,$(PIN_DEF))

@@ -329,11 +329,117 @@ def compare(reference, candidate):
     return differences
 
 
+# PIN PLAN
+# For an abstract of another outline: the same pins with the same DIRECTION
+# and USE, each on the same layers and edge, in the same order along each
+# edge, while positions are free. West and east pins of one pass-through
+# must sit at the same offset in the candidate.
+def pin_places(macro):
+    width, height = (Decimal(value) for value in macro.fields["SIZE"][0].split(" BY "))
+    places = {}
+    for name, pin in macro.pins.items():
+        shapes = [shape for port in pin.ports for shape in port if shape[1] == "RECT"]
+        if not shapes:
+            places[name] = (None, None, None)
+            continue
+        layers = " ".join(sorted({shape[0] for shape in shapes}))
+        x0 = min(shape[2][-4] for shape in shapes)
+        y0 = min(shape[2][-3] for shape in shapes)
+        x1 = max(shape[2][-2] for shape in shapes)
+        y1 = max(shape[2][-1] for shape in shapes)
+        if x0 <= 0:
+            edge, offset = "west", (y0 + y1) / 2
+        elif x1 >= width:
+            edge, offset = "east", (y0 + y1) / 2
+        elif y0 <= 0:
+            edge, offset = "south", (x0 + x1) / 2
+        elif y1 >= height:
+            edge, offset = "north", (x0 + x1) / 2
+        else:
+            edge, offset = "inside", None
+        places[name] = (layers, edge, offset)
+    return places
+
+
+def edge_orders(macro, places):
+    orders = {}
+    for name, (layers, edge, offset) in places.items():
+        if macro.pins[name].use in ("POWER", "GROUND") or offset is None:
+            continue
+        orders.setdefault(edge, []).append((offset, name))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in orders.items()}
+
+
+def compare_pins(reference, candidate):
+    differences = []
+    if reference.name != candidate.name:
+        differences.append(f"MACRO: reference {reference.name}, candidate {candidate.name}")
+    reference_places = pin_places(reference)
+    candidate_places = pin_places(candidate)
+    for name in sorted(set(reference.pins) | set(candidate.pins)):
+        if name not in candidate.pins:
+            differences.append(f"pin {name}: missing from the candidate")
+            continue
+        if name not in reference.pins:
+            differences.append(f"pin {name}: not in the reference")
+            continue
+        for field in ("direction", "use"):
+            if getattr(reference.pins[name], field) != getattr(candidate.pins[name], field):
+                differences.append(f"pin {name}: {field.upper()} reference {getattr(reference.pins[name], field)}, "
+                                   f"candidate {getattr(candidate.pins[name], field)}")
+        if reference.pins[name].use in ("POWER", "GROUND"):
+            continue
+        expected = reference_places[name][:2]
+        found = candidate_places[name][:2]
+        if expected != found:
+            differences.append(f"pin {name}: layer and edge {' '.join(map(str, expected))} in the reference, "
+                               f"{' '.join(map(str, found))} in the candidate")
+    reference_orders = edge_orders(reference, reference_places)
+    candidate_orders = edge_orders(candidate, candidate_places)
+    for edge in sorted(set(reference_orders) | set(candidate_orders)):
+        expected = reference_orders.get(edge, [])
+        found = candidate_orders.get(edge, [])
+        if expected != found:
+            first = next((index for index, pair in enumerate(zip(expected, found)) if pair[0] != pair[1]),
+                         min(len(expected), len(found)))
+            differences.append(f"{edge} edge: order differs from position {first}: reference "
+                               f"{' '.join(expected[first:first + 3])}, candidate {' '.join(found[first:first + 3])}")
+    twins = 0
+    for name, (layers, edge, offset) in candidate_places.items():
+        if edge == "west" and re.match(r"^(coord|ring)_w_", name):
+            twin = re.sub(r"_w_", "_e_", name, count=1)
+            twin_place = candidate_places.get(twin)
+            twins += 1
+            if twin_place is None or twin_place[1] != "east" or twin_place[2] != offset:
+                differences.append(f"pin {name}: its east twin {twin} is not at the same offset on the east edge")
+    if twins == 0:
+        differences.append("no west pass-through pin was found in the candidate")
+    return differences, twins
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the footprint of a LEF abstract with a reference abstract.")
     parser.add_argument("--reference", required=True)
     parser.add_argument("--candidate", required=True)
+    parser.add_argument("--pins-only", action="store_true",
+                        help="compare pin names, layers, edges and order along each edge; positions are free")
     arguments = parser.parse_args()
+
+    if arguments.pins_only:
+        reference = read_lef(arguments.reference)
+        candidate = read_lef(arguments.candidate)
+        print("compared: MACRO name, every pin's DIRECTION, USE, layers and edge, the order of the signal pins "
+              "along each edge, and the offsets of west and east twins in the candidate")
+        print("not compared: pin positions, SIZE, outline and obstructions")
+        differences, twins = compare_pins(reference, candidate)
+        for difference in differences:
+            print(difference)
+        if differences:
+            print(f"compare_lef: FAIL, {plural(len(differences), 'difference')}")
+            return 1
+        print(f"compare_lef: PASS, {len(reference.pins)} pins on the same layers and edges in the same order, "
+              f"{twins} west and east twins at equal offsets")
+        return 0
 
     reference = read_lef(arguments.reference)
     candidate = read_lef(arguments.candidate)
