@@ -58,14 +58,15 @@ clock_depth_compact:
 # The flow above with COMPACT_WORK elsewhere, to keep a trial's databases
 # beside the released run's.
 COMPACT_TRIAL_STAGE ?= global_route
+COMPACT_TRIAL_WORK ?= $(COMPACT_BUILD)/trial
 .PHONY: trial_compact
 trial_compact: eco_synth
-	$(MAKE) --no-print-directory $(COMPACT_TRIAL_STAGE) $(COMPACT_PD) PD_WORK=$(COMPACT_BUILD)/trial \
-	  PD_PICTURE=$(COMPACT_BUILD)/trial/cie_placed.png PD_FINAL=$(COMPACT_BUILD)/trial/final
+	$(MAKE) --no-print-directory $(COMPACT_TRIAL_STAGE) $(COMPACT_PD) PD_WORK=$(COMPACT_TRIAL_WORK) \
+	  PD_PICTURE=$(COMPACT_TRIAL_WORK)/cie_placed.png PD_FINAL=$(COMPACT_TRIAL_WORK)/final
 
 trial_compact_congestion:
-	$(MAKE) --no-print-directory picture_congestion $(COMPACT_PD) PD_WORK=$(COMPACT_BUILD)/trial \
-	  PD_CONGESTION_PICTURE=$(COMPACT_BUILD)/trial/congestion.png
+	$(MAKE) --no-print-directory picture_congestion $(COMPACT_PD) PD_WORK=$(COMPACT_TRIAL_WORK) \
+	  PD_CONGESTION_PICTURE=$(COMPACT_TRIAL_WORK)/congestion.png
 
 # VIEWS
 # flow/views.mk's recipes on the compact layout, from release 1.1's
@@ -189,3 +190,7 @@ COMPACT_CHECK_DEF ?= $(COMPACT_RESULTS)/3_place.def
 .PHONY: check_floorplan_compact
 check_floorplan_compact:
 	$(MAKE) --no-print-directory check_floorplan $(COMPACT_PD) PD_CHECK_DEF=$(COMPACT_CHECK_DEF)
+
+.PHONY: units_compact
+units_compact:
+	$(MAKE) --no-print-directory report_units $(COMPACT_PD)

@@ -280,3 +280,8 @@ picture_congestion: $(PD_RESULTS)/5_1_grt.def
 	  CIE_CONGESTION_CSV=$(abspath $(PD_REPORTS))/congestion_map.csv \
 	  CIE_CONGESTION_REPORT=$(abspath $(PD_REPORTS))/congestion_regions.rpt
 	@cat $(PD_REPORTS)/congestion_regions.rpt
+
+# Where each unit's cells lie in the placed layout
+.PHONY: report_units
+report_units: $(PD_RESULTS)/3_place.def
+	python3 $(PD_ROOT)/flow/report_units.py --def $(PD_RESULTS)/3_place.def | tee $(PD_REPORTS)/3_place_units.rpt

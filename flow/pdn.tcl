@@ -15,7 +15,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 0.5
+# CIE_M6_STRAP_PITCH, where set, widens the M6 pitch to a multiple of
+# 5.4 um, which keeps the M8 straps in the gaps; the M6 straps then give
+# tracks back to the horizontal signal wires.
+set m6_pitch [expr {[info exists ::env(CIE_M6_STRAP_PITCH)] ? $::env(CIE_M6_STRAP_PITCH) : 5.4}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $m6_pitch -offset 0.5
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 1.85
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.0
 

@@ -4,7 +4,7 @@
 # registers of clk grouped by how many clock cells lie ahead of them (tree
 # buffers and clock gates), with each group's mean arrival. It reads only;
 # it is the reading behind the SRAMs' clock offset in the speed grade's
-# record.
+# record, and release 3.0's check of its SRAM clock window.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
@@ -79,7 +79,8 @@ foreach pin $registers {
 if {$all == 0} {
   utl::error FLW 992 "No register of clk found."
 }
-say [format "registers of clk: %d, mean arrival %.1f" $all [expr {$sum / $all}]]
+set mean [expr {$sum / $all}]
+say [format "registers of clk: %d, mean arrival %.1f" $all $mean]
 foreach depth [lsort -integer [array names count]] {
   say [format "  %d clock cells ahead: %5d registers, mean arrival %.1f" $depth $count($depth) \
     [expr {$total($depth) / $count($depth)}]]
@@ -95,4 +96,26 @@ foreach pin $srams {
     say [format "    %-40s %-22s out %.1f" {*}$cell]
   }
 }
+
+# SRAM CLOCK WINDOW
+# Where the configuration sets CIE_SRAM_CLOCK_WINDOW, every SRAM clock pin
+# must arrive within that many ps of the registers' mean, and the report
+# fails otherwise.
+set outside 0
+if {[info exists ::env(CIE_SRAM_CLOCK_WINDOW)] && $::env(CIE_SRAM_CLOCK_WINDOW) ne ""} {
+  set window $::env(CIE_SRAM_CLOCK_WINDOW)
+  foreach pin $srams {
+    set offset [expr {[arrival $pin] - $mean}]
+    set verdict [expr {abs($offset) <= $window ? "pass" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      incr outside
+    }
+    say [format "%s: %s, %+.1f ps from the registers' mean (window %s ps)" $verdict [get_full_name $pin] $offset $window]
+  }
+  say [format "SRAM clock window: %s, %d of %d SRAM clock pins outside %s ps" \
+    [expr {$outside ? "FAIL" : "PASS"}] $outside [llength $srams] $window]
+}
 close $report
+if {$outside} {
+  utl::error FLW 994 "$outside SRAM clock pins arrive more than $window ps from the registers' mean."
+}
