@@ -143,23 +143,47 @@ ci:
 	$(MAKE) --no-print-directory place_1250
 	$(MAKE) --no-print-directory check_floorplan PD_CHECK_DEF=$(GRADE_RESULTS)/3_place.def $(GRADE_PD)
 	$(MAKE) --no-print-directory check_scan SCAN_NETLIST=$(GRADE_RESULTS)/3_3_place_gp.v
+	$(MAKE) --no-print-directory ci_compact
 
 # WHOLE SIGN-OFF
-# Rebuilds release 1.0 to GDS and its views and signs it off, then builds
-# the handshake ECO on that layout and signs it off with its own
-# configuration, then runs the project's own checks on the ECO's layout.
-# Then the 1,250 MHz grade (release 2.0) is laid out from the ECO's RTL,
-# signed off and checked the same way, and the handshake model's larger
-# runs are repeated. The views come before each sign-off run, since it
-# compares the committed release views with them. Outside CI. The run
-# time is printed at the end.
+# Rebuilds every release from the checkout and signs it off. The synthesis
+# runs that several releases share come first. Three independent chains
+# then run side by side, each with its log in build/signoff_logs: release
+# 1.0 to GDS, views and sign-off, then the handshake ECO on that layout
+# (release 1.1), its sign-off and the project's own checks on its layout;
+# release 2.0's layout, views and sign-off; release 3.0's layout, views and
+# sign-off. The project's checks on releases 2.0 and 3.0 follow one after
+# the other, since they share check folders and the mixed row reads release
+# 1.1's views, and then the handshake model's larger runs. The views come
+# before each sign-off run, since it compares the committed release views
+# with them. Outside CI. The run time is printed at the end.
 SIGNOFF_OUT := build/signoff/cie
 ECO_SIGNOFF_CONFIG := signoff/cie_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/cie_eco
+SIGNOFF_LOGS := build/signoff_logs
 
 signoff:
-	@mkdir -p build && date +%s > build/signoff_start.txt
+	@mkdir -p $(SIGNOFF_LOGS) && date +%s > build/signoff_start.txt
 	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory eco_synth
+	$(MAKE) --no-print-directory synth_1250
+	status=0; \
+	$(MAKE) --no-print-directory signoff_release_1 > $(SIGNOFF_LOGS)/release_1.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff_1250_run > $(SIGNOFF_LOGS)/release_2.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory signoff_compact_run > $(SIGNOFF_LOGS)/release_3.log 2>&1 & third=$$!; \
+	for job in $$first $$second $$third; do wait $$job || status=1; done; \
+	for log in $(SIGNOFF_LOGS)/release_1.log $(SIGNOFF_LOGS)/release_2.log $(SIGNOFF_LOGS)/release_3.log; do \
+	  echo "$$log:"; grep -E '^SIGNOFF |^make.*Error' $$log; \
+	done; \
+	$(MAKE) --no-print-directory project_checks_1250 || status=1; \
+	$(MAKE) --no-print-directory project_checks_compact || status=1; \
+	$(MAKE) --no-print-directory model-resets || status=1; \
+	echo "signoff: $$(( ($$(date +%s) - $$(cat build/signoff_start.txt)) / 60 )) min, exit $$status"; \
+	exit $$status
+
+# Release 1.0 and the ECO on its layout (release 1.1)
+.PHONY: signoff_release_1
+signoff_release_1:
 	$(MAKE) --no-print-directory gds
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -167,9 +191,6 @@ signoff:
 	$(MAKE) --no-print-directory eco_release || status=1; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project_checks_eco || status=1; \
-	$(MAKE) --no-print-directory signoff_1250 || status=1; \
-	$(MAKE) --no-print-directory model-resets || status=1; \
-	echo "signoff: $$(( ($$(date +%s) - $$(cat build/signoff_start.txt)) / 60 )) min, exit $$status"; \
 	exit $$status
 
 # The ECO's layout, its views and integration SDCs, and its frozen table

@@ -324,3 +324,110 @@ handled as the review cases above.
        the core clock at 800 ps, which must differ from the locked bench in
        that line alone.
      - ``make check_reset_x_1250`` in release 2.0's project checks
+
+Compact footprint review
+------------------------
+
+One reviewer read the requirements and the plan's section on the compact
+footprint (release 3.0), hunting faults against the budgets. The
+geometry held when recomputed: 444 rows give 191.808 x 119.88 um, the
+macro row fits the west arm, the 75 west and east pins fit below the
+notch floor and the insertion delay does not grow. Cases C1 to C4 are the
+faults found; cases C5 to C9 came from reading release 2.0 and the
+project before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The utilization ceiling of 70%, set for the 52% outline, fails every
+       routed layout of the new one: release 1.1's routed content is about
+       73.5% of the 19,916 um2 core. Holding 70% would need a box of about
+       24,100 um2, above the goal.
+     - high
+     - Release 3.0 has its own ceiling of 78% with its reason in
+       ``flow/config_compact.mk``, and a placement density of 0.62 set from
+       the rows that the macros and halos leave (the cells fill about 54%
+       of them).
+     - ``make check_floorplan_compact`` on the placed and the final DEF (74.1%
+       routed, 132 checks pass); fault ``die_not_frozen`` in
+       ``signoff/cie_compact.toml``
+   * - C2
+     - With release 1.1's row, the west column of small macros stands 13.6
+       um from the west edge and reaches down to about 34 um, in front of
+       most west pins at release 1.1's offsets.
+     - medium
+     - The pins move below the macro row (1.596 to 37.116 um), so only their
+       top 3.3 um face the column, 13.6 um away; the escape bands are 30 um
+       deep.
+     - The trial's global route: west and east pin fronts at most 88.9%
+       and 82.9% usage, no edge over there (``runs/compact.rst``)
+   * - C3
+     - Release 1.1's pin positions do not fit: ``res_data[48..63]`` lie
+       past the new 191.808 um edge, and the clock and reset group stands
+       10 to 13 um from the new middle.
+     - medium
+     - Release 3.0 has its own pin position file, generated from release
+       1.1's order, edges and layers and the outline: each group keeps its
+       spacing, ``clk`` stands on the track nearest the middle, the
+       ``res_*`` group is centred under the notch's arm, the west and east
+       pins at equal offsets.
+     - ``make pins_compact`` (the committed file equals the generated
+       one); ``make check_pin_order`` on the compact DEF; ``make
+       check_pins_compact`` compares the LEF's names, layers, edges and
+       order with release 1.1's and the twins' offsets, fault
+       ``pins_swapped``
+   * - C4
+     - The rows' power density rises about 1.42 times, not by a quarter,
+       since the macros keep their area; release 1.1's 0.86% on VDD scales
+       to about 1.2%, and the chip's share of 2% falls to about 0.8%.
+     - low
+     - The plan uses 1.42. The strap pitch was set from the first IR map
+       (0.81% VDD, 1.11% VSS), which left room to double the M6 pitch for
+       routing; the integration notes give the chip's share.
+     - Sign-off ``ir`` on release 3.0; integration notes, "Power"
+   * - C5
+     - Release 2.0's SRAM clock pins arrived 31 to 37 ps ahead of the
+       registers because the tree builder hung their buffers a level
+       higher; nothing bounded it.
+     - low
+     - Release 3.0's clock depth report fails where an SRAM clock pin lies
+       more than 10 ps from the registers' mean at SS
+       (``CIE_SRAM_CLOCK_WINDOW``).
+     - ``make clock_depth_compact`` in release 3.0's project checks; seen
+       to fail with a window of 1 ps
+   * - C6
+     - Every release so far kept a few gcell edges over the cut capacity
+       with tracks free, and routed on.
+     - medium
+     - Release 3.0's floorplan was changed until global routing ended with
+       no edge over (escape bands 30 um deep, M6 straps at 10.8 um).
+     - ``runs/compact.rst``, run 2: 0 edges over, detailed routing clean
+   * - C7
+     - ``make signoff`` took 151 minutes for three releases run one after
+       the other; with a fourth it would near the landing window.
+     - medium
+     - The independent releases run side by side after the shared
+       synthesis runs; the project checks of releases 2.0 and 3.0 follow.
+     - ``make signoff``, its run time in the sign-off record
+   * - C8
+     - ``make signoff`` ends with ``make model-resets``, which needs the
+       package ``rumur``; the README named it only for ``make model``, so
+       a new user's run failed at its end.
+     - low
+     - The README says that ``make signoff`` needs it.
+     - README, "Tools"
+   * - C9
+     - The README had grown to 274 lines while the requirements ask for a
+       short one, and a third footprint would make it longer.
+     - low
+     - The README keeps the design, one picture, one targets table with a
+       column per release, the signed-off releases and the open items;
+       the per-release detail is in ``doc/release.rst``.
+     - README

@@ -71,6 +71,34 @@ Release 2.0's files are under ``views/cie_1250/`` and
 ``constraints/cie_1250/integration/``, and ``make handoff_1250`` collects
 them. Release 1.1's stay under ``views/`` and ``constraints/integration/``.
 
+Compact footprint
+-----------------
+
+Release 3.0 is release 1.1's function, clocks, ports and timing budgets in
+a smaller L: a bounding box of 191.808 x 119.88 um (22,994 um2, 80% of
+release 1.1's 28,782 um2), with a notch of 57.564 x 41.85 um in the
+north-east corner. Four copies stand in one row at a pitch of 191.808 um,
+all R0, and the row takes a fifth less area than one of the larger
+footprint.
+
+- Pin names, layers, edges and the order along each edge are release
+  1.1's. The positions are new and stand in
+  ``flow/compact/pin_order.csv``: the coordinate and ring pins on M4 from
+  1.596 to 37.116 um on both the west and east edges (at equal offsets, so
+  copies meet pin to pin), the image bus from 9.612 um, ``clk`` at 95.916
+  um and the result stream from 146.220 to 179.820 um on the south edge.
+- The chip takes release 3.0's own LEF, Liberty views, integration SDCs
+  (``views/cie_compact/``, ``constraints/cie_compact/integration/``),
+  netlists, SPEF and GDS; ``make handoff_compact`` collects them.
+- A row may not mix the compact footprint with the larger one: the die
+  heights differ (119.88 against 134.190 um) and the pass-through pins lie
+  at other offsets, so the east pins of one copy would not meet the west
+  pins of the next. A row of compact copies uses the compact files for all
+  four.
+- The clock, reset and scan rules, the ring framing and the cycle counts
+  are those of release 1.1. Model check B was run on two compact copies at
+  888.88 ps.
+
 Clocks
 ------
 
@@ -167,6 +195,12 @@ chip, shared between the levels. Fed at its own M9 pins, the block drops
 0.86% on VDD (6.0 mV) and 0.61% on VSS (4.3 mV) at 59.1 mW (sign-off 4;
 estimates, since the SRAMs have typical views only). The chip's grid above
 the block therefore has 1.14% of VDD and 1.39% of VSS left.
+
+Release 3.0 puts the same cells in about 30% less row area, and its M6
+straps are on a 10.8 um pitch instead of 5.4 um. It drops 0.77% on VDD and
+1.07% on VSS (sign-off 8, estimates), so the chip's grid above a compact
+copy has 1.23% of VDD and 0.93% of VSS left. The worst point of each rail
+is an SRAM clock buffer at the top of a pin channel.
 
 Scan
 ----

@@ -14,17 +14,24 @@ ECO_BASE := $(ECO_BUILD)/base
 ECO_PATCHES = $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_COPIED := rtl tb tests model design.json
 
-# eco_copy DEST,PATCHES: a fresh copy with the patches applied in order
+# eco_copy DEST,PATCHES: a copy with the patches applied in order. It is
+# written beside DEST and replaces it only where the two differ, so that a
+# run reading DEST is not disturbed by a copy that changes nothing.
 define eco_copy
-rm -rf $(1) && mkdir -p $(1); \
-cp -r $(ECO_COPIED) $(1)/; \
+rm -rf $(1).new && mkdir -p $(1).new; \
+cp -r $(ECO_COPIED) $(1).new/; \
 for patch in $(2); do \
-  patch -s -p1 -d $(1) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+  patch -s -p1 -d $(1).new < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 done; \
 python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
 d["files"] = [p + f for f in d["files"]]; b = d["bench"]; \
 b["files"] = [p + f for f in b["files"]]; b["data"] = [p + f for f in b.get("data", [])]; \
-json.dump(d, open(sys.argv[1], "w"), indent=1)' $(1)/design.json $(1)
+json.dump(d, open(sys.argv[1], "w"), indent=1)' $(1).new/design.json $(1); \
+if [ -d $(1) ] && diff -r -q $(1) $(1).new > /dev/null; then \
+  rm -rf $(1).new; \
+else \
+  rm -rf $(1) && mv $(1).new $(1); \
+fi
 endef
 
 .PHONY: eco_src eco_base

@@ -154,11 +154,16 @@ handoff_compact:
 # RELEASE 3.0
 # The compact layout, views, integration SDCs and sign-off, then the
 # project's checks on its layout.
-.PHONY: signoff_compact
-signoff_compact:
+.PHONY: signoff_compact signoff_compact_run
+signoff_compact_run:
 	status=0; \
 	$(MAKE) --no-print-directory views_compact || status=1; \
 	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+signoff_compact:
+	status=0; \
+	$(MAKE) --no-print-directory signoff_compact_run || status=1; \
 	$(MAKE) --no-print-directory project_checks_compact || status=1; \
 	exit $$status
 

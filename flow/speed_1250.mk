@@ -255,12 +255,17 @@ handoff_1250:
 # RELEASE 2.0
 # The grade's layout, views, integration SDCs and sign-off, then the
 # project's checks on its layout.
-.PHONY: signoff_1250
-signoff_1250:
+.PHONY: signoff_1250 signoff_1250_run
+signoff_1250_run:
 	status=0; \
 	$(MAKE) --no-print-directory constraints_1250 GRADE_CONSTRAINTS_OUT=$(GRADE_BUILD)/constraints || status=1; \
 	$(MAKE) --no-print-directory views_1250 || status=1; \
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+signoff_1250:
+	status=0; \
+	$(MAKE) --no-print-directory signoff_1250_run || status=1; \
 	$(MAKE) --no-print-directory project_checks_1250 || status=1; \
 	exit $$status
 

@@ -1,0 +1,188 @@
+Compact footprint: trial, floorplan runs and closure
+====================================================
+
+Release 3.0 is release 1.1's block (the patched RTL that ``make eco_src``
+writes, synthesized at 888.88 ps by ``make eco_synth``, 41,204 cells
+without the macros) in an L whose bounding box is 80% of release 1.1's:
+191.808 x 119.88 um (22,994 um2, 444 rows), with a notch of 57.564 x
+41.85 um whose floor lies at 78.03 um. The L-shaped core is 19,916 um2,
+against 25,010 um2 for release 1.1, and the synthesized cells with the
+macros fill 66.2% of it.
+
+All runs used 8 threads and ``flow/config_compact.mk``, which takes
+release 1.1's ``flow/config.mk`` and changes only what is named below.
+The pins come from ``flow/compact/pin_order.csv``, which
+``flow/compact_pins.py`` writes from release 1.1's pin order file and the
+outline (``make pins_compact``). Congestion by region comes from ``make
+picture_congestion`` (``flow/picture_congestion.tcl``), which routes the
+global-route DEF again in OpenROAD with the same capacity settings and
+reads its heat map; its figures are that route's, not the router's own,
+and the over-capacity edges below are the router's.
+
+Trial: release 1.1's floorplan rules on the new outline
+-------------------------------------------------------
+
+Commit ``85ef4c0``, ``make trial_compact``: release 1.1's settings with
+the new outline and pin file, and the placement density raised from 0.55
+to 0.62, the least that the rows left by the macros allow (the cells fill
+about 54% of them, against 37% in release 1.1). The macro script finds the
+notch wall and stands the row against it unchanged: four banks in two
+facing pairs with 14 um channels, the four registration macros two high
+west of them with an 8 um channel. The row begins 13.6 um from the west
+edge. The west and east pins lie from 1.596 to 37.116 um, so only their
+top 3.3 um face the west column of small macros, 13.6 um away.
+
+::
+
+   Floorplan: cells 6168.0 um2, macros 7022.4 um2
+   Floorplan: core L 19916.3 um2, utilization 66.2 % (66 % at the freeze)
+   [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (69.5, 47.9) (71.8, 50.2) um: 91% of what detailed routing can fill
+
+The two edges lay at x = 167.6 um, y = 34.2 and 35.3 um, just west of the
+east escape band (24 um deep, from 167.8 um), among the coordinate unit's
+registers. Setup at global route was +15.0 ps at SS, hold +15.0 ps at FF.
+Congestion by region (mean and worst gcell usage, gcells over 90%):
+
+================================================  =====  =====  =======
+Region                                            Mean   Worst  Over 90
+================================================  =====  =====  =======
+West pin front (10 um deep, pins' span)           54.1   88.9   0
+East pin front                                    51.8   82.9   0
+Band below the banks                              66.6   100.0  208
+South-west, below the registration macros         58.2   94.3   4
+Past the notch wall                               63.5   94.3   4
+Under the notch (to its floor)                    59.4   100.0  18
+Channel of the small macros (21.9 to 29.9 um)     68.5   89.2   0
+West bank channel (55.0 to 69.0 um)               57.2   88.9   0
+East bank channel (102.4 to 116.4 um)             64.2   90.9   1
+================================================  =====  =====  =======
+
+The west and east pin fronts stay below 90% everywhere, so the escape
+bands in front of the pins, free of macros (review case C2), work at this
+pitch. The map is ``runs/cie_compact_trial_congestion.png``. Setup at SS by
+path class at global route (``make classes_compact CLASS_STAGE=5_1_grt
+CLASS_PARASITICS=global_route``):
+
+::
+
+   class                    wns_ps     tns_ps  failing     near
+   sram_address_data          36.7        0.0        0        3
+   coordinate_chain           56.8        0.0        0        1
+   fft_engines                16.5        0.0        0      143
+   registration_other         15.5        0.0        0       60
+   lanes                      15.0        0.0        0       33
+   pixel_select               36.8        0.0        0       15
+   window                     52.6        0.0        0        1
+   result_output              32.9        0.0        0       71
+   (scan enable, clock gate enables, bank to pixel select, grant loop,
+    coordinate inputs, loader, other: more than +60 ps)
+
+No class fails, so no RTL change was considered. Where the units went
+(``make units_compact``, 10th, 50th and 90th percentile in um):
+
+==================  =====  ==================  ==================
+Unit                Cells  x                   y
+==================  =====  ==================  ==================
+Loader              1,539  37.7 / 63.5 / 86.7  9.7 / 23.8 / 32.4
+FFT engine A        1,014  61.9 / 104.1 / 115.5  3.2 / 57.5 / 109.9
+FFT engine B        1,014  1.9 / 9.6 / 27.2    24.3 / 67.5 / 105.8
+Coordinate input    427    163.3 / 176.1 / 187.8  13.8 / 19.7 / 27.0
+Window              985    159.1 / 174.3 / 187.5  32.4 / 53.2 / 72.6
+Pixel selects       272    116.2 / 129.8 / 137.6  20.8 / 28.4 / 45.1
+Lanes               1,112  110.5 / 145.2 / 155.7  20.8 / 46.7 / 73.4
+Result output       278    158.1 / 171.1 / 184.7  1.9 / 5.4 / 11.6
+==================  =====  ==================  ==================
+
+The lanes, window and result output sit under the notch, the result
+output against the ``res_*`` pins (146.2 to 179.8 um); the pixel selects
+sit past the east bank channel's mouth; the loader lies along the band
+below the banks from the ``img_*`` pins (9.6 to 43.7 um). The area below
+the registration macros (about 1,250 um2) cannot hold both FFT engines,
+so engine B fills the strip west of the small macros and engine A the
+bank channels, whose rows were free (45 to 48% cell density there); the
+channels' gcells stay at 57 to 68% mean usage. We left that as placed.
+
+Run 0, the trial to GDS: the first IR map
+-----------------------------------------
+
+The trial's settings taken to GDS in ``build/cie_compact/orfs`` (1 min 41 s).
+Detailed routing was clean, utilization routed 74.1% over the L (132
+floorplan checks pass with the ceiling of 78%). Sign-off's timing and IR
+checks alone (``--only placement,grid,power,ir,slack,clocks,electrical,sdc``):
+
+::
+
+   setup +23.8 ps at SS, hold +12.4 ps at FF
+   drop/VDD 0.813 % (at most 2), 5.69 mV at cie_sram_clock_72707 (28.35, 75.33)
+   drop/VSS 1.1109 % (at most 2), 7.78 mV at cie_sram_clock_02700 (56.592, 118.26)
+   power 59.3 mW (macros 41.6 mW), estimate
+
+The worst drop of each rail lies at an SRAM clock buffer in the top of a
+pin channel, between macro grids, not in the cell rows below the banks.
+The plan's estimate from release 1.1 was about 1.2% (review case C4); the
+map leaves 1.19% of VDD's 2% and 0.89% of VSS's.
+
+Run 1: escape bands 30 um deep
+------------------------------
+
+Cause: the trial's two over edges lay 24.2 um in from the east edge, at
+the escape band's inner edge, and the coordinate unit's registers reach
+28.5 um in (its 10th percentile in x is 163.3 um). Fix: ``CIE_ESCAPE_DEPTH
+= 30``. Placement is unchanged.
+
+::
+
+   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+   M6              377035        102776           27.26%             1 /  0 /  1
+
+The east front is clear; one edge stays over, on M6, at (106.0, 29.1) um
+below the east bank channel's mouth, where the read data of the west
+banks turn east towards the pixel selects. Setup +14.6 ps at global
+route, +17.4 ps after extraction (flow), hold +13.3 ps at FF.
+
+A further change was tried and not kept: capping the cell density in the
+channel mouths at 40% instead of the soft keep-out. The mouths were
+already nearly empty (2 to 3% cell density under the soft keep-out), and
+the overflow only moved, to two edges at (116.9, 45.6) and (179.0, 56.4)
+um. ``flow/macros.tcl`` was left as released.
+
+Run 2: M6 straps at twice the pitch (closing layout)
+----------------------------------------------------
+
+Cause: the one remaining over edge was on M6, the only horizontal signal
+layer that the core straps cut (0.288 um straps every 5.4 um take about 7%
+of its tracks), and the first IR map left 0.89% or more of each rail's
+2%. Fix: ``CIE_M6_STRAP_PITCH = 10.8`` (``flow/pdn.tcl``; the M8 straps
+stay centred in the gaps, since 10.8 um is a multiple of 5.4 um).
+
+::
+
+   Total          2327386        572083           24.58%             0 /  0 /  0
+   [INFO GRT-9011] Tightest area (69.5, 47.9) (71.8, 50.2) um: 95% of what detailed routing can fill
+   [INFO DRT-0199]   Number of violations = 0.
+
+Global routing ends with no edge over, and detailed routing is clean. By
+region: west and east pin fronts at most 80.6%, band below the banks mean
+65.4% (167 gcells over 90%, none over 100%), east bank channel at most
+94.3%. The map is ``runs/cie_compact_congestion.png``.
+
+==============================  =========  =========  =========
+Figure                          Trial      Run 1      Run 2
+==============================  =========  =========  =========
+Gcell edges over (tracks)       2 (2)      1 (1)      0
+Setup at global route, SS (ps)  +15.0      +14.6      +14.2
+Setup, sign-off SS (ps)         +23.8 (0)  not run    +26.7
+Hold, sign-off FF (ps)          +12.4 (0)  not run    +13.5
+IR drop VDD / VSS               0.81 / 1.11%  not run  0.77 / 1.07%
+==============================  =========  =========  =========
+
+(0) is run 0, the trial's settings taken to GDS. IR and power are
+estimates on the SRAMs' typical-only views.
+
+The clock tree after the tree builder, at SS: clk 214.8 ps
+mean, 29.2 ps skew in the flow's estimate; the SRAM clock pins lie -0.9
+to +2.9 ps from the registers' mean after extraction (``make
+clock_depth_compact``), inside the 10 ps window that the report now
+checks for this release. Pass-through registers lie within 2.0 ps
+(coordinate) and 1.0 ps (ring) of each other at SS.
