@@ -291,17 +291,19 @@ handled as the review cases above.
        divider alone and the whole final netlists with registers free,
        which covers the logic behind every one of those points.
      - ``make equivalence_divider``; ``make equivalence`` of each final
-       netlist (``equivalence_eco_final`` and ``equivalence_1250_final`` in
-       the project checks of releases 1.1 and 2.0); verification notes,
+       netlist (``equivalence_eco_final``, ``equivalence_1250_final`` and
+       ``equivalence_compact_final`` in the project checks of releases
+       1.1, 2.0 and 3.0); verification notes,
        "Netlist against the RTL"
    * - L9
      - The synthesized cell counts did not tie: the README gave 41,204 and
        40,460 where the ECO record gave 41,212 and 40,468.
      - low
-     - The README says which count each figure is. The synthesis report
-       counts the eight macros, sign-off's ``synth_cells`` leaves them out,
-       and its ``size`` note counts logic cells without buffers and ties.
-     - README, "Targets and results"; ``runs/signoff.csv``
+     - The release notes say which count each figure is. The synthesis
+       report counts the eight macros, sign-off's ``synth_cells`` leaves
+       them out, and its ``size`` note counts logic cells without buffers
+       and ties; the README gives placed cells.
+     - Release notes, "Cell counts"; ``runs/signoff.csv``
    * - L10
      - Both grades take the same array slot, so a chip could put a
        release 1.1 copy beside a release 2.0 copy, while model check B

@@ -1,6 +1,90 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 is release 1.1's block in a compact footprint: the same RTL
+(the patched copy that ``make eco_src`` makes, synthesized at 888.88 ps by
+``make eco_synth``), clocks, modes, ports, pin names, pin layers and pin
+order along each edge, in an L whose bounding box is 80% of release
+1.1's. It is built by ``make gds_compact`` with ``flow/config_compact.mk``
+and signed off with ``signoff/cie_compact.toml``, which includes the
+locked ``signoff/cie_compact.limits.toml`` (``cie.limits.toml`` with a
+bounding box of 22,950 to 23,050 um2). The hand-off is ``make
+handoff_compact``. The trial, the floorplan runs and the closing layout
+are in ``runs/compact.rst``, the sign-off in ``runs/signoff_8.rst`` and the
+release run in ``runs/release_4.rst``.
+
+The outline stands in the flow as fixed figures, and the floorplan check
+holds them as its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die polygon (um)
+     - (0, 0) (0, 119.880) (134.244, 119.880) (134.244, 78.030) (191.808, 78.030) (191.808, 0)
+   * - Bounding box
+     - 191.808 x 119.880 um (444 rows), width to height 1.60, 22,994 um2
+   * - Notch
+     - 57.564 x 41.850 um (1,066 sites by 155 rows; 30.0% of the width, 34.9% of the height)
+   * - Core
+     - the die less 1.08 um on every side; 19,916 um2 over the L
+   * - Utilization
+     - 66.2% at synthesis (cells and macros over the L), 73.8% routed with taps; ceiling 78%
+
+What differs for the chip team, against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File or figure
+     - Change
+   * - ``cie.lef``
+     - the new outline and pin positions; the same pin names, directions,
+       layers, edges and order along each edge (``make
+       check_pins_compact``)
+   * - Pin positions
+     - ``flow/compact/pin_order.csv``: coordinate and ring pins from 1.596
+       to 37.116 um on the west and east edges at equal offsets, image bus
+       from 9.612 um, ``clk`` at 95.916 um, result stream from 146.220 to
+       179.820 um
+   * - Array pitch
+     - 191.808 um (release 1.1: 214.488 um); a row of four takes 20% less
+       area
+   * - ``cie.gds``, ``cie.spef``
+     - a new floorplan, placement and routing, with the same macro order
+       and orientations against the notch wall, and M6 core straps at
+       10.8 um instead of 5.4 um
+   * - ``cie.v``, ``cie_physical.v``
+     - a new layout of release 1.1's synthesized netlist: 50,066 placed
+       cells (release 1.1: 49,146), 5.3% SLVT (4.8%); the same registers,
+       clock gates, scan chains and function
+   * - ``cie_ss.lib``, ``cie_tt.lib``, ``cie_ff.lib``, shift views
+     - every port arc from the new layout (``views/cie_compact/``)
+   * - ``cie_func.sdc``, ``cie_shift.sdc``
+     - clock arrivals of the new layout
+       (``constraints/cie_compact/integration/``)
+   * - Power and IR drop
+     - 59.3 mW at TT on the workload (release 1.1: 59.1 mW); 0.77% on VDD
+       and 1.07% on VSS (0.86% and 0.61%), so the chip keeps 1.23% and
+       0.93%; estimates, from the SRAMs' typical views
+
+What does not differ: the function, the port list, pin names and their
+order along each edge, the clocks and modes, the timing budgets at the
+ports, the ring framing, the reset rules and the cycle counts of
+throughput and latency. A row may not mix the compact footprint with the
+larger one (integration notes, "Compact footprint").
+
+Open items of release 3.0: those of release 1.1 that concern the RTL
+(the reset spacing rule, the acknowledgement rule covered only by the
+four-state run, the status snapshot check, the registration range) and
+the OVERLAP layer of the LEF. Global routing ends with no edge over, and
+the SRAM clock pins lie within the 10 ps window that its clock depth
+report checks.
+
 Release 2.0
 -----------
 
@@ -214,3 +298,42 @@ Open items
    * - Power and IR drop
      - 59.1 mW, 0.86% VDD, estimates
      - The SRAMs have typical-only views.
+
+Cell counts
+-----------
+
+Cell counts are given three ways. The synthesis report (``cells.rpt``)
+counts the eight macros: 40,468 for release 1.0's RTL, 41,212 for release
+1.1's at 888.88 ps (also release 3.0's netlist) and 41,527 for release
+2.0's synthesis at 800 ps. Sign-off's ``synth_cells`` leaves the macros out
+(40,460, 41,204 and 41,519), and its ``size`` note counts logic cells
+without buffers and ties. The placed counts include the tree and repair
+buffers but not taps, fillers and decaps.
+
+``LANES`` is 4. Synthesized cell counts were 38,105 at three lanes, 40,381
+at four, 43,671 at five and 45,803 at six. Only three and four lanes can
+meet their throughput targets (specification, "Image schedule and
+throughput"), and four comes nearest to 50,000. The placed count stays
+near the estimate; it is reported, not padded.
+
+RTL changes after the freeze
+----------------------------
+
+The RTL was frozen at commit ``3794810``, with release 1.0's outline
+(bounding box 214.488 x 134.190 um, notch 64.368 x 46.980 um, core 25,010
+um2 over the L). Later RTL changes need a reason from a report, a review
+or a failing test:
+
+- ``cie_registration``: the template product keeps rhe(q, 5) instead of
+  rhe(q, 2), with the same saturation (commit ``94e44b3``). The run record
+  "Registration range of the model" found 114 and 132 of the 256 product
+  bins saturated for workload and bright images, which then registered
+  within half a pixel only up to 1/2 pixel of shift; with the new window,
+  2 1/4 pixels.
+- Release 1.1 changes ``cie_ring_node`` and ``cie_core_config`` only
+  through the patch ``eco/reset_handshake/rtl.patch``, applied to a copy in
+  the build folder, so that ``rtl/`` still builds release 1.0. The reason
+  is case L5 of the review table and the model's counterexamples in
+  ``protocol/README.rst``.
+- Releases 2.0 and 3.0 change no RTL: they are release 1.1's patched copy,
+  synthesized against 800 ps and 888.88 ps.

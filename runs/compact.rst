@@ -81,18 +81,18 @@ CLASS_PARASITICS=global_route``):
 No class fails, so no RTL change was considered. Where the units went
 (``make units_compact``, 10th, 50th and 90th percentile in um):
 
-==================  =====  ==================  ==================
-Unit                Cells  x                   y
-==================  =====  ==================  ==================
-Loader              1,539  37.7 / 63.5 / 86.7  9.7 / 23.8 / 32.4
-FFT engine A        1,014  61.9 / 104.1 / 115.5  3.2 / 57.5 / 109.9
-FFT engine B        1,014  1.9 / 9.6 / 27.2    24.3 / 67.5 / 105.8
-Coordinate input    427    163.3 / 176.1 / 187.8  13.8 / 19.7 / 27.0
-Window              985    159.1 / 174.3 / 187.5  32.4 / 53.2 / 72.6
-Pixel selects       272    116.2 / 129.8 / 137.6  20.8 / 28.4 / 45.1
-Lanes               1,112  110.5 / 145.2 / 155.7  20.8 / 46.7 / 73.4
-Result output       278    158.1 / 171.1 / 184.7  1.9 / 5.4 / 11.6
-==================  =====  ==================  ==================
+================  =====  =====================  ===================
+Unit              Cells  x                      y
+================  =====  =====================  ===================
+Loader            1,539  37.7 / 63.5 / 86.7     9.7 / 23.8 / 32.4
+FFT engine A      1,014  61.9 / 104.1 / 115.5   3.2 / 57.5 / 109.9
+FFT engine B      1,014  1.9 / 9.6 / 27.2       24.3 / 67.5 / 105.8
+Coordinate input  427    163.3 / 176.1 / 187.8  13.8 / 19.7 / 27.0
+Window            985    159.1 / 174.3 / 187.5  32.4 / 53.2 / 72.6
+Pixel selects     272    116.2 / 129.8 / 137.6  20.8 / 28.4 / 45.1
+Lanes             1,112  110.5 / 145.2 / 155.7  20.8 / 46.7 / 73.4
+Result output     278    158.1 / 171.1 / 184.7  1.9 / 5.4 / 11.6
+================  =====  =====================  ===================
 
 The lanes, window and result output sit under the notch, the result
 output against the ``res_*`` pins (146.2 to 179.8 um); the pixel selects
@@ -167,22 +167,89 @@ region: west and east pin fronts at most 80.6%, band below the banks mean
 65.4% (167 gcells over 90%, none over 100%), east bank channel at most
 94.3%. The map is ``runs/cie_compact_congestion.png``.
 
-==============================  =========  =========  =========
-Figure                          Trial      Run 1      Run 2
-==============================  =========  =========  =========
-Gcell edges over (tracks)       2 (2)      1 (1)      0
-Setup at global route, SS (ps)  +15.0      +14.6      +14.2
-Setup, sign-off SS (ps)         +23.8 (0)  not run    +26.7
-Hold, sign-off FF (ps)          +12.4 (0)  not run    +13.5
-IR drop VDD / VSS               0.81 / 1.11%  not run  0.77 / 1.07%
-==============================  =========  =========  =========
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial
+     - Run 1
+     - Run 2
+   * - Gcell edges over (tracks)
+     - 2 (2)
+     - 1 (1)
+     - 0
+   * - Setup at global route, SS (ps)
+     - +15.0
+     - +14.6
+     - +14.2
+   * - Setup, sign-off SS (ps)
+     - +23.8 (0)
+     - not run
+     - +26.7
+   * - Hold, sign-off FF (ps)
+     - +12.4 (0)
+     - not run
+     - +13.5
+   * - IR drop VDD / VSS
+     - 0.81% / 1.11% (0)
+     - not run
+     - 0.77% / 1.07%
 
 (0) is run 0, the trial's settings taken to GDS. IR and power are
 estimates on the SRAMs' typical-only views.
 
-The clock tree after the tree builder, at SS: clk 214.8 ps
-mean, 29.2 ps skew in the flow's estimate; the SRAM clock pins lie -0.9
-to +2.9 ps from the registers' mean after extraction (``make
-clock_depth_compact``), inside the 10 ps window that the report now
-checks for this release. Pass-through registers lie within 2.0 ps
-(coordinate) and 1.0 ps (ring) of each other at SS.
+The clock tree after the tree builder, at SS: clk 214.8 ps mean, 29.2 ps
+skew in the flow's estimate. After extraction the SRAM clock pins lie
+-8.7 to +3.9 ps from the registers' mean (``make clock_depth_compact``;
+run 0 had -0.9 to +2.9 ps), inside the 10 ps window that the report now
+checks for this release, which it failed when given 1 ps. Pass-through
+registers lie within 1.9 ps (coordinate) and 1.0 ps (ring) of each other
+at SS.
+
+Closing run
+-----------
+
+Run 2's layout at commit ``802a034`` (views and integration SDCs
+committed from it): ``signoff run signoff/cie_compact.toml --record``, 24
+minutes, and ``make project_checks_compact``, 20 minutes.
+
+::
+
+   SIGNOFF PASS cie_compact: 30 passed; not applicable: frozen, antenna, levels, record
+   figures: synth_cells=41204 die_area_um2=22994 core_area_um2=22325 cell_area_um2=7578.2
+     power_mw=59.318 setup_slack_ns=0.026735 hold_slack_ns=0.013483
+   drop/VDD 0.77343 % (at most 2)   drop/VSS 1.0746 % (at most 2)
+   placed_cells 50066, router_violations 0
+
+Project checks on the same layout, all passing:
+
+=====================================  ==========================================
+Check                                  Result
+=====================================  ==========================================
+Pin file, pin plan                     generated file equal; 332 pins on release
+                                       1.1's layers, edges and order, 75 twins
+                                       at equal offsets
+Final netlist against the patched RTL  EQUIVALENT, registers free
+Skew runs, array bench                 288 of 288; 9 of 9 (release 1.1's RTL)
+Scan, four-state reset                 16 chains; RESET PASS (RTL and netlist)
+Vt mix                                 SLVT 5.3% (2,658 cells); flops and clock
+                                       cells LVT
+Clock tree at SS                       clk insertion 226.8 ps, skew 29.3 ps;
+                                       ring_clk 84.3 ps, 2.0 ps
+Pass-through registers                 1.9 ps (coordinates), 1.0 ps (ring) apart
+SRAM clock window                      8 of 8 within 10 ps of the registers' mean
+Floorplan                              132 checks, 0 failed; 73.8% routed
+Model check A                          0 of 618 arcs off at SS, TT and FF
+Model check B, functional              coordinate hold +90.8 ps FF, setup
+                                       +348.3 ps SS; ready setup +243.6 ps SS
+Model check B, shift                   scan hold +94.9 ps FF
+Shift views                            16 chains' arcs, worst 1.6 ps at SS
+Integration SDCs                       func and shift, 0 faults
+=====================================  ==========================================
+
+The faults of ``die_not_frozen`` and ``clk_pin_moved`` were also run by
+hand on this layout: the floorplan check fails on a die 0.432 um wider
+("FAIL: the die is the frozen L"), the pin order check on ``clk`` moved
+one pitch ("clk is at south M5 96.396 um in the DEF"). The pin plan check
+fails on a copy of the LEF with ``coord_w_data[0]`` and ``[1]`` swapped
+(3 differences).

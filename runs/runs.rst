@@ -265,5 +265,45 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0 (deck), 0 (router)
      - 7,488 (49,146 cells); 7,573 (49,651 cells)
      - ``signoff_7.rst``
+   * - compact trial
+     - ``85ef4c0``, release 1.1's netlist on the compact outline
+     - global route
+     - +15.0 (global route)
+     - 0
+     - +15.0 (FF)
+     - 2
+     - not routed
+     - 7,578 (66.2% at synthesis)
+     - ``compact.rst``
+   * - compact run 0
+     - the trial's settings
+     - GDS; timing, IR and power checks of sign-off
+     - +23.8 (sign-off)
+     - 0
+     - +12.4 (FF, sign-off)
+     - 2
+     - 0 (router)
+     - 74.1% routed over the L
+     - ``compact.rst``
+   * - compact run 1
+     - escape bands 30 um
+     - GDS
+     - +17.4
+     - 0
+     - +13.3 (FF)
+     - 1
+     - 0 (router)
+     - as run 0
+     - ``compact.rst``
+   * - compact run 2
+     - M6 straps at 10.8 um (``f1cea3a``)
+     - GDS, whole sign-off: PASS
+     - +26.7 (sign-off)
+     - 0
+     - +13.5 (FF, sign-off)
+     - 0
+     - 0 (deck), 0 (router)
+     - 7,578 (50,066 cells), 73.8% routed
+     - ``compact.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.

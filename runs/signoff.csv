@@ -39,6 +39,26 @@ cie_1250,setup_slack_ns,0.0196
 cie_1250,synth_cells,41519
 cie_1250,timed_endpoints,34526
 cie_1250,wire_length_um,326062
+cie_compact,bench_cycles,15747
+cie_compact,bench_image_cycles,1323
+cie_compact,bench_lanes,4
+cie_compact,bench_latency_cycles,13
+cie_compact,bench_steady_from_ns,6723
+cie_compact,bench_steady_to_ns,12601
+cie_compact,cell_area_um2,7578.19
+cie_compact,core_area_um2,22325.4
+cie_compact,die_area_um2,22993.9
+cie_compact,excepted_endpoints,252
+cie_compact,exceptions,18
+cie_compact,hold_slack_ns,0.013483
+cie_compact,lane_image_cycles,5292
+cie_compact,max_delays_ns,10.8889
+cie_compact,period_ns,0.88888
+cie_compact,power_mw,59.3183
+cie_compact,setup_slack_ns,0.026735
+cie_compact,synth_cells,41204
+cie_compact,timed_endpoints,34526
+cie_compact,wire_length_um,327540
 cie_eco,bench_cycles,15747
 cie_eco,bench_image_cycles,1323
 cie_eco,bench_lanes,4
