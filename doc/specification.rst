@@ -776,3 +776,80 @@ These are the signals between units that are designed apart. All are on
 The core configuration block applies a new set on ``image_start``, and
 takes ``offset_valid``, ``offset_image``, ``measured_x`` and ``measured_y``
 for LAST_OFFSET.
+
+Floorplan
+---------
+
+The block is an L: a bounding box of width to height 1.6 with a notch of
+30% of the width by 35% of the height cut out of its north-east corner for
+the chip's thermal sensor. No row, cell, wire or strap enters the notch.
+The core is the die less 1.08 um (20 sites, 4 rows) on every side, notch
+walls included. Utilization is the cells and macros over the L-shaped core
+(``scripts/utilization.tcl``). Two footprints exist, and each stands in
+the flow and in the floorplan check as fixed figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Releases 1.0 to 2.0
+     - Release 3.0 (compact)
+   * - Bounding box
+     - 214.488 x 134.190 um (497 rows), 28,782 um2, set at 52% from the
+       first synthesis
+     - 191.808 x 119.880 um (444 rows), 22,994 um2, 80% of the above
+   * - Notch
+     - 64.368 x 46.980 um; floor at 87.21 um
+     - 57.564 x 41.850 um (1,066 sites, 155 rows); floor at 78.03 um
+   * - Core over the L
+     - 25,010 um2
+     - 19,916 um2
+   * - West arm of the core
+     - 147.96 um wide
+     - 132.08 um wide
+   * - Utilization at synthesis / routed with taps
+     - 52.5% / 58.5%
+     - 66.2% / 73.8%
+   * - Project ceiling on utilization
+     - 70%
+     - 78%: the routed content with about 6% of the core left for repair
+   * - Placement density
+     - 0.55 (cells fill 37% of the rows that macros and halos leave)
+     - 0.62 (cells fill about 54% of them)
+   * - Macro row, west to east
+     - 119.6 um: 8.36 + 8 + 8.36 um of small macros, then 16.72 + 14 +
+       16.72 + 16.72 + 14 + 16.72 um of banks, against the notch wall
+     - the same row; it begins 13.6 um from the west edge
+   * - Band below the banks
+     - 48.0 um (core top 133.11 um less the banks' 84 um)
+     - 33.7 um (core top 118.80 um less 84 um)
+   * - West and east pins (75 at 0.48 um, 35.5 um)
+     - 25.836 to 61.356 um
+     - 1.596 to 37.116 um, below the small macros but for their top 3.3 um
+   * - Escape bands (global-route M4 cut 0.10)
+     - 24 um deep
+     - 30 um deep, to cover the coordinate registers
+   * - M6 core straps
+     - every 5.4 um
+     - every 10.8 um, which gives M6 about 3.5% more signal tracks
+
+The eight macros stand in one row along the north edge of the west arm,
+R0 or MY, since their pins lie on M4 along one vertical edge. The banks
+form two facing pairs across 14 um pin channels, the last bank against
+the notch wall, so that the read data at the lower end of each pin edge
+leaves the channel towards the pixel selects in the band below. West of
+them the four registration macros stand two high as one facing pair of
+columns across an 8 um channel, one halo apart vertically. A soft
+keep-out of 12 um covers the lower end of every pin channel for global
+placement, and each macro has a halo of 1 um.
+
+The lanes, window and result output lie under the notch, the result
+output near the ``res_*`` pins; the loader lies along the band below the
+banks from the ``img_*`` pins in the south-west. The coordinate chain
+runs from the west pins to the east pins through the band below the banks
+and under the notch, registered at both ends, and every west and east pin
+lies below the notch floor. On the south edge the image bus starts at 5%
+of the width, ``clk`` stands on the track nearest the middle with the
+reset and scan pins around it, and the result stream is centred under the
+notch's arm. In release 3.0 the pin positions are generated from release
+1.1's pin order by ``flow/compact_pins.py``.

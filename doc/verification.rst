@@ -967,7 +967,10 @@ configuration, so these units are the same RTL in both releases.
 On release 2.0, synthesized against 800 ps, the check proved 7,640 of the
 8,157 registers' next states, and 517 of the 25,345 compare points rest on
 the random runs (whole sign-off of ``signoff/cie_1250.toml``), again with no
-difference found.
+difference found. On release 3.0, release 1.1's netlist laid out in the
+compact footprint, it proved 7,630 and left 527 points to the random runs,
+with no difference found (whole sign-off of ``signoff/cie_compact.toml``,
+``runs/compact.rst``).
 
 Equivalence proofs
 ~~~~~~~~~~~~~~~~~~
@@ -1003,6 +1006,10 @@ passed:
        against the patched RTL, by ``make equivalence_1250_final``
      - 146 outputs, 728 macro pins
      - 48 s
+   * - Release 3.0's final netlist (``build/cie_compact/final/cie.v``),
+       against the patched RTL, by ``make equivalence_compact_final``
+     - 146 outputs, 728 macro pins
+     - not timed
 
 ``make equivalence_divider`` synthesizes ``cie_registration_divider`` alone
 with the block's synthesis script and functional SDC, and proves that
