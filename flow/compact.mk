@@ -199,3 +199,13 @@ check_floorplan_compact:
 .PHONY: units_compact
 units_compact:
 	$(MAKE) --no-print-directory report_units $(COMPACT_PD)
+
+# IR maps of both rails from release 3.0's sign-off run, on a scale of 0 to
+# 2% of the supply (blue to red), 0.6 um tiles
+COMPACT_IR_DIR ?= $(COMPACT_SIGNOFF_OUT)/ir
+.PHONY: picture_ir_compact
+picture_ir_compact:
+	python3 flow/picture_ir.py --voltages $(COMPACT_IR_DIR)/VDD.voltage.csv --supply 0.7 \
+	  $(COMPACT_OUTLINE) --tile 0.6 --out runs/cie_compact_ir_vdd.png
+	python3 flow/picture_ir.py --voltages $(COMPACT_IR_DIR)/VSS.voltage.csv --supply 0.7 --ground \
+	  $(COMPACT_OUTLINE) --tile 0.6 --out runs/cie_compact_ir_vss.png

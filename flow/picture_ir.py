@@ -8,7 +8,8 @@ import zlib
 # Static drop of one rail, from the voltage table of an IR analysis
 # (instance, terminal, layer, x, y, voltage), drawn as a map of square
 # tiles: the worst drop in each tile, from blue (none) to red (the scale's
-# top). The picture has no text; the record gives the scale.
+# top), with tiles that hold no node black and the notch grey. The picture
+# has no text; the record gives the scale.
 
 
 def colour(share):
@@ -41,6 +42,8 @@ def main():
     parser.add_argument("--supply", type=float, required=True, help="supply voltage of the rail, in V")
     parser.add_argument("--ground", action="store_true", help="the rail is a ground: its drop is the voltage itself")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--notch", nargs=2, type=float, default=(0.0, 0.0), metavar=("WIDTH", "HEIGHT"),
+                        help="north-east notch, drawn grey")
     parser.add_argument("--tile", type=float, default=1.0, help="tile size in um")
     parser.add_argument("--scale-pct", type=float, default=2.0, help="drop in percent of supply at the top colour")
     parser.add_argument("--out", required=True)
@@ -66,6 +69,11 @@ def main():
     if count == 0:
         sys.exit(f"picture_ir: {arguments.voltages} holds no voltages")
     pixels = [[(0, 0, 0) if value is None else colour(value / arguments.scale_pct) for value in row] for row in worst]
+    notch_x = int((arguments.die[0] - arguments.notch[0]) / arguments.tile)
+    notch_lines = int(arguments.notch[1] / arguments.tile)
+    for line in range(min(notch_lines, height)):
+        for column in range(notch_x, width):
+            pixels[line][column] = (110, 110, 110)
     write_png(arguments.out, width, height, pixels)
     print(f"picture_ir: {count} nodes, worst drop {peak:.3f}% of {arguments.supply} V, "
           f"scale 0 to {arguments.scale_pct}%, {arguments.out}")

@@ -221,6 +221,12 @@ minutes, and ``make project_checks_compact``, 20 minutes.
    drop/VDD 0.77343 % (at most 2)   drop/VSS 1.0746 % (at most 2)
    placed_cells 50066, router_violations 0
 
+The IR maps of this run are ``runs/cie_compact_ir_vdd.png`` and
+``runs/cie_compact_ir_vss.png`` (``make picture_ir_compact``, worst drop
+per 0.6 um tile, blue for none to red for 2% of the supply, macros black,
+notch grey): the drop stays low over the rows and is highest at the tops
+of the pin channels.
+
 Project checks on the same layout, all passing:
 
 =====================================  ==========================================
