@@ -224,8 +224,10 @@ minutes, and ``make project_checks_compact``, 20 minutes.
 The IR maps of this run are ``runs/cie_compact_ir_vdd.png`` and
 ``runs/cie_compact_ir_vss.png`` (``make picture_ir_compact``, worst drop
 per 0.6 um tile, blue for none to red for 2% of the supply, macros black,
-notch grey): the drop stays low over the rows and is highest at the tops
-of the pin channels.
+notch grey). The worst VSS nodes, 0.87 to 1.07%, lie in the top rows of
+the west bank channel at the north edge (x 56 to 58 um), far from the
+nearest M9 pins; in the band below the banks the VSS drop is at most
+0.53% (mean 0.19%).
 
 Project checks on the same layout, all passing:
 
