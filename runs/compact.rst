@@ -225,8 +225,8 @@ The IR maps of this run are ``runs/cie_compact_ir_vdd.png`` and
 ``runs/cie_compact_ir_vss.png`` (``make picture_ir_compact``, worst drop
 per 0.6 um tile, blue for none to red for 2% of the supply, macros black,
 notch grey). The worst VSS nodes, 0.87 to 1.07%, lie in the top rows of
-the west bank channel at the north edge (x 56 to 58 um), far from the
-nearest M9 pins; in the band below the banks the VSS drop is at most
+the west bank channel at the north edge (x 56 to 58 um); in the band
+below the banks the VSS drop is at most
 0.53% (mean 0.19%).
 
 Project checks on the same layout, all passing:
