@@ -147,20 +147,24 @@ ci:
 
 # WHOLE SIGN-OFF
 # Rebuilds every release from the checkout and signs it off. The synthesis
-# runs that several releases share come first. Three independent chains
-# then run side by side, each with its log in build/signoff_logs: release
-# 1.0 to GDS, views and sign-off, then the handshake ECO on that layout
-# (release 1.1), its sign-off and the project's own checks on its layout;
-# release 2.0's layout, views and sign-off; release 3.0's layout, views and
-# sign-off. The project's checks on releases 2.0 and 3.0 follow one after
-# the other, since they share check folders and the mixed row reads release
-# 1.1's views, and then the handshake model's larger runs. The views come
-# before each sign-off run, since it compares the committed release views
-# with them. Outside CI. The run time is printed at the end.
+# runs that several releases share come first. Two chains then run side by
+# side, each with its log in build/signoff_logs: release 1.0 to GDS, views
+# and sign-off, then the handshake ECO on that layout (release 1.1), its
+# sign-off and the project's own checks on its layout; and release 2.0's
+# layout, views and sign-off, then release 3.0's, and the project's checks
+# on release 3.0. The project's checks on release 2.0 follow, since its
+# mixed row reads release 1.1's views, and then the handshake model's
+# larger runs. Each sign-off run takes SIGNOFF_JOBS cores: with three runs
+# at once and all cores each, their timing steps together filled the
+# machine's 47 GB and were stopped. The views come before each sign-off
+# run, since it compares the committed release views with them. Outside
+# CI. The run time is printed at the end.
 SIGNOFF_OUT := build/signoff/cie
 ECO_SIGNOFF_CONFIG := signoff/cie_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/cie_eco
 SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_JOBS ?= 7
+SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS) && date +%s > build/signoff_start.txt
@@ -168,29 +172,36 @@ signoff:
 	$(MAKE) --no-print-directory eco_synth
 	$(MAKE) --no-print-directory synth_1250
 	status=0; \
-	$(MAKE) --no-print-directory signoff_release_1 > $(SIGNOFF_LOGS)/release_1.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory signoff_1250_run > $(SIGNOFF_LOGS)/release_2.log 2>&1 & second=$$!; \
-	$(MAKE) --no-print-directory signoff_compact_run > $(SIGNOFF_LOGS)/release_3.log 2>&1 & third=$$!; \
-	for job in $$first $$second $$third; do wait $$job || status=1; done; \
-	for log in $(SIGNOFF_LOGS)/release_1.log $(SIGNOFF_LOGS)/release_2.log $(SIGNOFF_LOGS)/release_3.log; do \
+	$(MAKE) --no-print-directory signoff_release_1 > $(SIGNOFF_LOGS)/releases_1.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff_release_2_3 > $(SIGNOFF_LOGS)/releases_2_3.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	for log in $(SIGNOFF_LOGS)/releases_1.log $(SIGNOFF_LOGS)/releases_2_3.log; do \
 	  echo "$$log:"; grep -E '^SIGNOFF |^make.*Error' $$log; \
 	done; \
 	$(MAKE) --no-print-directory project_checks_1250 || status=1; \
-	$(MAKE) --no-print-directory project_checks_compact || status=1; \
 	$(MAKE) --no-print-directory model-resets || status=1; \
 	echo "signoff: $$(( ($$(date +%s) - $$(cat build/signoff_start.txt)) / 60 )) min, exit $$status"; \
 	exit $$status
 
 # Release 1.0 and the ECO on its layout (release 1.1)
-.PHONY: signoff_release_1
+.PHONY: signoff_release_1 signoff_release_2_3
 signoff_release_1:
 	$(MAKE) --no-print-directory gds
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco_release || status=1; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project_checks_eco || status=1; \
+	exit $$status
+
+# Releases 2.0 and 3.0, and the project's checks on release 3.0
+signoff_release_2_3:
+	status=0; \
+	$(MAKE) --no-print-directory signoff_1250_run || status=1; \
+	$(MAKE) --no-print-directory signoff_compact_run || status=1; \
+	$(MAKE) --no-print-directory project_checks_compact || status=1; \
 	exit $$status
 
 # The ECO's layout, its views and integration SDCs, and its frozen table

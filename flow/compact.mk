@@ -158,7 +158,7 @@ handoff_compact:
 signoff_compact_run:
 	status=0; \
 	$(MAKE) --no-print-directory views_compact || status=1; \
-	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(COMPACT_SIGNOFF_CONFIG) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 signoff_compact:

@@ -260,7 +260,7 @@ signoff_1250_run:
 	status=0; \
 	$(MAKE) --no-print-directory constraints_1250 GRADE_CONSTRAINTS_OUT=$(GRADE_BUILD)/constraints || status=1; \
 	$(MAKE) --no-print-directory views_1250 || status=1; \
-	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) $(GRADE_SIGNOFF_CONFIG) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 signoff_1250:
