@@ -415,8 +415,10 @@ project before the work.
      - ``make signoff`` took 151 minutes for three releases run one after
        the other; with a fourth it would near the landing window.
      - medium
-     - The independent releases run side by side after the shared
-       synthesis runs; the project checks of releases 2.0 and 3.0 follow.
+     - After the shared synthesis runs, two chains run side by side
+       (releases 1.0 and 1.1; releases 2.0 and 3.0), each sign-off run on
+       7 cores; three runs at once on all cores filled the machine's 47 GB
+       and were stopped. The project checks of release 2.0 follow.
      - ``make signoff``, its run time in the sign-off record
    * - C8
      - ``make signoff`` ends with ``make model-resets``, which needs the
