@@ -276,6 +276,12 @@ PIN_DEF=DEF`` compares the pins of a placed or routed DEF with the file, and
 also checks that every west pin has its east twin at the same offset and
 layer.
 
+Release 3.0 has its own pin order file, ``flow/compact/pin_order.csv``,
+which ``make pins_compact`` writes from release 1.1's and the compact
+outline; ``make handoff_compact`` collects its files in
+``build/handoff_compact`` and requires its ``pin_order.csv`` to equal that
+file.
+
 Integration constraints and scan chaining
 -----------------------------------------
 
