@@ -152,12 +152,14 @@ handoff_compact:
 	  HANDOFF_SAME_AS='pin_order.csv=$(COMPACT_PIN_ORDER)'
 
 # RELEASE 3.0
-# The compact layout, views, integration SDCs and sign-off, then the
-# project's checks on its layout.
+# The compact layout, views, integration SDCs and pin file, which sign-off
+# compares with the committed ones, and sign-off, then the project's checks
+# on its layout.
 .PHONY: signoff_compact signoff_compact_run
 signoff_compact_run:
 	status=0; \
 	$(MAKE) --no-print-directory views_compact || status=1; \
+	$(MAKE) --no-print-directory pins_compact || status=1; \
 	$(SIGNOFF_RUN) $(COMPACT_SIGNOFF_CONFIG) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
