@@ -149,7 +149,7 @@ handoff_compact:
 	  HANDOFF_FINAL=$(COMPACT_FINAL) HANDOFF_VIEWS=$(COMPACT_VIEWS) HANDOFF_SDC=constraints/cie_compact/integration \
 	  HANDOFF_REPORT=$(COMPACT_SIGNOFF_OUT)/report.json \
 	  HANDOFF_SIGNED='$(COMPACT_FINAL)/$(TOP).gds=$(COMPACT_FINAL)/$(TOP).gds $(COMPACT_FINAL)/$(TOP).def=$(COMPACT_FINAL)/$(TOP).def' \
-	  HANDOFF_SAME_AS='pin_order.csv=$(COMPACT_PIN_ORDER)'
+	  HANDOFF_PIN_ORDER=$(COMPACT_PIN_ORDER) HANDOFF_SAME_AS='pin_order.csv=$(COMPACT_PIN_ORDER)'
 
 # RELEASE 3.0
 # The compact layout, views, integration SDCs and pin file, which sign-off

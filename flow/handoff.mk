@@ -20,12 +20,13 @@ HANDOFF_TIMEOUT := 900
 HANDOFF_PYTHON := python3
 
 # Files taken as they are, each as NAME=SOURCE
+HANDOFF_PIN_ORDER ?= flow/pin_order.csv
 HANDOFF_COPIES = cie.gds=$(HANDOFF_FINAL)/cie.gds cie.lef=$(HANDOFF_VIEWS)/cie.lef \
   $(foreach corner,ss tt ff,cie_$(corner).lib=$(HANDOFF_VIEWS)/cie_$(corner).lib) \
   $(foreach corner,ss ff,cie_shift_$(corner).lib=$(HANDOFF_VIEWS)/cie_shift_$(corner).lib) \
   cie.v=$(HANDOFF_FINAL)/cie.v cie.spef=$(HANDOFF_FINAL)/cie.spef \
   $(foreach mode,func shift,cie_$(mode).sdc=$(HANDOFF_SDC)/cie_$(mode).sdc) \
-  pin_order.csv=flow/pin_order.csv signoff_report.json=$(HANDOFF_REPORT) signoff.csv=$(HANDOFF_RECORD)
+  pin_order.csv=$(HANDOFF_PIN_ORDER) signoff_report.json=$(HANDOFF_REPORT) signoff.csv=$(HANDOFF_RECORD)
 
 # The flow's final netlist leaves out taps, fillers and decaps. The one
 # with them is written from the routed DEF.
