@@ -305,5 +305,15 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0 (deck), 0 (router)
      - 7,578 (50,066 cells), 73.8% routed
      - ``compact.rst``
+   * - sign-off 8
+     - ``b6d43be``, clean checkout, releases 1.0, 1.1, 2.0 and 3.0 (release 3.0's step repeated at ``42b56a4``)
+     - GDS, four whole sign-offs: PASS (129 min, two chains side by side; release 3.0 first failed ``rebuilt`` on its missing pin file)
+     - +19.7 (1.1), +19.6 (2.0), +26.7 (3.0), sign-off
+     - 0
+     - +13.1 (1.1), +12.8 (2.0), +13.5 (3.0), FF, sign-off
+     - 1 (1.1), 8 (2.0), 0 (3.0)
+     - 0 (deck), 0 (router)
+     - 7,488; 7,573; 7,578 (50,066 cells)
+     - ``signoff_8.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.

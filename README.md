@@ -27,12 +27,17 @@ and the pins by interface. Releases 1.1 and 2.0 share the larger outline
 | 3.0 | 1,125 MHz; release 1.1's RTL in 80% of the bounding box | 191.808 x 119.88 um | `signoff/cie_compact.toml` | signed off |
 | 1.0 | 1,125 MHz, the first layout | as 1.1 | `signoff/cie.toml` | passes the sign-off command; not released (`reset_repeat`) |
 
-Releases 1.1 and 2.0's figures come from sign-off 7, `make signoff` from a
-clean checkout of commit `8570663` (`runs/signoff_7.rst`). Release 3.0's
-come from its whole sign-off run, SIGNOFF PASS, and its project checks on
-the closing layout of `runs/compact.rst` (commit `f1cea3a`; figures in
-`runs/signoff.csv` under `cie_compact`). What each release changes for the
-chip team and its own open items are in `doc/release.rst`.
+The figures below come from sign-off 8: `make signoff` from a clean
+checkout of commit `b6d43be` with an empty build folder, 129 minutes, which
+gave SIGNOFF PASS for releases 1.0, 1.1 and 2.0 and passed every project
+check on the layouts of releases 1.1, 2.0 and 3.0. Release 3.0's sign-off
+run failed only its `rebuilt` check, since the make target wrote the pin
+file after the run; with that fixed (commit `42b56a4`) the step repeated
+on the same build gave SIGNOFF PASS (`runs/signoff_8.rst`, figures in
+`runs/signoff.csv`, equal to the committed ones). Release 3.0's layout
+work is in `runs/compact.rst`, its hand-off and release run in
+`runs/release_4.rst`. What each release changes for the chip team and its
+own open items are in `doc/release.rst`.
 
 ## Targets and results
 
