@@ -78,6 +78,11 @@ ports, the ring framing, the reset rules and the cycle counts of
 throughput and latency. A row may not mix the compact footprint with the
 larger one (integration notes, "Compact footprint").
 
+Sign-off 8 (with its repeated release 3.0 step) gives SIGNOFF PASS for
+``signoff/cie_compact.toml`` with every project check passing on the
+layout, and the release run of ``runs/release_4.rst`` passes with all 13
+planted faults caught, so release 3.0 is signed off.
+
 Open items of release 3.0: those of release 1.1 that concern the RTL
 (the reset spacing rule, the acknowledgement rule covered only by the
 four-state run, the status snapshot check, the registration range) and

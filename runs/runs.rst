@@ -315,5 +315,15 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0 (deck), 0 (router)
      - 7,488; 7,573; 7,578 (50,066 cells)
      - ``signoff_8.rst``
+   * - release 4
+     - ``9136c49`` on the build of sign-off 8
+     - hand-off of release 3.0 and its release run: PASS, 13 of 13 faults
+     - +26.7 (sign-off)
+     - 0
+     - +13.5 (FF, sign-off)
+     - 0
+     - 0 (deck), 0 (router)
+     - 7,578 (50,066 cells)
+     - ``release_4.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.
