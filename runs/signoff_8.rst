@@ -43,9 +43,9 @@ signoff/cie_compact.toml --record``), in 34 minutes:
 After both runs ``runs/signoff.csv`` was byte for byte the committed file,
 so every recorded figure of releases 1.0, 1.1, 2.0 and 3.0 was
 reproduced. Release 3.0's DEF equals the one of ``runs/compact.rst`` (same
-SHA-256), and the committed pictures came out equal. Without a
-``../shared`` folder the lock check has nothing to compare (``N/A``); it
-passes in the working checkout.
+SHA-256), and the committed pictures came out equal. In the clean
+checkout the lock check has nothing to compare (``N/A``); it passes in the
+working checkout.
 
 Project checks
 --------------
