@@ -105,36 +105,151 @@ Clocks
 ``clk`` (1.125 GHz) and ``ring_clk`` (100 MHz) enter on the south edge and
 are asynchronous to each other. The chip must deliver each to the four
 copies' pins at the same time, within the skew that its own flat timing
-allows. Inside the block (sign-off 4, ``make check_clock_tree``):
+allows. Inside the block, the arrivals below are those of each release's
+sign-off run in sign-off 8, as ``make signoff_paths`` prints them from the
+run's timing reports. Sign-off counts from the clock edge at the input of
+the driver that the block's SDC puts on each clock port (a BUFx4 with no
+input slew), and takes each register's arrival midway between early and
+late, so that the OCV derates cancel. Both modes give the same figures.
 
-.. list-table:: Clock arrival after the pin, ps
+- At the pin is the arrival at the clock pin itself, that is the driver's
+  delay into the pin's net. Subtract it to count from the pin.
+- Earliest register and latest register are the extremes over the
+  clock's registers (7,969 for ``clk`` and 188 for ``ring_clk`` in every
+  release). The latest register gives the insertion delay.
+- Mean is over the same registers. The block's port budgets count from
+  it.
+
+.. list-table:: Clock arrival in the block, sign-off 8, ps
    :header-rows: 1
 
-   * - Clock
+   * - Release
+     - Clock
      - Corner
-     - Latest sink (insertion)
+     - At the pin
      - Earliest register
-     - Skew at registers
-   * - ``clk``
+     - Mean
+     - Latest register (insertion)
+   * - 1.0 (large footprint, 1,125 MHz)
+     - ``clk``
      - SS
-     - 229.8
-     - 202.4
-     - 27.5
-   * - ``clk``
+     - 11.1
+     - 203.7
+     - 216.1
+     - 230.0
+   * -
+     - ``clk``
      - FF
-     - 133.7
-     - 114.6
-     - 19.1
-   * - ``ring_clk``
+     - 5.8
+     - 114.7
+     - 126.1
+     - 134.6
+   * -
+     - ``ring_clk``
      - SS
-     - 74.2
-     - 71.9
-     - 2.4
-   * - ``ring_clk``
+     - 6.5
+     - 71.5
+     - 72.6
+     - 73.7
+   * -
+     - ``ring_clk``
      - FF
-     - 43.5
-     - 41.0
-     - 2.5
+     - 3.4
+     - 40.8
+     - 41.9
+     - 43.2
+   * - 1.1 (large footprint, 1,125 MHz)
+     - ``clk``
+     - SS
+     - 11.1
+     - 203.8
+     - 216.2
+     - 230.1
+   * -
+     - ``clk``
+     - FF
+     - 5.8
+     - 114.7
+     - 126.2
+     - 134.6
+   * -
+     - ``ring_clk``
+     - SS
+     - 6.6
+     - 71.6
+     - 72.7
+     - 73.7
+   * -
+     - ``ring_clk``
+     - FF
+     - 3.4
+     - 40.9
+     - 42.0
+     - 43.2
+   * - 2.0 (large footprint, 1,250 MHz)
+     - ``clk``
+     - SS
+     - 13.3
+     - 204.2
+     - 220.4
+     - 232.5
+   * -
+     - ``clk``
+     - FF
+     - 6.9
+     - 117.6
+     - 128.1
+     - 136.1
+   * -
+     - ``ring_clk``
+     - SS
+     - 9.8
+     - 78.3
+     - 79.2
+     - 80.2
+   * -
+     - ``ring_clk``
+     - FF
+     - 5.0
+     - 44.7
+     - 45.3
+     - 46.1
+   * - 3.0 (compact footprint, 1,125 MHz)
+     - ``clk``
+     - SS
+     - 3.6
+     - 198.6
+     - 215.6
+     - 228.8
+   * -
+     - ``clk``
+     - FF
+     - 1.9
+     - 117.2
+     - 128.5
+     - 141.2
+   * -
+     - ``ring_clk``
+     - SS
+     - 16.0
+     - 87.1
+     - 88.0
+     - 89.0
+   * -
+     - ``ring_clk``
+     - FF
+     - 8.2
+     - 48.5
+     - 49.6
+     - 50.3
+
+Clock gates and the SRAM clock pins are not among sign-off's registers.
+The speed grade record ("Read after sign-off 6") gives the SRAM pins'
+arrivals at SS for releases 1.0 and 2.0, and release 3.0's project checks
+hold them within 10 ps of the registers' mean. ``make check_clock_tree``
+reads the flow's own SPEF and counts gates and SRAMs among its sinks. Its
+figures differ from these by a few ps: release 3.0's ``ring_clk``
+insertion at SS, for example, reads 84.3 ps there against 89.0 ps here.
 
 The west input and east output registers of each pass-through hang on one
 branch of their clock, within 3.2 ps of each other at SS and 3.8 ps at FF,

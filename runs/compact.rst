@@ -261,3 +261,50 @@ hand on this layout: the floorplan check fails on a die 0.432 um wider
 one pitch ("clk is at south M5 96.396 um in the DEF"). The pin plan check
 fails on a copy of the LEF with ``coord_w_data[0]`` and ``[1]`` swapped
 (3 differences).
+
+Worst paths at sign-off
+-----------------------
+
+From release 3.0's sign-off run in sign-off 8, the one repeated at
+``42b56a4`` (``signoff/cie_compact.toml``) on run 2's layout, read by
+``make signoff_paths`` as for release 1.0 ("Sign-off 4: the closing run",
+"Worst paths at sign-off"). Register names are given without their
+``$_DFF_P_`` and ``$_DFFE_PP_`` suffixes.
+
+.. list-table:: Worst paths of release 3.0, sign-off 8, ps
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Class
+     - Start and end
+     - Largest stages
+   * - Setup, func SS
+     - +26.7
+     - ``registration_other``
+     - ``u_registration.template_im[1]`` to ``u_registration.im_im[23]``
+     - ``_72929_`` (OA222x2, RVT) 68.7, clock to QN (SDFHx4, LVT) 64.6,
+       ``_72955_`` (XOR2x2, RVT) 54.6
+   * - Hold, func SS
+     - +35.0
+     - ``lanes``
+     - ``u_sampling.g_lane[2].u_lane.next_x[3]`` to
+       ``u_sampling.g_lane[1].u_lane.next_x[4]`` (SI)
+     - clock to QN (SDFHx1, LVT) 57.1, wire to SI 0.0
+   * - Hold, func FF
+     - +13.5
+     - ``window``
+     - ``u_sampling.u_window.g_entry[25].stored_payload[18]`` to
+       ``u_sampling.u_window.g_entry[26].stored_sample`` (SI)
+     - clock to QN (SDFHx1, LVT) 35.5, wire to SI 0.2
+   * - Setup, shift SS
+     - +5,584.6
+     - ``coordinate_chain``
+     - ``coord_e_ready`` to ``u_coord_in.head[28]``
+     - ``rebuffer2192`` (INVx2, RVT) 59.0, ``_47393_`` (AO22x1, RVT) 55.6,
+       ``rebuffer2902`` (BUFx6f, RVT) 46.2
+
+The worst setup path stays in the registration unit but runs from
+``template_im[1]`` to ``im_im[23]``, where release 1.1's lies inside FFT
+engine A. Shift mode has the same hold paths. Both are scan links, a
+flop's QN wired straight to the next flop's SI.

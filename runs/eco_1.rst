@@ -123,6 +123,52 @@ Sign-off's frozen check on the ECO, from ``signoff/cie_eco.toml``::
     PASS  slack        36 of 36 items passed
     PASS  goals        8 of 8 items passed
 
+Worst paths at sign-off
+-----------------------
+
+From release 1.1's sign-off run in sign-off 8 (``signoff/cie_eco.toml``),
+read by ``make signoff_paths`` as for release 1.0 ("Sign-off 4: the
+closing run", "Worst paths at sign-off"). The ECO left release 1.0's worst
+paths and their slacks as they were, but for 0.1 ps less on the shift-mode
+setup path.
+
+.. list-table:: Worst paths of release 1.1, sign-off 8, ps
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Class
+     - Start and end
+     - Largest stages
+   * - Setup, func SS
+     - +19.7
+     - ``fft_engines``
+     - ``u_registration.u_engine_a.u_stage0.data_out[0]`` to
+       ``u_registration.u_engine_a.u_stage1.g_multiply.bypass[15]``
+     - clock to QN (SDFHx4, LVT) 59.6, ``_67685_`` (OR3x1, RVT) 55.5,
+       ``_67675_`` (FAx1, RVT) 48.7
+   * - Hold, func SS
+     - +29.5
+     - ``registration_other``
+     - ``u_registration.b_count[7]`` to
+       ``u_registration.g_axis[1].u_divider.aligned_divisor[17]`` (SI)
+     - clock to QN (SDFHx1, LVT) 71.1, wire to SI 0.2
+   * - Hold, func FF
+     - +13.1
+     - ``fft_engines``
+     - ``u_registration.u_engine_a.u_stage0.g_multiply.bypass[1]`` to
+       ``u_registration.u_engine_a.u_stage0.g_multiply.bypass[3]`` (SI)
+     - clock to QN (SDFHx1, LVT) 34.6, wire to SI 0.3
+   * - Setup, shift SS
+     - +5,520.8
+     - ``coordinate_chain``
+     - ``coord_e_ready`` to ``u_coord_in.head[31]``
+     - ``_46902_`` (AO22x1, RVT) 65.1, ``rebuffer2053`` (INVx6, RVT) 54.0,
+       ``_46808_`` (INVx6, RVT) 51.7
+
+Shift mode has the same hold paths. Both are scan links, a flop's QN wired
+straight to the next flop's SI.
+
 What was not checked
 --------------------
 

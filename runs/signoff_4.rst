@@ -101,3 +101,54 @@ Setup fell by 10.9 ps and is still positive with OCV. The worst path is
 now from stage 0 of FFT engine A to the multiplier of its stage 1; we did
 not trace why it moved. The drop fell with the same grid; we did not trace
 that either.
+
+Worst paths at sign-off
+-----------------------
+
+Sign-off 8 ran release 1.0's sign-off again from a clean checkout
+(``signoff/cie.toml``) and gave the same slacks. ``make signoff_paths``
+(``scripts/report_signoff_paths.py``) reads the worst path of each check
+from that run's timing reports. The class is the one that the stage
+reports' class table (``flow/report_classes.tcl``) gives the path. A stage
+is a cell's arc with the wire into it, or the last wire into the endpoint,
+and the clock paths are not counted. Register names are given without
+their ``$_DFF_P_`` and ``$_DFFE_PP_`` suffixes.
+
+.. list-table:: Worst paths of release 1.0, sign-off 8, ps
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Class
+     - Start and end
+     - Largest stages
+   * - Setup, func SS
+     - +19.7
+     - ``fft_engines``
+     - ``u_registration.u_engine_a.u_stage0.data_out[0]`` to
+       ``u_registration.u_engine_a.u_stage1.g_multiply.bypass[15]``
+     - clock to QN (SDFHx4, LVT) 59.6, ``_67685_`` (OR3x1, RVT) 55.5,
+       ``_67675_`` (FAx1, RVT) 48.7
+   * - Hold, func SS
+     - +29.5
+     - ``registration_other``
+     - ``u_registration.b_count[7]`` to
+       ``u_registration.g_axis[1].u_divider.aligned_divisor[17]`` (SI)
+     - clock to QN (SDFHx1, LVT) 71.1, wire to SI 0.2
+   * - Hold, func FF
+     - +13.1
+     - ``fft_engines``
+     - ``u_registration.u_engine_a.u_stage0.g_multiply.bypass[1]`` to
+       ``u_registration.u_engine_a.u_stage0.g_multiply.bypass[3]`` (SI)
+     - clock to QN (SDFHx1, LVT) 34.6, wire to SI 0.3
+   * - Setup, shift SS
+     - +5,520.9
+     - ``coordinate_chain``
+     - ``coord_e_ready`` to ``u_coord_in.head[31]``
+     - ``_46902_`` (AO22x1, RVT) 65.1, ``rebuffer2053`` (INVx6, RVT) 54.0,
+       ``_46808_`` (INVx6, RVT) 51.7
+
+Shift mode has the same hold paths. Each worst hold path is a scan link, a
+flop's QN wired straight to the next flop's SI, so it has only two stages.
+Sign-off 8 ends the FF hold path at the SI pin of ``bypass[3]``, where the
+slack lines above give D.

@@ -278,3 +278,49 @@ release 2.0 alone 93.8 ps and 286.7 ps. The check failed as it should on
 release 2.0's FF view with the hold arc at ``coord_w_data[0]`` made 150 ps
 later (-36.4 ps, under 20), and that case is the fault
 ``mixed_row_hold_late`` of ``signoff/cie_1250.toml``.
+
+Worst paths at sign-off
+-----------------------
+
+From release 2.0's sign-off run in sign-off 8 (``signoff/cie_1250.toml``),
+read by ``make signoff_paths`` as for release 1.0 ("Sign-off 4: the
+closing run", "Worst paths at sign-off"). Register names are given
+without their ``$_DFF_P_`` and ``$_DFFE_PP_`` suffixes.
+
+.. list-table:: Worst paths of release 2.0, sign-off 8, ps
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Class
+     - Start and end
+     - Largest stages
+   * - Setup, func SS
+     - +19.6
+     - ``result_output``
+     - ``res_ready`` to ``u_result_out.queue_data[143]``
+     - ``_49166_`` (AO222x2, RVT) 81.2, ``_49148_`` (AO32x2, SLVT) 57.7,
+       ``input368`` (BUFx2, RVT) 36.1
+   * - Hold, func SS
+     - +30.4
+     - ``lanes``
+     - ``u_sampling.g_lane[3].u_lane.read_index[2]`` to
+       ``u_sampling.g_lane[2].u_lane.row_top[9]`` (SI)
+     - clock to QN (SDFHx1, LVT) 63.9, wire to SI 0.5
+   * - Hold, func FF
+     - +12.8
+     - ``result_output``
+     - ``u_sampling.u_window.half_release`` to
+       ``u_result_out.queue_valid[1]`` (SI)
+     - clock to QN (SDFHx1, LVT) 34.6, wire to SI 0.3
+   * - Setup, shift SS
+     - +5,595.5
+     - ``coordinate_chain``
+     - ``coord_e_ready`` to ``u_coord_in.open``
+     - ``_47344_`` (OR4x2, SLVT) 48.4, ``_47345_`` (AO221x2, SLVT) 46.2,
+       ``rebuffer2146`` (BUFx5, SLVT) 41.4
+
+At 800 ps the worst setup path runs from the ``res_ready`` port through
+its input buffer into the result queue, where release 1.1's lies inside
+FFT engine A. Shift mode has the same hold paths. Both are scan links, a
+flop's QN wired straight to the next flop's SI.
