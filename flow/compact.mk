@@ -111,7 +111,8 @@ picture_routed_compact:
 	$(MAKE) --no-print-directory picture_routed $(COMPACT_PD)
 
 picture_congestion_compact:
-	$(MAKE) --no-print-directory picture_congestion $(COMPACT_PD) PD_CONGESTION_PICTURE=runs/cie_compact_congestion.png
+	$(MAKE) --no-print-directory picture_congestion $(COMPACT_PD) PD_CONGESTION_PICTURE=runs/cie_compact_congestion.png \
+	  'PD_CONGESTION_TITLE=cie compact (release 3.0)'
 
 project_checks_compact:
 	status=0; \
@@ -202,12 +203,16 @@ check_floorplan_compact:
 units_compact:
 	$(MAKE) --no-print-directory report_units $(COMPACT_PD)
 
-# IR maps of both rails from release 3.0's sign-off run, on a scale of 0 to
-# 2% of the supply (blue to red), 0.6 um tiles
+# IR maps of both rails from release 3.0's sign-off run, on the final
+# layout's outline and macros: the worst drop per 0.6 um tile on a scale of
+# 0 to 1% of the supply in steps of 0.05% (blue to red, over 1% magenta),
+# with the worst node marked; the sign-off limit is 2%.
 COMPACT_IR_DIR ?= $(COMPACT_SIGNOFF_OUT)/ir
 .PHONY: picture_ir_compact
 picture_ir_compact:
 	python3 flow/picture_ir.py --voltages $(COMPACT_IR_DIR)/VDD.voltage.csv --supply 0.7 \
-	  $(COMPACT_OUTLINE) --tile 0.6 --out runs/cie_compact_ir_vdd.png
+	  --def $(COMPACT_FINAL)/$(TOP).def $(addprefix --lef ,$(PD_PICTURE_LEFS)) \
+	  --tile 0.6 --scale-pct 1 --limit-pct 2 --title 'cie compact (release 3.0)' --out runs/cie_compact_ir_vdd.png
 	python3 flow/picture_ir.py --voltages $(COMPACT_IR_DIR)/VSS.voltage.csv --supply 0.7 --ground \
-	  $(COMPACT_OUTLINE) --tile 0.6 --out runs/cie_compact_ir_vss.png
+	  --def $(COMPACT_FINAL)/$(TOP).def $(addprefix --lef ,$(PD_PICTURE_LEFS)) \
+	  --tile 0.6 --scale-pct 1 --limit-pct 2 --title 'cie compact (release 3.0)' --out runs/cie_compact_ir_vss.png

@@ -127,7 +127,8 @@ $(PD_SUMS)/floorplan_picture.sum: $(PD_RESULTS)/6_final.def pd_always
 	$(call pd_checksum, sha256sum $(PD_RESULTS)/6_final.def $(PD_ROOT)/flow/picture_floorplan.py)
 
 $(PD_SUMS)/routed_picture.sum: $(PD_RESULTS)/6_final.def pd_always
-	$(call pd_checksum, sha256sum $(PD_RESULTS)/6_final.def $(PD_ROOT)/flow/picture_routed.tcl)
+	$(call pd_checksum, sha256sum $(PD_RESULTS)/6_final.def $(PD_ROOT)/flow/picture_routed.tcl \
+	  $(if $(PD_ROUTED_MARKS),$(PD_ROUTED_MARKS) $(PD_ROOT)/flow/picture_marks.py))
 
 # STAGES
 # Every stage keeps its database and a DEF of it; global placement also
@@ -231,13 +232,17 @@ $(PD_FLOORPLAN_PICTURE): $(PD_SUMS)/floorplan_picture.sum
 	python3 $(PD_ROOT)/flow/picture_floorplan.py --def $(PD_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(PD_PICTURE_LEFS)) --out $@
 
+# PD_ROUTED_MARKS, if given, names a table of cells (the spare cells'
+# table: name, group, ...) whose groups are boxed and named on the picture
+# (flow/picture_routed.tcl, flow/picture_marks.py).
 picture_routed: $(PD_ROUTED_PICTURE)
 
 $(PD_ROUTED_PICTURE): $(PD_SUMS)/routed_picture.sum
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen $(PD_ORFS) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
 	  RUN_SCRIPT=$(PD_ROOT)/flow/picture_routed.tcl RUN_LOG_NAME_STEM=picture_routed \
-	  CIE_DEF=$(abspath $(PD_RESULTS))/6_final.def CIE_PICTURE=$(abspath $@)
+	  CIE_DEF=$(abspath $(PD_RESULTS))/6_final.def CIE_PICTURE=$(abspath $@) \
+	  $(if $(PD_ROUTED_MARKS),CIE_MARKS=$(abspath $(PD_ROUTED_MARKS)))
 
 # CHECKS
 # Both read a DEF: the placed design unless PD_CHECK_DEF names another.
@@ -269,16 +274,22 @@ report_clock_depth:
 	$(PD_ORFS) run RUN_SCRIPT=$(PD_ROOT)/flow/report_clock_depth.tcl RUN_LOG_NAME_STEM=6_final_clock_depth
 	@cat $(PD_REPORTS)/6_final_clock_depth.rpt
 
-# The congestion map of a global route, and its gcell usage by region
+# The congestion map of a global route, and its gcell usage by region.
+# OpenROAD routes again and dumps its heat map; flow/picture_ir.py draws
+# it on the outline with the macros named and a colour scale, titled
+# PD_CONGESTION_TITLE if given.
 PD_CONGESTION_PICTURE ?= $(PD_WORK)/congestion.png
 .PHONY: picture_congestion
 picture_congestion: $(PD_RESULTS)/5_1_grt.def
 	@mkdir -p $(dir $(PD_CONGESTION_PICTURE))
 	QT_QPA_PLATFORM=offscreen $(PD_ORFS) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
 	  RUN_SCRIPT=$(PD_ROOT)/flow/picture_congestion.tcl RUN_LOG_NAME_STEM=picture_congestion \
-	  CIE_DEF=$(abspath $(PD_RESULTS))/5_1_grt.def CIE_PICTURE=$(abspath $(PD_CONGESTION_PICTURE)) \
+	  CIE_DEF=$(abspath $(PD_RESULTS))/5_1_grt.def \
 	  CIE_CONGESTION_CSV=$(abspath $(PD_REPORTS))/congestion_map.csv \
 	  CIE_CONGESTION_REPORT=$(abspath $(PD_REPORTS))/congestion_regions.rpt
+	python3 $(PD_ROOT)/flow/picture_ir.py --congestion $(PD_REPORTS)/congestion_map.csv \
+	  --def $(PD_RESULTS)/5_1_grt.def $(addprefix --lef ,$(PD_PICTURE_LEFS)) \
+	  $(if $(PD_CONGESTION_TITLE),--title '$(PD_CONGESTION_TITLE)') --out $(PD_CONGESTION_PICTURE)
 	@cat $(PD_REPORTS)/congestion_regions.rpt
 
 # Where each unit's cells lie in the placed layout

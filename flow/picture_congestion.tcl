@@ -11,14 +11,19 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -allow_congestion
 
-# PICTURE
+# HEAT MAP
+# The router's congestion heat map, one row a gcell (x0, y0, x1, y1 in um,
+# usage in %). flow/picture_ir.py draws the picture from it, with the
+# macros, the notch and a colour scale. The map is filled only when the
+# viewer draws it, so the viewer's own picture of it is saved beside the
+# table, without a legend.
 save_image -width 700 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
   -display_option {{Heat Maps/Routing Congestion} true} \
-  $::env(CIE_PICTURE)
+  [file rootname $::env(CIE_CONGESTION_CSV)].png
 gui::dump_heatmap Routing $::env(CIE_CONGESTION_CSV)
 
 # REGIONS
