@@ -32,6 +32,7 @@ include tools/tools.mk
 -include flow/speed_1250.mk
 -include flow/compact.mk
 -include scripts/signoff_paths.mk
+-include flow/spare.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the sha256 of its inputs, its command line and its

@@ -26,6 +26,7 @@ PD_CONFIG ?= $(PD_ROOT)/flow/config.mk
 PD_CONFIG_FILES ?= $(PD_CONFIG)
 # Scripts and files that a derived configuration adds to the floorplan
 PD_FLOORPLAN_FILES ?=
+PD_PLACE_FILES ?=
 PD_CTS_FILES ?=
 PD_ROUTE_FILES ?=
 
@@ -88,7 +89,7 @@ $(PD_SUMS)/floorplan.sum: $(PD_NETLIST) pd_always
 
 $(PD_SUMS)/place_global.sum: $(PD_RESULTS)/2_floorplan.def pd_always
 	$(call pd_checksum, sha256sum $(PD_RESULTS)/2_floorplan.odb $(PD_RESULTS)/2_floorplan.sdc \
-	  $(PD_ROOT)/flow/scan_stitch.tcl $(PD_ROOT)/flow/scan_release.tcl; \
+	  $(PD_ROOT)/flow/scan_stitch.tcl $(PD_ROOT)/flow/scan_release.tcl $(PD_PLACE_FILES); \
 	  $(pd_common); $(call pd_section,GLOBAL PLACEMENT))
 
 $(PD_SUMS)/place.sum: $(PLACE_GLOBAL_DEF) pd_always
