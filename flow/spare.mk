@@ -48,11 +48,37 @@ units_spare:
 SPARE_TRIAL_STAGE ?= global_route
 SPARE_TRIAL_WORK ?= $(SPARE_BUILD)/trial
 SPARE_TRIAL_CONFIG ?= $(SPARE_CONFIG)
-.PHONY: trial_spare
+SPARE_TRIAL_PLACE_FILES ?=
+SPARE_TRIAL_PICTURE ?= $(SPARE_TRIAL_WORK)/congestion.png
+SPARE_TRIAL_PD = $(SPARE_PD) PD_WORK=$(SPARE_TRIAL_WORK) PD_CONFIG=$(SPARE_TRIAL_CONFIG) \
+  'PD_CONFIG_FILES=$(PD_ROOT)/flow/config.mk $(COMPACT_CONFIG) $(SPARE_CONFIG) $(SPARE_TRIAL_CONFIG)' \
+  'PD_PLACE_FILES=$(PD_ROOT)/flow/spares.tcl $(PD_ROOT)/flow/spare_stitch.tcl $(SPARE_TRIAL_PLACE_FILES)' \
+  PD_PICTURE=$(SPARE_TRIAL_WORK)/cie_placed.png PD_FINAL=$(SPARE_TRIAL_WORK)/final
+
+.PHONY: trial_spare trial_spare_classes trial_spare_congestion
 trial_spare: eco_synth
-	$(MAKE) --no-print-directory $(SPARE_TRIAL_STAGE) $(SPARE_PD) PD_WORK=$(SPARE_TRIAL_WORK) \
-	  PD_CONFIG=$(SPARE_TRIAL_CONFIG) 'PD_CONFIG_FILES=$(PD_ROOT)/flow/config.mk $(COMPACT_CONFIG) $(SPARE_CONFIG) $(SPARE_TRIAL_CONFIG)' \
-	  PD_PICTURE=$(SPARE_TRIAL_WORK)/cie_placed.png PD_FINAL=$(SPARE_TRIAL_WORK)/final
+	$(MAKE) --no-print-directory $(SPARE_TRIAL_STAGE) $(SPARE_TRIAL_PD)
+
+trial_spare_classes:
+	$(MAKE) --no-print-directory report_classes $(SPARE_TRIAL_PD) CLASS_STAGE=5_1_grt CLASS_PARASITICS=global_route
+
+trial_spare_congestion:
+	$(MAKE) --no-print-directory picture_congestion $(SPARE_TRIAL_PD) \
+	  PD_CONGESTION_PICTURE=$(SPARE_TRIAL_PICTURE) 'PD_CONGESTION_TITLE=$(SPARE_TRIAL_TITLE)'
+
+# FFT ENGINE PLACEMENT TRY
+# FFT engine A's registers held in a region below the registration macros
+# (flow/config_spare_fft.mk), judged at global routing against the released
+# placement
+SPARE_FFT_TRY = SPARE_TRIAL_CONFIG=$(PD_ROOT)/flow/config_spare_fft.mk \
+  SPARE_TRIAL_PLACE_FILES=$(PD_ROOT)/flow/fft_region.tcl SPARE_TRIAL_WORK=$(SPARE_BUILD)/trial_fft
+.PHONY: trial_spare_fft
+trial_spare_fft:
+	$(MAKE) --no-print-directory trial_spare $(SPARE_FFT_TRY)
+	$(MAKE) --no-print-directory trial_spare_classes $(SPARE_FFT_TRY)
+	$(MAKE) --no-print-directory trial_spare_congestion $(SPARE_FFT_TRY) \
+	  SPARE_TRIAL_PICTURE=runs/cie_spare_fft_trial_congestion.png 'SPARE_TRIAL_TITLE=release 3.1 try: FFT engine A in a region'
+	$(MAKE) --no-print-directory report_units $(SPARE_TRIAL_PD) $(SPARE_FFT_TRY)
 
 # SPARE CHECK
 # Every planned spare at its place with its master, inputs on tie nets,
