@@ -126,6 +126,7 @@ ci:
 	$(MAKE) --no-print-directory eco_src
 	$(MAKE) --no-print-directory eco_bench
 	$(MAKE) --no-print-directory eco_bench_array
+	$(MAKE) --no-print-directory check_skew_summary_cases
 	$(MAKE) --no-print-directory bench_1250
 	$(MAKE) --no-print-directory check_mixed_row
 	$(MAKE) --no-print-directory synth
@@ -248,5 +249,6 @@ project_checks_eco:
 	$(MAKE) --no-print-directory project_checks PROJECT_FINAL=$(ECO_FINAL) PROJECT_RESULTS=$(ECO_RESULTS) \
 	  PROJECT_VIEWS=$(ECO_VIEWS) PROJECT_SDC=$(ECO_BUILD)/integration/sdc \
 	  PROJECT_SKEW="eco_src eco_bench_skew eco_base eco_bench_skew_base eco_bench_array" \
+	  ECO_SKEW_DIR=$(ECO_BUILD)/skew ECO_ARRAY_DIR=$(ECO_BUILD)/array \
 	  PROJECT_RESET=check_reset_x_eco PROJECT_PICTURE=picture_floorplan_eco || status=1; \
 	exit $$status

@@ -781,6 +781,24 @@ The skew times are wall-clock times on the shared machine, with the two
 targets run one after the other and four simulator threads each. Both skew targets
 print a table of the runs and of the failing pair runs by spacing.
 
+Each release writes its skew runs and array bench into folders of its own:
+release 1.1 into ``build/eco/reset_handshake/skew`` and ``.../array``,
+release 2.0 into ``build/cie_1250/skew`` and ``.../array``, release 3.0
+into ``build/cie_compact/skew`` and ``.../array``, and a new release passes
+its own as ``ECO_SKEW_DIR`` and ``ECO_ARRAY_DIR``. In sign-off 8 releases
+1.1 and 3.0 shared one folder side by side and deleted each other's logs,
+and their steps passed with 102 of 102 and 337 of 337 runs, one of release
+1.1's runs having ended in an error. A skew target now fails at once if
+another run holds its folder's lock, and after the runs
+``scripts/check_skew_summary.py`` fails it unless the summary (for the
+array bench, its printed lines, kept in ``summary.txt``) holds exactly the
+planned runs, ``ECO_SKEW_PLANNED`` (288) or ``ECO_ARRAY_PLANNED`` (9), each
+once and all passed (on release 1.0's RTL runs may fail but none may end in
+an error), with every line understood and the total line agreeing. ``make
+check_skew_summary_cases`` shows the checker failing on edited copies of
+real summaries (short, a run in error, two runs mixed, cut short, missing)
+and passing the real ones.
+
 Results
 ~~~~~~~
 
