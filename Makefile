@@ -249,6 +249,6 @@ project_checks_eco:
 	$(MAKE) --no-print-directory project_checks PROJECT_FINAL=$(ECO_FINAL) PROJECT_RESULTS=$(ECO_RESULTS) \
 	  PROJECT_VIEWS=$(ECO_VIEWS) PROJECT_SDC=$(ECO_BUILD)/integration/sdc \
 	  PROJECT_SKEW="eco_src eco_bench_skew eco_base eco_bench_skew_base eco_bench_array" \
-	  ECO_SKEW_DIR=$(ECO_BUILD)/skew ECO_ARRAY_DIR=$(ECO_BUILD)/array \
+	  ECO_SKEW_DIR=$(ECO_BUILD)/skew ECO_ARRAY_DIR=$(ECO_BUILD)/array CHECK_DIR=$(ECO_BUILD)/checks \
 	  PROJECT_RESET=check_reset_x_eco PROJECT_PICTURE=picture_floorplan_eco || status=1; \
 	exit $$status

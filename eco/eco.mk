@@ -15,22 +15,23 @@ ECO_PATCHES = $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_COPIED := rtl tb tests model design.json
 
 # eco_copy DEST,PATCHES: a copy with the patches applied in order. It is
-# written beside DEST and replaces it only where the two differ, so that a
-# run reading DEST is not disturbed by a copy that changes nothing.
+# written beside DEST, in a folder of its own so that two chains of make
+# signoff can make it at once, and replaces DEST only where the two differ,
+# so that a run reading DEST is not disturbed by a copy that changes nothing.
 define eco_copy
-rm -rf $(1).new && mkdir -p $(1).new; \
-cp -r $(ECO_COPIED) $(1).new/; \
+mkdir -p $(dir $(1)); new=$$(mktemp -d $(1).new.XXXXXX); \
+cp -r $(ECO_COPIED) $$new/; \
 for patch in $(2); do \
-  patch -s -p1 -d $(1).new < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+  patch -s -p1 -d $$new < $$patch || { rm -rf $$new; echo "eco: $$patch does not apply"; exit 1; }; \
 done; \
 python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
 d["files"] = [p + f for f in d["files"]]; b = d["bench"]; \
 b["files"] = [p + f for f in b["files"]]; b["data"] = [p + f for f in b.get("data", [])]; \
-json.dump(d, open(sys.argv[1], "w"), indent=1)' $(1).new/design.json $(1); \
-if [ -d $(1) ] && diff -r -q $(1) $(1).new > /dev/null; then \
-  rm -rf $(1).new; \
+json.dump(d, open(sys.argv[1], "w"), indent=1)' $$new/design.json $(1); \
+if [ -d $(1) ] && diff -r -q $(1) $$new > /dev/null; then \
+  rm -rf $$new; \
 else \
-  rm -rf $(1) && mv $(1).new $(1); \
+  rm -rf $(1) && mv $$new $(1); \
 fi
 endef
 

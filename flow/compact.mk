@@ -122,7 +122,8 @@ project_checks_compact:
 	$(MAKE) --no-print-directory project_checks PROJECT_FINAL=$(COMPACT_FINAL) PROJECT_RESULTS=$(COMPACT_RESULTS) \
 	  PROJECT_VIEWS=$(COMPACT_VIEWS) PROJECT_SDC=$(COMPACT_INTEGRATION)/sdc \
 	  PROJECT_SKEW='eco_src eco_bench_skew eco_bench_array' \
-	  ECO_SKEW_DIR=$(COMPACT_BUILD)/skew ECO_ARRAY_DIR=$(COMPACT_BUILD)/array PROJECT_RESET=check_reset_x_eco \
+	  ECO_SKEW_DIR=$(COMPACT_BUILD)/skew ECO_ARRAY_DIR=$(COMPACT_BUILD)/array CHECK_DIR=$(COMPACT_BUILD)/checks \
+	  PROJECT_RESET=check_reset_x_eco \
 	  PROJECT_PICTURE=picture_floorplan_compact PIN_ORDER=$(COMPACT_PIN_ORDER) $(COMPACT_VIEW_VARS) $(COMPACT_PD) || status=1; \
 	$(MAKE) --no-print-directory clock_depth_compact || status=1; \
 	exit $$status

@@ -135,7 +135,7 @@ check_abstract_spare:
 # The root Makefile's project checks on the layout with spares. Its RTL and
 # clock are release 1.1's, so the skew runs, the array bench and the
 # four-state reset run are release 1.1's targets, in folders of their own.
-SPARE_SKEW_VARS = ECO_SKEW_DIR=$(SPARE_BUILD)/skew ECO_ARRAY_DIR=$(SPARE_BUILD)/array
+SPARE_SKEW_VARS = ECO_SKEW_DIR=$(SPARE_BUILD)/skew ECO_ARRAY_DIR=$(SPARE_BUILD)/array CHECK_DIR=$(SPARE_BUILD)/checks
 .PHONY: project_checks_spare picture_floorplan_spare picture_routed_spare equivalence_spare equivalence_spare_final
 picture_floorplan_spare:
 	$(MAKE) --no-print-directory picture_floorplan $(SPARE_PD)

@@ -167,7 +167,8 @@ project_checks_1250:
 	$(MAKE) --no-print-directory equivalence_1250_final || status=1; \
 	$(MAKE) --no-print-directory project_checks PROJECT_FINAL=$(GRADE_FINAL) PROJECT_RESULTS=$(GRADE_RESULTS) \
 	  PROJECT_VIEWS=$(GRADE_VIEWS) PROJECT_SDC=$(GRADE_INTEGRATION)/sdc PROJECT_SKEW='bench_skew_1250 bench_array_1250' \
-	  PROJECT_RESET=check_reset_x_1250 PROJECT_PICTURE=picture_floorplan_1250 $(GRADE_VIEW_VARS) $(GRADE_PD) || status=1; \
+	  PROJECT_RESET=check_reset_x_1250 PROJECT_PICTURE=picture_floorplan_1250 CHECK_DIR=$(GRADE_BUILD)/checks \
+	  $(GRADE_VIEW_VARS) $(GRADE_PD) || status=1; \
 	$(MAKE) --no-print-directory check_mixed_row MIXED_VIEWS_11=$(ECO_VIEWS) MIXED_VIEWS_1250=$(GRADE_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory check_mixed_row_shift || status=1; \
 	exit $$status

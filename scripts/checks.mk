@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # Every check fails when it cannot run: a missing input or tool, an
 # unread result, a crash or a time-out.
-CHECK_DIR := build/checks
+CHECK_DIR ?= build/checks
 CHECK_THREADS := 4
 CHECK_TIMEOUT := 600
 CHECK_PYTHON := python3
