@@ -33,6 +33,7 @@ include tools/tools.mk
 -include flow/compact.mk
 -include scripts/signoff_paths.mk
 -include flow/spare.mk
+-include flow/metal_eco.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the sha256 of its inputs, its command line and its
