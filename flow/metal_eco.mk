@@ -109,3 +109,15 @@ metal_eco_compare_lef = python3 scripts/compare_lef.py --reference $(METAL_ECO_R
 .PHONY: check_metal_eco_abstract
 check_metal_eco_abstract:
 	@$(metal_eco_compare_lef)
+
+# GDS AGAINST THE START
+# The layers that the ECO's GDS changed against release 3.1's: cell
+# placements and every layer below M1 must be equal. Seen to fail on
+# release 3.0's GDS against release 3.1's (the spare cells).
+METAL_ECO_GDS_BEFORE ?= build/cie_spare/final/$(TOP).gds
+METAL_ECO_GDS_AFTER ?= $(METAL_ECO_FINAL)/$(TOP).gds
+.PHONY: metal_eco_gds_compare
+metal_eco_gds_compare:
+	@mkdir -p $(METAL_ECO_REPORTS)
+	python3 scripts/compare_gds_layers.py --before $(METAL_ECO_GDS_BEFORE) --after $(METAL_ECO_GDS_AFTER) \
+	  | tee $(METAL_ECO_REPORTS)/gds_layers.rpt; exit $${PIPESTATUS[0]}
