@@ -853,3 +853,76 @@ of the width, ``clk`` stands on the track nearest the middle with the
 reset and scan pins around it, and the result stream is centred under the
 notch's arm. In release 3.0 the pin positions are generated from release
 1.1's pin order by ``flow/compact_pins.py``.
+
+Spare cells
+-----------
+
+Release 3.1 carries spare cells in its base layers, so that a fix found
+after the base masks are made costs metal masks only. They are placed by
+``flow/spares.tcl`` after the first global placement and before the chains
+are stitched, and every one of them is fixed and dont_touch from then on.
+Their instance names begin with ``ecospare_``, a prefix that no RTL name
+has (the coordinate input and the loader already have ``spare`` registers).
+
+Every group holds the cells below, all LVT, with one tie cell that holds
+every data input at 0. The mix follows what a late fix in this design
+needs: a register with its reset and polarity, a few gates to form or
+qualify a condition, and a buffer for the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Reason
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - The design's own scan flop. It is clocked by a tree and stitched
+       into its strip's chain with D tied, so a used spare is already
+       scanned and timed, and an ECO touches only D and QN.
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - One for the register's QN output, one for any polarity.
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - One for the register's synchronous reset (no scan flop has a
+       reset pin), one for logic.
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - Conditions and qualifiers.
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - A two-input mux or a qualified OR.
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - Compares, toggles and parity.
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - A hold buffer or a repeater on a long ECO net.
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - Holds the group's data inputs low.
+
+The groups stand on a regular grid over the cell rows, 24 by 21 um above
+the band below the macros and 16 by 16 um in that band (below 34 um),
+where the lanes, the FFT engines and the port logic sit and fixes are
+most likely. A grid point inside a macro or a channel mouth's keep-out
+moves to the nearest free row within half a pitch or is dropped. Groups
+are then added until every free site of the rows lies within 15 um of a
+group. Special groups stand at the ring node (its register on
+``ring_clk``), at the core configuration's status logic, and at each
+cluster of port registers along an edge. Those at the west and east port
+registers hang on the coordinate pass-through clock branch, all others on
+``clk``. Groups may stand in the pin escape bands, which cut routing
+capacity only, but never in a macro's halo (the rows stop there) or a
+channel mouth.
+
+Release 3.1 has 55 groups of 11 cells (605 cells, 67.4 um2, 0.34% of the
+core), of which 54 registers are on ``clk`` (two on the pass-through
+branch) and one on ``ring_clk``. The spare check (``make check_spares``)
+reads the final DEF and netlist and fails unless every planned spare
+stands at its planned place with its master, its data inputs lie on its
+group's tie net, its functional outputs are open, and each spare register
+is on its planned clock and in a chain of that clock. It also reports the
+distance from each unit's registers to the nearest group and fails above
+15 um.
