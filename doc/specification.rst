@@ -926,3 +926,60 @@ group's tie net, its functional outputs are open, and each spare register
 is on its planned clock and in a chain of that clock. It also reports the
 distance from each unit's registers to the nearest group and fails above
 15 um.
+
+Metal-only ECO dry run
+----------------------
+
+Before release 3.1's base layers are released, we run its metal-only ECO
+flow once on a copy of its database with the small change below, to show
+that a late fix can be made with the spares alone and signed off. This is
+the dry run's change and not a release feature: the run is signed off and
+recorded, no release carries it, and STATUS bit 5 reads 0 in every release
+as the interface description gives it.
+
+The change adds a synchronized bit to STATUS (bit 5). After a core reset
+the coordinate input skips beats until one carries the number of the first
+image that the loader has started since the reset. Its register ``synced``
+rises when that beat leaves the west skid buffer, also when the loader
+abandons the image, and stays set until the next core reset. STATUS bit 5
+shows this register, so software can tell when the skipping after a core
+reset is over. A core reset clears it, as it clears bits 0 to 3, and a ring
+reset leaves it. The bit travels as bit 34 of the status snapshot, inside
+the qualified status handshake, so it crosses with the other 34 bits from
+``u_core_config.status_data`` to ``u_ring_node.status_shadow`` and needs
+no crossing of its own.
+
+We chose it because a status bit that software asks for after the masks
+are made is a typical metal fix, and because it exercises the flow at a
+small cost. It runs through three units (coordinate input, core
+configuration and ring node) and both clocks, takes a spare register in
+each domain, taps register outputs and a few decoded nets, and moves one
+gate input. The flag itself already exists, so no new sticky register is
+needed, and each new register bit takes the enables of its register's
+other bits, which also give its clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Next value
+   * - ``u_core_config.status_data[34]``
+     - ``clk``
+     - 0 when the handshake clears, ``u_coord_in.synced`` when a snapshot
+       is sent, otherwise held
+   * - ``u_ring_node.status_shadow[34]``
+     - ``ring_clk``
+     - 0 while the ring node or the core is in reset,
+       ``status_data[34]`` when the shadow loads, otherwise held
+
+In gates the change is 11 spare cells: the two registers, two inverters, a
+NOR2 and the AO22 of the status logic's group, and an inverter, the AO22,
+a NOR2 and both NAND2 of the ring node's group, three of which read
+the bit into byte 0 of a STATUS read (``eco/metal_dry_run/change.eco``).
+The RTL and bench changes are patches in ``eco/metal_dry_run`` that
+``make dry_src`` applies to a copy after release 1.1's own. The bench
+compares bit 5 in every STATUS read of the sign-off runs, and a test of
+its own (``+test=synced``) runs beside them in ``make dry_bench``, since
+design.json already lists the twelve runs that the sign-off command
+allows.
