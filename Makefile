@@ -34,6 +34,7 @@ include tools/tools.mk
 -include scripts/signoff_paths.mk
 -include flow/spare.mk
 -include flow/metal_eco.mk
+-include eco/metal_dry_run/dry_run.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the sha256 of its inputs, its command line and its
@@ -151,61 +152,84 @@ ci:
 
 # WHOLE SIGN-OFF
 # Rebuilds every release from the checkout and signs it off. The synthesis
-# runs that several releases share come first. Two chains then run side by
-# side, each with its log in build/signoff_logs: release 1.0 to GDS, views
-# and sign-off, then the handshake ECO on that layout (release 1.1), its
-# sign-off and the project's own checks on its layout; and release 2.0's
-# layout, views and sign-off, then release 3.0's, and the project's checks
-# on release 3.0. The project's checks on release 2.0 follow, since its
-# mixed row reads release 1.1's views, and then the handshake model's
-# larger runs. Each sign-off run takes SIGNOFF_JOBS cores: with three runs
-# at once and all cores each, their timing steps together filled the
-# machine's 47 GB and were stopped. The views come before each sign-off
-# run, since it compares the committed release views with them. Outside
-# CI. The run time is printed at the end.
+# runs and RTL copies that several releases share come first. Two chains
+# then run side by side, each with its log in build/signoff_logs, planned
+# from the step times of the last whole run (minutes, with the other chain
+# running):
+#   A  release 1.0 to GDS, views and sign-off (27), the handshake ECO on
+#      that layout and its sign-off (release 1.1, 38), the project's checks
+#      on release 1.1 (28), on release 3.0 (25) and on release 3.1 (25)
+#   B  release 2.0's layout, views and sign-off (40), release 3.0's (35),
+#      release 3.1's (35), the metal-only ECO dry run on release 3.1's
+#      layout and its sign-off (38), and the project's checks on release
+#      2.0 (28), whose mixed row reads release 1.1's views
+# A step that reads another chain's layout waits for that chain's marker
+# file. The handshake model's larger runs come last. Each sign-off run
+# takes SIGNOFF_JOBS cores: with three runs at once and all cores each,
+# their timing steps together filled the machine's 47 GB and were stopped.
+# The views come before each sign-off run, since it compares the committed
+# release views with them. Outside CI. The run time is printed at the end.
 SIGNOFF_OUT := build/signoff/cie
 ECO_SIGNOFF_CONFIG := signoff/cie_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/cie_eco
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_JOBS ?= 7
 SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
+SIGNOFF_WAIT_MIN ?= 240
+
+# signoff_wait NAME: waits for the other chain's marker, at most SIGNOFF_WAIT_MIN
+signoff_wait = for minute in $$(seq 1 $(SIGNOFF_WAIT_MIN)); do [ -f $(SIGNOFF_LOGS)/$(1).done ] && break; sleep 60; done; \
+  [ -f $(SIGNOFF_LOGS)/$(1).done ] || { echo "signoff: $(1) was not ready after $(SIGNOFF_WAIT_MIN) min"; exit 1; }
+signoff_mark = date +%s > $(SIGNOFF_LOGS)/$(1).done
 
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS) && date +%s > build/signoff_start.txt
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.done && date +%s > build/signoff_start.txt
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory eco_synth
 	$(MAKE) --no-print-directory synth_1250
+	$(MAKE) --no-print-directory eco_src
+	$(MAKE) --no-print-directory eco_base
+	$(MAKE) --no-print-directory dry_src
 	status=0; \
-	$(MAKE) --no-print-directory signoff_release_1 > $(SIGNOFF_LOGS)/releases_1.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory signoff_release_2_3 > $(SIGNOFF_LOGS)/releases_2_3.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory signoff_chain_a > $(SIGNOFF_LOGS)/chain_a.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff_chain_b > $(SIGNOFF_LOGS)/chain_b.log 2>&1 & second=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
-	for log in $(SIGNOFF_LOGS)/releases_1.log $(SIGNOFF_LOGS)/releases_2_3.log; do \
-	  echo "$$log:"; grep -E '^SIGNOFF |^make.*Error' $$log; \
+	for log in $(SIGNOFF_LOGS)/chain_a.log $(SIGNOFF_LOGS)/chain_b.log; do \
+	  echo "$$log:"; grep -E '^SIGNOFF |^signoff: |^make.*Error' $$log; \
 	done; \
-	$(MAKE) --no-print-directory project_checks_1250 || status=1; \
 	$(MAKE) --no-print-directory model-resets || status=1; \
 	echo "signoff: $$(( ($$(date +%s) - $$(cat build/signoff_start.txt)) / 60 )) min, exit $$status"; \
 	exit $$status
 
-# Release 1.0 and the ECO on its layout (release 1.1)
-.PHONY: signoff_release_1 signoff_release_2_3
-signoff_release_1:
+# Releases 1.0 and 1.1, then the project's checks on 1.1, 3.0 and 3.1
+.PHONY: signoff_chain_a signoff_chain_b
+signoff_chain_a:
 	$(MAKE) --no-print-directory gds
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco_release || status=1; \
+	$(call signoff_mark,release_1_1); \
 	$(SIGNOFF_RUN) $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project_checks_eco || status=1; \
+	$(call signoff_wait,release_3_0); \
+	$(MAKE) --no-print-directory project_checks_compact || status=1; \
+	$(call signoff_wait,release_3_1); \
+	$(MAKE) --no-print-directory project_checks_spare || status=1; \
 	exit $$status
 
-# Releases 2.0 and 3.0, and the project's checks on release 3.0
-signoff_release_2_3:
+# Releases 2.0, 3.0 and 3.1, the dry run, then the project's checks on 2.0
+signoff_chain_b:
 	status=0; \
 	$(MAKE) --no-print-directory signoff_1250_run || status=1; \
 	$(MAKE) --no-print-directory signoff_compact_run || status=1; \
-	$(MAKE) --no-print-directory project_checks_compact || status=1; \
+	$(call signoff_mark,release_3_0); \
+	$(MAKE) --no-print-directory signoff_spare_run || status=1; \
+	$(call signoff_mark,release_3_1); \
+	$(MAKE) --no-print-directory signoff_metal_eco_run || status=1; \
+	$(call signoff_wait,release_1_1); \
+	$(MAKE) --no-print-directory project_checks_1250 || status=1; \
 	exit $$status
 
 # The ECO's layout, its views and integration SDCs, and its frozen table

@@ -121,3 +121,28 @@ metal_eco_gds_compare:
 	@mkdir -p $(METAL_ECO_REPORTS)
 	python3 scripts/compare_gds_layers.py --before $(METAL_ECO_GDS_BEFORE) --after $(METAL_ECO_GDS_AFTER) \
 	  | tee $(METAL_ECO_REPORTS)/gds_layers.rpt; exit $${PIPESTATUS[0]}
+
+# EQUIVALENCE
+# The ECO's final netlist, spares included, against the dry run's RTL
+.PHONY: equivalence_metal_eco_final
+equivalence_metal_eco_final: dry_src
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(METAL_ECO_FINAL)/$(TOP).v EQ_NAME=metal_eco_final EQ_HINTS= \
+	  EQ_DIR=$(METAL_ECO_BUILD)/equivalence STAMP_DIR=$(METAL_ECO_STAMPS) \
+	  'RTL_FILES=$(call dry_field,files)' 'RTL_INCLUDES=$(call dry_field,inc)'
+
+# SIGN-OFF OF THE DRY RUN
+# The dry run's synthesis, the ECO on release 3.1's layout with its report,
+# views and GDS comparison, sign-off and the proof of the final netlist
+METAL_ECO_SIGNOFF_CONFIG := signoff/cie_metal_eco.toml
+METAL_ECO_SIGNOFF_OUT := build/signoff/cie_metal_eco
+
+.PHONY: signoff_metal_eco_run
+signoff_metal_eco_run:
+	status=0; \
+	$(MAKE) --no-print-directory dry_synth || status=1; \
+	$(MAKE) --no-print-directory metal_eco_report || status=1; \
+	$(MAKE) --no-print-directory metal_eco_views || status=1; \
+	$(MAKE) --no-print-directory metal_eco_gds_compare || status=1; \
+	$(SIGNOFF_RUN) $(METAL_ECO_SIGNOFF_CONFIG) --out $(METAL_ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory equivalence_metal_eco_final || status=1; \
+	exit $$status
