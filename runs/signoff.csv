@@ -79,3 +79,43 @@ cie_eco,setup_slack_ns,0.019707
 cie_eco,synth_cells,41204
 cie_eco,timed_endpoints,34526
 cie_eco,wire_length_um,324923
+cie_metal_eco,bench_cycles,15747
+cie_metal_eco,bench_image_cycles,1323
+cie_metal_eco,bench_lanes,4
+cie_metal_eco,bench_latency_cycles,13
+cie_metal_eco,bench_steady_from_ns,6723
+cie_metal_eco,bench_steady_to_ns,12601
+cie_metal_eco,cell_area_um2,7682.77
+cie_metal_eco,core_area_um2,22325.4
+cie_metal_eco,die_area_um2,22993.9
+cie_metal_eco,excepted_endpoints,256
+cie_metal_eco,exceptions,18
+cie_metal_eco,hold_slack_ns,0.012041
+cie_metal_eco,lane_image_cycles,5292
+cie_metal_eco,max_delays_ns,10.8889
+cie_metal_eco,period_ns,0.88888
+cie_metal_eco,power_mw,59.3471
+cie_metal_eco,setup_slack_ns,0.025499
+cie_metal_eco,synth_cells,40684
+cie_metal_eco,timed_endpoints,34640
+cie_metal_eco,wire_length_um,326542
+cie_spare,bench_cycles,15747
+cie_spare,bench_image_cycles,1323
+cie_spare,bench_lanes,4
+cie_spare,bench_latency_cycles,13
+cie_spare,bench_steady_from_ns,6723
+cie_spare,bench_steady_to_ns,12601
+cie_spare,cell_area_um2,7682.77
+cie_spare,core_area_um2,22325.4
+cie_spare,die_area_um2,22993.9
+cie_spare,excepted_endpoints,252
+cie_spare,exceptions,18
+cie_spare,hold_slack_ns,0.012041
+cie_spare,lane_image_cycles,5292
+cie_spare,max_delays_ns,10.8889
+cie_spare,period_ns,0.88888
+cie_spare,power_mw,59.347
+cie_spare,setup_slack_ns,0.025499
+cie_spare,synth_cells,41204
+cie_spare,timed_endpoints,34636
+cie_spare,wire_length_um,326487
