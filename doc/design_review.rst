@@ -435,3 +435,125 @@ project before the work.
        column per release, the signed-off releases and the open items;
        the per-release detail is in ``doc/release.rst``.
      - README
+
+Spare cells review
+------------------
+
+One reviewer read the requirements, the plan's section on spare cells and
+a metal-only ECO (release 3.1), release 3.0's layout record and flow
+settings, the specification's scan and floorplan sections and the sign-off
+command's help on the frozen and equivalence checks. Cases S1 to S5 are
+the faults found; cases S6 to S10 came from reading release 3.0's records
+and a clean-checkout ``make signoff`` before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare registers of the plain flop in a full-scan flow either become
+       scan flops and stop the stitch with a tied clock, or, placed after
+       the swap, break the rule that every flop is a scan flop and leave a
+       used spare on no chain.
+     - high
+     - The spare register is the design's scan flop (SDFHx1, LVT), placed
+       before the chains are stitched, with D tied, SE on ``scan_en`` and
+       its clock on a tree, so it joins its strip's chain and an ECO
+       touches only D and QN.
+     - ``make check_scan`` on release 3.1 (16 chains, 534 or 535 flops and
+       189); the shift run and sign-off in ``runs/spare.rst``; the
+       floorplan check's flop rule (132 checks pass); ``make
+       check_spares`` checks each spare flop's clock and chain
+   * - S2
+     - Tied spare clock pins leave registers unclocked and their inputs
+       unconstrained; a branch added at the ECO moves a leaf's sinks,
+       possibly the pass-through branch or an SRAM clock buffer; a STATUS
+       fix needs a ``ring_clk`` register.
+     - high
+     - Every spare clock pin is on a tree: ``ring_clk`` for the ring
+       node's group, the coordinate pass-through branch for the west and
+       east port groups, ``clk`` for the rest. The tree builder balances
+       them; they count as sinks in every clock check.
+     - Sign-off's ``constrained`` and ``clocks`` on release 3.1; the
+       project's clock tree, pass-through and SRAM clock window checks
+       (8,023 and 189 registers, spares included); the dry run used the
+       ``ring_clk`` spare flop
+   * - S3
+     - Keeping spares out of the 30 um escape bands leaves the coordinate
+       input and result output 20 to 30 um from a spare.
+     - medium
+     - Groups are allowed in the bands; the port register clusters of each
+       edge get a group of their own.
+     - ``make check_spares``: every unit's registers within 12.7 um of a
+       group (coordinate input 10.9, result output 9.5)
+   * - S4
+     - With only spare buffers for repair, a tap's branch slows its driver
+       by 15 to 20 ps at SS; a tap in the FFT or lane classes goes
+       negative.
+     - medium
+     - The ECO flow chooses each tap among its candidates by slack and
+       refuses one under 30 ps at SS; the grid is denser in the band below
+       the macros.
+     - ``runs/metal_eco.rst``: every tapped net's slack before and after
+       at SS and FF (the register output lost 36 ps of 220 ps); the dry
+       run's whole sign-off
+   * - S5
+     - Release 3.1 and the dry run add about 55 minutes and a second ECO
+       sign-off to ``make signoff``; left out, the dry run is judged once
+       on a database that every later run rebuilds.
+     - medium
+     - ``make signoff`` builds and signs off releases 1.0 to 3.1 and the
+       dry run in two chains planned from sign-off 8's step times, each
+       step that reads the other chain's layout waiting for its marker.
+     - ``make signoff`` from a clean checkout, its run time in its record
+   * - S6
+     - The closing records gave the slack by path class at global routing
+       but not the worst setup and hold paths at sign-off.
+     - low
+     - ``make signoff_paths`` reads a sign-off run's reports and prints the
+       worst setup and hold paths by mode and corner with their class and
+       largest stages; each closing record has a table from it.
+     - ``runs/signoff_4.rst``, ``eco_1.rst``, ``speed_1250.rst``,
+       ``compact.rst``, ``spare.rst``; fails on a truncated report
+       (``make check_signoff_paths_case``)
+   * - S7
+     - The integration notes' clock table gave release 1.0's sign-off 4
+       figures only.
+     - low
+     - The table gives each release's clock arrivals at the pins (``clk``
+       and ``ring_clk``, SS and FF, earliest, mean and latest register)
+       from its sign-off run.
+     - Integration notes, "Clocks"
+   * - S8
+     - The IR maps were 320 by 200 pixels with no scale, and the congestion
+       map had no legend.
+     - low
+     - Both are drawn 1,000 pixels wide on the layout's outline with the
+       macros named and a colour scale that names its values.
+     - ``runs/cie_compact_ir_vdd.png``, ``_ir_vss.png``,
+       ``_congestion.png``, and release 3.1's maps
+   * - S9
+     - Release 3.0's release run ran where the lock was not beside the
+       checkout, so its lock check was not applicable.
+     - low
+     - Release 3.1's sign-off and release runs run in checkouts beside the
+       lock.
+     - The release run's lock check in its record
+   * - S10
+     - The two chains of ``make signoff`` ran release 1.1's and release
+       3.0's skew runs in one folder; a run ended in error with its log
+       deleted and both steps passed ("102 of 102", "337 of 337").
+     - high
+     - Each release's skew runs and array bench have a folder of their own
+       (and its project checks a check folder of its own), a lock stops
+       two runs in one folder, and the step fails unless its summary holds
+       exactly the planned 288 (or 9) runs with none in error. The patched
+       RTL copy is made in a temporary folder of its own.
+     - ``make check_skew_summary_cases`` (16 cases, in CI): fails on a
+       short summary, on a run in error and on two chains' runs mixed; a
+       whole ``make signoff``

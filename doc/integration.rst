@@ -99,6 +99,46 @@ footprint.
   are those of release 1.1. Model check B was run on two compact copies at
   888.88 ps.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+Release 3.1 is release 3.0 with 55 groups of spare cells in its base
+layers (specification, "Spare cells"). Its LEF, outline, pins and pin
+positions equal release 3.0's, so a chip takes release 3.1 in place of
+release 3.0 without moving anything, and a row of compact copies may mix
+neither with the larger footprint. Its own views, integration SDCs,
+netlists, SPEF and GDS come from ``make handoff_spare``
+(``views/cie_spare/``, ``constraints/cie_spare/integration/``).
+
+A fix found after the base masks of release 3.1 are made is ordered as a
+metal-only ECO:
+
+- The fix is written as a gate-level change on the released netlist
+  (``eco/metal_dry_run/change.eco`` shows the form): new gates by kind,
+  the existing driver pins that they tap, and the input pins that they
+  take over. ``make metal_eco_layout`` maps it onto the nearest free
+  spares of the released database, reroutes only the changed nets and
+  repairs timing with spare buffers only. No cell is added, moved,
+  resized or removed, and fillers and decaps stay.
+- The masks that change are M1 to M6 and V1 to V5: the router's wires and
+  vias, with the M1 landing pads of the V1 vias over the cells' pins. M7
+  to M9, the power grid and every layer from V0 down stay as they were.
+  A change needing a long net may reach M7, but never M8 or M9.
+- The block comes back with a new GDS, DEF, both netlists, SPEF, Liberty
+  views and integration SDCs. The LEF, pins, pin order and outline do
+  not change, and sign-off's frozen check proves it (``keep`` with
+  ``base_layers``, ``pins``, ``pin_order`` and ``outline``, started from
+  the released DEF). The chip team times the new views and SDCs at the
+  top, since the ports' arcs can move by a few ps.
+- The new GDS is compared with the released one layer by layer (``make
+  metal_eco_gds_compare``): every cell placement and every layer below M1
+  must be equal, and the report lists the layers that changed, which are
+  the masks to order. A chip-level XOR of the same layers is expected to
+  be empty below M1 too.
+
+The dry run of this flow on release 3.1 (``runs/metal_eco.rst``) used 11
+spare cells in two groups for a new status bit and changed 24 nets.
+
 Clocks
 ------
 

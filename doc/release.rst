@@ -1,6 +1,63 @@
 Releases
 ========
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with spare cells in its base layers, so that a
+fix found after the base masks are made costs metal masks only. The RTL
+(release 1.1's patched copy, synthesized at 888.88 ps by ``make
+eco_synth``), outline, pin file, macro row, power grid and flow settings
+are release 3.0's. It is built by ``make gds_spare`` with
+``flow/config_spare.mk`` and signed off with ``signoff/cie_spare.toml``,
+which includes the locked ``signoff/cie_spare.limits.toml`` (release 3.0's
+limits). The hand-off is ``make handoff_spare``. The spare placement, the
+FFT placement try and the closing run are in ``runs/spare.rst``, the
+metal-only ECO dry run in ``runs/metal_eco.rst``.
+
+The spares are 55 groups of ten LVT cells and a tie cell (605 cells, 67.4
+um2), placed by ``flow/spares.tcl`` on a grid over the rows with groups at
+the ring node, the status logic and the port registers (specification,
+"Spare cells"). The 55 spare flops are the design's scan flop, on a clock
+tree and in their strip's chain with D tied.
+
+What differs for the chip team, against release 3.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File or figure
+     - Change
+   * - ``cie.gds``, ``cie.spef``
+     - a new placement and routing with the 55 spare groups fixed in the
+       rows; the same outline, macro row, grid and pins
+   * - ``cie.v``, ``cie_physical.v``
+     - 50,598 placed cells of the design and 605 spare cells (release 3.0:
+       50,066 and none), 4.9% SLVT; the spare flops lengthen the chains to
+       534 or 535 flops on ``clk`` and 189 on ``ring_clk``
+   * - ``cie_ss.lib``, ``cie_tt.lib``, ``cie_ff.lib``, shift views
+     - every port arc from the new layout (``views/cie_spare/``)
+   * - ``cie_func.sdc``, ``cie_shift.sdc``
+     - clock arrivals of the new layout
+       (``constraints/cie_spare/integration/``)
+   * - Power and IR drop
+     - 59.35 mW at TT on the workload (release 3.0: 59.3 mW), of which the
+       spare flops' clock pins take 0.08 mW; 0.74% on VDD and 1.11% on VSS
+       (0.77% and 1.07%); estimates, from the SRAMs' typical views
+
+What does not differ: the function, the LEF (outline and pins, positions
+included, byte for byte release 3.0's), the pin order file, the port list,
+the clocks and modes, the timing budgets at the ports, the ring framing,
+the reset rules and the cycle counts. A chip takes release 3.1 in place of
+release 3.0 without moving anything. The integration notes ("Spare cells
+and metal-only fixes") say how a metal-only fix is ordered.
+
+Open items of release 3.1: those of release 3.0, and global routing ends
+with one gcell edge 2 tracks over the cut capacity on M4, at the inner
+corner of the east pin escape band, with tracks free and detailed routing
+clean (``runs/spare.rst``). The metal-only ECO dry run signs off on this
+layout; it is not a release.
+
 Release 3.0
 -----------
 
@@ -313,7 +370,8 @@ counts the eight macros: 40,468 for release 1.0's RTL, 41,212 for release
 2.0's synthesis at 800 ps. Sign-off's ``synth_cells`` leaves the macros out
 (40,460, 41,204 and 41,519), and its ``size`` note counts logic cells
 without buffers and ties. The placed counts include the tree and repair
-buffers but not taps, fillers and decaps.
+buffers but not taps, fillers and decaps. Release 3.1's spare cells are
+counted apart: 50,598 placed cells of the design and 605 spare cells.
 
 ``LANES`` is 4. Synthesized cell counts were 38,105 at three lanes, 40,381
 at four, 43,671 at five and 45,803 at six. Only three and four lanes can
