@@ -26,8 +26,9 @@ if {![info exists ::env(CIE_MARKS)] || $::env(CIE_MARKS) eq ""} {
   set margin [expr {0.03 * [$die dx] / $dbu}]
   set area [list [expr {[$die xMin] / double($dbu) - $margin}] [expr {[$die yMin] / double($dbu) - $margin}] \
     [expr {[$die xMax] / double($dbu) + $margin}] [expr {[$die yMax] / double($dbu) + $margin}]]
+  # Wide enough to read the group names
   set unmarked $::env(REPORTS_DIR)/routed_unmarked.png
-  save_image -width 440 -area $area \
+  save_image -width 800 -area $area \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {{Instances/Physical/*} false} \
