@@ -149,6 +149,7 @@ ci:
 	$(MAKE) --no-print-directory check_floorplan PD_CHECK_DEF=$(GRADE_RESULTS)/3_place.def $(GRADE_PD)
 	$(MAKE) --no-print-directory check_scan SCAN_NETLIST=$(GRADE_RESULTS)/3_3_place_gp.v
 	$(MAKE) --no-print-directory ci_compact
+	$(MAKE) --no-print-directory ci_spare
 
 # WHOLE SIGN-OFF
 # Rebuilds every release from the checkout and signs it off. The synthesis

@@ -202,8 +202,11 @@ signoff_spare:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The flow through global placement with its early sign-off, and the
-# placed netlist's equivalence with the spares in it
+# The flow through detailed placement with the spares: the placed
+# netlist's equivalence with the spares in it, the floorplan check and the
+# scan check. The early sign-off (make early_spare) stays out of CI, which
+# would pass 20 minutes with it; release 3.0's runs there on the same
+# settings.
 SPARE_EARLY_OUT := build/signoff_spare_early
 
 .PHONY: early_spare ci_spare check_floorplan_spare
@@ -216,7 +219,6 @@ early_spare:
 ci_spare:
 	$(MAKE) --no-print-directory place_spare
 	$(MAKE) --no-print-directory equivalence_spare
-	$(MAKE) --no-print-directory early_spare
 	$(MAKE) --no-print-directory check_floorplan_spare
 	$(MAKE) --no-print-directory check_scan SCAN_NETLIST=$(SPARE_RESULTS)/3_3_place_gp.v
 
