@@ -223,8 +223,9 @@ minutes, and ``make project_checks_compact``, 20 minutes.
 
 The IR maps of this run are ``runs/cie_compact_ir_vdd.png`` and
 ``runs/cie_compact_ir_vss.png`` (``make picture_ir_compact``, worst drop
-per 0.6 um tile, blue for none to red for 2% of the supply, macros black,
-notch grey). The worst VSS nodes, 0.87 to 1.07%, lie in the top rows of
+per 0.6 um tile on a scale of 0 to 1% of the supply in steps of 0.05%,
+over 1% in magenta, macros named, notch hatched; redrawn 1,000 pixels wide
+from sign-off 8's IR output after release 3.0). The worst VSS nodes, 0.87 to 1.07%, lie in the top rows of
 the west bank channel at the north edge (x 56 to 58 um); in the band
 below the banks the VSS drop is at most
 0.53% (mean 0.19%).

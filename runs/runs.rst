@@ -325,5 +325,45 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0 (deck), 0 (router)
      - 7,578 (50,066 cells)
      - ``release_4.rst``
+   * - spare run 0
+     - release 3.1's flow (``e3ca994`` before the sampling fix)
+     - GDS; spare check
+     - +23.1
+     - 0
+     - +13.5 (FF)
+     - 1
+     - 0 (router)
+     - 51 groups; spare check failed (a register 41.7 um from a group)
+     - ``spare.rst``
+   * - FFT try
+     - FFT engine A's registers in a region (``73480f8``)
+     - global route
+     - +39.9 (GR)
+     - 0
+     - +12.6 (FF, GR)
+     - 106
+     - not routed
+     - not kept: the loader moved into the east bank channel
+     - ``spare.rst``
+   * - spare run 1
+     - release 3.1 (``e3ca994``)
+     - GDS, whole sign-off: PASS but ``rebuilt`` (views committed after), project checks: PASS
+     - +25.5 (sign-off)
+     - 0
+     - +12.0 (FF, sign-off)
+     - 1 (M4, tracks free)
+     - 0 (deck), 0 (router)
+     - 7,683 (50,598 cells and 605 spares), 74.4% routed
+     - ``spare.rst``
+   * - metal ECO dry run
+     - dry run's change on spare run 1 (``0c6cda0``)
+     - metal-only ECO, whole sign-off: PASS
+     - +25.5 (sign-off)
+     - 0
+     - +12.0 (FF, sign-off)
+     - as spare run 1
+     - 0 (deck), 0 (router)
+     - 11 spares used, 24 nets rerouted, no cell added or moved
+     - ``metal_eco.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.

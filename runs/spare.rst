@@ -155,7 +155,7 @@ Hold buffers                            6,030           6,481
 SLVT share                              5.3%            4.9%
 Routed utilization (ceiling 78%)        73.8%           74.4%
 Gcell edges over (tracks)               0               1 (2), M4
-clk insertion / skew at SS              226.8 / 29.3    233.4 / 23.9
+clk insertion / skew at SS              226.8 / 29.3    232.9 / 24.7
 IR drop VDD / VSS (estimates)           0.77% / 1.07%   0.74% / 1.11%
 Power at TT, workload (estimate)        59.3 mW         59.35 mW
 ======================================  ==============  ==============
