@@ -1028,6 +1028,15 @@ passed:
        against the patched RTL, by ``make equivalence_compact_final``
      - 146 outputs, 728 macro pins
      - not timed
+   * - Release 3.1's placed netlist with the 605 spare cells, by ``make
+       equivalence_spare`` (in CI), and its final netlist by ``make
+       equivalence_spare_final``; the 55 spare flops stay free and unread
+     - 146 outputs, 728 macro pins
+     - 37 s (placed)
+   * - The metal-only ECO dry run's final netlist, against the dry run's
+       RTL, by ``make equivalence_metal_eco_final``
+     - 146 outputs, 728 macro pins
+     - not timed
 
 ``make equivalence_divider`` synthesizes ``cie_registration_divider`` alone
 with the block's synthesis script and functional SDC, and proves that
@@ -1058,3 +1067,39 @@ What these proofs leave out:
   12 minutes (exit 2, no answer). Without hints (``make
   equivalence_eco_final``) it proved the netlist equal to the patched RTL
   in 27 s, registers free.
+
+Release 3.1: spare cells and the dry run
+----------------------------------------
+
+Release 3.1 runs release 1.1's locked bench unchanged: its RTL is release
+1.1's patched copy, so the sign-off bench, coverage, mutants, skew runs,
+array bench and four-state reset run judge it exactly as they judge
+release 1.1. What the spare cells add is checked on the layout:
+
+- ``make check_spares`` reads the final DEF and netlist against the spare
+  plan that ``flow/spares.tcl`` writes: every planned spare at its place
+  with its master and fixed, its data inputs on its group's tie net driven
+  by the group's tie cell, its functional outputs open (a spare flop's QN
+  may drive only scan inputs, through buffers), each spare flop clocked
+  from its planned port (the pass-through groups through the pass-through
+  branch), with SE on ``scan_en`` and in a chain of its clock, and no
+  spare outside the plan. It reports the distance from each unit's
+  registers to the nearest group and fails above 15 um. ``make
+  check_spares_faults`` shows it failing on a copy with a spare NAND2
+  removed and on one with a spare XOR's output on a register's data net;
+  both are faults of ``signoff/cie_spare.toml``.
+- ``make check_abstract_spare`` compares release 3.1's LEF with release
+  3.0's committed one, outline and pins with their positions.
+
+The metal-only ECO dry run changes the function, so its bench is a patch
+on a copy of release 1.1's patched bench (``eco/metal_dry_run``). The
+model predicts STATUS bit 5 in every STATUS read of the twelve sign-off
+runs, and a test of its own, ``+test=synced``, checks the bit after a
+core reset, a ring reset, an abandoned first image and a reset in the
+middle of a chain. ``make dry_bench`` passes 13 of 13 runs on the changed
+RTL, and ``make dry_bench_base`` passes only if the new test fails on
+release 1.1's RTL, which it does with five errors. ``make dry_equivalence``
+proves the gate-level change, applied to release 3.0's final netlist,
+equal to the changed RTL; three wrong change files (one polarity, one
+without the clear, one without the byte select) were refused.
+
