@@ -236,11 +236,12 @@ needs = ["build/eco/reset_handshake/views/cie_shift_ss.lib", "build/eco/reset_ha
 release = true
 
 
+# One reset run at one skew seed, so the planned run count is 1.
 [[fault]]
 name = "status_load_without_toggle"
 patch = "tests/faults/status_load_without_toggle.patch"
 build = "make eco_src"
-command = "make eco_bench_skew ECO_SKEW_SEEDS=1 ECO_SKEW_RUNS=resets:1"
+command = "make eco_bench_skew ECO_SKEW_SEEDS=1 ECO_SKEW_RUNS=resets:1 ECO_SKEW_PLANNED=1"
 says = "status shadow:"
 
 [[fault]]
