@@ -146,7 +146,7 @@ Clocks
 are asynchronous to each other. The chip must deliver each to the four
 copies' pins at the same time, within the skew that its own flat timing
 allows. Inside the block, the arrivals below are those of each release's
-sign-off run in sign-off 8, as ``make signoff_paths`` prints them from the
+sign-off run in sign-off 8 (release 3.1: sign-off 9), as ``make signoff_paths`` prints them from the
 run's timing reports. Sign-off counts from the clock edge at the input of
 the driver that the block's SDC puts on each clock port (a BUFx4 with no
 input slew), and takes each register's arrival midway between early and
@@ -155,12 +155,12 @@ late, so that the OCV derates cancel. Both modes give the same figures.
 - At the pin is the arrival at the clock pin itself, that is the driver's
   delay into the pin's net. Subtract it to count from the pin.
 - Earliest register and latest register are the extremes over the
-  clock's registers (7,969 for ``clk`` and 188 for ``ring_clk`` in every
-  release). The latest register gives the insertion delay.
+  clock's registers (7,969 for ``clk`` and 188 for ``ring_clk`` in
+  releases 1.0 to 3.0). The latest register gives the insertion delay.
 - Mean is over the same registers. The block's port budgets count from
   it.
 
-.. list-table:: Clock arrival in the block, sign-off 8, ps
+.. list-table:: Clock arrival in the block, sign-off 8 (releases 1.0 to 3.0) and sign-off 9 (release 3.1), ps
    :header-rows: 1
 
    * - Release
@@ -282,6 +282,37 @@ late, so that the OCV derates cancel. Both modes give the same figures.
      - 48.5
      - 49.6
      - 50.3
+   * - 3.1 (compact footprint with spare cells, 1,125 MHz; sign-off 9)
+     - ``clk``
+     - SS
+     - 9.4
+     - 209.5
+     - 221.3
+     - 233.4
+   * -
+     - ``clk``
+     - FF
+     - 4.8
+     - 121.0
+     - 129.1
+     - 138.0
+   * -
+     - ``ring_clk``
+     - SS
+     - 17.2
+     - 88.3
+     - 89.5
+     - 90.4
+   * -
+     - ``ring_clk``
+     - FF
+     - 8.8
+     - 49.2
+     - 50.2
+     - 51.1
+
+Release 3.1 counts its 55 spare flops among the registers (8,023 on
+``clk`` and 189 on ``ring_clk``).
 
 Clock gates and the SRAM clock pins are not among sign-off's registers.
 The speed grade record ("Read after sign-off 6") gives the SRAM pins'
