@@ -510,7 +510,9 @@ and a clean-checkout ``make signoff`` before the work.
      - ``make signoff`` builds and signs off releases 1.0 to 3.1 and the
        dry run in two chains planned from sign-off 8's step times, each
        step that reads the other chain's layout waiting for its marker.
-     - ``make signoff`` from a clean checkout, its run time in its record
+     - Sign-off 9 (``runs/signoff_9.rst``): 188 minutes from a clean
+       checkout, with a CI run and release 3.1's release run sharing the
+       machine part of the time
    * - S6
      - The closing records gave the slack by path class at global routing
        but not the worst setup and hold paths at sign-off.
@@ -543,7 +545,8 @@ and a clean-checkout ``make signoff`` before the work.
      - low
      - Release 3.1's sign-off and release runs run in checkouts beside the
        lock.
-     - The release run's lock check in its record
+     - Sign-off 9 and ``runs/release_5.rst``: ``PASS lock 3 of 3`` in every
+       run
    * - S10
      - The two chains of ``make signoff`` ran release 1.1's and release
        3.0's skew runs in one folder; a run ended in error with its log
@@ -555,5 +558,6 @@ and a clean-checkout ``make signoff`` before the work.
        exactly the planned 288 (or 9) runs with none in error. The patched
        RTL copy is made in a temporary folder of its own.
      - ``make check_skew_summary_cases`` (16 cases, in CI): fails on a
-       short summary, on a run in error and on two chains' runs mixed; a
-       whole ``make signoff``
+       short summary, on a run in error and on two chains' runs mixed;
+       sign-off 9, where each release's 288 skew runs and 9 array runs
+       passed in their own folders

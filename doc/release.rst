@@ -52,6 +52,12 @@ the reset rules and the cycle counts. A chip takes release 3.1 in place of
 release 3.0 without moving anything. The integration notes ("Spare cells
 and metal-only fixes") say how a metal-only fix is ordered.
 
+Sign-off 9 (``runs/signoff_9.rst``) gives SIGNOFF PASS for
+``signoff/cie_spare.toml`` and for the dry run's ``signoff/cie_metal_eco.toml``
+with every project check passing on release 3.1's layout, and the release
+run of ``runs/release_5.rst``, beside the lock, passes with all 15 planted
+faults caught and the lock check applied, so release 3.1 is signed off.
+
 Open items of release 3.1: those of release 3.0, and global routing ends
 with one gcell edge 2 tracks over the cut capacity on M4, at the inner
 corner of the east pin escape band, with tracks free and detailed routing

@@ -365,5 +365,25 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0 (deck), 0 (router)
      - 11 spares used, 24 nets rerouted, no cell added or moved
      - ``metal_eco.rst``
+   * - sign-off 9
+     - ``5606ba9`` (moved to ``95adb88`` in the run), clean checkout beside the lock, releases 1.0 to 3.1 and the dry run
+     - GDS, six whole sign-offs: PASS but release 1.1's ``faults`` (a fault entry stopped by the new skew count; fixed, that check passes); every project check PASS (188 min, two chains)
+     - +19.7 (1.1), +19.6 (2.0), +26.7 (3.0), +25.5 (3.1), sign-off
+     - 0
+     - +13.1 (1.1), +12.8 (2.0), +13.5 (3.0), +12.0 (3.1), FF, sign-off
+     - 1 (1.1), 8 (2.0), 0 (3.0), 1 (3.1)
+     - 0 (deck), 0 (router)
+     - 7,488; 7,573; 7,578; 7,683 (3.1: 50,598 cells and 605 spares)
+     - ``signoff_9.rst``
+   * - release 5
+     - ``95adb88`` on the build of sign-off 9
+     - hand-off of release 3.1 and its release run: PASS, 15 of 15 faults, lock check PASS
+     - +25.5 (sign-off)
+     - 0
+     - +12.0 (FF, sign-off)
+     - 1 (M4, tracks free)
+     - 0 (deck), 0 (router)
+     - 7,683 (50,598 cells and 605 spares)
+     - ``release_5.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.
