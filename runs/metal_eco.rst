@@ -61,21 +61,21 @@ are below.)
 Spares used
 -----------
 
-==========================  =====  ========================  ============  ============
-Change cell                 Kind   Spare                     To centroid   To farthest
-==========================  =====  ========================  ============  ============
-``status_data[34]``         flop   ``ecospare_g09_flop_0``   1.7 um        2.5 um
-``dry_status_data_34``      inv    ``ecospare_g09_inv_0``    3.9 um        12.6 um
-``dry_clear``               inv    ``ecospare_g09_inv_1``    2.4 um        5.1 um
-``dry_synced_taken``        nor2   ``ecospare_g09_nor2_1``   7.0 um        20.2 um
-``dry_status_data_34_next`` ao22   ``ecospare_g09_ao22_0``   3.1 um        5.5 um
-``status_shadow[34]``       flop   ``ecospare_r01_flop_0``   2.4 um        2.5 um
-``dry_shadow_34``           inv    ``ecospare_r01_inv_1``    0.8 um        2.2 um
-``dry_shadow_34_next``      ao22   ``ecospare_r01_ao22_0``   4.8 um        12.6 um
-``dry_status_byte0``        nor2   ``ecospare_r01_nor2_1``   0.5 um        1.3 um
-``dry_synced_read_n``       nand2  ``ecospare_r01_nand2_1``  0.2 um        0.6 um
-``dry_read5``               nand2  ``ecospare_r01_nand2_0``  0.4 um        1.2 um
-==========================  =====  ========================  ============  ============
+============================  =====  ========================  ============  ============
+Change cell                   Kind   Spare                     To centroid   To farthest
+============================  =====  ========================  ============  ============
+``status_data[34]``           flop   ``ecospare_g09_flop_0``   1.7 um        2.5 um
+``dry_status_data_34``        inv    ``ecospare_g09_inv_0``    3.9 um        12.6 um
+``dry_clear``                 inv    ``ecospare_g09_inv_1``    2.4 um        5.1 um
+``dry_synced_taken``          nor2   ``ecospare_g09_nor2_1``   7.0 um        20.2 um
+``dry_status_data_34_next``   ao22   ``ecospare_g09_ao22_0``   3.1 um        5.5 um
+``status_shadow[34]``         flop   ``ecospare_r01_flop_0``   2.4 um        2.5 um
+``dry_shadow_34``             inv    ``ecospare_r01_inv_1``    0.8 um        2.2 um
+``dry_shadow_34_next``        ao22   ``ecospare_r01_ao22_0``   4.8 um        12.6 um
+``dry_status_byte0``          nor2   ``ecospare_r01_nor2_1``   0.5 um        1.3 um
+``dry_synced_read_n``         nand2  ``ecospare_r01_nand2_1``  0.2 um        0.6 um
+``dry_read5``                 nand2  ``ecospare_r01_nand2_0``  0.4 um        1.2 um
+============================  =====  ========================  ============  ============
 
 Distances are Manhattan, from the spare's centre to the centroid of the
 pins it connects and to the farthest of them. The core side took group
@@ -114,19 +114,19 @@ Tapped nets, slack before and after
 Setup and hold slack in ps of each tapped net's worst path, on the start
 and the final database, from the flow's extraction at SS and FF.
 
-================================  ===============  ===============  ============  ============
-Tap                               Setup SS         Setup FF         Hold SS       Hold FF
-================================  ===============  ===============  ============  ============
-``u_coord_in.synced`` QN          220.1 -> 183.7   535.2 -> 519.6   47.2 -> 65.9  19.1 -> 28.4
-``_46530_/Y`` (load or clear)     398.8 -> 384.7   620.7 -> 612.8   165.3 -> 180.3  77.5 -> 82.8
-``_46529_/Y`` (hold)              385.6 -> 374.6   610.5 -> 605.1   140.1 -> 132.5  63.6 -> 61.2
-``_46376_/Y`` (not clear)         390.4 -> 376.4   615.2 -> 608.2   148.2 -> 149.7  67.2 -> 68.3
-``_46134_/Y`` (shadow hold)       9259.5 -> 9256.0 9610.4 -> 9609.4 180.5 -> 176.8  81.8 -> 82.0
-``_46132_/Y`` (shadow load)       9259.5 -> 9256.0 9610.4 -> 9609.4 156.4 -> 153.3  72.3 -> 72.7
-``_46011_/Y`` (not STATUS)        9239.3 -> 9231.5 9617.9 -> 9613.6 282.4 -> 275.0  125.7 -> 124.0
-``_46021_/Y`` (not byte 0)        9328.2 -> 9315.8 9657.0 -> 9651.8 222.5 -> 229.5  99.5 -> 102.5
-``_46102_/Y`` (not read bit 5)    9351.4 -> 9341.5 9669.8 -> 9663.6 191.2 -> 194.6  87.5 -> 89.8
-================================  ===============  ===============  ============  ============
+==============================  ================  ================  ==============  ==============
+Tap                             Setup SS          Setup FF          Hold SS         Hold FF
+==============================  ================  ================  ==============  ==============
+``u_coord_in.synced`` QN        220.1 -> 183.7    535.2 -> 519.6    47.2 -> 65.9    19.1 -> 28.4
+``_46530_/Y`` (load or clear)   398.8 -> 384.7    620.7 -> 612.8    165.3 -> 180.3  77.5 -> 82.8
+``_46529_/Y`` (hold)            385.6 -> 374.6    610.5 -> 605.1    140.1 -> 132.5  63.6 -> 61.2
+``_46376_/Y`` (not clear)       390.4 -> 376.4    615.2 -> 608.2    148.2 -> 149.7  67.2 -> 68.3
+``_46134_/Y`` (shadow hold)     9259.5 -> 9256.0  9610.4 -> 9609.4  180.5 -> 176.8  81.8 -> 82.0
+``_46132_/Y`` (shadow load)     9259.5 -> 9256.0  9610.4 -> 9609.4  156.4 -> 153.3  72.3 -> 72.7
+``_46011_/Y`` (not STATUS)      9239.3 -> 9231.5  9617.9 -> 9613.6  282.4 -> 275.0  125.7 -> 124.0
+``_46021_/Y`` (not byte 0)      9328.2 -> 9315.8  9657.0 -> 9651.8  222.5 -> 229.5  99.5 -> 102.5
+``_46102_/Y`` (not read bit 5)  9351.4 -> 9341.5  9669.8 -> 9663.6  191.2 -> 194.6  87.5 -> 89.8
+==============================  ================  ================  ==============  ==============
 
 The register output lost 36 ps at SS with its new branch, more than the 15
 to 20 ps that a 20 um branch was expected to cost, since the NOR2 it feeds

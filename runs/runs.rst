@@ -326,7 +326,7 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 7,578 (50,066 cells)
      - ``release_4.rst``
    * - spare run 0
-     - release 3.1's flow (``e3ca994`` before the sampling fix)
+     - release 3.1's flow before the sampling fix (not committed)
      - GDS; spare check
      - +23.1
      - 0

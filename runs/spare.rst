@@ -1,5 +1,5 @@
 Release 3.1: spare cells, FFT placement try and closing run
-==========================================================
+===========================================================
 
 Release 3.1 is release 3.0 with spare cells in its base layers: release
 1.1's patched RTL, synthesized at 888.88 ps by ``make eco_synth`` (41,204
