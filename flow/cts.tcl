@@ -17,10 +17,20 @@ proc hang_behind_buffer {pins name} {
 
 # SRAM clock pins. Left on the clock net, the SRAMs get a macro tree of
 # their own, which clocks them well ahead of the flops and costs hold
-# buffers on every SRAM input.
+# buffers on every SRAM input. A pin behind a clock gate already has a
+# branch of its own.
+proc driven_by_gate {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set index 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] && ![driven_by_gate [$inst findITerm clk]]} {
     hang_behind_buffer [get_pins "[$inst getName]/clk"] cie_sram_clock_$index
     incr index
   }

@@ -46,6 +46,20 @@ foreach edge {west east} {
     set x0 [expr {[$die xMax] - $depth}]
     set x1 [$die xMax]
   }
+  # The router applies a region's cut to every gcell that the region
+  # touches, so a band edge inside a gcell gives that gcell the band's cut
+  # on one side and the neighbour's on the other. With CIE_GCELL_PITCH set,
+  # the inner edges are moved out to the gcell grid, which starts at the
+  # die's origin.
+  if {[info exists ::env(CIE_GCELL_PITCH)]} {
+    set pitch [expr {round($::env(CIE_GCELL_PITCH) * $dbu)}]
+    set y1 [expr {min([$die yMax], (($y1 + $pitch - 1) / $pitch) * $pitch)}]
+    if {$edge eq "west"} {
+      set x1 [expr {(($x1 + $pitch - 1) / $pitch) * $pitch}]
+    } else {
+      set x0 [expr {($x0 / $pitch) * $pitch}]
+    }
+  }
   set band [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
     [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
   set_global_routing_region_adjustment $band -layer M4 -adjustment $::env(CIE_ESCAPE_ADJUSTMENT)

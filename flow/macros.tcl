@@ -115,6 +115,7 @@ foreach entry $macro_row {
 # blockage keeps global placement out of each mouth and still lets
 # legalization and repair use it.
 set channels [list [lrange $banks 0 1] [lrange $banks 2 3] [list $west_column $east_column]]
+set index 0
 foreach channel $channels {
   lassign $channel west_side east_side
   set channel_west 0
@@ -131,4 +132,18 @@ foreach channel $channels {
   set bottom [expr {double($bottom) / $dbu}]
   create_blockage -soft -region [list [expr {double($channel_west) / $dbu}] $bottom \
     [expr {double($channel_east) / $dbu}] [expr {$bottom + $::env(CIE_CHANNEL_MOUTH)}]]
+
+  # CIE_CHANNEL_SOFT, where set, gives a height for each channel in the
+  # order above (0 for none): a second soft blockage of that height above
+  # the mouth keeps global placement out of the channel's lower part too,
+  # where the macros' pin wiring runs down to the mouth.
+  if {[info exists ::env(CIE_CHANNEL_SOFT)]} {
+    set height [lindex $::env(CIE_CHANNEL_SOFT) $index]
+    if {$height > 0} {
+      create_blockage -soft -region [list [expr {double($channel_west) / $dbu}] \
+        [expr {$bottom + $::env(CIE_CHANNEL_MOUTH)}] [expr {double($channel_east) / $dbu}] \
+        [expr {$bottom + $::env(CIE_CHANNEL_MOUTH) + $height}]]
+    }
+  }
+  incr index
 }

@@ -36,11 +36,28 @@ foreach {kind name} $::env(CIE_SPARE_GROUP) {
   lappend group_cells [list $kind $master]
   incr group_width [$master getWidth]
 }
+
+# The ring node's group may hold more cells than the others
+set ring_cells $group_cells
+set ring_width $group_width
+if {[info exists ::env(CIE_SPARE_RING_GROUP)]} {
+  set ring_cells {}
+  set ring_width 0
+  foreach {kind name} $::env(CIE_SPARE_RING_GROUP) {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      utl::error FLW 1107 "Spare master $name is not in the libraries."
+    }
+    lappend ring_cells [list $kind $master]
+    incr ring_width [$master getWidth]
+  }
+}
 set tie_master [$db findMaster $::env(CIE_SPARE_TIE)]
 if {$tie_master eq "NULL"} {
   utl::error FLW 1102 "Tie master $::env(CIE_SPARE_TIE) is not in the libraries."
 }
 incr group_width [$tie_master getWidth]
+incr ring_width [$tie_master getWidth]
 set tie_pin ""
 foreach mterm [$tie_master getMTerms] {
   if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
@@ -362,7 +379,8 @@ foreach target $targets {
   lassign $target letter point clock role
   dict incr serial $letter
   set group [format "%s%02d" $letter [dict get $serial $letter]]
-  set place [find_place $point $group_width $rows $blocked $tie_reach]
+  set width [expr {$role eq "ring" ? $ring_width : $group_width}]
+  set place [find_place $point $width $rows $blocked $tie_reach]
   if {$place eq {}} {
     utl::error FLW 1104 "No free row stretch for spare group $group near ([um [lindex $point 0]], [um [lindex $point 1]]) um."
   }
@@ -371,7 +389,7 @@ foreach target $targets {
   lappend placed_centres [list [expr {($x + $x_end) / 2}] [expr {($y + $y_top) / 2}]]
 
   set tie_net [odb::dbNet_create $block "${prefix}${group}_tie_net"]
-  set cells [concat [list [list tie $tie_master]] $group_cells]
+  set cells [concat [list [list tie $tie_master]] [expr {$role eq "ring" ? $ring_cells : $group_cells}]]
   set kind_index [dict create]
   foreach cell $cells {
     lassign $cell kind master
