@@ -35,6 +35,9 @@ include tools/tools.mk
 -include flow/spare.mk
 -include flow/metal_eco.mk
 -include eco/metal_dry_run/dry_run.mk
+-include flow/power.mk
+-include scripts/power_breakdown.mk
+-include scripts/idle_power.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the sha256 of its inputs, its command line and its

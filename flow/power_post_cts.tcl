@@ -1,0 +1,20 @@
+# SRAM CLOCK GATES
+# Kept at their size and place from here on: repair must not shrink them
+# back below what the macro's clock pin needs.
+# The latency that asked the tree for earlier gate clock pins stays on the
+# pins after the tree and would time the macros as ideal: it is removed,
+# and the gate's net is released for routing and repair.
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(CIE_SRAM_GATE_CELL)} {
+    $inst setDoNotTouch 1
+    unset_clock_latency [get_pins [$inst getName]/CLK]
+    [[$inst findITerm GCLK] getNet] setDoNotTouch 0
+    incr count
+  }
+}
+utl::info FLW 1206 "SRAM gates: $count made dont_touch after the tree."
+
+# Scan links by clock leaf, ahead of hold repair
+source $::env(DESIGN_DIR)/scan_reorder.tcl
+source $::env(DESIGN_DIR)/spare_post_cts.tcl
