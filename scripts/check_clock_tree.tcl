@@ -74,7 +74,7 @@ if {[info exists ::env(CLOCK_FREE_PORTS)] && $::env(CLOCK_FREE_PORTS) ne ""} {
 proc cell_kind {pin} {
   set instance [$pin instance]
   set cell [get_lib_cells -of_objects $instance]
-  if {[get_property $instance is_macro]} {
+  if {[get_property $instance is_macro] || [string match fakeram* [get_property $instance ref_name]]} {
     return macro
   }
   if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
@@ -313,6 +313,54 @@ foreach {name inputs outputs} $pass_throughs {
   }
 }
 say "Apart is the largest latency difference between a west input and an east output register, in ps."
+
+# SRAM CLOCK PINS
+# With CLOCK_SRAM_WINDOW set, each SRAM clock pin of clk must arrive within
+# that many ps of the mean of clk's registers, at each scene, and its slew
+# must stay within CLOCK_SRAM_MAX_SLEW, the end of the macro's slew table.
+if {[info exists ::env(CLOCK_SRAM_WINDOW)] && $::env(CLOCK_SRAM_WINDOW) ne ""} {
+  set window $::env(CLOCK_SRAM_WINDOW)
+  set slew_limit $::env(CLOCK_SRAM_MAX_SLEW)
+  say [format "%-40s %-5s %9s %9s %7s" "SRAM clock pin" scene latency offset slew]
+  set macros 0
+  foreach scene $scenes {
+    set registers {}
+    set pins {}
+    foreach sink [dict get $network clk sinks] {
+      lassign $sink pin kind
+      set name [get_full_name [$pin instance]]
+      if {![dict exists $latency $scene $name]} {
+        continue
+      }
+      if {$kind eq "register"} {
+        lappend registers [dict get $latency $scene $name]
+      } elseif {$kind eq "macro"} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $registers] == 0 || [llength $pins] == 0} {
+      fail "SRAM clock window at $scene: [llength $registers] registers and [llength $pins] SRAM clock pins of clk with a latency"
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    foreach pin $pins {
+      set name [get_full_name [$pin instance]]
+      set offset [expr {[dict get $latency $scene $name] - $mean}]
+      set value [slew $pin $scene]
+      say [format "%-40s %-5s %9.1f %+9.1f %7.1f" [get_full_name $pin] $scene [dict get $latency $scene $name] \
+        $offset $value]
+      if {abs($offset) > $window} {
+        fail [format "%s at %s: %+.1f ps from the registers' mean of %.1f ps, outside %s ps" [get_full_name $pin] \
+          $scene $offset $mean $window]
+      }
+      if {$value eq "" || $value > $slew_limit} {
+        fail "[get_full_name $pin] at $scene: slew '$value' ps, over $slew_limit ps"
+      }
+      incr macros
+    }
+  }
+  say "Offsets are from the mean latency of clk's registers at the same scene; slews in ps."
+}
 
 # CLOCK SLEW LIMIT
 # The SDC's own limits are judged by sign-off; this only reports them.

@@ -115,6 +115,10 @@ CLOCK_WIRE_LAYER := M5
 CLOCK_MAX_INSERTION := 350
 CLOCK_MAX_SKEW := 80
 CLOCK_MAX_PASS_THROUGH := 15
+# The SRAM clock window and the macros' slew table end (227 ps), checked
+# where a release sets the window (release 3.2: 10 ps)
+CLOCK_SRAM_WINDOW ?=
+CLOCK_SRAM_MAX_SLEW := 227
 CHECK_OPENROAD := openroad
 CLOCK_INPUT := $(CHECK_DIR)/clock_tree/input
 
@@ -124,7 +128,8 @@ clock_tree_env = CLOCK_DEF=$(CLOCK_INPUT).def CLOCK_SPEF=$(if $(CLOCK_SPEF),$(CL
   CLOCK_SLOW_LIBS='$(call check_libs,SS) $(CHECK_MACRO_LIBS)' CLOCK_FAST_LIBS='$(call check_libs,FF) $(CHECK_MACRO_LIBS)' \
   CLOCK_RC=$(CHECK_PLATFORM)/setRC.tcl CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) CLOCK_PORTS='clk ring_clk' \
   CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
-  CLOCK_MAX_PASS_THROUGH=$(CLOCK_MAX_PASS_THROUGH) CLOCK_REPORT=$(CHECK_DIR)/clock_tree/$(1).rpt
+  CLOCK_MAX_PASS_THROUGH=$(CLOCK_MAX_PASS_THROUGH) CLOCK_REPORT=$(CHECK_DIR)/clock_tree/$(1).rpt \
+  CLOCK_SRAM_WINDOW=$(CLOCK_SRAM_WINDOW) CLOCK_SRAM_MAX_SLEW=$(CLOCK_SRAM_MAX_SLEW)
 
 # The verdict is the last line of each mode's report.
 define clock_tree_run
