@@ -153,6 +153,7 @@ ci:
 	$(MAKE) --no-print-directory check_scan SCAN_NETLIST=$(GRADE_RESULTS)/3_3_place_gp.v
 	$(MAKE) --no-print-directory ci_compact
 	$(MAKE) --no-print-directory ci_spare
+	$(MAKE) --no-print-directory ci_power
 
 # WHOLE SIGN-OFF
 # Rebuilds every release from the checkout and signs it off. The synthesis

@@ -199,14 +199,18 @@ signoff_power:
 
 # CONTINUOUS INTEGRATION
 # The flow through detailed placement: the placed netlist's equivalence,
-# the floorplan check and the scan check. The bench on the patched copy
-# runs in sign-off.
+# the floorplan check, the scan check and the spare check (whose
+# pass-through branch only exists after the tree). The bench on the
+# patched copy runs in sign-off.
 .PHONY: ci_power check_floorplan_power
 ci_power:
 	$(MAKE) --no-print-directory place_power
 	$(MAKE) --no-print-directory equivalence_power
 	$(MAKE) --no-print-directory check_floorplan_power
 	$(MAKE) --no-print-directory check_scan SCAN_NETLIST=$(POWER_RESULTS)/3_3_place_gp.v
+	$(MAKE) --no-print-directory check_spares $(POWER_SPARE_VARS) SPARE_CHECK_DEF=$(POWER_RESULTS)/3_place.def \
+	  SPARE_CHECK_NETLIST=$(POWER_RESULTS)/3_3_place_gp.v SPARE_CHECK_REPORT=$(POWER_BUILD)/checks/spares_placed.rpt \
+	  SPARE_CHECK_FLAGS=--before-tree
 
 POWER_CHECK_FLOORPLAN_DEF ?= $(POWER_RESULTS)/3_place.def
 check_floorplan_power:

@@ -89,11 +89,13 @@ trial_spare_fft:
 SPARE_CHECK_DEF ?= $(SPARE_FINAL)/$(TOP).def
 SPARE_CHECK_NETLIST ?= $(SPARE_FINAL)/$(TOP).v
 SPARE_CHECK_REPORT ?= $(SPARE_BUILD)/checks/spares.rpt
+SPARE_CHECK_FLAGS ?=
 .PHONY: check_spares check_spares_faults
 check_spares:
 	@mkdir -p $(dir $(SPARE_CHECK_REPORT))
 	python3 scripts/check_spares.py --plan $(SPARE_PLAN) --def $(SPARE_CHECK_DEF) --netlist $(SPARE_CHECK_NETLIST) \
-	  --chains $(SPARE_REPORTS)/scan_chains.rpt --prefix ecospare_ --reach 15 --report $(SPARE_CHECK_REPORT)
+	  --chains $(SPARE_REPORTS)/scan_chains.rpt --prefix ecospare_ --reach 15 --report $(SPARE_CHECK_REPORT) \
+	  $(SPARE_CHECK_FLAGS)
 
 SPARE_FAULT_DIR := $(SPARE_BUILD)/checks/faults
 check_spares_faults:

@@ -120,6 +120,8 @@ def main():
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--reach", type=float, required=True, help="um from any unit register to a group")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--before-tree", action="store_true",
+                        help="a placed layout: the pass-through branch does not exist yet and is not checked")
     arguments = parser.parse_args()
 
     try:
@@ -309,7 +311,7 @@ def main():
             if port != planned_clock:
                 failures.append(f"{name}: clocked from {port}, planned {planned_clock}")
             on_branch = any(inst.startswith(PASS_BRANCH) for inst in path)
-            if row["role"] == "pass" and not on_branch:
+            if row["role"] == "pass" and not on_branch and not arguments.before_tree:
                 failures.append(f"{name}: not on the pass-through branch {PASS_BRANCH}")
             source, _ = trace_back(instance_pins.get("SE", ""))
             if source != ("PIN", "scan_en"):
@@ -385,7 +387,8 @@ def main():
             print(f"check_spares: ... {len(failures) - 40} more in {arguments.report}")
         return 1
     print(f"check_spares: PASS: {summary}, each at its planned place and master, inputs tied, "
-          f"outputs open, flops on their clock and chain")
+          f"outputs open, flops on their clock and chain"
+          + (", pass-through branch not checked before the tree" if arguments.before_tree else ""))
     return 0
 
 
