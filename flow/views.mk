@@ -195,6 +195,8 @@ check_model_timing:
 SHIFT_VIEW_CHAINS := 16
 SHIFT_VIEW_CLOCK := clk
 SHIFT_VIEW_CHAIN_CLOCKS := 15=ring_clk
+# Release 3.2 closes the SRAMs' clock gates in shift: --srams-unclocked
+SHIFT_VIEW_FLAGS ?=
 
 check_shift_views_%:
 	$(call views_need_tools,$(STA) perl)
@@ -213,7 +215,8 @@ check_shift_views_%:
 	@$(VIEWS_PYTHON) scripts/check_views.py shift --corner $* --view $(VIEWS_DIR)/cie_shift_$*.lib \
 	  --layout $(VIEWS_DIR)/shift_ports_layout_$*.txt --model $(VIEWS_DIR)/shift_ports_view_$*.txt \
 	  --tolerance $(VIEWS_TOLERANCE) --chains $(SHIFT_VIEW_CHAINS) --clock $(SHIFT_VIEW_CLOCK) \
-	  $(addprefix --chain-clock ,$(SHIFT_VIEW_CHAIN_CLOCKS)) --report $(VIEWS_DIR)/check_shift_views_$*.rpt
+	  $(addprefix --chain-clock ,$(SHIFT_VIEW_CHAIN_CLOCKS)) $(SHIFT_VIEW_FLAGS) \
+	  --report $(VIEWS_DIR)/check_shift_views_$*.rpt
 
 check_shift_views:
 	@status=0; \

@@ -559,11 +559,54 @@ check [expr {[dict size $in_chain] == [llength $scan_flops]}] \
   "every scan flop is in a chain ([dict size $in_chain] of [llength $scan_flops])"
 
 # The scan enable tree: from scan_en only buffers, inverters and scan enable
-# pins
+# pins. An SRAM clock gate (release 3.2) ties its own scan enable low and
+# takes not scan_en into its enable, so its scan enable pin is left out of
+# the count and the gates of its enable are allowed loads.
+proc sram_gate {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set out [[$inst findITerm GCLK] getNet]
+  if {$out eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$out getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc feeds_sram_gate {inst depth} {
+  if {$depth == 0} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[sram_gate $load] && [[$iterm getMTerm] getName] eq "ENA"} {
+        return 1
+      }
+      if {[feeds_sram_gate $load [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set pending [list [[$block findBTerm scan_en] getNet]]
 set enables 0
 set output_gates 0
 set strangers 0
+set gate_enables 0
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -578,6 +621,8 @@ while {[llength $pending] > 0} {
       incr output_gates
     } elseif {[pass_through $inst]} {
       lappend pending [[$inst getFirstOutput] getNet]
+    } elseif {[feeds_sram_gate $inst 2]} {
+      incr gate_enables
     } else {
       incr strangers
     }
@@ -585,12 +630,12 @@ while {[llength $pending] > 0} {
 }
 set all_enables 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SE] ne "NULL"} {
+  if {[$inst findITerm SE] ne "NULL" && ![sram_gate $inst]} {
     incr all_enables
   }
 }
 check [expr {$enables == $all_enables && $output_gates == $chain_count && $strangers == 0}] \
-  "scan_en drives its own buffer tree to all $all_enables enable pins and the $chain_count scan output gates ($enables and $output_gates reached, $strangers other loads)"
+  "scan_en drives its own buffer tree to all $all_enables enable pins and the $chain_count scan output gates ($enables and $output_gates reached, $gate_enables SRAM gate enables, $strangers other loads)"
 
 # ROUTING LAYERS
 check [expr {[setting MIN_ROUTING_LAYER] eq "M2" && [setting MAX_ROUTING_LAYER] eq "M7"}] \

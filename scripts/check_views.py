@@ -92,7 +92,7 @@ def read_table(path, header):
         yield number, fields
 
 
-def read_ports(path):
+def read_ports(path, srams_unclocked=False):
     slacks = {}
     through_sram = defaultdict(int)
     for number, (port, clock, check, slew, value) in read_table(path, ["port", "clock", "check", "slew_ps",
@@ -108,7 +108,13 @@ def read_ports(path):
         slacks[key] = float(value)
     if not slacks:
         raise CheckError(f"{path}: no port timing")
-    if through_sram and not through_sram["sram_all"]:
+    if srams_unclocked:
+        if not through_sram:
+            raise CheckError(f"{path}: no SRAM counts, so the SRAMs' clock in this mode is not shown")
+        if through_sram["sram_all"]:
+            raise CheckError(f"{path}: {through_sram['sram_all']} SRAM endpoints are timed in a mode where the SRAMs "
+                             f"have no clock")
+    elif through_sram and not through_sram["sram_all"]:
         raise CheckError(f"{path}: the search found no path into any SRAM, so its SRAM counts are void")
     return slacks, through_sram
 
@@ -122,7 +128,7 @@ def name(key):
 
 def check_ports(args, title="Model check A"):
     view_arcs, insertion = read_view_arcs(args.view)
-    layout, through_sram = read_ports(args.layout)
+    layout, through_sram = read_ports(args.layout, getattr(args, "srams_unclocked", False))
     model, _ = read_ports(args.model)
     slews = sorted({key[3] for key in layout})
     arcs = {arc + (slew,) for arc in view_arcs for slew in slews}
@@ -155,7 +161,9 @@ def check_ports(args, title="Model check A"):
     lines.append("")
     for (pin, kind), value in sorted(insertion.items()):
         lines.append(f"view {kind} at {pin}, rising, zero slew: {value:.2f} ps")
-    if through_sram:
+    if getattr(args, "srams_unclocked", False):
+        lines.append("SRAMs without a clock in this mode: no SRAM endpoint is timed in the layout, as expected")
+    elif through_sram:
         lines.append(f"port paths through an SRAM pin in the layout: {through_sram['sram_in']} in, "
                      f"{through_sram['sram_out']} out ({through_sram['sram_all']} SRAM endpoints found by the same search)")
     else:
@@ -220,7 +228,7 @@ def check_shift(args):
     lines, faults = check_ports(args, "Shift view check")
     clocks = chain_clocks(args)
     groups = read_groups(args.view)
-    layout, _ = read_ports(args.layout)
+    layout, _ = read_ports(args.layout, args.srams_unclocked)
     model, _ = read_ports(args.model)
     slews = sorted({key[3] for key in layout})
 
@@ -337,6 +345,8 @@ def main():
     shift.add_argument("--chains", type=int, required=True)
     shift.add_argument("--clock", required=True)
     shift.add_argument("--chain-clock", action="append", default=[])
+    shift.add_argument("--srams-unclocked", action="store_true",
+                       help="the SRAMs' clock gates are closed in this mode, so no SRAM pin may be timed")
     shift.add_argument("--report", required=True)
     pair = commands.add_parser("pair")
     pair.add_argument("--corner", required=True)
