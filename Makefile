@@ -159,21 +159,20 @@ ci:
 # Rebuilds every release from the checkout and signs it off. The synthesis
 # runs and RTL copies that several releases share come first. Two chains
 # then run side by side, each with its log in build/signoff_logs, planned
-# from the step times of the last whole run (minutes, with the other chain
-# running):
+# from the step times of the last whole run that had the machine alone
+# (160 minutes; minutes below, with the other chain running) and of
+# release 3.2's own runs:
 #   A  release 1.0 to GDS, views and sign-off (27), the handshake ECO on
-#      that layout and its sign-off (release 1.1, 38), the project's checks
-#      on release 1.1 (28), on release 3.0 (25) and on release 3.1 (25)
+#      that layout and its sign-off (release 1.1, 38), release 3.2's
+#      layout, views and sign-off (45), then the project's checks on
+#      release 1.1 (28), on release 3.0 (25) and on release 3.1 (25)
 #   B  release 2.0's layout, views and sign-off (40), release 3.0's (35),
 #      release 3.1's (35), the metal-only ECO dry run on release 3.1's
-#      layout and its sign-off (38), and the project's checks on release
-#      2.0 (28), whose mixed row reads release 1.1's views
-# A step that reads another chain's layout waits for that chain's marker
-# file. The handshake model's larger runs come last. Each sign-off run
-# takes SIGNOFF_JOBS cores: with three runs at once and all cores each,
-# their timing steps together filled the machine's 47 GB and were stopped.
-# The views come before each sign-off run, since it compares the committed
-# release views with them. Outside CI. The run time is printed at the end.
+#      layout and its sign-off (38), the project's checks on release 2.0
+#      (28), whose mixed row reads release 1.1's views, and on release
+#      3.2 (25)
+# About 190 minutes for A and 200 for B. A step that reads another chain's
+# layout waits for that chain's marker
 SIGNOFF_OUT := build/signoff/cie
 ECO_SIGNOFF_CONFIG := signoff/cie_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/cie_eco
@@ -195,6 +194,7 @@ signoff:
 	$(MAKE) --no-print-directory eco_src
 	$(MAKE) --no-print-directory eco_base
 	$(MAKE) --no-print-directory dry_src
+	$(MAKE) --no-print-directory power_synth
 	status=0; \
 	$(MAKE) --no-print-directory signoff_chain_a > $(SIGNOFF_LOGS)/chain_a.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory signoff_chain_b > $(SIGNOFF_LOGS)/chain_b.log 2>&1 & second=$$!; \
@@ -207,7 +207,7 @@ signoff:
 	echo "signoff: $$(( ($$(date +%s) - $$(cat build/signoff_start.txt)) / 60 )) min, exit $$status"; \
 	exit $$status
 
-# Releases 1.0 and 1.1, then the project's checks on 1.1, 3.0 and 3.1
+# Releases 1.0, 1.1 and 3.2, then the project's checks on 1.1, 3.0 and 3.1
 .PHONY: signoff_chain_a signoff_chain_b
 signoff_chain_a:
 	$(MAKE) --no-print-directory gds
@@ -217,6 +217,9 @@ signoff_chain_a:
 	$(MAKE) --no-print-directory eco_release || status=1; \
 	$(call signoff_mark,release_1_1); \
 	$(SIGNOFF_RUN) $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory gds_power || status=1; \
+	$(call signoff_mark,release_3_2); \
+	$(MAKE) --no-print-directory signoff_power_run || status=1; \
 	$(MAKE) --no-print-directory project_checks_eco || status=1; \
 	$(call signoff_wait,release_3_0); \
 	$(MAKE) --no-print-directory project_checks_compact || status=1; \
@@ -225,6 +228,7 @@ signoff_chain_a:
 	exit $$status
 
 # Releases 2.0, 3.0 and 3.1, the dry run, then the project's checks on 2.0
+# and 3.2
 signoff_chain_b:
 	status=0; \
 	$(MAKE) --no-print-directory signoff_1250_run || status=1; \
@@ -235,6 +239,8 @@ signoff_chain_b:
 	$(MAKE) --no-print-directory signoff_metal_eco_run || status=1; \
 	$(call signoff_wait,release_1_1); \
 	$(MAKE) --no-print-directory project_checks_1250 || status=1; \
+	$(call signoff_wait,release_3_2); \
+	$(MAKE) --no-print-directory project_checks_power || status=1; \
 	exit $$status
 
 # The ECO's layout, its views and integration SDCs, and its frozen table
