@@ -172,7 +172,12 @@ ci:
 #      (28), whose mixed row reads release 1.1's views, and on release
 #      3.2 (25)
 # About 190 minutes for A and 200 for B. A step that reads another chain's
-# layout waits for that chain's marker
+# layout waits for that chain's marker file. The handshake model's larger
+# runs come last. Each sign-off run takes SIGNOFF_JOBS cores: with three
+# runs at once and all cores each, their timing steps together filled the
+# machine's 47 GB and were stopped. The views come before each sign-off
+# run, since it compares the committed release views with them. Outside
+# CI. The run time is printed at the end.
 SIGNOFF_OUT := build/signoff/cie
 ECO_SIGNOFF_CONFIG := signoff/cie_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/cie_eco
