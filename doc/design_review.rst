@@ -561,3 +561,98 @@ and a clean-checkout ``make signoff`` before the work.
        short summary, on a run in error and on two chains' runs mixed;
        sign-off 9, where each release's 288 skew runs and 9 array runs
        passed in their own folders
+
+SRAM clock gating review
+------------------------
+
+One reviewer read the requirements, the whole plan, the macros' Liberty
+views, the bench's SRAM models and file list, and release 3.1's SRAM
+wrappers, clock gate, arbiter and registration unit. Cases P1 to P4 are
+the faults found; cases P5 to P7 came from reading release 3.1's records
+and a clean-checkout ``make signoff`` before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - An ICGx1 in front of a 25 fF macro clock pin gives about 149 ps of
+       delay and 302 ps of slew at SS, beyond the macro's 227 ps table,
+       and the tree builder neither buffers nor sizes a net with one sink.
+       Balanced at its own clock pin, the macro pin would land about
+       149 ps after the registers, and the macros' 720 input pins would
+       need about 69 ps more hold at FF.
+     - high
+     - The RTL keeps ICGx1. The clock-tree script sizes each SRAM gate to
+       ICGx4, places it beside its macro's clock pin, keeps the tree
+       builder off the gate's net so that the gate drives the pin alone,
+       and asks for each gate's clock pin 30 ps before the registers.
+     - ``make check_clock_tree CLOCK_SRAM_WINDOW=10`` on release 3.2 (in
+       its project checks): every SRAM pin within 10 ps of the registers'
+       mean at SS and at FF and its slew against 227 ps; hold at FF in
+       sign-off; fault ``sram_gate_small``. ``runs/power.rst``
+   * - P2
+     - The saving estimate left out transpose 0's second use (the
+       correlation surface for the fit), so it gave 10.8 mW instead of
+       about 10.1 mW.
+     - high
+     - Duty cycles and the saving are measured from the workload before
+       and after, by macro.
+     - ``make power_breakdown`` on release 3.1's and release 3.2's
+       sign-off runs (``runs/power.rst``)
+   * - P3
+     - A bank gate opened by "a request for the bank pending in the
+       window" would be open in almost every cycle (28 entries, each
+       needing a given bank with probability near 0.47), and the bank
+       saving would fall to near zero.
+     - high
+     - The bank gate takes the loader's write or any lane's request for
+       that bank, from register outputs and off the grant loop, which
+       equals ``bank_enable``; each wrapper asserts that the gate's
+       enable equals its macro's ``ce_in`` in functional mode out of
+       reset.
+     - The assertion in every run of the bench (``make power_bench`` and
+       sign-off's bench); fault ``bank_gate_always_open``; the enable
+       paths at sign-off in ``runs/power.rst``
+   * - P4
+     - A gate whose scan input is on ``scan_en`` passes every shift edge,
+       and ``ce_in`` from chain data writes the banks in shift. A new gate
+       module would be a file that the bench's file list does not compile.
+     - medium
+     - ``cie_clock_gate`` in each wrapper with its scan input tied low and
+       its enable ANDed with not ``scan_en``; the assertion is off in
+       shift and in reset; only existing files change.
+     - The scan shift run and shift views on release 3.2; the bench
+       compiling the patched copy (12 of 12)
+   * - P5
+     - Sign-off 9, recorded as a clean-checkout run, had its checkout
+       moved from one commit to another at minute 75.
+     - medium
+     - A whole-run record stays at one commit; a later fix is recorded by
+       a later run.
+     - Release 3.2's sign-off and release runs, each at the one commit
+       that they name (``runs/power.rst``, ``runs/release_6.rst``)
+   * - P6
+     - Sign-off 9 shared the 15 cores with a CI run and, from minute 127,
+       the release run, so its 188 minutes say little of the chains' own
+       time.
+     - low
+     - Run times are given from runs that had the machine alone, and the
+       runs are kept within the cores.
+     - The step times in the ``make signoff`` comment, from the
+       160-minute run below and release 3.2's runs
+   * - P7
+     - ``make signoff`` from a clean checkout of ``b7e2435``, alone on the
+       machine, ran in 160 minutes with every release's sign-off and
+       project checks passing; release 3.2 adds a layout, a sign-off run
+       and its project checks.
+     - low
+     - Release 3.2's steps join the chains of ``make signoff``, placed
+       from the measured step times.
+     - The schedule in the root Makefile; a whole run with release 3.2 is
+       open (README)

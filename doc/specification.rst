@@ -983,3 +983,75 @@ compares bit 5 in every STATUS read of the sign-off runs, and a test of
 its own (``+test=synced``) runs beside them in ``make dry_bench``, since
 design.json already lists the twelve runs that the sign-off command
 allows.
+
+SRAM clock gating
+-----------------
+
+Release 3.2 puts a clock gate in front of each SRAM, so that a macro's
+clock pin is charged only in the cycles in which the macro is accessed.
+The macros' views charge 1.345 pJ on every clock edge whether ``ce_in``
+is high or not, which is about 3.03 mW a macro at 1,125 MHz and 24.2 mW of
+release 3.1's 59.35 mW on the workload. Function, ports, clocks and the
+bench are release 1.1's; the change is a patch
+(``eco/sram_clock_gating/rtl.patch``) that ``make power_src`` applies to a
+copy after release 1.1's own patches, and it stays inside the existing
+RTL files.
+
+Each SRAM wrapper holds a ``cie_clock_gate`` ahead of its macro's clock
+pin. The wrapper gets the gate's enable on a port of its own
+(``clock_enable``), beside the macro's ``enable``, and its ``scan_en`` and
+reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Gate enable
+     - Duty cycle on the workload
+   * - ``u_bank0`` to ``u_bank3``
+     - ``write_now[b]`` or any lane's request for bank ``b``
+       (``bank_clock_enable``)
+     - 76.8%, 78.6%, 77.6%, 78.9%
+   * - ``u_registration.u_transpose0``
+     - ``transpose0_enable``, the macro's own
+     - 46.7%
+   * - ``u_registration.u_transpose1``
+     - ``transpose1_enable``, the macro's own
+     - 30.9%
+   * - ``u_registration.u_template0``, ``u_template1``
+     - the template write or the product read of that buffer, the
+       macro's own
+     - 11.6%, 15.5%
+
+The duty cycles are the share of the workload's steady cycles (6,723 to
+12,601 ns of the bench's workload run) in which ``ce_in`` is high, read
+from release 3.1's sign-off activity. The transpose and template enables
+already come from registered state of the registration unit through a few
+gates, so the gate takes the macro's enable itself.
+
+A bank's ``bank_enable`` is the loader's write or a grant, and the grants
+come out of the arbiter's age comparison, the path that must close in one
+cycle. The gate instead takes ``write_now`` or any lane's request for the
+bank, which are register outputs. The two are equal, for two reasons.
+Among the lanes that ask for a bank, the oldest is beaten by none and is
+granted unless ``write_blocked`` holds the bank. ``write_blocked`` is set
+in the cycle after the loader announces a write to that bank, which is
+the cycle in which the loader writes it, so ``write_now`` is then high.
+Any request or a write therefore means an access in that cycle.
+
+The gate's enable is the wrapper's ``clock_enable`` ANDed with not
+``scan_en``, and the gate's own scan input is tied low. In scan shift the
+macros get no clock, so shift neither writes them nor spends their clock
+energy; the macros' data pins are not in any chain. In functional mode out
+of reset the wrapper asserts in every cycle that ``clock_enable`` equals
+``enable``, so every run of the bench checks the equality. A gate that
+opened in a cycle without an access would change no output (the macro
+reads and writes only with ``ce_in`` high), so the assertion is what
+catches a wider enable. It is off in shift and in reset, and synthesis
+leaves it out.
+
+The RTL keeps the ICGx1 of ``cie_clock_gate``, since the bench models
+only that cell. An ICGx1 cannot drive a macro clock pin within the
+macro's 227 ps slew table, so the clock-tree script sizes each SRAM gate
+to ICGx4 and places it beside its macro's clock pin, at the north end of
+the pin edge, before the tree is built.
