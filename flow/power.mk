@@ -155,7 +155,7 @@ project_checks_power:
 	  PROJECT_VIEWS=$(POWER_VIEWS) PROJECT_SDC=$(POWER_INTEGRATION)/sdc \
 	  PROJECT_SKEW='power_src eco_bench_skew eco_bench_array' $(POWER_SKEW_VARS) PROJECT_RESET=check_reset_x_power \
 	  PROJECT_PICTURE=picture_floorplan_power PIN_ORDER=$(COMPACT_PIN_ORDER) CLOCK_SRAM_WINDOW=10 \
-	  SHIFT_VIEW_FLAGS=--srams-unclocked \
+	  SHIFT_VIEW_FLAGS=--srams-unclocked INTEGRATION_FLAGS_shift=--srams-unclocked \
 	  $(POWER_VIEW_VARS) $(POWER_PD) || status=1; \
 	exit $$status
 

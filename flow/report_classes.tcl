@@ -35,6 +35,7 @@ switch $::env(CIE_PARASITICS) {
 # (or the port name), or on the cell's master when it starts with "master:".
 set classes {
   scan_enable         {scan_en}                              {*}
+  sram_gate_enable    {*}                                    {*.u_clock_gate.u_icg}
   clock_gate_enable   {*}                                    {master:ICG*}
   sram_address_data   {*}                                    {master:fakeram*}
   bank_to_pixel_select {master:fakeram_256x128}              {*}

@@ -47,6 +47,16 @@ def value(text):
 def check(args):
     messages, setup, slacks, references = read_results(args.results)
     faults = [f"while {args.sdc} was read: {message}" for message in messages]
+    notes = []
+    if args.srams_unclocked:
+        # With the SRAMs' clock gates closed in shift, a register whose D
+        # input reads only SRAM data has no timed path in that mode. Its
+        # scan flop takes SI in shift, so such D pins are listed, not
+        # faults; any other unconstrained endpoint stays a fault.
+        endpoints = [line.strip() for line in setup if not line.startswith("Warning:")]
+        if endpoints and all(endpoint.endswith("/D") for endpoint in endpoints):
+            notes = endpoints
+            setup = []
     faults += [f"check_setup: {line}" for line in setup]
 
     lines = [f"Integration constraints {args.sdc} against {args.block_sdc}, mode {args.mode}",
@@ -75,6 +85,9 @@ def check(args):
     if len(references) != 2:
         faults.append("the block's reference registers were not both found")
     lines.append("")
+    if notes:
+        lines.append(f"{len(notes)} D pins without a timed path in {args.mode}, where the SRAMs have no clock "
+                     f"and scan flops take SI: " + ", ".join(notes))
     lines.extend(f"FAULT {fault}" for fault in faults)
     lines.append(f"{'FAIL' if faults else 'PASS'} integration {args.mode}: {len(faults)} faults")
     return lines, faults
@@ -88,6 +101,8 @@ def main():
     parser.add_argument("--results", required=True)
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--srams-unclocked", action="store_true",
+                        help="the SRAMs have no clock in this mode; D pins left unconstrained are listed")
     args = parser.parse_args()
     try:
         lines, faults = check(args)

@@ -194,7 +194,7 @@ release = true
 [[fault]]
 name = "integration_port_misspelled"
 build = "sed -i -e 's/coord_w_valid/coord_w_vaild/' build/cie_power/integration/sdc/cie_func.sdc build/cie_power/integration/sdc/cie_shift.sdc"
-command = "make check_integration_sdc INTEGRATION_LAYOUT=build/cie_power/final INTEGRATION_DIR=build/cie_power/integration INTEGRATION_SDC_DIR=build/cie_power/integration/sdc"
+command = "make check_integration_sdc INTEGRATION_LAYOUT=build/cie_power/final INTEGRATION_DIR=build/cie_power/integration INTEGRATION_SDC_DIR=build/cie_power/integration/sdc INTEGRATION_FLAGS_shift=--srams-unclocked"
 says = "port 'coord_w_vaild' not found"
 needs = ["build/cie_power/final/cie.v", "build/cie_power/final/cie.spef", "build/cie_power/integration/sdc/cie_func.sdc", "build/cie_power/integration/sdc/cie_shift.sdc"]
 release = true
@@ -210,7 +210,7 @@ release = true
 [[fault]]
 name = "shift_view_scan_setup_missing"
 build = "python3 tests/faults/drop_liberty_arc.py --lib build/cie_power/views/cie_shift_ss.lib --pin 'scan_in[15]' --timing-type setup_rising"
-command = "make check_shift_views_ss VIEWS_RESULTS=build/cie_power/orfs/results/asap7/cie/base VIEWS_DIR=build/cie_power/views"
+command = "make check_shift_views_ss VIEWS_RESULTS=build/cie_power/orfs/results/asap7/cie/base VIEWS_DIR=build/cie_power/views SHIFT_VIEW_FLAGS=--srams-unclocked"
 says = "scan_in[15] has no setup_rising arc from ring_clk"
 needs = ["build/cie_power/views/cie_shift_ss.lib", "build/cie_power/orfs/results/asap7/cie/base/6_final.v", "build/cie_power/orfs/results/asap7/cie/base/6_final.spef"]
 release = true

@@ -14,6 +14,9 @@ INTEGRATION_TEMPLATE_shift ?= constraints/integration/cie_shift.sdc.in
 INTEGRATION_BLOCK_SDC_func ?= constraints/cie_func.sdc
 INTEGRATION_BLOCK_SDC_shift ?= constraints/cie_shift.sdc
 INTEGRATION_MODES := func shift
+# Release 3.2 closes the SRAMs' clock gates in shift: --srams-unclocked
+INTEGRATION_FLAGS_func ?=
+INTEGRATION_FLAGS_shift ?=
 INTEGRATION_LAYOUT ?= build/cie/final
 INTEGRATION_NETLIST ?= $(INTEGRATION_LAYOUT)/cie.v
 INTEGRATION_SPEF ?= $(INTEGRATION_LAYOUT)/cie.spef
@@ -72,7 +75,8 @@ check_integration_sdc_%:
 	  CIE_PORTS='$(INTEGRATION_PORTS)' CIE_RESULTS=$(INTEGRATION_DIR)/$*.txt)
 	@$(VIEWS_PYTHON) scripts/check_integration_sdc.py --mode $* --sdc $(INTEGRATION_SDC_DIR)/cie_$*.sdc \
 	  --block-sdc $(INTEGRATION_BLOCK_SDC_$*) --results $(INTEGRATION_DIR)/$*.txt \
-	  --tolerance $(INTEGRATION_TOLERANCE) --report $(INTEGRATION_DIR)/check_integration_sdc_$*.rpt
+	  --tolerance $(INTEGRATION_TOLERANCE) --report $(INTEGRATION_DIR)/check_integration_sdc_$*.rpt \
+	  $(INTEGRATION_FLAGS_$*)
 
 check_integration_sdc:
 	@status=0; \
