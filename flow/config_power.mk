@@ -18,8 +18,15 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/power_cts.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/power_post_cts.tcl
 # Latency asked of each SRAM gate's clock pin, in ps, first match by name:
 # about the ICGx4's delay into its macro's pin at SS. With none, the macro
-# pins landed 11 to 23 ps after the registers' mean at SS.
+# pins landed 11 to 23 ps after the registers' mean at SS; any value from
+# -12 to -36 gave the same tree.
 export CIE_SRAM_GATE_LATENCY = * -30
+# With ICGx4 on all eight, the tree left the pins of bank 0, bank 1 and
+# the upper transpose and template buffers 7 to 10 ps after the registers'
+# mean at SS, and the others within 3.3 ps. Those four gates become ICGx5
+# after the tree (flow/power_post_cts.tcl).
+export CIE_SRAM_GATE_LATE = u_registration.u_template0.* u_registration.u_transpose0.* u_bank0.* u_bank1.*
+export CIE_SRAM_GATE_LATE_CELL = ICGx5_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -latency_as_skew
 
 # GLOBAL ROUTING

@@ -4,9 +4,22 @@
 # The latency that asked the tree for earlier gate clock pins stays on the
 # pins after the tree and would time the macros as ideal: it is removed,
 # and the gate's net is released for routing and repair.
+# The gates named in CIE_SRAM_GATE_LATE drive macro pins that the tree left
+# latest, so they take the stronger CIE_SRAM_GATE_LATE_CELL.
+set late_master [[ord::get_db] findMaster $::env(CIE_SRAM_GATE_LATE_CELL)]
+if {$late_master eq "NULL"} {
+  utl::error FLW 1209 "SRAM gate master $::env(CIE_SRAM_GATE_LATE_CELL) is not in the libraries."
+}
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $::env(CIE_SRAM_GATE_CELL)} {
+    foreach pattern $::env(CIE_SRAM_GATE_LATE) {
+      if {[string match $pattern [$inst getName]]} {
+        $inst swapMaster $late_master
+        utl::info FLW 1210 "SRAM gate [$inst getName]: [$late_master getName] after the tree."
+        break
+      }
+    }
     $inst setDoNotTouch 1
     unset_clock_latency [get_pins [$inst getName]/CLK]
     [[$inst findITerm GCLK] getNet] setDoNotTouch 0

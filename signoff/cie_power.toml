@@ -242,7 +242,7 @@ fails = "bench"
 
 [[fault]]
 name = "sram_gate_small"
-build = "sed -i -e '/- u_registration.u_transpose0.u_clock_gate.u_icg /s/ICGx4_ASAP7_75t_L/ICGx1_ASAP7_75t_L/' build/cie_power/final/cie.def"
+build = "sed -i -e '/- u_registration.u_transpose0.u_clock_gate.u_icg /s/ICGx5_ASAP7_75t_L/ICGx1_ASAP7_75t_L/' build/cie_power/final/cie.def"
 command = "make check_clock_tree CLOCK_DEF=build/cie_power/final/cie.def CLOCK_SPEF=build/cie_power/final/cie.spef CLOCK_SRAM_WINDOW=10"
 says = "u_registration.u_transpose0.u_macro/clk at slow"
 needs = ["build/cie_power/final/cie.def", "build/cie_power/final/cie.spef"]
