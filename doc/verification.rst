@@ -1103,3 +1103,45 @@ proves the gate-level change, applied to release 3.0's final netlist,
 equal to the changed RTL; three wrong change files (one polarity, one
 without the clear, one without the byte select) were refused.
 
+
+Release 3.2: SRAM clock gates
+-----------------------------
+
+Release 3.2 changes only the clocking of the SRAMs, so the locked bench,
+unchanged, judges its patched copy (``make power_src``) as it judges
+release 1.1: ``make power_bench`` runs the twelve sign-off runs on it and
+all pass, and sign-off's bench, coverage, mutants and gate-level runs
+take the same copy. The bench cannot see a gate that opens in a cycle
+without an access, since the macro models act only with ``ce_in`` high.
+The wrappers' assertion that each gate's enable equals its macro's
+``ce_in`` (functional mode, out of reset) is what catches it, in every run
+of the bench: the fault ``bank_gate_always_open`` of
+``signoff/cie_power.toml`` holds the bank gates open and fails the bench
+on the assertion.
+
+On the layout:
+
+- ``make check_clock_tree`` with ``CLOCK_SRAM_WINDOW=10`` times each SRAM
+  clock pin against the mean latency of ``clk``'s registers at SS and at
+  FF, and its slew against the macros' 227 ps table. The fault
+  ``sram_gate_small`` puts back an ICGx1 at the upper transpose buffer and
+  fails it.
+- The shift view check and the integration SDC check run with
+  ``--srams-unclocked``: no SRAM pin may be timed in shift, and D pins that
+  read only SRAM data are listed rather than failed in shift. Without the
+  flag both fail on release 3.2; with it the shift view check fails on
+  release 3.1, whose SRAMs are clocked in shift (720 SRAM endpoints).
+- The floorplan check leaves the SRAM gates' tied scan enables out of the
+  scan enable count and accepts the gates of their enables as loads of
+  ``scan_en``; every other rule is release 3.1's.
+- The spare check and its faults run on the layout, and CI runs the spare
+  check on the placed layout with ``--before-tree``, where the
+  pass-through branch does not exist yet and is not checked.
+- ``make idle_power`` simulates the final netlist from reset through a
+  configuration load over the ring, then measures power over 9,000 idle
+  core cycles at TT with the sign-off SPEF. ``make idle_power_faults``
+  shows it failing on a missing SPEF, a configuration that never takes
+  effect, an empty dump and a netlist whose pins lack activity.
+- ``make power_breakdown`` splits a sign-off run's power by kind, unit and
+  macro; ``make power_breakdown_faults`` shows it failing on a cut table,
+  a missing report and a fixed figure that does not close the sum.
