@@ -99,6 +99,26 @@ cie_metal_eco,setup_slack_ns,0.025499
 cie_metal_eco,synth_cells,40684
 cie_metal_eco,timed_endpoints,34640
 cie_metal_eco,wire_length_um,326542
+cie_power,bench_cycles,15747
+cie_power,bench_image_cycles,1323
+cie_power,bench_lanes,4
+cie_power,bench_latency_cycles,13
+cie_power,bench_steady_from_ns,6723
+cie_power,bench_steady_to_ns,12601
+cie_power,cell_area_um2,7343.95
+cie_power,core_area_um2,22325.4
+cie_power,die_area_um2,22993.9
+cie_power,excepted_endpoints,252
+cie_power,exceptions,18
+cie_power,hold_slack_ns,0.012895
+cie_power,lane_image_cycles,5292
+cie_power,max_delays_ns,10.8889
+cie_power,period_ns,0.88888
+cie_power,power_mw,47.6896
+cie_power,setup_slack_ns,0.016119
+cie_power,synth_cells,40216
+cie_power,timed_endpoints,33912
+cie_power,wire_length_um,339445
 cie_spare,bench_cycles,15747
 cie_spare,bench_image_cycles,1323
 cie_spare,bench_lanes,4
