@@ -388,6 +388,43 @@ straps are on a 10.8 um pitch instead of 5.4 um. It drops 0.77% on VDD and
 copy has 1.23% of VDD and 0.93% of VSS left. The worst point of each rail
 is an SRAM clock buffer at the top of a pin channel.
 
+Release 3.2 drops 0.83% on VDD and 0.98% on VSS (its sign-off run,
+estimates), so the chip's grid above it has 1.17% of VDD and 1.02% of VSS
+left. Its worst point is bank 0's clock gate at the top of that channel.
+
+The chip budgets each copy's power on the workload and with the clocks
+running and nothing to do. Both are at TT with the sign-off parasitics,
+and include the fixed figures that the specification counts for the
+SRAMs (3 mW a bank, 1 mW a small buffer, 16 mW a copy). They are
+estimates, since the SRAMs have typical views only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Workload, one copy
+     - Workload, four copies
+     - Idle, one copy
+     - Idle, four copies
+   * - 3.1
+     - 59.35 mW
+     - 237.4 mW
+     - 45.77 mW
+     - 183.1 mW
+   * - 3.2
+     - 47.69 mW
+     - 190.8 mW
+     - 21.63 mW
+     - 86.5 mW
+
+The workload figure is the bench's sustained run, 2,048 clusters an image
+at 1,323 cycles an image, over its steady window; ``make idle_power``
+gives the idle one, with the configuration loaded over the ring, both
+clocks running, no image and no coordinates (``runs/power.rst``). Without
+the SRAMs' fixed figures the idle copy draws 29.77 mW in release 3.1 and
+5.63 mW in release 3.2, most of it the clock tree and the ungated
+registers; release 3.2's SRAM clocks are gated off when idle.
+
 Scan
 ----
 
@@ -395,7 +432,9 @@ The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with
 ``scan_en`` high. Chains 0 to 14 run on ``clk`` and hold 531 or 532 flops
 each; chain 15 holds the 188 flops of the ring domain and runs on
 ``ring_clk``. The scan flops have only a QN output, so the data inverts
-at each stage. ``make check_scan`` shifts patterns through every chain of
+at each stage. Release 3.2's chains hold 534 or 535 flops and 190, in an
+order taken clock leaf by clock leaf, and its SRAMs get no clock while
+``scan_en`` is high, so shift leaves their contents as they were. ``make check_scan`` shifts patterns through every chain of
 the routed netlist and compares what leaves each ``scan_out``. At the chip, ``scan_out[i]`` of one copy drives ``scan_in[i]`` of its east
 neighbour; the shift-mode figures at the chain ends are below.
 
