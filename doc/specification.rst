@@ -919,7 +919,10 @@ channel mouth.
 
 Release 3.1 has 55 groups of 11 cells (605 cells, 67.4 um2, 0.34% of the
 core), of which 54 registers are on ``clk`` (two on the pass-through
-branch) and one on ``ring_clk``. The spare check (``make check_spares``)
+branch) and one on ``ring_clk``. Release 3.2 gives the ring node's group
+a second register on ``ring_clk`` with its own inverter and NOR2, since
+the dry run showed that a fix on the ring side can take two (56 groups,
+619 cells). The spare check (``make check_spares``)
 reads the final DEF and netlist and fails unless every planned spare
 stands at its planned place with its master, its data inputs lie on its
 group's tie net, its functional outputs are open, and each spare register
@@ -1054,4 +1057,16 @@ The RTL keeps the ICGx1 of ``cie_clock_gate``, since the bench models
 only that cell. An ICGx1 cannot drive a macro clock pin within the
 macro's 227 ps slew table, so the clock-tree script sizes each SRAM gate
 to ICGx4 and places it beside its macro's clock pin, at the north end of
-the pin edge, before the tree is built.
+the pin edge, before the tree is built. The gate drives its pin alone,
+and its own clock pin is asked of the tree 30 ps before the registers, so
+that the macro pin lands within 10 ps of the registers' mean latency at
+SS and at FF. The four gates that the tree leaves latest take ICGx5 after
+the tree.
+
+Release 3.2 also takes its scan chains clock leaf by clock leaf once the
+tree is built: each chain keeps its registers and its first and last
+register, and its other registers follow leaf by leaf, the leaves in the
+order in which the chain first reached them. A link between two registers
+of one leaf needs little or no hold repair, so most of the hold buffers
+that the location order put on scan links, which toggle with their
+register in functional mode, are not needed.
