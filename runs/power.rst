@@ -117,10 +117,10 @@ each SRAM clock pin against the mean latency of ``clk``'s registers.
 ::
 
    run  change                                      setup  hold SS/FF  edges over  SRAM pins at SS (ps)
-   1    ICGx4, gates beside their pins; the tree    +25.3  28.9/ 4.6       5       +8.7 to +16.7 (depth report)
+   1    ICGx4, gates beside their pins; the tree                                   +8.7 to +16.7 (depth report)
         builder adds a BUFx12 after each gate
-   A    as 1, latency -12 ps at the gates, escape   +19.8  29.2/12.9       4
-        bands on the gcell grid
+   2    1, latency -12 ps at the gates               +25.3  28.9/ 4.6       5       -2.3 to +8.1 (depth report)
+   A    2, escape bands on the gcell grid            +19.8  29.2/12.9       4
    T1   A, soft blockages 24 um above all three     +33.1  28.8/12.3       9
         channel mouths
    C    A, 24 um above the east bank channel only   +15.4  30.6/13.2       1
@@ -139,7 +139,9 @@ Run 1 placed the gates at the north end of their pin edges, but the tree
 builder put a BUFx12 of its own after each gate and balanced the pair as
 one sink, which left six SRAM pins more than 10 ps after the registers
 (the clock depth report failed). A latency target at the gates' clock pins
-moved them earlier. Global routing then ended with 4 or 5 gcell edges a
+moved them earlier (run 2). Its hold at FF, +4.6 ps in the flow's report
+and +7.6 ps in a sign-off slack run, was a scan input port into its
+chain's first register; later runs kept 11.8 ps or more. Global routing then ended with 4 or 5 gcell edges a
 track over, all with free tracks, beside bank 2's pins in the east bank
 channel, 14 to 22 um above its mouth: this netlist put about 440 lane
 registers into that channel, where release 3.1's had FFT engine A's. Soft
@@ -151,12 +153,12 @@ A on, so the corner gcell that held release 3.1's one M4 edge over is
 wholly inside the east band; no edge is over there in any later run.
 
 The clock tree check with the SRAM window, written for this release,
-failed run E at +10.8 ps. Other latency values gave the same tree (runs F,
-G, K, L): any latency from -12 to -36 ps gave the same tree, so the
+failed run E at +10.8 ps; the clock depth report, which reads the latest
+arrival rather than the midpoint of early and late, had passed run 2. Any
+latency from -12 to -36 ps gave the same tree (runs F, G, K, L), so the
 target moves the gates' branches in steps, not by the value given. With
-the gate's net kept from
-the tree builder, each ICGx4 drives its pin alone (run H); with -30 ps the
-pins came to -2.6 to +9.8 ps (run I). After the chains were reordered (run
+the gate's net kept from the tree builder, each ICGx4 drives its pin
+alone (run H); with -30 ps the pins came to -2.6 to +9.8 ps (run I). After the chains were reordered (run
 J) the upper transpose buffer sat at +10.0 ps. ICGx5 on all eight moved
 the whole set early (run M) or late (run P) as one, so run R keeps ICGx4
 and swaps the four latest gates (bank 0, bank 1, the upper transpose and
