@@ -635,8 +635,10 @@ and a clean-checkout ``make signoff`` before the work.
      - medium
      - A whole-run record stays at one commit; a later fix is recorded by
        a later run.
-     - Release 3.2's sign-off and release runs, each at the one commit
-       that they name (``runs/power.rst``, ``runs/release_6.rst``)
+     - Release 3.2's release run, in a clean checkout of ``c9b34ff``
+       that no commit moved (``runs/release_6.rst``); its sign-off run
+       ran in the working checkout, where one commit of documents landed
+       during it (``runs/power.rst``)
    * - P6
      - Sign-off 9 shared the 15 cores with a CI run and, from minute 127,
        the release run, so its 188 minutes say little of the chains' own

@@ -230,7 +230,8 @@ Closing run
 Release 3.2's layout is run R, from commit ``720835e``. Its sign-off run
 (``signoff run -j 7 signoff/cie_power.toml --record``, 33 minutes, beside
 the lock, with ``make project_checks_power`` at 4 threads beside it for
-its first 17 minutes and CI from minute 7):
+its first 17 minutes and CI from minute 7; one commit of documents,
+``cda5aa6``, landed in the checkout during it):
 
 ::
 
