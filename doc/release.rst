@@ -1,6 +1,76 @@
 Releases
 ========
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with its power recovered: a clock gate in front
+of each SRAM, so that a macro's clock pin is charged only in the cycles
+in which the macro is accessed, and scan chains that take their registers
+clock leaf by clock leaf, which removes most of the hold buffers on scan
+links. Its RTL is release 1.1's patched copy with
+``eco/sram_clock_gating/rtl.patch`` applied after it (``make power_src``,
+specification "SRAM clock gating"), synthesized at 888.88 ps by ``make
+power_synth``; the outline, pin file, macro row, power grid, flow settings
+and spare plan are release 3.1's, with two spare flops on ``ring_clk`` at
+the ring node instead of one. It is built by ``make gds_power`` with
+``flow/config_power.mk`` and signed off with ``signoff/cie_power.toml``,
+which includes the locked ``signoff/cie_power.limits.toml`` (release
+3.1's limits and a goal of 50 mW at TT on the workload). The hand-off is
+``make handoff_power``. The measurements, layout runs and closing run are
+in ``runs/power.rst``, the hand-off and release run in
+``runs/release_6.rst``.
+
+What differs for the chip team, against release 3.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File or figure
+     - Change
+   * - Power
+     - 47.69 mW at TT on the workload (release 3.1: 59.35 mW), 11.66 mW
+       less per copy and 46.6 mW less for four; idle with the clocks
+       running, 21.63 mW (45.77 mW); estimates, from the SRAMs' typical
+       views. The integration notes give both per copy and for four.
+   * - Clock gating at the macros
+     - each SRAM's clock pin is behind a gate (ICGx4, or ICGx5 at bank 0,
+       bank 1 and the upper transpose and template buffers) that is
+       closed in scan shift: shift neither clocks nor writes the SRAMs,
+       and in the shift views no SRAM pin is timed
+   * - ``cie.gds``, ``cie.spef``
+     - a new placement and routing in the same outline, macro row, grid
+       and pins, with the SRAM gates beside their macros' clock pins
+   * - ``cie.v``, ``cie_physical.v``
+     - 46,073 placed cells of the design and 619 spare cells (release
+       3.1: 50,598 and 605), 2,817 hold buffers (6,481), 6.7% SLVT; chains
+       of 534 or 535 flops on ``clk`` and 190 on ``ring_clk``, in a new
+       order
+   * - ``cie_ss.lib``, ``cie_tt.lib``, ``cie_ff.lib``, shift views
+     - every port arc from the new layout (``views/cie_power/``)
+   * - ``cie_func.sdc``, ``cie_shift.sdc``
+     - clock arrivals of the new layout
+       (``constraints/cie_power/integration/``)
+   * - IR drop
+     - 0.83% on VDD and 0.98% on VSS (0.74% and 1.11%); the worst point is
+       bank 0's gate at the top of its pin channel
+
+What does not differ: the function, the bench, the LEF (outline and pins,
+positions included, byte for byte release 3.0's), the pin order file, the
+port list, the clocks and modes, the timing budgets at the ports, the
+ring framing, the reset rules and the cycle counts. A chip takes release
+3.2 in place of release 3.0 or 3.1 without moving anything.
+
+Release 3.2's sign-off run gives SIGNOFF PASS with every project check
+passing on its layout, and its release run (``runs/release_6.rst``),
+beside the lock, passes with all 17 planted faults caught, so release 3.2
+is signed off.
+
+Open items of release 3.2: the SRAM gates' sizes and latency target were
+set from this layout's measured clock pins; the configuration registers
+(0.13 mW) and the SRAMs' idle data pins (at most 0.36 mW) keep their
+power; a whole ``make signoff`` with release 3.2 in its chains was not run.
+
 Release 3.1
 -----------
 

@@ -385,5 +385,55 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0 (deck), 0 (router)
      - 7,683 (50,598 cells and 605 spares)
      - ``release_5.rst``
+   * - power trials
+     - release 3.2's patched RTL (``eco/sram_clock_gating``)
+     - GDS; 19 layouts of the SRAM gates, channel blockages and tree settings (runs 1, 2, A to Q)
+     - +10.6 to +33.1 (final, flow)
+     - 0
+     - +4.6 to +13.9 (FF, flow)
+     - 9, 6, 5, 4, 1 and 0 (from run E)
+     - not read
+     - 7,347 to 7,664
+     - ``power.rst``
+   * - power I
+     - as the trials; the flow of run I, not committed (the gates driving their pins, latency -30 ps)
+     - GDS and sign-off (slack, power): PASS; SRAM pins -2.6 to +9.8 ps
+     - +25.7 (sign-off)
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - not read
+     - 7,663 (6,564 hold buffers); 48.17 mW
+     - ``power.rst``
+   * - power J
+     - I with the chains taken leaf by leaf (``20b066c``)
+     - GDS, whole sign-off: PASS; project checks: SRAM window +10.0 ps over
+     - +24.0 (sign-off)
+     - 0
+     - +12.0 (FF, sign-off)
+     - 0
+     - 0 (deck), 0 (router)
+     - 7,347 (2,855 hold buffers); 47.72 mW
+     - ``power.rst``
+   * - power R
+     - J with four gates ICGx5 after the tree (``720835e``)
+     - GDS, whole sign-off with ``--record``: PASS (33 min); project checks: PASS
+     - +16.1 (sign-off)
+     - 0
+     - +12.9 (FF, sign-off)
+     - 0
+     - 0 (deck), 0 (router)
+     - 7,344 (46,073 cells, 619 spares, 2,817 hold buffers); 47.69 mW
+     - ``power.rst``
+   * - release 6
+     - ``c9b34ff``, a clean checkout beside the lock, on the build of power R
+     - hand-off of release 3.2 and its release run: PASS, 17 of 17 faults, lock check PASS (32 min)
+     - +16.1 (sign-off)
+     - 0
+     - +12.9 (FF, sign-off)
+     - 0
+     - 0 (deck), 0 (router)
+     - 7,344; 47.69 mW
+     - ``release_6.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.
