@@ -591,7 +591,8 @@ and a clean-checkout ``make signoff`` before the work.
      - The RTL keeps ICGx1. The clock-tree script sizes each SRAM gate to
        ICGx4, places it beside its macro's clock pin, keeps the tree
        builder off the gate's net so that the gate drives the pin alone,
-       and asks for each gate's clock pin 30 ps before the registers.
+       and asks for each gate's clock pin 30 ps before the registers; the
+       four gates that the tree leaves latest take ICGx5 after it.
      - ``make check_clock_tree CLOCK_SRAM_WINDOW=10`` on release 3.2 (in
        its project checks): every SRAM pin within 10 ps of the registers'
        mean at SS and at FF and its slew against 227 ps; hold at FF in
