@@ -95,6 +95,13 @@ foreach path $paths {
         set worst($name) $slack
         set example($name) "[lindex $start 0] -> [lindex $end 0]"
       }
+      if {$name eq "sram_gate_enable"} {
+        set gate [lindex $end 0]
+        if {![info exists gate_worst($gate)] || $slack < $gate_worst($gate)} {
+          set gate_worst($gate) $slack
+          set gate_start($gate) [lindex $start 0]
+        }
+      }
       if {$slack < 0} {
         set tns($name) [expr {$tns($name) + $slack}]
         incr failing($name)
@@ -114,6 +121,32 @@ foreach {name starts ends} $classes {
   } else {
     puts $report [format "%-21s %9.1f %10.1f %8d %8d  %s" $name $worst($name) $tns($name) \
       $failing($name) $near($name) $example($name)]
+  }
+}
+
+# SRAM GATE ENABLES
+# Each SRAM clock gate's worst enable path, the bank gates first
+puts $report ""
+puts $report "# SRAM gate enables, worst path each, within $window_ps ps"
+puts $report [format "%-44s %9s  %s" gate wns_ps start]
+set names {}
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  set name [get_full_name $gate]
+  if {[string match *.u_clock_gate.u_icg $name]} {
+    lappend names $name
+  }
+}
+set names [lsort -command {apply {{a b} {
+  set bank_a [string match u_bank* $a]
+  set bank_b [string match u_bank* $b]
+  if {$bank_a != $bank_b} { return [expr {$bank_b - $bank_a}] }
+  return [string compare $a $b]
+}}} $names]
+foreach name $names {
+  if {[info exists gate_worst($name)]} {
+    puts $report [format "%-44s %9.1f  %s" $name $gate_worst($name) $gate_start($name)]
+  } else {
+    puts $report [format "%-44s %9s" $name ">$window_ps"]
   }
 }
 close $report
