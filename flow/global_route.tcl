@@ -94,3 +94,10 @@ foreach layer {M4 M6} {
   set_global_routing_region_adjustment $mouth -layer $layer -adjustment $::env(CIE_ESCAPE_ADJUSTMENT)
 }
 utl::info FLW 984 "M4 and M6 cut $::env(CIE_ESCAPE_ADJUSTMENT) below the banks ([join $mouth { }]) um."
+
+# SETUP MARGIN
+# The repair after global routing keeps the margin of the repair after the
+# tree (flow/post_cts.tcl).
+if {[info exists ::env(CIE_REPAIR_SETUP_MARGIN)]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(CIE_REPAIR_SETUP_MARGIN)
+}

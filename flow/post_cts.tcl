@@ -22,6 +22,16 @@ set_input_delay {*}$outside -min $port_hold_margin [concat $coord_inputs $south_
 set_input_delay {*}$ring_outside -min $port_hold_margin [concat $ring_inputs $ring_scan_in]
 estimate_parasitics -placement
 
+# SETUP MARGIN
+# CIE_REPAIR_SETUP_MARGIN, where set, becomes the setup margin of repair
+# from here on, after the tree and after global routing
+# (flow/global_route.tcl). It is not set as the flow's own margin, which
+# the repair at the floorplan also reads: there a 35 ps margin swapped
+# most flops to RVT.
+if {[info exists ::env(CIE_REPAIR_SETUP_MARGIN)]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(CIE_REPAIR_SETUP_MARGIN)
+}
+
 # TIMING REPAIR
 # Setup and hold at both corners, then the cells are legalized again.
 repair_timing_helper
