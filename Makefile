@@ -36,6 +36,7 @@ include tools/tools.mk
 -include flow/metal_eco.mk
 -include eco/metal_dry_run/dry_run.mk
 -include flow/power.mk
+-include flow/grades.mk
 -include scripts/power_breakdown.mk
 -include scripts/idle_power.mk
 

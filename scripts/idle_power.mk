@@ -12,6 +12,8 @@ idle_layout = $(notdir $(patsubst %/final,%,$(patsubst %/,%,$(IDLE_LAYOUT))))
 IDLE_NAME ?= $(patsubst cie_%,%,$(idle_layout))
 IDLE_SPEF ?= build/signoff/$(idle_layout)/parasitics/TT.spef
 IDLE_SDC ?= $(FUNC_SDC)
+# The core clock period of the simulation, when it is not 888.88 ps: +period_ns=N
+IDLE_PLUSARGS ?=
 IDLE_CONFIG ?= tests/cases/idle_config.hex
 IDLE_CYCLES ?= 9000
 IDLE_COPIES := 4
@@ -61,7 +63,7 @@ define idle_run
     grep -q '^idle_power: FAIL' $$out/power.log || echo "idle_power: FAIL: openroad exited with $$status"; exit 1; } )
 endef
 
-idle_power idle_power_faults: SIM_PLUSARGS = +config=$$config +window_cycles=$(IDLE_CYCLES) +vcd=$$out/window.vcd
+idle_power idle_power_faults: SIM_PLUSARGS = +config=$$config +window_cycles=$(IDLE_CYCLES) +vcd=$$out/window.vcd $(IDLE_PLUSARGS)
 
 idle_power: $(CHECK_CELLS)/cells.json
 	$(need_flow_home)
