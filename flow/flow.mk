@@ -269,6 +269,13 @@ report_classes:
 	  CIE_STAGE=$(CLASS_STAGE) CIE_PARASITICS=$(CLASS_PARASITICS) CIE_CLASS_WINDOW=$(CLASS_WINDOW_PS)
 	@cat $(PD_REPORTS)/$(CLASS_STAGE)_classes.rpt
 
+# Setup slack of every cell output at SS, for the taps of a metal-only fix
+# (CLASS_STAGE as above, extracted parasitics)
+.PHONY: report_tap_slack
+report_tap_slack:
+	$(PD_ORFS) run RUN_SCRIPT=$(PD_ROOT)/flow/report_tap_slack.tcl RUN_LOG_NAME_STEM=$(CLASS_STAGE)_tap_slack \
+	  CIE_STAGE=$(CLASS_STAGE)
+
 # The SRAMs' and the registers' clock depth on the final database
 .PHONY: report_clock_depth
 report_clock_depth:

@@ -320,3 +320,17 @@ idle_power_grades:
 	  IDLE_NAME=grades_1250 IDLE_SDC=$(GRADES_SDC) IDLE_PLUSARGS=+period_ns=0.8
 	$(MAKE) --no-print-directory idle_power IDLE_LAYOUT=$(GRADES_FINAL) IDLE_SPEF=$(GRADES_SIGNOFF_OUT_1125)/parasitics/TT.spef \
 	  IDLE_NAME=grades_1125 IDLE_SDC=constraints/cie_func.sdc
+
+# TAPS FOR A METAL-ONLY FIX
+# Register outputs and nets with at least 30 ps of setup slack at SS at
+# 800 ps, by unit, on the final layout. Units come from the register
+# cones of the final netlist (scripts/synth_units.py).
+GRADES_TAP_SLACK_PS := 30
+.PHONY: tap_slack_grades
+tap_slack_grades:
+	$(MAKE) --no-print-directory report_tap_slack $(GRADES_PD) CLASS_STAGE=6_final
+	@mkdir -p $(GRADES_BUILD)/checks
+	python3 scripts/synth_units.py --netlist $(GRADES_RESULTS)/6_final.v --name final --spare-prefix ecospare_ \
+	  --cells $(GRADES_BUILD)/checks/cell_units.tsv > $(GRADES_BUILD)/checks/final_units.txt
+	python3 scripts/tap_slack.py --pins $(GRADES_REPORTS)/6_final_tap_slack.tsv --units $(GRADES_BUILD)/checks/cell_units.tsv \
+	  --slack-ps $(GRADES_TAP_SLACK_PS) --out $(GRADES_BUILD)/checks/tap_slack.rpt

@@ -25,7 +25,7 @@ UNITS = (
 UNIT_NAMES = [name for name, _ in UNITS] + ["other", "ports"]
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "L", "H", "rd_out"}
-INPUT_PINS = re.compile(r"^([A-E][0-9]?|CI|D|ENA|SE|ce_in|we_in|addr_in|wd_in)$")
+INPUT_PINS = re.compile(r"^([A-E][0-9]?|CI|D|ENA|SE|SI|ce_in|we_in|addr_in|wd_in)$")
 CLOCK_PINS = {"CLK", "clk"}
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -264,8 +264,13 @@ def classify(cell_type):
     return "logic"
 
 
-def analyse(path):
+def analyse(path, spare_prefix=None):
     top, port_bits, cells = read_netlist(path)
+
+    # Spare cells of a layout keep their outputs open and count apart
+    if spare_prefix:
+        spares = [cell for cell in cells if cell[0].startswith(spare_prefix)]
+        cells = [cell for cell in cells if not cell[0].startswith(spare_prefix)]
 
     # Drivers and pin directions
     driver = {}
@@ -323,6 +328,7 @@ def analyse(path):
     shared = collections.Counter()
     area = collections.Counter()
     missing = set()
+    owners_by_cell = {}
     for index, (name, cell_type, _) in enumerate(cells):
         if kinds[index] == "logic":
             owners = reached[index]
@@ -336,6 +342,7 @@ def analyse(path):
             counts[owner]["logic"] += 1
         else:
             owner = unit_of(name)
+        owners_by_cell[name] = owner
         if areas_by_type is not None:
             if cell_type not in areas_by_type:
                 missing.add(cell_type)
@@ -345,7 +352,11 @@ def analyse(path):
                 area[owner] += areas_by_type[cell_type]
     if missing:
         raise NetlistError(f"{path}: cell_usage.rpt lacks cell types {', '.join(sorted(missing))}")
-    return {"top": top, "counts": counts, "shared": shared,
+    if spare_prefix:
+        for name, cell_type, _ in spares:
+            owners_by_cell[name] = "spares"
+            counts["spares"][classify(cell_type)] += 1
+    return {"top": top, "counts": counts, "shared": shared, "owners": owners_by_cell,
             "area": area if areas_by_type is not None else None}
 
 
@@ -355,7 +366,7 @@ def report(names, results, shared_rows):
     heading = f"{'unit':<22}" + "".join(f" | {name:^33}" for name in names)
     columns = f"{'':<22}" + " | {:>6} {:>5} {:>7} {:>11}".format("regs", "gates", "logic", "area um2") * len(names)
     lines += [heading, columns, "-" * len(columns)]
-    rows = UNIT_NAMES + ["shared", "unreached"]
+    rows = UNIT_NAMES + ["shared", "unreached"] + (["spares"] if any("spares" in result["counts"] for result in results) else [])
     for row in rows:
         text = f"{row:<22}"
         for result in results:
@@ -400,13 +411,15 @@ def main():
     parser.add_argument("--name", action="append", help="column name for each netlist, in the same order")
     parser.add_argument("--shared-rows", type=int, default=20, help="sets of units listed for shared logic")
     parser.add_argument("--out", help="also write the table to this file")
+    parser.add_argument("--cells", help="write each cell of the first netlist with its unit to this file")
+    parser.add_argument("--spare-prefix", help="name prefix of a layout's spare cells, counted apart")
     arguments = parser.parse_args()
     names = arguments.name or [os.path.dirname(path) or path for path in arguments.netlist]
     if len(names) != len(arguments.netlist):
         parser.error("give one --name for every --netlist")
 
     try:
-        results = [analyse(path) for path in arguments.netlist]
+        results = [analyse(path, arguments.spare_prefix) for path in arguments.netlist]
     except NetlistError as error:
         print(f"synth_units: {error}", file=sys.stderr)
         return 1
@@ -414,6 +427,11 @@ def main():
     if len(tops) > 1:
         print(f"synth_units: netlists have different tops: {', '.join(sorted(tops))}", file=sys.stderr)
         return 1
+
+    if arguments.cells:
+        with open(arguments.cells, "w") as file:
+            for name, owner in sorted(results[0]["owners"].items()):
+                file.write(f"{name}\t{owner}\n")
 
     text = report(names, results, arguments.shared_rows)
     sys.stdout.write(text)
