@@ -201,6 +201,7 @@ signoff:
 	$(MAKE) --no-print-directory eco_base
 	$(MAKE) --no-print-directory dry_src
 	$(MAKE) --no-print-directory power_synth
+	$(MAKE) --no-print-directory grades_synth
 	status=0; \
 	$(MAKE) --no-print-directory signoff_chain_a > $(SIGNOFF_LOGS)/chain_a.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory signoff_chain_b > $(SIGNOFF_LOGS)/chain_b.log 2>&1 & second=$$!; \
@@ -213,7 +214,8 @@ signoff:
 	echo "signoff: $$(( ($$(date +%s) - $$(cat build/signoff_start.txt)) / 60 )) min, exit $$status"; \
 	exit $$status
 
-# Releases 1.0, 1.1 and 3.2, then the project's checks on 1.1, 3.0 and 3.1
+# Releases 1.0, 1.1, 3.2 and 3.3 at 1,250 MHz, then the project's checks on
+# 1.1, 3.0 and 3.1
 .PHONY: signoff_chain_a signoff_chain_b
 signoff_chain_a:
 	$(MAKE) --no-print-directory gds
@@ -225,7 +227,10 @@ signoff_chain_a:
 	$(SIGNOFF_RUN) $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory gds_power || status=1; \
 	$(call signoff_mark,release_3_2); \
+	$(MAKE) --no-print-directory signoff_grades_release || status=1; \
+	$(call signoff_mark,release_3_3); \
 	$(MAKE) --no-print-directory signoff_power_run || status=1; \
+	$(MAKE) --no-print-directory signoff_grades_1250_run || status=1; \
 	$(MAKE) --no-print-directory project_checks_eco || status=1; \
 	$(call signoff_wait,release_3_0); \
 	$(MAKE) --no-print-directory project_checks_compact || status=1; \
@@ -233,8 +238,8 @@ signoff_chain_a:
 	$(MAKE) --no-print-directory project_checks_spare || status=1; \
 	exit $$status
 
-# Releases 2.0, 3.0 and 3.1, the dry run, then the project's checks on 2.0
-# and 3.2
+# Releases 2.0, 3.0 and 3.1, the dry run, the project's checks on 2.0 and
+# 3.2, then release 3.3 at 1,125 MHz and its project checks
 signoff_chain_b:
 	status=0; \
 	$(MAKE) --no-print-directory signoff_1250_run || status=1; \
@@ -247,6 +252,9 @@ signoff_chain_b:
 	$(MAKE) --no-print-directory project_checks_1250 || status=1; \
 	$(call signoff_wait,release_3_2); \
 	$(MAKE) --no-print-directory project_checks_power || status=1; \
+	$(call signoff_wait,release_3_3); \
+	$(MAKE) --no-print-directory signoff_grades_1125_run || status=1; \
+	$(MAKE) --no-print-directory project_checks_grades || status=1; \
 	exit $$status
 
 # The ECO's layout, its views and integration SDCs, and its frozen table

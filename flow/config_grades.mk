@@ -4,12 +4,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_power.mk
 
 # FLOORPLAN
 # The block's static drop rises with the clock, and the chip's share above
-# each copy was set from release 3.2's 0.83% on VDD and 0.98% on VSS. Both
-# worst nodes lay in the bank channels, 5 to 7 um of M5 away from the
-# nearest M8 strap of their net. M8 straps at half the pitch over the
-# macro row halve that distance (flow/pdn.tcl). Over the whole core they
-# left one or two gcell edges over in the band below the banks.
-export CIE_M8_HALF_PITCH_FROM = 40
+# each copy was set from release 3.2's 0.83% on VDD and 0.98% on VSS. At
+# 800 ps release 3.2's grid dropped 1.09% on VDD, at a clock buffer on the
+# edge of the east bank channel 2.5 um along its M2 rail from the nearest
+# VDD strap. M5 straps at half the pitch halve that distance
+# (flow/pdn.tcl). M8 straps at half the pitch over the macro row were
+# tried first and changed neither rail's drop.
+export CIE_M5_STRAP_PITCH = 2.7
 
 # CLOCK TREE
 # Repair after the tree and after global routing keeps this setup margin

@@ -261,14 +261,25 @@ handoff_grades:
 # RELEASE 3.3
 # The layout, its views and both grades' integration constraints, then
 # sign-off at 800 ps and at 888.88 ps, one after the other
-.PHONY: signoff_grades signoff_grades_run
-signoff_grades_run:
+.PHONY: signoff_grades signoff_grades_run signoff_grades_release signoff_grades_1250_run signoff_grades_1125_run
+signoff_grades_release:
 	status=0; \
 	$(MAKE) --no-print-directory views_grades || status=1; \
 	$(MAKE) --no-print-directory pins_compact || status=1; \
 	$(MAKE) --no-print-directory grades_src || status=1; \
-	$(SIGNOFF_RUN) signoff/cie_grades_1250.toml --out $(GRADES_SIGNOFF_OUT_1250) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF_RUN) signoff/cie_grades_1125.toml --out $(GRADES_SIGNOFF_OUT_1125) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+signoff_grades_1250_run:
+	$(SIGNOFF_RUN) signoff/cie_grades_1250.toml --out $(GRADES_SIGNOFF_OUT_1250) $(SIGNOFF_FLAGS)
+
+signoff_grades_1125_run:
+	$(SIGNOFF_RUN) signoff/cie_grades_1125.toml --out $(GRADES_SIGNOFF_OUT_1125) $(SIGNOFF_FLAGS)
+
+signoff_grades_run:
+	status=0; \
+	$(MAKE) --no-print-directory signoff_grades_release || status=1; \
+	$(MAKE) --no-print-directory signoff_grades_1250_run || status=1; \
+	$(MAKE) --no-print-directory signoff_grades_1125_run || status=1; \
 	exit $$status
 
 signoff_grades:

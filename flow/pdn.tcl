@@ -14,23 +14,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 0.3
+# CIE_M5_STRAP_PITCH, where set, narrows the M5 pitch, so that a cell
+# row's M2 rail reaches a strap of each net in a shorter distance.
+set m5_pitch [expr {[info exists ::env(CIE_M5_STRAP_PITCH)] ? $::env(CIE_M5_STRAP_PITCH) : 5.4}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $m5_pitch -offset 0.3
 # CIE_M6_STRAP_PITCH, where set, widens the M6 pitch to a multiple of
 # 5.4 um, which keeps the M8 straps in the gaps; the M6 straps then give
 # tracks back to the horizontal signal wires.
 set m6_pitch [expr {[info exists ::env(CIE_M6_STRAP_PITCH)] ? $::env(CIE_M6_STRAP_PITCH) : 5.4}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $m6_pitch -offset 0.5
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 1.85
-# CIE_M8_HALF_PITCH_FROM, where set, adds M8 straps halfway between those
-# above, from that height over the core edge to the top, in um. Each M8
-# strap brings the M5 straps below it a via stack, so the M5 segments
-# between stacks get shorter. M8 carries no signals and the abstract
-# covers it whole, so the LEF stays as it is. Below that height the band
-# under the macros keeps its tracks on M6 and M7, which the stacks take.
-if {[info exists ::env(CIE_M8_HALF_PITCH_FROM)]} {
-  set first [expr {4.55 + 10.8 * ceil(($::env(CIE_M8_HALF_PITCH_FROM) - 4.55) / 10.8)}]
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset $first
-}
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.0
 
 add_pdn_connect -grid core -layers {M1 M2}
