@@ -155,6 +155,7 @@ ci:
 	$(MAKE) --no-print-directory ci_compact
 	$(MAKE) --no-print-directory ci_spare
 	$(MAKE) --no-print-directory ci_power
+	$(MAKE) --no-print-directory ci_grades
 
 # WHOLE SIGN-OFF
 # Rebuilds every release from the checkout and signs it off. The synthesis
