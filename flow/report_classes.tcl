@@ -127,8 +127,8 @@ foreach {name starts ends} $classes {
 # SRAM GATE ENABLES
 # Each SRAM clock gate's worst enable path, the bank gates first
 puts $report ""
-puts $report "# SRAM gate enables, worst path each, within $window_ps ps"
-puts $report [format "%-44s %9s  %s" gate wns_ps start]
+puts $report "# SRAM gate enables, worst path each and worst from a lane's request, within $window_ps ps"
+puts $report [format "%-44s %9s %11s  %s" gate wns_ps request_ps start]
 set names {}
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
   set name [get_full_name $gate]
@@ -142,11 +142,19 @@ set names [lsort -command {apply {{a b} {
   if {$bank_a != $bank_b} { return [expr {$bank_b - $bank_a}] }
   return [string compare $a $b]
 }}} $names]
+set requests [get_cells -quiet u_sampling.g_lane*.u_lane.request*]
 foreach name $names {
+  set request -
+  if {[llength $requests] > 0} {
+    set path [find_timing_paths -path_delay max -corner slow -from $requests -to [get_pins $name/ENA]]
+    if {[llength $path] > 0} {
+      set request [format %.1f [get_property [lindex $path 0] slack]]
+    }
+  }
   if {[info exists gate_worst($name)]} {
-    puts $report [format "%-44s %9.1f  %s" $name $gate_worst($name) $gate_start($name)]
+    puts $report [format "%-44s %9.1f %11s  %s" $name $gate_worst($name) $request $gate_start($name)]
   } else {
-    puts $report [format "%-44s %9s" $name ">$window_ps"]
+    puts $report [format "%-44s %9s %11s" $name ">$window_ps" $request]
   }
 }
 close $report
