@@ -161,20 +161,24 @@ ci:
 # Rebuilds every release from the checkout and signs it off. The synthesis
 # runs and RTL copies that several releases share come first. Two chains
 # then run side by side, each with its log in build/signoff_logs, planned
-# from the step times of the last whole run that had the machine alone
-# (160 minutes; minutes below, with the other chain running) and of
-# release 3.2's own runs:
+# from the step times of a whole run that had the machine alone (160
+# minutes; minutes below, with the other chain running) and of releases
+# 3.2's and 3.3's own runs:
 #   A  release 1.0 to GDS, views and sign-off (27), the handshake ECO on
 #      that layout and its sign-off (release 1.1, 38), release 3.2's
-#      layout, views and sign-off (45), then the project's checks on
-#      release 1.1 (28), on release 3.0 (25) and on release 3.1 (25)
+#      layout (3), release 3.3's layout and views (6), release 3.2's
+#      sign-off (40), release 3.3's sign-off at 1,250 MHz (36), then the
+#      project's checks on release 1.1 (28), on release 3.0 (25), on
+#      release 3.1 (25) and on release 3.3 (21)
 #   B  release 2.0's layout, views and sign-off (40), release 3.0's (35),
 #      release 3.1's (35), the metal-only ECO dry run on release 3.1's
 #      layout and its sign-off (38), the project's checks on release 2.0
 #      (28), whose mixed row reads release 1.1's views, and on release
-#      3.2 (25)
-# About 190 minutes for A and 200 for B. A step that reads another chain's
-# layout waits for that chain's marker file. The handshake model's larger
+#      3.2 (25), then release 3.3's sign-off at 1,125 MHz (36)
+# About 250 minutes for A and 240 for B from these figures; the whole run
+# with release 3.2 took 150 minutes against the 200 planned, so about 190
+# minutes are expected. A step that reads another chain's layout waits for
+# that chain's marker file. The handshake model's larger
 # runs come last. Each sign-off run takes SIGNOFF_JOBS cores: with three
 # runs at once and all cores each, their timing steps together filled the
 # machine's 47 GB and were stopped. The views come before each sign-off
@@ -216,7 +220,7 @@ signoff:
 	exit $$status
 
 # Releases 1.0, 1.1, 3.2 and 3.3 at 1,250 MHz, then the project's checks on
-# 1.1, 3.0 and 3.1
+# 1.1, 3.0, 3.1 and 3.3
 .PHONY: signoff_chain_a signoff_chain_b
 signoff_chain_a:
 	$(MAKE) --no-print-directory gds
@@ -237,10 +241,11 @@ signoff_chain_a:
 	$(MAKE) --no-print-directory project_checks_compact || status=1; \
 	$(call signoff_wait,release_3_1); \
 	$(MAKE) --no-print-directory project_checks_spare || status=1; \
+	$(MAKE) --no-print-directory project_checks_grades || status=1; \
 	exit $$status
 
 # Releases 2.0, 3.0 and 3.1, the dry run, the project's checks on 2.0 and
-# 3.2, then release 3.3 at 1,125 MHz and its project checks
+# 3.2, then release 3.3 at 1,125 MHz
 signoff_chain_b:
 	status=0; \
 	$(MAKE) --no-print-directory signoff_1250_run || status=1; \
@@ -255,7 +260,6 @@ signoff_chain_b:
 	$(MAKE) --no-print-directory project_checks_power || status=1; \
 	$(call signoff_wait,release_3_3); \
 	$(MAKE) --no-print-directory signoff_grades_1125_run || status=1; \
-	$(MAKE) --no-print-directory project_checks_grades || status=1; \
 	exit $$status
 
 # The ECO's layout, its views and integration SDCs, and its frozen table
