@@ -435,5 +435,45 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0 (deck), 0 (router)
      - 7,344; 47.69 mW
      - ``release_6.rst``
+   * - grades trial
+     - release 3.2's netlist (888.88 ps synthesis), release 3.2's flow, 800 ps constraints
+     - global routing
+     - -7.9 (placement), +11.6 (global route)
+     - -0.013 (placement)
+     - +3.9 (FF, placement), +15.0 (FF, global route)
+     - 0
+     - not routed
+     - not read
+     - ``grades.rst``
+   * - grades 1
+     - release 3.2's RTL synthesized at 800 ps (41,900 cells), release 3.2's flow
+     - GDS; IR and power of sign-off at 1,250 MHz
+     - +14.5 (final, flow)
+     - 0
+     - +13.3 (FF, flow)
+     - 0
+     - not read
+     - 52.02 mW; IR 1.09% VDD, 0.98% VSS
+     - ``grades.rst``
+   * - grades 2 to 8
+     - grades 1 with M8 straps at half the pitch, setup margins of 20 to 35 ps, a second set of M5 straps
+     - GDS; IR and power of sign-off at 1,250 MHz for 6 and 8
+     - +31.8 to +45.9 (final, flow)
+     - 0
+     - +6.7 to +13.9 (FF, flow)
+     - 7, 0, 2, 1, 0, 1, 0
+     - not read
+     - run 3's flops RVT; 6: 1.09% / 0.99%; 8: 0.71% / 0.45%
+     - ``grades.rst``
+   * - grades 9
+     - grades 1 with M5 straps at 2.7 um and a 20 ps margin after the tree (``37b32c9``)
+     - GDS, recorded sign-off at both grades in a clean clone: PASS, PASS (36 and 36 min); project checks: PASS
+     - +38.5 at 800 ps, +127.3 at 888.88 ps (sign-off)
+     - 0
+     - +12.7 (FF, sign-off)
+     - 0
+     - 0 (deck), 0 (router)
+     - 7,438 (47,035 cells, 619 spares, 2,454 hold buffers); 51.43 mW and 48.00 mW
+     - ``grades.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.
