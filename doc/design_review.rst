@@ -659,3 +659,91 @@ and a clean-checkout ``make signoff`` before the work.
        from the measured step times.
      - The schedule in the root Makefile; a whole run with release 3.2 is
        open (README)
+
+One layout for both speed grades review
+---------------------------------------
+
+One reviewer read the requirements, the whole plan, release 3.2's and
+release 2.0's layout records, release 3.2's flow settings, clock gate
+script, sign-off configuration and limits, the constraints and the
+release and integration notes. Cases G1 to G3 are the faults found; cases
+G4 to G6 came from reading release 3.2's records and a clean-checkout
+``make signoff`` before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The integration notes leave the chip 1.17% on VDD and 1.02% on VSS
+       above each copy of release 3.2 (0.83% and 0.98%). At 1,250 MHz the
+       block's current rises 7 to 11%, so a chip that takes release 3.3
+       in place of release 3.2 would pass 2% on both rails while the
+       block's own sign-off passes.
+     - high
+     - The grid is made stronger inside the same LEF to hold the drop at
+       1,250 MHz within release 3.2's figures; failing that, each grade
+       gets its own share.
+     - Release 3.2's grid at 800 ps dropped 1.09% on VDD (run 1 of
+       ``runs/grades.rst``); with M5 straps at half the pitch the 1,250
+       MHz sign-off reads 0.66% on VDD and 0.64% on VSS, the 1,125 MHz one
+       0.60% and 0.58%, and the LEF is release 3.0's byte for byte; the
+       integration notes keep release 3.2's share for both grades
+   * - G2
+     - A goal of 55.5 mW (50 mW scaled by 1,250/1,125) also scales the
+       17.1 mW of fixed macro figures and leakage that do not follow the
+       clock, so it could never fail, and a chip would budget 222 mW for
+       four copies against 214.6 mW.
+     - medium
+     - The goal is 53.6 mW: 17.1 mW plus 32.9 mW of switching times
+       1,250/1,125.
+     - ``make power_grades``: both grades' power by kind, with the
+       switching kinds scaling by 1.111 and the fixed figures and
+       leakage staying (``runs/grades.rst``)
+   * - G3
+     - The metal-only ECO flow taps only nets with about 30 ps of setup
+       slack at SS and cannot resize, and the dry run's 20 um branch cost
+       36 ps. Repair that stops once 800 ps is met leaves the lanes and
+       the arbiter, where the spare groups are densest, between 0 and
+       about +16 ps.
+     - medium
+     - Repair after the tree keeps a setup margin (20 ps), and the record
+       counts by unit the register outputs and nets with at least 30 ps
+       at SS at 800 ps; the release notes say where a metal fix is signed
+       off at 1,125 MHz only.
+     - ``make tap_slack_grades`` on the closing layout: every register
+       output and constrained net at +34.5 ps or more
+       (``runs/grades.rst``); release notes
+   * - G4
+     - Release 3.2's sign-off ran in the working checkout, and a
+       documents commit landed in it during the run, as in sign-off 9.
+     - medium
+     - Every sign-off and release run runs in a clean clone at one
+       commit, with a build folder of its own, and the record names that
+       commit.
+     - Release 3.3's recorded sign-off runs and release runs, each in a
+       clone of its own (``runs/release_7.rst``)
+   * - G5
+     - Release 3.2's RTL synthesized to 988 fewer cells than release
+       3.1's at the same settings, and the record left it unexplained.
+     - low
+     - The cells are counted by unit for release 3.1's RTL, release
+       3.2's and release 3.3's synthesis, and the difference is placed.
+     - ``scripts/synth_units.py`` on the three netlists: the difference
+       lies in the FFT engines, the registration unit, the lanes and the
+       window, none of which the patch touches (``runs/grades.rst``)
+   * - G6
+     - ``make signoff`` from a clean checkout of ``490b84a``, alone on the
+       machine, ran in 150 minutes with release 3.2 in it, not the 200
+       planned, so the plan for release 3.3's place in the chains rested
+       on a wrong figure.
+     - low
+     - Release 3.3's steps are placed from their measured times; a whole
+       run closes the item.
+     - The chains in the root Makefile; a whole ``make signoff`` with
+       release 3.3 is open (README)

@@ -71,6 +71,17 @@ Release 2.0's files are under ``views/cie_1250/`` and
 ``constraints/cie_1250/integration/``, and ``make handoff_1250`` collects
 them. Release 1.1's stay under ``views/`` and ``constraints/integration/``.
 
+Release 3.3 brings both grades to the compact footprint in one layout. Its
+GDS, LEF (release 3.0's, byte for byte), netlist, SPEF, Liberty views and
+shift views are the same for every part; a part is binned at test, and the
+chip reads the grade's own integration SDC (``constraints/cie_grades/
+integration_1250/`` or ``integration_1125/``, which differ in the period
+and the bounds equal to it). A row of release 3.3 copies can mix bins: it
+runs at the slowest copy's grade, with that grade's SDC for every copy.
+Model check B passes for the abutted pair of release 3.3 at 800 ps and at
+888.88 ps. ``make handoff_grades`` writes one hand-off folder for each
+grade.
+
 Compact footprint
 -----------------
 
@@ -392,6 +403,13 @@ Release 3.2 drops 0.83% on VDD and 0.98% on VSS (its sign-off run,
 estimates), so the chip's grid above it has 1.17% of VDD and 1.02% of VSS
 left. Its worst point is bank 0's clock gate at the top of that channel.
 
+Release 3.3 has M5 straps at half release 3.2's pitch, under the same LEF.
+It drops 0.66% on VDD and 0.64% on VSS at 1,250 MHz and 0.60% and 0.58% at 1,125 MHz
+(its sign-off runs, estimates), within release 3.2's figures at either
+grade, so a chip that kept 1.17% of VDD and 1.02% of VSS for release 3.2
+takes release 3.3 of either grade in its place. Release 3.2's grid would
+have dropped 1.09% on VDD at 1,250 MHz, which is why the grid changed.
+
 The chip budgets each copy's power on the workload and with the clocks
 running and nothing to do. Both are at TT with the sign-off parasitics,
 and include the fixed figures that the specification counts for the
@@ -416,6 +434,16 @@ estimates, since the SRAMs have typical views only.
      - 190.8 mW
      - 21.63 mW
      - 86.5 mW
+   * - 3.3 at 1,125 MHz
+     - 48.00 mW
+     - 192.0 mW
+     - 21.60 mW
+     - 86.4 mW
+   * - 3.3 at 1,250 MHz
+     - 51.43 mW
+     - 205.7 mW
+     - 22.09 mW
+     - 88.4 mW
 
 The workload figure is the bench's sustained run, 2,048 clusters an image
 at 1,323 cycles an image, over its steady window; ``make idle_power``
@@ -423,7 +451,8 @@ gives the idle one, with the configuration loaded over the ring, both
 clocks running, no image and no coordinates (``runs/power.rst``). Without
 the SRAMs' fixed figures the idle copy draws 29.77 mW in release 3.1 and
 5.63 mW in release 3.2, most of it the clock tree and the ungated
-registers; release 3.2's SRAM clocks are gated off when idle.
+registers; release 3.2's SRAM clocks are gated off when idle. Release 3.3's idle copy draws 5.60 mW at 1,125 MHz and 6.09 mW at
+1,250 MHz without them.
 
 Scan
 ----

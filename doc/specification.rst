@@ -832,6 +832,10 @@ the flow and in the floorplan check as fixed figures.
    * - M6 core straps
      - every 5.4 um
      - every 10.8 um, which gives M6 about 3.5% more signal tracks
+   * - M5 core straps
+     - every 5.4 um
+     - every 5.4 um; release 3.3 every 2.7 um, which halves a cell row's
+       distance along its M2 rail to a strap of each net
 
 The eight macros stand in one row along the north edge of the west arm,
 R0 or MY, since their pins lie on M4 along one vertical edge. The banks
@@ -1070,3 +1074,24 @@ order in which the chain first reached them. A link between two registers
 of one leaf needs little or no hold repair, so most of the hold buffers
 that the location order put on scan links, which toggle with their
 register in functional mode, are not needed.
+
+One layout for both speed grades
+--------------------------------
+
+Release 3.3 is release 3.2's RTL, synthesized against 800 ps and laid out
+in release 3.2's floorplan, so that one layout serves the 1,250 MHz and
+the 1,125 MHz grade. At 800 ps, 27 ps of setup uncertainty and the 5%
+late derate leave about 733 ps of logic and wire at SS; the 888.88 ps
+grade then has 88.9 ps more on every path, so its timing follows from the
+faster grade's. Function, ports, cycle counts and the views are the same
+for both grades, and the integration constraints differ in the period
+and the bounds equal to it.
+
+Two settings differ from release 3.2. Repair after the tree and after
+global routing keeps a setup margin of 20 ps at SS, so that a metal-only
+fix at 1,250 MHz finds register outputs and nets with slack to tap. The
+M5 core straps stand every 2.7 um, since the block's current rises about
+7% with the clock and release 3.2's grid would have dropped 1.09% on VDD
+at a clock buffer on the edge of a bank channel; the chip keeps the share
+of the drop that it set for release 3.2.
+

@@ -1145,3 +1145,26 @@ On the layout:
 - ``make power_breakdown`` splits a sign-off run's power by kind, unit and
   macro; ``make power_breakdown_faults`` shows it failing on a cut table,
   a missing report and a fixed figure that does not close the sum.
+
+Release 3.3: one layout for both grades
+---------------------------------------
+
+Release 3.3 has release 3.2's RTL, so the locked bench judges its copy
+(``make grades_src``) at both periods: sign-off at 1,250 MHz runs the
+bench, coverage, mutants and gate-level runs with the core clock at 800
+ps (``build/cie_grades/design_1250.json``), and sign-off at 1,125 MHz at
+888.88 ps. Each configuration holds the faults of the checks that read
+its period or description: the reset run, model check B, the integration
+SDCs and the bank gate held open; the layout's own faults are in the
+1,250 MHz configuration.
+
+The project checks (``make project_checks_grades``) run the root
+Makefile's checks on the layout with the 800 ps constraints, then at
+888.88 ps model check B, the integration SDC check on the 1,125 MHz
+constraints, the four-state reset run from the bench itself and the array
+bench. The reset bench fixes its clock at 888.88 ps, so the 800 ps run
+reads a copy with that one line changed (``make
+check_reset_x_grades_1250``), which must differ from the bench in that
+line alone. ``make tap_slack_grades`` counts the setup slack that a
+metal-only fix can tap; its script stops on a cut pin table and on a
+cell without a unit (seen on a table cut inside a line).
