@@ -1,6 +1,88 @@
 Releases
 ========
 
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2's block closed with ``clk`` at 800 ps, so that
+one layout, one LEF and one GDS serve both speed grades and the chip team
+bins parts at test. Its RTL is release 3.2's (``make grades_src`` applies
+the same patches, and no further one), synthesized against 800 ps by
+``make grades_synth``; the outline, pin file, macro row, spare plan, SRAM
+clock gates and flow settings are release 3.2's, with the M5 straps at
+half the pitch and a 20 ps setup margin in repair after the tree
+(``flow/config_grades.mk``). It is built by ``make gds_grades`` and signed
+off twice on the same files: ``signoff/cie_grades_1250.toml`` with ``clk``
+at 800 ps and a power goal of 53.6 mW, and ``signoff/cie_grades_1125.toml``
+with ``clk`` at 888.88 ps and 50 mW, each including its locked limits. The
+hand-off is ``make handoff_grades``, one folder for each grade. The trial,
+layout runs and closing run are in ``runs/grades.rst``, the recorded
+sign-off runs, hand-off and release runs in ``runs/release_7.rst``.
+
+The chip team takes release 3.3 for the 1,250 MHz grade and for the 1,125
+MHz grade in the compact footprint. Release 2.0 stays the 1,250 MHz part
+in the larger outline, and release 3.2 stays signed off as it is.
+
+What differs for the chip team, against release 3.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File or figure
+     - Change
+   * - Speed
+     - the same layout meets ``clk`` at 800 ps (setup +38.5 ps at
+       SS) and at 888.88 ps (+127.3 ps); a part is binned at test
+   * - ``cie_func.sdc``
+     - one for each grade (``constraints/cie_grades/integration_1250/``
+       and ``integration_1125/``), differing in the period and the bounds
+       that equal it; ``cie_shift.sdc`` is the same for both
+   * - ``cie_ss.lib``, ``cie_tt.lib``, ``cie_ff.lib``, shift views
+     - one set for both grades, every port arc from the new layout
+       (``views/cie_grades/``); the arcs do not depend on the period
+   * - Power
+     - 51.43 mW at TT on the workload at 1,250 MHz (goal 53.6 mW) and
+       48.00 mW at 1,125 MHz (goal 50 mW) (release 3.2: 47.69 mW); idle and four-copy figures
+       for both grades are in the integration notes; estimates
+   * - IR drop
+     - 0.66% and 0.64% at 1,250 MHz and 0.60% and 0.58% at 1,125 MHz (VDD,
+       VSS), within
+       release 3.2's 0.83% and 0.98%, so the chip's share stays as it was
+       for release 3.2 at either grade
+   * - ``cie.gds``, ``cie.spef``
+     - a new placement and routing in the same outline, macro row and
+       pins, with M5 straps at 2.7 um instead of 5.4 um
+   * - ``cie.v``, ``cie_physical.v``
+     - 47,035 placed cells of the design and 619 spare cells (release
+       3.2: 46,073 and 619), 2,454 hold buffers (2,817), 11.4% SLVT (6.7%)
+   * - Metal-only fixes
+     - every register output and constrained net has at least 30 ps of
+       setup slack at SS at 800 ps (the worst is +34.5 ps), so the taps
+       of the metal-only ECO flow are open in every unit; a tap that
+       costs more than about 4 ps, such as the dry run's 20 um branch (36
+       ps), makes the fix a 1,125 MHz fix unless its own run passes at
+       800 ps
+
+What does not differ: the function, the bench, the RTL, the LEF (outline,
+pins, positions, byte for byte release 3.0's), the pin order file, the
+ports, clocks, modes, port budgets and cycle counts. A chip takes release
+3.3 in place of releases 3.0 to 3.2 without moving anything, at either
+grade.
+
+Release 3.3's recorded sign-off runs give SIGNOFF PASS at both grades,
+with every project check passing on its layout, and its release runs
+(``runs/release_7.rst``), beside the lock, pass with all 17 planted faults
+caught at 1,250 MHz and all 4 at 1,125 MHz, so release 3.3 is signed off
+at both grades.
+
+Open items of release 3.3: a whole ``make signoff`` with release 3.3 in
+its chains was not run; the SRAM gates' sizes and latency target are
+release 3.2's, and bank 3's clock pin sits at +8.9 ps of its 10 ps window
+at SS; counting the clock gates' own clock pins, the tree's skew is 149.4
+ps at SS (release 3.2: 148.6 ps), because each SRAM gate's clock pin lies
+about 85 ps before the registers, by the gate's own delay into its
+macro's pin; over registers and macros it is 19.3 ps.
+
 Release 3.2
 -----------
 
