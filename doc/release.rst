@@ -58,10 +58,10 @@ What differs for the chip team, against release 3.2:
    * - Metal-only fixes
      - every register output and constrained net has at least 30 ps of
        setup slack at SS at 800 ps (the worst is +34.5 ps), so the taps
-       of the metal-only ECO flow are open in every unit; a tap that
-       costs more than about 4 ps, such as the dry run's 20 um branch (36
-       ps), makes the fix a 1,125 MHz fix unless its own run passes at
-       800 ps
+       of the metal-only ECO flow are open in every unit; a tap whose
+       branch costs more than its net's slack, as the dry run's 20 um
+       branch (36 ps) would on the worst nets, makes the fix a 1,125 MHz
+       fix unless its own run passes at 800 ps
 
 What does not differ: the function, the bench, the RTL, the LEF (outline,
 pins, positions, byte for byte release 3.0's), the pin order file, the

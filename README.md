@@ -135,9 +135,9 @@ was added to make up the count.
   85 ps before the registers by its own delay; over registers and macros
   it is 19.3 ps (`runs/grades.rst`).
 - A metal-only fix on release 3.3 finds every register output and net at
-  +34.5 ps or more at 800 ps, but a tap that costs more than about 4 ps
-  makes it a 1,125 MHz fix unless its own run passes at 800 ps
-  (`doc/release.rst`).
+  +34.5 ps or more at 800 ps, but a tap whose branch costs more than its
+  net's slack (the dry run's 20 um branch cost 36 ps) makes it a 1,125 MHz
+  fix unless its own run passes at 800 ps (`doc/release.rst`).
 
 ## Tools
 
