@@ -16,8 +16,8 @@ off twice on the same files: ``signoff/cie_grades_1250.toml`` with ``clk``
 at 800 ps and a power goal of 53.6 mW, and ``signoff/cie_grades_1125.toml``
 with ``clk`` at 888.88 ps and 50 mW, each including its locked limits. The
 hand-off is ``make handoff_grades``, one folder for each grade. The trial,
-layout runs and closing run are in ``runs/grades.rst``, the recorded
-sign-off runs, hand-off and release runs in ``runs/release_7.rst``.
+layout runs and recorded sign-off runs are in ``runs/grades.rst``, the
+hand-off and release runs in ``runs/release_7.rst``.
 
 The chip team takes release 3.3 for the 1,250 MHz grade and for the 1,125
 MHz grade in the compact footprint. Release 2.0 stays the 1,250 MHz part
@@ -31,8 +31,8 @@ What differs for the chip team, against release 3.2:
    * - File or figure
      - Change
    * - Speed
-     - the same layout meets ``clk`` at 800 ps (setup +38.5 ps at
-       SS) and at 888.88 ps (+127.3 ps); a part is binned at test
+     - the same layout meets ``clk`` at 800 ps (setup +38.5 ps at SS) and
+       at 888.88 ps (+127.3 ps); a part is binned at test
    * - ``cie_func.sdc``
      - one for each grade (``constraints/cie_grades/integration_1250/``
        and ``integration_1125/``), differing in the period and the bounds
@@ -42,13 +42,13 @@ What differs for the chip team, against release 3.2:
        (``views/cie_grades/``); the arcs do not depend on the period
    * - Power
      - 51.43 mW at TT on the workload at 1,250 MHz (goal 53.6 mW) and
-       48.00 mW at 1,125 MHz (goal 50 mW) (release 3.2: 47.69 mW); idle and four-copy figures
-       for both grades are in the integration notes; estimates
+       48.00 mW at 1,125 MHz (goal 50 mW), against release 3.2's 47.69
+       mW; idle and four-copy figures for both grades are in the
+       integration notes; estimates
    * - IR drop
-     - 0.66% and 0.64% at 1,250 MHz and 0.60% and 0.58% at 1,125 MHz (VDD,
-       VSS), within
-       release 3.2's 0.83% and 0.98%, so the chip's share stays as it was
-       for release 3.2 at either grade
+     - 0.66% and 0.64% at 1,250 MHz and 0.60% and 0.58% at 1,125 MHz
+       (VDD, VSS), within release 3.2's 0.83% and 0.98%, so the chip's
+       share stays as it was for release 3.2 at either grade
    * - ``cie.gds``, ``cie.spef``
      - a new placement and routing in the same outline, macro row and
        pins, with M5 straps at 2.7 um instead of 5.4 um
