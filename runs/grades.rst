@@ -242,9 +242,15 @@ project_checks_grades``, ``check_clock_tree`` from the final SPEF):
 All eight lie within the 10 ps window at SS (+0.7 to +8.9 ps, release 3.2:
 -3.4 to +6.8) and at FF (-4.4 to +1.7 ps, release 3.2: -5.5 to +6.0), with
 slews of 52 to 64 ps against the macro's 227 ps table. The east banks moved
-most, by 11.7 and 12.3 ps at SS, with their gates still ICGx4; we did not
-trace which part of the new tree moved them. Bank 3, at +8.9 ps, is the
-pin to watch on a new placement.
+most, by 11.7 and 12.3 ps at SS, with their gates still ICGx4 and in the
+same places. For bank 2 the clock paths of both layouts (SS, final
+parasitics) show why: its gate's clock pin arrives 2.2 ps later (172.7
+against 170.5 ps), and the gate itself takes 58.2 ps instead of 49.6 ps
+into the same 25.3 fF, because the tree hung it on a leaf buffer with five
+sinks and 18.9 fF (slew 30.7 ps) where release 3.2's leaf had two sinks
+and 3.8 fF (slew 13.4 ps). The latency target at the gate did not move it;
+the tree's clustering of the leaf did. Bank 3's path was not read. Bank 3,
+at +8.9 ps, is the pin to watch on a new placement.
 
 The enable paths on the closing layout, each gate's worst path, and for
 the banks the worst path from a lane's request in brackets:
