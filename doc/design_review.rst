@@ -736,7 +736,9 @@ G4 to G6 came from reading release 3.2's records and a clean-checkout
        3.2's and release 3.3's synthesis, and the difference is placed.
      - ``scripts/synth_units.py`` on the three netlists: the difference
        lies in the FFT engines, the registration unit, the lanes and the
-       window, none of which the patch touches (``runs/grades.rst``)
+       window, none of which the patch touches, with every unit's
+       registers equal; two edits of release 3.1's RTL that change no
+       logic synthesize to its count again (``runs/grades.rst``)
    * - G6
      - ``make signoff`` from a clean checkout of ``490b84a``, alone on the
        machine, ran in 150 minutes with release 3.2 in it, not the 200

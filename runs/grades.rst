@@ -348,10 +348,15 @@ or unreached, and the cell mix moved from small cells to complex ones
 area fell only 1.0%. The dry run's copy, release 3.1's RTL with one status
 bit added, also synthesized to 520 fewer cells in the same units, and
 resynthesizing release 3.1's RTL gives a netlist identical byte for byte.
-We read the difference as the timing-driven mapping of the arithmetic
-landing on another solution whenever any part of the design changes, not
-as logic removed; a synthesis of release 3.1's RTL with a change that does
-nothing was not run to confirm it. At 800 ps synthesis breaks full adders
+Two edits to release 3.1's RTL that change no logic (a wire in the ring
+node renamed, the terms of one OR reordered) gave 41,204 cells again, the
+first byte for byte the same netlist, so the difference is not noise
+of any edit. Both syntheses met 888.88 ps by their own estimate of the
+layout, release 3.1's with 5 ps to spare and release 3.2's with 1 ps, and
+the latest path of each lies in an FFT multiply. We read the difference
+as the timing-driven mapping of the arithmetic stopping at another point
+once the estimate is met, after the patch changed the netlist that the
+optimization starts from; nothing shows logic removed. At 800 ps synthesis breaks full adders
 and complex gates on the arithmetic paths into XOR, MAJ and AND structures
 with buffers (FA -255, INV +358, XOR2 +179, MAJ +128) and uses more SLVT
 there (FFT engine A 1,267 to 1,875 SLVT cells); the control logic stays as
