@@ -495,3 +495,13 @@ loaded, both clocks running, no traffic, 9,000 core cycles):
    1,250 MHz      6.09 mW        22.09 mW          88.37 mW
 
 The idle instances' power less their 1.11 mW of leakage scales by 1.109.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of ``74ebc65`` with no HOME and an empty
+build folder passed in 21.9 minutes, alone on the machine (release 3.2's
+CI: 19.3 minutes). It adds ``make ci_grades``: release 3.3's synthesis,
+placement, the placed netlist's equivalence, the floorplan, scan and
+spare checks. An earlier run at ``3812df3``, sharing the machine with the
+project checks, took 28.7 minutes and passed too.
