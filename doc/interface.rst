@@ -4,8 +4,10 @@ Mercedario-CIE interface
 This is what is seen at the ports and registers of ``cie``, to the detail
 that a testbench needs. Cycle counts are in ``clk`` cycles unless a ring
 cycle is named. A transfer on a valid/ready stream happens at a rising edge
-of its clock at which both valid and ready are high. The arithmetic is in
-the specification, section "Arithmetic".
+of its clock at which both valid and ready are high. Once ``coord_e_valid``
+or ``res_valid`` is high, it stays high and its beat stays unchanged until
+the beat is taken or the core is reset. The arithmetic is in the
+specification, section "Arithmetic".
 
 Ports
 -----
@@ -219,10 +221,11 @@ modulo 4, from image to image.
 - The loader takes a template beat at most every other cycle, because the
   template buffer takes one word a cycle. ``img_ready`` is then low in the
   cycle after each template transfer.
-- ``img_ready`` is also low while the pixel beat offered would go into an
-  image half that is still being sampled, while the registration unit
-  cannot yet take a patch beat, and after a core reset until the core has
-  received its configuration.
+- The loader takes pixel beats 0 to 17 of an image before it needs the
+  image's half. From beat 18 on, ``img_ready`` is also low while that half
+  is still being sampled and while the registration unit cannot yet take a
+  patch beat. After a core reset it is low until the core has received its
+  configuration.
 - A template beat with first set always starts a new image. A beat that
   does not match the expected kind, position (first and last flags) or
   image number is taken and discarded, the image being loaded is abandoned
@@ -273,17 +276,19 @@ in bits 63:32.
 - The sequence number counts the beats of an image from 0, by one.
 - The last beat of an image has the end mark. It may hold zero, one or two
   coordinates, so an image with no cluster is one beat with no valid word.
+- A beat before the last may also hold no coordinate. It is forwarded and
+  gives no result.
 - Every beat taken at the west is offered at the east unchanged, in order,
   including beats that this copy does not sample.
 
 Beats of image n are sampled only once image n is loaded and its offset
 is known, so an image whose pixels have not arrived holds the stream back.
-The west skid buffer may still take up to two beats of that image before
-then, since the copy sees a beat's image number only once the beat is in
-the buffer. With ``coord_e_ready`` high, this copy takes a beat in every
-cycle in which its window has room. A beat is taken from the west skid
-buffer only in a cycle in which the east output register is empty or is
-emptied by ``coord_e_ready``.
+The west skid buffer holds two beats. It may still take up to two beats of
+that image before then, since the copy sees a beat's image number only
+once the beat is in the buffer. With ``coord_e_ready`` high, this copy
+takes a beat in every cycle in which its window has room. A beat is taken
+from the west skid buffer only in a cycle in which the east output register
+is empty or is emptied by ``coord_e_ready``.
 
 Result stream
 -------------
@@ -324,12 +329,17 @@ counting.
   sets the truncated bit of STATUS.
 - A copy that sees a beat whose sequence number is not the previous one
   plus one (or 0 on an image's first beat) sets the incomplete bit of
-  STATUS. The beat is sampled as usual.
+  STATUS. The beat is sampled as usual. After a core reset, a sampled image
+  whose first beat taken does not carry sequence 0 also sets the incomplete
+  bit.
 - After a core reset, the copy forwards coordinate beats east without
   sampling them until a beat carries the number of the first whole image
   that the loader has taken since the reset (a template beat with first
   set). Beats that arrive before the loader has taken such a beat wait.
   Each image skipped this way sets the skipped bit of STATUS.
+- The image bus must then restart at the image whose coordinates the
+  copy's west stream has reached, or at a later one. An image whose
+  coordinates have all passed the copy must not be sent again.
 - An image abandoned by the loader is skipped in the same way: its
   coordinates are forwarded and not sampled.
 
@@ -354,8 +364,8 @@ presented at the east two cycles later, with ``ring_e_valid`` following
   the register's value, and a write forwards them unchanged and writes the
   register once the frame has ended with exactly six bytes. A frame with
   the done flag set passes unchanged.
-- A frame with fewer or more than six bytes is forwarded as it came but not
-  executed. Its data bytes may already carry read data.
+- A frame with fewer or more than six bytes gets the hop field and read
+  data of a six-byte frame, but is never executed.
 - After a ring reset, a node forwards nothing and executes nothing until it
   has seen ``ring_w_valid`` low for one cycle, so it never takes the middle
   of a frame as its start. While in reset, ``ring_e_valid`` is low.
@@ -388,7 +398,7 @@ presented at the east two cycles later, with ``ring_e_valid`` following
      - SCRATCH
      - read, write
      - 0x0000_005A
-     - free for software
+     - bits 31:0, free for software
    * - 0x10
      - STATUS
      - read
@@ -399,8 +409,9 @@ presented at the east two cycles later, with ``ring_e_valid`` following
      - LAST_OFFSET
      - read
      - 0x0000_0000
-     - bits 8:0 measured x, bits 24:16 measured y, bits 29:28 image
-       number, bit 31 valid
+     - the last offset measured, also that of an image abandoned after
+       its registration ended: bits 8:0 measured x, bits 24:16 measured y,
+       bits 29:28 image number, bit 31 valid
 
 Reads of other addresses return 0, and writes to them or to read-only
 registers are ignored. Unused register bits read 0.
@@ -410,7 +421,12 @@ registers are ignored. Unused register bits read 0.
   either and after either domain leaves reset. The core applies the last
   complete set it has received when the loader takes the first template
   beat of an image, so an image is processed with one configuration
-  throughout.
+  throughout. A written set reaches the core at most 3 ring cycles and 4
+  ``clk`` cycles (34 ns with the rated clocks) after the ``ring_clk`` edge
+  at which the last byte of its frame enters the west port, and applies to
+  every image whose first template beat is taken after that. If the core's
+  reset pin rose less than 6 ring cycles before that edge, the resend that
+  follows the core reset can delay the set by up to 3 ring cycles more.
 - STATUS bits 0 to 3 are sticky and cleared by a core reset. Skipped is
   set once for each image that is forwarded without sampling, abandoned
   images included. Incomplete is judged only on images that are sampled.
@@ -419,7 +435,7 @@ registers are ignored. Unused register bits read 0.
   (bit 4) is set once the core holds a complete configuration since its
   last reset. STATUS and LAST_OFFSET are snapshots sent from the core and
   read 0 while the core is in reset. Snapshots are sent back to back, so a
-  read returns one that is at most about 100 ns old.
+  read returns one that is at most 100 ns old with the rated clocks.
 
 Resets
 ------

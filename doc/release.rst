@@ -32,7 +32,9 @@ What differs for the chip team, against release 3.2:
      - Change
    * - Speed
      - the same layout meets ``clk`` at 800 ps (setup +38.5 ps at SS) and
-       at 888.88 ps (+127.3 ps); a part is binned at test
+       at 888.88 ps (+127.3 ps); a part is binned at test. Setup and hold
+       of paths to and from the SRAMs are estimates, here and in the
+       releases below, because the SRAMs have typical-only views.
    * - ``cie_func.sdc``
      - one for each grade (``constraints/cie_grades/integration_1250/``
        and ``integration_1125/``), differing in the period and the bounds

@@ -265,7 +265,8 @@ gives an offset of +d: a feature at (x, y) of the template lies at
 (x + ox / 32, y + oy / 32) in the image.
 
 With the register-enable bit of CONTROL cleared, the offset of the image is
-OFFSET_OVERRIDE instead, clamped in the same way.
+OFFSET_OVERRIDE instead, clamped in the same way, and it is known, as the
+measured one, once the image's registration ends.
 
 Registration range
 ~~~~~~~~~~~~~~~~~~

@@ -598,8 +598,9 @@ Not covered
   order only.
 - Open points of the specification, which the top-level runs do not
   compare: the bus-error bit after a core reset in mid-image, the truncated
-  and incomplete bits when beats were skipped after a core reset, and the
-  skipped bit once an image has been abandoned. The array runs compare them.
+  bit when beats were skipped after a core reset, and the skipped bit once
+  an image has been abandoned. The top-level runs also leave out the
+  incomplete bit after such a skip. The array runs compare all of these.
 - Configuration writes close to an image boundary, where either order is
   allowed. The bench holds the image bus while the configuration changes.
 - The age of a STATUS snapshot, which is not measured.

@@ -56,8 +56,8 @@ the chip team and its own open items are in `doc/release.rst`.
 
 ## Targets and results
 
-Figures that rest on the SRAMs' typical-only views (power, IR drop) are
-estimates.
+Figures that rest on the SRAMs' typical-only views are estimates: power,
+IR drop, and the setup and hold of paths to and from the SRAMs.
 
 | Target | Specification | Release 1.1 | Release 2.0 | Release 3.0 | Release 3.1 | Release 3.2 | Release 3.3, 1,250 MHz / 1,125 MHz |
 |---|---|---|---|---|---|---|---|
