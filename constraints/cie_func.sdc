@@ -26,9 +26,9 @@ if {![info exists ::env(CIE_SCAN_EN_FREE)]} {
   # Functional mode holds scan shift off, which leaves the clock gates to their enables.
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # Scan enable, setup, in the flow only: it changes only while both clocks run
-  # at the shift speed, where the shift SDC times it, so its setup against the
-  # functional period is not a path. Its hold stays timed.
+  # Scan enable, setup, in the flow only: the tester changes it only while both
+  # clocks run at the shift speed, so its setup against the functional period
+  # is not a path. Its hold stays timed.
   set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -1,5 +1,5 @@
-# Release 3.3 is release 3.2 closed with the core clock at 800 ps. It
-# takes release 3.2's settings and adds only those below.
+# Releases 3.3 and 3.4 are release 3.2 closed with the core clock at 800
+# ps. They take release 3.2's settings and add only those below.
 include $(dir $(lastword $(MAKEFILE_LIST)))config_power.mk
 
 # FLOORPLAN

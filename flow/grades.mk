@@ -1,4 +1,4 @@
-# ONE LAYOUT FOR BOTH SPEED GRADES (RELEASE 3.3)
+# ONE LAYOUT FOR BOTH SPEED GRADES (RELEASES 3.3 AND 3.4)
 # Release 3.2 closed with the core clock at 800 ps, and signed off at 800
 # ps and at 888.88 ps on the same layout. Its RTL is release 3.2's patched
 # copy with the patches under eco/grades applied after them.
@@ -8,6 +8,8 @@ GRADES_SRC := $(GRADES_BUILD)/src
 GRADES_PATCHES = $(POWER_PATCHES) $(sort $(wildcard eco/grades/*.patch))
 GRADES_SDC_DIR := constraints/cie_1250
 GRADES_SDC := $(GRADES_SDC_DIR)/cie_func.sdc
+# Shift mode leaves the scan enable free, so that its paths are timed.
+GRADES_SHIFT_SDC := constraints/cie_grades/cie_shift.sdc
 
 grades_field = $(shell python3 -c 'import json, sys; v = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
   print(" ".join(v))' $(GRADES_SRC)/design.json $(1) 2>/dev/null)
@@ -133,15 +135,19 @@ check_spares_faults_grades:
 GRADES_VIEWS = $(GRADES_BUILD)/views
 GRADES_INTEGRATION_1250 = $(GRADES_BUILD)/integration_1250
 GRADES_INTEGRATION_1125 = $(GRADES_BUILD)/integration_1125
-GRADES_VIEW_VARS = VIEWS_RESULTS=$(GRADES_RESULTS) VIEWS_DIR=$(GRADES_VIEWS) \
+GRADES_SHIFT_VARS = VIEWS_SHIFT_SDC=constraints/cie_grades/cie_views_shift.sdc \
+  INTEGRATION_TEMPLATE_shift=constraints/cie_grades/cie_shift.sdc.in INTEGRATION_BLOCK_SDC_shift=$(GRADES_SHIFT_SDC) \
+  'INTEGRATION_PORTS=$(INTEGRATION_PORTS) scan_en'
+GRADES_VIEW_VARS = VIEWS_RESULTS=$(GRADES_RESULTS) VIEWS_DIR=$(GRADES_VIEWS) $(GRADES_SHIFT_VARS) \
   VIEWS_SDC=$(GRADES_SDC_DIR)/cie_views.sdc PAIR_SDC=tests/cases/cie_pair_1250.sdc \
   INTEGRATION_LAYOUT=$(GRADES_FINAL) INTEGRATION_DIR=$(GRADES_INTEGRATION_1250) \
   INTEGRATION_TEMPLATE_func=$(GRADES_SDC_DIR)/integration/cie_func.sdc.in INTEGRATION_BLOCK_SDC_func=$(GRADES_SDC) \
   CLOCK_SDC_func=$(GRADES_SDC)
-GRADES_1125_VARS = VIEWS_RESULTS=$(GRADES_RESULTS) VIEWS_DIR=$(GRADES_VIEWS) PAIR_SDC=tests/cases/cie_pair.sdc \
+GRADES_1125_VARS = VIEWS_RESULTS=$(GRADES_RESULTS) VIEWS_DIR=$(GRADES_VIEWS) $(GRADES_SHIFT_VARS) PAIR_SDC=tests/cases/cie_pair.sdc \
   INTEGRATION_LAYOUT=$(GRADES_FINAL) INTEGRATION_DIR=$(GRADES_INTEGRATION_1125)
 GRADES_VIEWS_INPUTS = $(GRADES_RESULTS)/6_final.odb $(GRADES_RESULTS)/6_final.spef $(GRADES_RESULTS)/6_final.def \
-  $(GRADES_SDC) $(GRADES_SDC_DIR)/cie_views.sdc $(VIEWS_SHIFT_SDC) constraints/cie_shift.sdc constraints/cie_func.sdc \
+  $(GRADES_SDC) $(GRADES_SDC_DIR)/cie_views.sdc constraints/cie_grades/cie_views_shift.sdc $(GRADES_SHIFT_SDC) \
+  constraints/cie_grades/cie_shift.sdc.in constraints/cie_func.sdc \
   flow/views.mk flow/views.tcl flow/abstract.tcl scripts/check_views_lef.tcl $(GRADES_FINAL)/$(TOP).v \
   $(GRADES_SDC_DIR)/integration/cie_func.sdc.in $(wildcard constraints/integration/*.sdc.in) \
   constraints/integration/integration.mk scripts/integration_arrivals.tcl scripts/write_integration_sdc.py
@@ -154,14 +160,14 @@ views_grades: gds_grades
 	  $(GRADES_VIEWS)/$(TOP).lef,$(PNR_VERSION))
 	$(MAKE) --no-print-directory check_abstract_grades
 
-# A chip takes release 3.3 in place of releases 3.0 to 3.2: the abstract's
+# A chip takes release 3.4 in place of releases 3.0 to 3.3: the abstract's
 # outline and pins equal release 3.0's committed LEF.
 GRADES_LEF ?= $(GRADES_VIEWS)/$(TOP).lef
 check_abstract_grades:
 	@python3 scripts/compare_lef.py --reference views/cie_compact/$(TOP).lef --candidate $(GRADES_LEF)
 
 # PROJECT CHECKS
-# The root Makefile's project checks on release 3.3's layout at 800 ps,
+# The root Makefile's project checks on release 3.4's layout at 800 ps,
 # with the skew runs and the array bench on the patched copy at 800 ps,
 # then what depends on the period at 888.88 ps: model check B, the
 # integration constraints, the four-state reset run and the array bench.
@@ -201,7 +207,7 @@ picture_routed_grades:
 
 picture_congestion_grades:
 	$(MAKE) --no-print-directory picture_congestion $(GRADES_PD) PD_CONGESTION_PICTURE=runs/cie_grades_congestion.png \
-	  'PD_CONGESTION_TITLE=cie one layout for both grades (release 3.3)'
+	  'PD_CONGESTION_TITLE=cie one layout for both grades (release 3.4)'
 
 project_checks_grades:
 	status=0; \
@@ -215,7 +221,6 @@ project_checks_grades:
 	  PROJECT_VIEWS=$(GRADES_VIEWS) PROJECT_SDC=$(GRADES_INTEGRATION_1250)/sdc \
 	  PROJECT_SKEW='grades_src eco_bench_skew eco_bench_array' $(GRADES_SKEW_VARS) PROJECT_RESET=check_reset_x_grades_1250 \
 	  PROJECT_PICTURE=picture_floorplan_grades PIN_ORDER=$(COMPACT_PIN_ORDER) CLOCK_SRAM_WINDOW=10 \
-	  SHIFT_VIEW_FLAGS=--srams-unclocked INTEGRATION_FLAGS_shift=--srams-unclocked \
 	  $(GRADES_VIEW_VARS) $(GRADES_PD) || status=1; \
 	$(MAKE) --no-print-directory project_checks_grades_1125 || status=1; \
 	exit $$status
@@ -224,7 +229,7 @@ project_checks_grades_1125:
 	status=0; \
 	$(MAKE) --no-print-directory check_abutted_pair $(GRADES_1125_VARS) || status=1; \
 	$(MAKE) --no-print-directory check_integration_sdc $(GRADES_1125_VARS) INTEGRATION_SDC_DIR=$(GRADES_INTEGRATION_1125)/sdc \
-	  INTEGRATION_FLAGS_shift=--srams-unclocked || status=1; \
+	  || status=1; \
 	$(MAKE) --no-print-directory check_reset_x_grades || status=1; \
 	$(MAKE) --no-print-directory eco_bench_array ECO_SRC=$(GRADES_SRC) ECO_ARRAY_DIR=$(GRADES_BUILD)/array_1125 || status=1; \
 	exit $$status
@@ -258,7 +263,7 @@ handoff_grades:
 	    || exit 1; \
 	done
 
-# RELEASE 3.3
+# RELEASE 3.4
 # The layout, its views and both grades' integration constraints, then
 # sign-off at 800 ps and at 888.88 ps, one after the other
 .PHONY: signoff_grades signoff_grades_run signoff_grades_release signoff_grades_1250_run signoff_grades_1125_run
@@ -311,11 +316,11 @@ GRADES_IR_DIR ?= $(GRADES_SIGNOFF_OUT_1250)/ir
 picture_ir_grades:
 	python3 flow/picture_ir.py --voltages $(GRADES_IR_DIR)/VDD.voltage.csv --supply 0.7 \
 	  --def $(GRADES_FINAL)/$(TOP).def $(addprefix --lef ,$(PD_PICTURE_LEFS)) \
-	  --tile 0.6 --scale-pct 1 --limit-pct 2 --title 'cie one layout for both grades (release 3.3), 1,250 MHz' \
+	  --tile 0.6 --scale-pct 1 --limit-pct 2 --title 'cie one layout for both grades (release 3.4), 1,250 MHz' \
 	  --out runs/cie_grades_ir_vdd.png
 	python3 flow/picture_ir.py --voltages $(GRADES_IR_DIR)/VSS.voltage.csv --supply 0.7 --ground \
 	  --def $(GRADES_FINAL)/$(TOP).def $(addprefix --lef ,$(PD_PICTURE_LEFS)) \
-	  --tile 0.6 --scale-pct 1 --limit-pct 2 --title 'cie one layout for both grades (release 3.3), 1,250 MHz' \
+	  --tile 0.6 --scale-pct 1 --limit-pct 2 --title 'cie one layout for both grades (release 3.4), 1,250 MHz' \
 	  --out runs/cie_grades_ir_vss.png
 
 # POWER AT BOTH GRADES

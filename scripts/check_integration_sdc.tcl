@@ -52,6 +52,13 @@ report_worst_slack -max
 report_worst_slack -min
 with_output_to_variable text { check_setup -verbose }
 keep check_setup $text
+
+# A path from an input straight to an output, such as the scan enable's
+# through the gates at the scan outputs, reads about one clock arrival
+# worse in the block's file, whose delays count from its reference
+# register, than in this file. The port slacks therefore compare register
+# paths only.
+set_false_path -from [all_inputs -no_clocks] -to [all_outputs]
 set integration [port_slacks]
 
 # BLOCK CONSTRAINTS

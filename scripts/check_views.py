@@ -13,6 +13,9 @@ class CheckError(Exception):
 # LIBERTY ARCS
 # Port arcs of a written view as {(port, clock, check)}. Setup and hold
 # arcs are timed from the input, clock-to-output arcs twice, late and early.
+# An input-to-output arc is timed twice against every clock that the view's
+# other arcs name, as the port 'INPUT->OUTPUT'.
+THROUGH_CHECKS = ("through_max", "through_min")
 ARC_CHECKS = {
     "setup_rising": ("setup",),
     "hold_rising": ("hold",),
@@ -60,10 +63,15 @@ def read_groups(path):
 
 def read_view_arcs(path):
     arcs = set()
+    through = set()
     insertion = {}
     for group in read_groups(path):
         pin, kind = group["pin"], group.get("timing_type")
-        if kind in ARC_CHECKS:
+        if kind == "combinational":
+            if "related_pin" not in group:
+                raise CheckError(f"{path}:{group['line']}: {pin} has a {kind} arc without a related pin")
+            through.add(f"{group['related_pin']}->{pin}")
+        elif kind in ARC_CHECKS:
             if "related_pin" not in group:
                 raise CheckError(f"{path}:{group['line']}: {pin} has a {kind} arc without a related pin")
             for check in ARC_CHECKS[kind]:
@@ -74,6 +82,8 @@ def read_view_arcs(path):
             insertion[(pin, kind)] = group["tables"]["cell_rise"]
     if not arcs:
         raise CheckError(f"{path}: no port arcs")
+    clocks = {clock for _, clock, _ in arcs}
+    arcs |= {(pair, clock, check) for pair in through for clock in clocks for check in THROUGH_CHECKS}
     return arcs, insertion
 
 
@@ -100,7 +110,7 @@ def read_ports(path, srams_unclocked=False):
         if port == "*" and check in ("sram_in", "sram_out", "sram_all"):
             through_sram[check] = max(through_sram[check], int(value))
             continue
-        if check not in ("setup", "hold", "late", "early"):
+        if check not in ("setup", "hold", "late", "early") + THROUGH_CHECKS:
             raise CheckError(f"{path}:{number}: unknown check {check}")
         key = (port, clock, check, float(slew))
         if key in slacks:
@@ -201,6 +211,8 @@ def scan_arc_faults(groups, chain, clock):
         port = f"scan_{side}[{chain}]"
         found = [group for group in groups if group["pin"] == port]
         for group in found:
+            if group.get("timing_type") == "combinational":
+                continue
             if group.get("related_pin") != clock:
                 faults.append(f"{port} has a {group.get('timing_type')} arc from {group.get('related_pin')}, "
                               f"not from its chain's clock {clock}")

@@ -45,6 +45,11 @@ set srams [get_cells -quiet -filter "ref_name =~ fakeram*" *]
 set sram_inputs [get_pins -quiet -of_objects $srams -filter "direction == input"]
 set sram_outputs [get_pins -quiet -of_objects $srams -filter "direction == output"]
 
+# Paths from an input straight to an output, such as the scan enable's
+# through the gates at the scan outputs, are timed on their own below, so
+# that the rows of each port hold only its register paths.
+set_false_path -from $inputs -to $outputs
+
 set table [open $::env(CIE_TABLE) w]
 puts $table "port clock check slew_ps slack_ps"
 foreach slew $::env(CIE_INPUT_SLEWS) {
@@ -85,6 +90,30 @@ foreach slew $::env(CIE_INPUT_SLEWS) {
       puts $table "* $clock_name sram_out $slew [llength $to_ports]"
     }
 
+    unset_input_delay -clock $clock $inputs
+    unset_output_delay -clock $clock $outputs
+  }
+}
+
+# INPUT TO OUTPUT
+# One row for each pair that has a path, as the port 'INPUT->OUTPUT'.
+unset_path_exceptions -from $inputs -to $outputs
+foreach slew $::env(CIE_INPUT_SLEWS) {
+  set_input_transition $slew [all_inputs]
+  foreach clock $clocks {
+    set clock_name [get_name $clock]
+    set_input_delay 0 -clock $clock $inputs
+    set_output_delay 0 -clock $clock $outputs
+    foreach port $inputs {
+      foreach {delay check} {max through_max min through_min} {
+        foreach end [find_timing_paths -from $port -to $outputs -path_delay $delay \
+          -group_path_count 100000 -endpoint_path_count 1] {
+          set output [get_full_name [get_property $end endpoint]]
+          puts $table [format "%s %s %s %s %.2f" "[get_full_name $port]->$output" $clock_name $check $slew \
+            [get_property $end slack]]
+        }
+      }
+    }
     unset_input_delay -clock $clock $inputs
     unset_output_delay -clock $clock $outputs
   }
