@@ -341,7 +341,15 @@ counting.
   copy's west stream has reached, or at a later one. An image whose
   coordinates have all passed the copy must not be sent again.
 - An image abandoned by the loader is skipped in the same way: its
-  coordinates are forwarded and not sampled.
+  coordinates are forwarded and not sampled. This holds whether the loader
+  abandons the image before or after its coordinates reach the copy, and
+  whether or not the loader has already taken later images of the same
+  number. Up to three abandoned images of each number can wait for their
+  coordinates. An abandoned image whose coordinates never reach the copy
+  (all its beats lost in a reset of a copy west of it, which an image of
+  at most three beats can suffer) makes the copy skip the next image of its
+  number, whose half then stays loaded until a core reset. Releases 1.0 to
+  3.3 break this rule in two cases, which the release notes give.
 
 Register ring
 -------------
@@ -366,6 +374,9 @@ presented at the east two cycles later, with ``ring_e_valid`` following
   the done flag set passes unchanged.
 - A frame with fewer or more than six bytes gets the hop field and read
   data of a six-byte frame, but is never executed.
+- The four data bytes of a read are one value of the register, taken as
+  the first data byte passes the node. In releases 1.0 to 3.3 a STATUS or
+  LAST_OFFSET read could mix two snapshots.
 - After a ring reset, a node forwards nothing and executes nothing until it
   has seen ``ring_w_valid`` low for one cycle, so it never takes the middle
   of a frame as its start. While in reset, ``ring_e_valid`` is low.

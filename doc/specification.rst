@@ -384,8 +384,12 @@ Clocks, resets and modes
      - the ring node only; asynchronous to ``clk``
 
 The modes are ``func`` and ``shift``, each with its own SDC
-(``constraints/cie_func.sdc``, ``constraints/cie_shift.sdc``). In ``shift``,
-``scan_en`` is 1 and both clocks run at 100 MHz.
+(``constraints/cie_func.sdc``, ``constraints/cie_shift.sdc``). In ``shift``
+both clocks run at 100 MHz. Releases 1.0 to 3.3 hold ``scan_en`` at 1 in
+that mode. Release 3.4's shift SDC (``constraints/cie_grades/cie_shift.sdc``)
+leaves it free, so that the mode also times capture at the shift speed and
+the turnaround between shift and capture: the paths from ``scan_en`` to
+every scan flop, clock gate and SRAM clock gate, against both clocks.
 
 Resets
 ~~~~~~
@@ -1096,3 +1100,27 @@ M5 core straps stand every 2.7 um, since the block's current rises about
 at a clock buffer on the edge of a bank channel; the chip keeps the share
 of the drop that it set for release 3.2.
 
+Release 3.4
+-----------
+
+Release 3.4 is release 3.3 with two RTL repairs, made as the patches
+``eco/grades/pairing.patch`` and ``eco/grades/register_read.patch`` on the
+same copy, and with ``scan_en`` timed in shift mode. It is synthesized
+against 800 ps and laid out again with release 3.3's floorplan and
+settings, and signed off at both grades.
+
+The coordinate input keeps, for each image number, two counts of abandoned
+images whose coordinates it has not yet reached: those abandoned before the
+image now loaded for that number, or while none is loaded, and those
+abandoned after it. The first beat of an image takes one from the first
+count and the image is skipped. With that count at zero, the image waits to
+be loaded and sampled. When the loaded image's half is released, the
+second count becomes the first. So the verdict for an abandoned image
+belongs to the coordinate image of its number that comes next in the
+stream, whatever the order of the loader's and the stream's events, and the
+loaded image of the same number keeps its place. Each count holds 3 at
+most.
+
+The ring node holds the upper three bytes of a register's value from the
+cycle of a read's first data byte, so the four data bytes are one value
+even when a status snapshot arrives during the frame.
