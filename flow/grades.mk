@@ -21,7 +21,7 @@ grades_field = $(shell python3 -c 'import json, sys; v = json.load(open(sys.argv
 # workload run at that clock.
 GRADES_DESIGN_1250 := $(GRADES_BUILD)/design_1250.json
 
-.PHONY: grades_src grades_bench grades_synth
+.PHONY: grades_src grades_bench grades_bench_repairs grades_synth
 grades_src:
 	@$(call eco_copy,$(GRADES_SRC),$(GRADES_PATCHES))
 	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); c = d["clocks"][0]; \
@@ -34,6 +34,11 @@ grades_src:
 grades_bench: DRY_TESTS :=
 grades_bench: grades_src
 	@$(call dry_bench_runs,$(GRADES_SRC),$(GRADES_BUILD)/bench,signoff)
+
+# The two bench runs that hold the cases of release 3.4's RTL repairs
+grades_bench_repairs: DRY_TESTS := +test=pairing +test=ring
+grades_bench_repairs: grades_src
+	@$(call dry_bench_runs,$(GRADES_SRC),$(GRADES_BUILD)/bench_repairs,)
 
 # SYNTHESIS
 # eco_synth's steps on the copy, against the 800 ps constraints
@@ -298,6 +303,7 @@ signoff_grades:
 # the floorplan check, the scan check and the spare check before the tree
 .PHONY: ci_grades check_floorplan_grades
 ci_grades:
+	$(MAKE) --no-print-directory grades_bench_repairs
 	$(MAKE) --no-print-directory place_grades
 	$(MAKE) --no-print-directory equivalence_grades
 	$(MAKE) --no-print-directory check_floorplan_grades

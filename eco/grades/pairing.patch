@@ -10,7 +10,7 @@
    logic             first_known;
    logic [1:0]       first_image;
  
-@@ -129,20 +130,15 @@
+@@ -129,20 +130,21 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        offset_known <= 4'b0000;
@@ -18,9 +18,16 @@
        first_known  <= 1'b0;
        first_image  <= 2'd0;
      end else begin
-       if (image_start) begin
+-      if (image_start) begin
++      // An offset belongs to the image loaded for its number until that
++      // image's half is released, even when the loader has already started
++      // the next image of the number.
++      if (image_start && !(half_loaded[image_start_image[0]] && half_image[image_start_image[0]] == image_start_image)) begin
          offset_known[image_start_image] <= 1'b0;
 -        abandoned[image_start_image]    <= 1'b0;
++      end
++      if (half_release) begin
++        offset_known[half_release_image] <= 1'b0;
        end
        if (offset_valid) begin
          offset_known[offset_image] <= 1'b1;
@@ -31,7 +38,7 @@
        if (image_start && !first_known) begin
          first_known <= 1'b1;
          first_image <= image_start_image;
-@@ -190,13 +186,61 @@
+@@ -190,13 +192,61 @@
  
    // The verdicts for all four image numbers come from state alone, so the
    // head's image number only selects one.
@@ -40,9 +47,11 @@
 +  logic [3:0] skip_by_number;
    logic [3:0] sample_by_number;
 +  logic       skip_taken;
-+
-+  always_comb begin
-+    for (int number = 0; number < 4; number++) begin
+ 
+   always_comb begin
+     for (int number = 0; number < 4; number++) begin
+-      ready_by_number[number]  = half_loaded[number % 2] && half_image[number % 2] == 2'(number) && offset_known[number];
+-      sample_by_number[number] = (synced || first_image == 2'(number)) && !abandoned[number];
 +      loaded_by_number[number] = half_loaded[number % 2] && half_image[number % 2] == 2'(number);
 +      ready_by_number[number]  = loaded_by_number[number] && offset_known[number];
 +      skip_by_number[number]   = (synced || first_image == 2'(number)) && skips_older[number] != 2'd0;
@@ -61,11 +70,9 @@
 +  logic [3:0][1:0] skips_newer_next;
 +
 +  assign skip_taken = pop && !open && skip_by_number[head_image];
- 
-   always_comb begin
-     for (int number = 0; number < 4; number++) begin
--      ready_by_number[number]  = half_loaded[number % 2] && half_image[number % 2] == 2'(number) && offset_known[number];
--      sample_by_number[number] = (synced || first_image == 2'(number)) && !abandoned[number];
++
++  always_comb begin
++    for (int number = 0; number < 4; number++) begin
 +      skips_older_next[number] = skips_older[number];
 +      skips_newer_next[number] = skips_newer[number];
 +      if (half_release && half_release_image == 2'(number)) begin
