@@ -1119,7 +1119,9 @@ second count becomes the first. So the verdict for an abandoned image
 belongs to the coordinate image of its number that comes next in the
 stream, whatever the order of the loader's and the stream's events, and the
 loaded image of the same number keeps its place. Each count holds 3 at
-most.
+most. For the same reason the offset of a loaded image stays known until
+its half is released, and the start of an image clears the known offset of
+its number only when no image of that number is loaded.
 
 The ring node holds the upper three bytes of a register's value from the
 cycle of a read's first data byte, so the four data bytes are one value
