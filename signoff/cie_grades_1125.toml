@@ -13,7 +13,7 @@ sdc = ["constraints/cie_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cie_shift.sdc"]
+sdc = ["constraints/cie_grades/cie_shift.sdc"]
 
 # MACROS
 [[macro]]
@@ -41,6 +41,12 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by plain flops in its own domain (u_core_reset, u_ring_reset)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the same synchronizers in shift mode, whose free scan enable lets capture at the shift speed take each reset pin through its synchronizer as in functional mode"
 
 # RING TO CORE
 [[crossing]]
@@ -76,7 +82,7 @@ from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
 # RELEASED VIEWS AND CONSTRAINTS
-# views/cie_grades/ holds release 3.3's views, one set for both grades,
+# views/cie_grades/ holds release 3.4's views, one set for both grades,
 # and constraints/cie_grades/integration_1125/ the integration constraints
 # of this grade; flow/compact/pin_order.csv, release 3.0's pin file, must
 # equal the file that make pins_compact writes.
@@ -110,7 +116,7 @@ built = "build/cie_compact/pins/pin_order.csv"
 
 # FAULTS OF THE PROJECT'S OWN CHECKS
 # The checks that read this grade's period or description, each run on
-# release 3.3's file as it stands, once on a clean copy and once after the
+# release 3.4's file as it stands, once on a clean copy and once after the
 # build line has damaged that file in the copy. The layout's own checks
 # and their faults are in signoff/cie_grades_1250.toml.
 
@@ -132,7 +138,7 @@ release = true
 [[fault]]
 name = "integration_port_misspelled"
 build = "sed -i -e 's/coord_w_valid/coord_w_vaild/' build/cie_grades/integration_1125/sdc/cie_func.sdc build/cie_grades/integration_1125/sdc/cie_shift.sdc"
-command = "make check_integration_sdc INTEGRATION_LAYOUT=build/cie_grades/final INTEGRATION_DIR=build/cie_grades/integration_1125 INTEGRATION_SDC_DIR=build/cie_grades/integration_1125/sdc INTEGRATION_FLAGS_shift=--srams-unclocked"
+command = "make check_integration_sdc INTEGRATION_LAYOUT=build/cie_grades/final INTEGRATION_DIR=build/cie_grades/integration_1125 INTEGRATION_SDC_DIR=build/cie_grades/integration_1125/sdc INTEGRATION_BLOCK_SDC_shift=constraints/cie_grades/cie_shift.sdc"
 says = "port 'coord_w_vaild' not found"
 needs = ["build/cie_grades/final/cie.v", "build/cie_grades/final/cie.spef", "build/cie_grades/integration_1125/sdc/cie_func.sdc", "build/cie_grades/integration_1125/sdc/cie_shift.sdc"]
 release = true

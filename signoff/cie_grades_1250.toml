@@ -13,7 +13,7 @@ sdc = ["constraints/cie_1250/cie_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cie_shift.sdc"]
+sdc = ["constraints/cie_grades/cie_shift.sdc"]
 
 # MACROS
 [[macro]]
@@ -41,6 +41,12 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by plain flops in its own domain (u_core_reset, u_ring_reset)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the same synchronizers in shift mode, whose free scan enable lets capture at the shift speed take each reset pin through its synchronizer as in functional mode"
 
 # RING TO CORE
 [[crossing]]
@@ -76,7 +82,7 @@ from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
 # RELEASED VIEWS AND CONSTRAINTS
-# views/cie_grades/ holds release 3.3's views, one set for both grades,
+# views/cie_grades/ holds release 3.4's views, one set for both grades,
 # and constraints/cie_grades/integration_1250/ the integration constraints
 # of this grade; flow/compact/pin_order.csv, release 3.0's pin file, must
 # equal the file that make pins_compact writes.
@@ -109,7 +115,7 @@ committed = "flow/compact/pin_order.csv"
 built = "build/cie_compact/pins/pin_order.csv"
 
 # FAULTS OF THE PROJECT'S OWN CHECKS
-# Each command runs the check on release 3.3's file as it stands,
+# Each command runs the check on release 3.4's file as it stands,
 # once on a clean copy and once after the build line has damaged that
 # file in the copy.
 [[fault]]
@@ -194,7 +200,7 @@ release = true
 [[fault]]
 name = "integration_port_misspelled"
 build = "sed -i -e 's/coord_w_valid/coord_w_vaild/' build/cie_grades/integration_1250/sdc/cie_func.sdc build/cie_grades/integration_1250/sdc/cie_shift.sdc"
-command = "make check_integration_sdc INTEGRATION_LAYOUT=build/cie_grades/final INTEGRATION_DIR=build/cie_grades/integration_1250 INTEGRATION_SDC_DIR=build/cie_grades/integration_1250/sdc INTEGRATION_BLOCK_SDC_func=constraints/cie_1250/cie_func.sdc INTEGRATION_FLAGS_shift=--srams-unclocked"
+command = "make check_integration_sdc INTEGRATION_LAYOUT=build/cie_grades/final INTEGRATION_DIR=build/cie_grades/integration_1250 INTEGRATION_SDC_DIR=build/cie_grades/integration_1250/sdc INTEGRATION_BLOCK_SDC_func=constraints/cie_1250/cie_func.sdc INTEGRATION_BLOCK_SDC_shift=constraints/cie_grades/cie_shift.sdc"
 says = "port 'coord_w_vaild' not found"
 needs = ["build/cie_grades/final/cie.v", "build/cie_grades/final/cie.spef", "build/cie_grades/integration_1250/sdc/cie_func.sdc", "build/cie_grades/integration_1250/sdc/cie_shift.sdc"]
 release = true
@@ -210,8 +216,18 @@ release = true
 [[fault]]
 name = "shift_view_scan_setup_missing"
 build = "python3 tests/faults/drop_liberty_arc.py --lib build/cie_grades/views/cie_shift_ss.lib --pin 'scan_in[15]' --timing-type setup_rising"
-command = "make check_shift_views_ss VIEWS_RESULTS=build/cie_grades/orfs/results/asap7/cie/base VIEWS_DIR=build/cie_grades/views SHIFT_VIEW_FLAGS=--srams-unclocked"
+command = "make check_shift_views_ss VIEWS_RESULTS=build/cie_grades/orfs/results/asap7/cie/base VIEWS_DIR=build/cie_grades/views VIEWS_SHIFT_SDC=constraints/cie_grades/cie_views_shift.sdc"
 says = "scan_in[15] has no setup_rising arc from ring_clk"
+needs = ["build/cie_grades/views/cie_shift_ss.lib", "build/cie_grades/orfs/results/asap7/cie/base/6_final.v", "build/cie_grades/orfs/results/asap7/cie/base/6_final.spef"]
+release = true
+
+# The shift views carry the scan enable's arcs, also its path through the
+# gates at the scan outputs, which the shift view check times as a pair.
+[[fault]]
+name = "shift_view_scan_enable_path_early"
+build = "python3 tests/faults/shift_liberty_arc.py --lib build/cie_grades/views/cie_shift_ss.lib --pin 'scan_out[3]' --timing-type combinational --add-ps -100"
+command = "make check_shift_views_ss VIEWS_RESULTS=build/cie_grades/orfs/results/asap7/cie/base VIEWS_DIR=build/cie_grades/views VIEWS_SHIFT_SDC=constraints/cie_grades/cie_views_shift.sdc"
+says = "scan_en->scan_out[3] clk through_min"
 needs = ["build/cie_grades/views/cie_shift_ss.lib", "build/cie_grades/orfs/results/asap7/cie/base/6_final.v", "build/cie_grades/orfs/results/asap7/cie/base/6_final.spef"]
 release = true
 
@@ -247,3 +263,18 @@ command = "make check_clock_tree CLOCK_DEF=build/cie_grades/final/cie.def CLOCK_
 says = "u_registration.u_transpose0.u_macro/clk at slow"
 needs = ["build/cie_grades/final/cie.def", "build/cie_grades/final/cie.spef"]
 release = true
+
+# RTL REPAIRS
+# Each repair patch taken back out of the copy must stop the bench: the
+# pairing run holds the cases of images abandoned before and after their
+# coordinates, and the ring run the reads of snapshots that change
+# between the data bytes of a frame.
+[[fault]]
+name = "pairing_verdict_follows_loader"
+build = "make grades_src && patch -R -s -p1 -d build/cie_grades/src < eco/grades/pairing.patch"
+fails = "bench"
+
+[[fault]]
+name = "register_read_torn"
+build = "make grades_src && patch -R -s -p1 -d build/cie_grades/src < eco/grades/register_read.patch"
+fails = "bench"
