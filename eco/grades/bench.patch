@@ -8,7 +8,15 @@
  
    logic         model_control;
    logic [8:0]   model_override_x;
-@@ -484,8 +485,12 @@
+@@ -459,6 +460,7 @@
+   bit         image_active;
+   int         image_index;
+   bit         image_hold;
++  bit         image_pause;   // no beat offered, in mid-image too
+   int         image_gap_percent;
+   int         next_tag;
+   int         next_number;
+@@ -484,8 +486,12 @@
    bit         tag_once [0:MAX_TAGS-1];     // only its first wrong intensity is reported
    bit         tag_failed [0:MAX_TAGS-1];
  
@@ -22,7 +30,7 @@
    endfunction
  
    function automatic logic [69:0] job_beat(input image_job_t job, input int index);
-@@ -497,6 +502,7 @@
+@@ -497,6 +503,7 @@
      if (index == int'(job.fault_beat)) begin
        case (int'(job.fault))
          FAULT_NUMBER: control[4:3] = job.number + 2'd1;
@@ -30,7 +38,7 @@
          FAULT_KIND:   control[0] = ~control[0];
          FAULT_FIRST:  control[1] = 1'b1;
          default: ;
-@@ -564,14 +570,18 @@
+@@ -564,14 +571,18 @@
  
    // PAIRING MODEL
    // The bench follows the copy's view of the coordinate stream: images by
@@ -52,7 +60,7 @@
    bit          open_valid;
    logic [1:0]  open_number;
    int          open_tag;
-@@ -592,6 +602,92 @@
+@@ -592,6 +603,92 @@
    bit          last_offset_valid;
    logic [31:0] last_offset_expected;
  
@@ -145,7 +153,7 @@
    // CORE RESET TRACKING
    // Edges are counted from the first one that samples the pin low. The
    // ports may still transfer at edges 1 to 4, and never from edge 5 until
-@@ -616,7 +712,7 @@
+@@ -616,7 +713,7 @@
      deferred_taken.delete();
      await_first = 1'b1;
      skip_to_first = 1'b0;
@@ -154,7 +162,7 @@
      open_valid = 1'b0;
      skipped_since_reset = 1'b0;
      image_after_reset_seen = 1'b0;
-@@ -668,11 +764,9 @@
+@@ -668,11 +765,9 @@
        tag_third_y[tag] = clamp_offset(signed9(core_third_y));
      end
      tag_alive[tag] = {core_third_valid, core_other_valid, 1'b1};
@@ -167,7 +175,7 @@
      end else begin
        last_offset_valid = 1'b1;
        last_offset_expected = {1'b1, 1'b0, job.number, 3'd0, 9'(image_measured_y[job.image]), 7'd0,
-@@ -754,16 +848,23 @@
+@@ -754,16 +849,23 @@
        status_truncated = 1'b1;
      end
      if (!open_valid) begin
@@ -193,7 +201,16 @@
          if (int'(beat.tag) != open_tag) begin
            fail($sformatf("bench: coordinate beat built for image %0d pairs with image %0d",
                           beat.tag, open_tag));
-@@ -1191,6 +1292,9 @@
+@@ -1085,7 +1187,7 @@
+         image_active = 1'b1;
+         image_index = 0;
+       end
+-      if (image_active && !random_percent(RNG_IMAGE, image_gap_percent)) begin
++      if (image_active && !image_pause && !random_percent(RNG_IMAGE, image_gap_percent)) begin
+         logic [69:0] beat;
+         beat = job_beat(image_current, image_index);
+         img_valid <= 1'b1;
+@@ -1191,6 +1293,9 @@
          end
        end
      end
@@ -203,7 +220,7 @@
      if (target && length == 6 && command[7]) begin
        if (entry.may_drop) begin
          if (command[6:0] == ADDRESS_SCRATCH) model_scratch_known = 1'b0;
-@@ -1259,6 +1363,9 @@
+@@ -1259,6 +1364,9 @@
        end
      end
      ring_value[entry.id % RING_IDS] = bytes[47:16];
@@ -213,7 +230,7 @@
      ring_good[entry.id % RING_IDS] = (length == 6) && (int'(entry.length) == 6);
      ring_done[entry.id % RING_IDS] = 1'b1;
    endtask
-@@ -1554,6 +1661,34 @@
+@@ -1554,6 +1662,34 @@
      queue_coordinates(tag, base, count, 0, end_mark, sequence_skip, 0, GROUP_PLAIN, 0, 0);
    endtask
  
@@ -248,7 +265,7 @@
    // CONFIGURATION
    // The image bus is held at an image boundary while the configuration
    // changes, so that every image runs with one known set.
-@@ -1711,6 +1846,19 @@
+@@ -1711,6 +1847,19 @@
      end
    endtask
  
@@ -268,7 +285,7 @@
    // TEST: WORKLOAD
    // Eight images back to back, the model's four twice, everything at full
    // rate. The image period is the mean distance between the ends of the
-@@ -1964,14 +2112,17 @@
+@@ -1964,14 +2113,17 @@
    // TEST: RING
    // This node is the second of four. Frames for the first arrive done,
    // frames for the third and fourth arrive with hop counts 1 and 2.
@@ -287,7 +304,7 @@
  
      // every register after reset
      register_check(ADDRESS_ID, IDENTIFICATION, "reset value");
-@@ -2062,13 +2213,46 @@
+@@ -2062,13 +2214,47 @@
      ring_feeding = 1'b0;
      wait_ring_idle();
      check_status("ring end");
@@ -330,13 +347,14 @@
 +    int first, count, tag, target, waited;
 +    int reused [0:4];
 +    int behind [0:4];
++    int paused;
 +    int leads [0:3];
 +    bit sent;
 +    watchdog_ns = 80000.0;
      load_scene("workload", first, count);
      if (count == 0) return;
      start_run();
-@@ -2086,6 +2270,64 @@
+@@ -2086,6 +2272,80 @@
      wait_idle("sequence gap", 12000);
      check_status("sequence gap");
  
@@ -374,6 +392,22 @@
 +    wait_idle("abandoned behind a loaded image", 6000);
 +    check_status("abandoned behind a loaded image");
 +
++    // an image whose pixel part pauses after the patch rows until its
++    // registration has ended, so that its offset is known before its last
++    // pixel is written; its coordinates wait at the west meanwhile
++    queue_image(first, FAULT_NONE, 0, paused);
++    queue_pool_coordinates(paused, 10, 0);
++    waited = 0;
++    while (!(image_active && image_current.tag == paused && image_index >= TEMPLATE_BEATS + 700) && waited < 6000) begin
++      wait_cycles(1);
++      waited = waited + 1;
++    end
++    image_pause = 1'b1;
++    wait_cycles(1500);
++    image_pause = 1'b0;
++    wait_idle("offset before the last pixel", 6000);
++    check_status("offset before the last pixel");
++
 +    // an abandoned image and the image four after it, each image sent once
 +    // the one before has ended, its coordinates with its template
 +    send_paired(first, 10, FAULT_OLD_NUMBER, TEMPLATE_BEATS + 700, 0, "before an abandoned image", tag, sent);
@@ -401,7 +435,7 @@
      // bus errors: each faulty image is abandoned and its coordinates pass
      queue_random_image(first + 1, 64, FAULT_NUMBER, TEMPLATE_BEATS + 10, 1'b1, -1, tag);
      queue_random_image(first + 2, 64, FAULT_NONE, 0, 1'b1, -1, tag);
-@@ -3017,8 +3259,8 @@
+@@ -3017,8 +3277,8 @@
        ring_good[i] = 1'b0;
        ring_started[i] = 1'b0;
        ring_value[i] = 32'd0;
@@ -411,7 +445,7 @@
      open_number = 2'd0;
      open_tag = 0;
      open_sampled = 1'b0;
-@@ -3033,6 +3275,9 @@
+@@ -3033,6 +3293,9 @@
      ring_enable = 1'b1;
      ring_next_id = 0;
      ring_frames_checked = 0;
