@@ -71,14 +71,15 @@ Release 2.0's files are under ``views/cie_1250/`` and
 ``constraints/cie_1250/integration/``, and ``make handoff_1250`` collects
 them. Release 1.1's stay under ``views/`` and ``constraints/integration/``.
 
-Release 3.3 brings both grades to the compact footprint in one layout. Its
+Release 3.3 brings both grades to the compact footprint in one layout,
+and release 3.4 replaces it with the same footprint and grades. Its
 GDS, LEF (release 3.0's, byte for byte), netlist, SPEF, Liberty views and
 shift views are the same for every part; a part is binned at test, and the
 chip reads the grade's own integration SDC (``constraints/cie_grades/
 integration_1250/`` or ``integration_1125/``, which differ in the period
 and the bounds equal to it). A row of release 3.3 copies can mix bins: it
 runs at the slowest copy's grade, with that grade's SDC for every copy.
-Model check B passes for the abutted pair of release 3.3 at 800 ps and at
+Model check B passes for the abutted pair of releases 3.3 and 3.4 at 800 ps and at
 888.88 ps. ``make handoff_grades`` writes one hand-off folder for each
 grade.
 
@@ -409,6 +410,8 @@ It drops 0.66% on VDD and 0.64% on VSS at 1,250 MHz and 0.60% and 0.58% at 1,125
 grade, so a chip that kept 1.17% of VDD and 1.02% of VSS for release 3.2
 takes release 3.3 of either grade in its place. Release 3.2's grid would
 have dropped 1.09% on VDD at 1,250 MHz, which is why the grid changed.
+Release 3.4 has release 3.3's grid and drops 0.56% and 0.53% at 1,250 MHz
+and 0.51% and 0.48% at 1,125 MHz, so the same share holds for it.
 
 The chip budgets each copy's power on the workload and with the clocks
 running and nothing to do. Both are at TT with the sign-off parasitics,
@@ -444,6 +447,16 @@ estimates, since the SRAMs have typical views only.
      - 205.7 mW
      - 22.09 mW
      - 88.4 mW
+   * - 3.4 at 1,125 MHz
+     - 48.73 mW
+     - 194.9 mW
+     - 22.28 mW
+     - 89.1 mW
+   * - 3.4 at 1,250 MHz
+     - 52.24 mW
+     - 209.0 mW
+     - 22.85 mW
+     - 91.4 mW
 
 The workload figure is the bench's sustained run, 2,048 clusters an image
 at 1,323 cycles an image, over its steady window; ``make idle_power``
@@ -451,8 +464,9 @@ gives the idle one, with the configuration loaded over the ring, both
 clocks running, no image and no coordinates (``runs/power.rst``). Without
 the SRAMs' fixed figures the idle copy draws 29.77 mW in release 3.1 and
 5.63 mW in release 3.2, most of it the clock tree and the ungated
-registers; release 3.2's SRAM clocks are gated off when idle. Release 3.3's idle copy draws 5.60 mW at 1,125 MHz and 6.09 mW at
-1,250 MHz without them.
+registers; release 3.2's SRAM clocks are gated off when idle. Release
+3.3's idle copy draws 5.60 mW at 1,125 MHz and 6.09 mW at 1,250 MHz
+without them, and release 3.4's 6.28 mW and 6.85 mW.
 
 Scan
 ----
@@ -463,7 +477,8 @@ each; chain 15 holds the 188 flops of the ring domain and runs on
 ``ring_clk``. The scan flops have only a QN output, so the data inverts
 at each stage. Release 3.2's chains hold 534 or 535 flops and 190, in an
 order taken clock leaf by clock leaf, and its SRAMs get no clock while
-``scan_en`` is high, so shift leaves their contents as they were. ``make check_scan`` shifts patterns through every chain of
+``scan_en`` is high, so shift leaves their contents as they were. Release
+3.4's chains hold 538 flops each and 214 on ``ring_clk``. ``make check_scan`` shifts patterns through every chain of
 the routed netlist and compares what leaves each ``scan_out``. At the chip, ``scan_out[i]`` of one copy drives ``scan_in[i]`` of its east
 neighbour; the shift-mode figures at the chain ends are below.
 
@@ -578,16 +593,31 @@ own template (``clk`` at 800 ps) and layout, with ``clk`` at 201.710 /
 its own with ``INTEGRATION_LAYOUT=build/eco/NAME/final`` and
 ``INTEGRATION_DIR=build/eco/NAME/integration``.
 
+Release 3.4's shift files (``constraints/cie_grades/cie_shift.sdc`` for
+the block, ``cie_shift.sdc.in`` beside it for the integration files) leave
+``scan_en`` free instead of holding it at 1, with the shift budget of 4 ns
+outside at both clocks. That mode then times shift, capture at the shift
+speed and the turnaround between them: the enable's paths to every scan
+flop, clock gate and SRAM clock gate, and through the gates at the scan
+outputs. A chip team times ``scan_en`` from its own spine to each copy
+with these files. Release 3.4's shift views carry its setup and hold arcs
+to ``clk`` and ``ring_clk`` and its arcs to each ``scan_out``. The
+integration check compares register paths only, since the block's file
+reads a path from an input straight to an output one clock arrival worse
+than the integration file does. Releases 1.0 to 3.3 hold ``scan_en`` at 1
+in shift and at 0 in functional mode, so their files time no path from it.
+
 Two points go beyond the block's own files:
 
 - Each reset pin has an input delay of 0 at its own clock, so that a timer
   counts its synchronizer as constrained. The reset's bound is unchanged.
 - The kit's clock gate passes the rising edge only through its default arc,
-  and OpenSTA disables that arc when the scan enable is held high. In shift
-  mode every register behind a gate is then left without a clock (8514
-  endpoints). Like sign-off, we time with copies of the SEQ libraries in
-  which the gate's falling arc has no ``when`` condition. A chip team timing
-  shift mode in OpenSTA needs the same copies.
+  and OpenSTA disables that arc when the scan enable is held high. In the
+  shift mode of releases 1.0 to 3.3 every register behind a gate is then
+  left without a clock (8514 endpoints). Like sign-off, we time with copies
+  of the SEQ libraries in which the gate's falling arc has no ``when``
+  condition. A chip team timing those files in OpenSTA needs the same
+  copies. Release 3.4's files were checked with the same copies only.
 
 ``make check_integration_sdc`` reads both files into OpenSTA with the routed
 netlist, its SPEF and the SS libraries. No name is unmatched and

@@ -1,12 +1,130 @@
 Releases
 ========
 
+Release 3.4
+-----------
+
+Release 3.4 is release 3.3 with three repairs, laid out again in the same
+outline with the same floorplan, pin file, macro row, grid, spare plan,
+SRAM clock gates and flow settings, and signed off at both grades:
+
+- the coordinate input keeps each abandoned image's verdict until the
+  coordinates of that image come, and keeps a loaded image's offset until
+  its half is released (``eco/grades/pairing.patch``);
+- a register read returns one value in its four data bytes
+  (``eco/grades/register_read.patch``);
+- shift mode leaves ``scan_en`` free, so that its setup and hold are timed
+  at the shift period at SS and FF, and its shift views and integration
+  SDCs carry its arcs (``constraints/cie_grades/cie_shift.sdc``).
+
+``make grades_src`` applies both RTL patches after release 3.3's and the
+bench cases of ``eco/grades/bench.patch``; ``make gds_grades`` builds the
+layout, and ``signoff/cie_grades_1250.toml`` and
+``signoff/cie_grades_1125.toml`` sign it off. The hand-off is ``make
+handoff_grades``. The repairs, their cases and the layout runs are in
+``runs/repairs.rst``.
+
+The chip team takes release 3.4 in place of release 3.3 at either grade.
+
+What differs for the chip team, against release 3.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File or figure
+     - Change
+   * - Pairing
+     - an image abandoned by the loader is skipped, and every other image
+       sampled, whatever the order of the loader's and the coordinate
+       stream's events; up to three abandoned images of each number can
+       wait for their coordinates
+   * - Register reads
+     - the four data bytes of a read are one value of the register, taken
+       as the first data byte passes the node
+   * - ``cie_shift.sdc``
+     - ``scan_en`` is free, with 40% of the shift period outside at both
+       clocks (``constraints/cie_grades/integration_1250/`` and
+       ``integration_1125/``); the chip times its scan enable in shift mode
+   * - Shift views
+     - setup and hold arcs at ``scan_en`` to ``clk`` and ``ring_clk``, and
+       an arc from ``scan_en`` to each ``scan_out`` through its gate
+   * - Speed
+     - the same layout meets ``clk`` at 800 ps (setup +23.1 ps at SS) and
+       at 888.88 ps (+112.0 ps), with hold +31.8 ps at SS and +13.3 ps at
+       FF (release 3.3: +38.5, +127.3, +36.2 and +12.7 ps); the worst
+       setup path runs from ``res_ready`` into the result queue
+   * - Power
+     - 52.24 mW at TT on the workload at 1,250 MHz (goal 53.6 mW) and
+       48.73 mW at 1,125 MHz (goal 50 mW), 0.81 and 0.73 mW above release
+       3.3, most of it in the clock tree buffers; idle 22.85 and 22.28 mW
+       per copy with the SRAMs' fixed figures; estimates
+   * - IR drop
+     - 0.56% and 0.53% at 1,250 MHz and 0.51% and 0.48% at 1,125 MHz
+       (VDD, VSS), within release 3.2's 0.83% and 0.98%, so the chip's
+       share stays as it was at either grade; estimates
+   * - ``cie.gds``, ``cie.spef``, ``cie.v``
+     - a new placement and routing: 47,403 placed cells of the design and 597 spare
+       cells in 54 groups (release 3.3: 47,035 and 619 in 56), 2,656 hold
+       buffers (2,454), 11.7% SLVT (11.4%); global routing ends with two
+       gcell edges one track over, tracks free, and detailed routing is
+       clean
+   * - Scan chains
+     - 538 flops in each of chains 0 to 14 and 214 in chain 15 (release
+       3.3: 534 or 535, and 190); the design has 8,284 flops (8,214), 24 of
+       them the ring node's read hold
+   * - Metal-only fixes
+     - 8,283 of 8,284 register outputs and 41,915 of 42,040 constrained
+       nets keep at least 30 ps of setup slack at SS at 800 ps; 118 of
+       the 125 nets without it lie in the result output behind
+       ``res_ready`` (+13.9 ps there), so a metal-only fix that taps them
+       is a 1,125 MHz fix unless its own run passes at 800 ps
+
+What does not differ: the LEF (release 3.0's, byte for byte), the pin
+order file, the ports, clocks, mode names, port budgets and cycle counts,
+and the released bench files.
+
+Release 3.4's recorded sign-off runs give SIGNOFF PASS at both grades,
+with every project check passing on its layout (``runs/repairs.rst``), so
+release 3.4 is signed off at both grades.
+
+Releases 1.0 to 3.3 carry all three faults, and their layouts, views and
+records stay as they were:
+
+- In the coordinate input, an abandoned image's verdict lasts until the
+  loader starts the next image of its number. The image four after an
+  abandoned one is skipped if its first coordinate beat comes before the
+  loader starts it, and its half then stays loaded, so the loader stops
+  until a core reset. Coordinates of an abandoned image that come after
+  the loader has started the next image of their number are sampled with
+  that image's pixels. A loaded image whose coordinates come after the
+  loader has started the next image of its number never becomes ready.
+- A STATUS or LAST_OFFSET read can return bytes of two snapshots.
+- No mode times a path from ``scan_en``: functional mode holds it at 0 and
+  shift mode at 1, and their views and integration SDCs hold it too.
+
+Open items of release 3.4:
+
+- A whole ``make signoff`` with release 3.4 in its chains was not run.
+- The clock tree buffers draw 0.65 mW more than release 3.3's at 1,250
+  MHz with 23 more buffers; the cause was not found.
+- The coordinate input counts up to three abandoned images of each number
+  ahead of its coordinate stream. An abandoned image whose coordinates
+  never reach the copy makes it skip the next image of its number, whose
+  half then stays loaded until a core reset.
+- Release 3.4's shift files were checked in OpenSTA with the SEQ copies
+  only (integration notes).
+- The SRAM gates keep release 3.2's sizes and latency target; bank 0's
+  clock pin sits at +6.1 ps of its 10 ps window at SS. Counting the clock
+  gates' own clock pins, the tree's skew is 152.6 ps at SS; over registers
+  and macros it is 20.0 ps.
+
 Release 3.3
 -----------
 
-Release 3.3 is release 3.2's block closed with ``clk`` at 800 ps, so that
-one layout, one LEF and one GDS serve both speed grades and the chip team
-bins parts at test. Its RTL is release 3.2's (``make grades_src`` applies
+Release 3.3 is built from commit ``8a7f6e3``; the tree now builds release
+3.4 with the same targets. Release 3.3 is release 3.2's block closed with
+``clk`` at 800 ps, so that one layout, one LEF and one GDS serve both speed
+grades and the chip team bins parts at test. Its RTL is release 3.2's (``make grades_src`` applies
 the same patches, and no further one), synthesized against 800 ps by
 ``make grades_synth``; the outline, pin file, macro row, spare plan, SRAM
 clock gates and flow settings are release 3.2's, with the M5 straps at

@@ -1169,3 +1169,80 @@ check_reset_x_grades_1250``), which must differ from the bench in that
 line alone. ``make tap_slack_grades`` counts the setup slack that a
 metal-only fix can tap; its script stops on a cut pin table and on a
 cell without a unit (seen on a table cut inside a line).
+
+Release 3.4: repairs
+--------------------
+
+Release 3.4's copy of the bench takes ``eco/grades/bench.patch`` after
+the other patches, so its pairing and ring runs hold the cases of the two
+RTL repairs; the released bench files stay as they are. The pairing run
+adds three cases:
+
+- four images abandoned by a wrong image number on pixel beat 20, then a
+  whole image with the first one's number, with no coordinate offered
+  until the loader has started that fifth image;
+- an abandoned image (pixel beat 700) and the four whole images after it,
+  each sent once the one before has ended, with its template and first
+  coordinate beat offered in the same cycle; then four more abandoned
+  images and the four after them with the coordinates 4 and 1 cycles ahead
+  of the template and 1 and 3 behind;
+- two whole images and three abandoned on pixel beat 5, the last with the
+  first one's number, with no coordinate offered until the loader has
+  taken that last one's faulty beat.
+
+The bench's pairing model pairs a coordinate image with the oldest image of
+its number that the loader has started and no coordinates have taken, and
+compares the skipped bit after an abandoned image. The ring run keeps, in
+order, every STATUS and LAST_OFFSET value that the core can send, and
+every read of either register must return one of those since the read
+before. It reads LAST_OFFSET back to back, one to three idle cycles apart,
+while images register, and reads STATUS with the core reset pin falling 0
+to 5 ring cycles after the frame starts. ``make grades_bench_repairs`` runs
+both in CI.
+
+Seen to fail, at 800 ps, seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - ``+test=pairing``
+     - ``+test=ring``
+   * - release 3.4's RTL
+     - PASS
+     - PASS
+   * - without ``pairing.patch``
+     - FAIL, cycle 15304: an intensity where none is due (first case)
+     - PASS
+   * - without ``register_read.patch``
+     - PASS
+     - FAIL, cycle 31198: LAST_OFFSET read 0x9000_0000, none of the
+       core's snapshots since the read before (0x0000_0000, 0x904B_0020)
+
+Sign-off at 1,250 MHz plants the same two faults
+(``pairing_verdict_follows_loader``, ``register_read_torn``). On release
+3.3's RTL the first case stops the pairing run, so the other two were seen
+to fail on scratch copies without the cases before them: the second with
+coordinate beats of image n+4 taken before its pixels had come and then
+the traffic stuck, the third with wrong intensities
+(``runs/repairs.rst``). At 888.88 ps all 12 runs pass on release 3.4's
+copy (``make grades_bench``), and the ring run fails there too without the
+read patch.
+
+Weaknesses of these cases:
+
+- A LAST_OFFSET read tears only where a snapshot lands between its data
+  bytes, about every other change; the run sees about seven changes.
+- A STATUS tear is caught by the reset sweep alone, which relies on the
+  delay from the reset pin to the cleared register falling within the six
+  cycles swept. A tear in ordinary traffic (a sticky bit and the count in
+  one snapshot) is not aimed at.
+- With reads far apart, a read may return any value since the read before,
+  so the check is looser. The value check runs in the ring run only.
+- The second case's timing rests on sending each image once the one before
+  has ended; on release 3.3's RTL, coordinates up to one cycle behind the
+  template fail and two or more do not.
+- Not covered: more than three abandoned images of one number ahead of the
+  coordinate stream, and an abandoned image whose coordinates never reach
+  the copy (both limits are in the interface description).
+

@@ -475,5 +475,35 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0 (deck), 0 (router)
      - 7,438 (47,035 cells, 619 spares, 2,454 hold buffers); 51.43 mW and 48.00 mW
      - ``grades.rst``
+   * - repairs 1
+     - release 3.3 with the first pairing repair (one flag a number) and the read hold
+     - GDS; not kept
+     - +29.1 (final, flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - synthesis 41,252 cells
+     - ``repairs.rst``
+   * - repairs 2
+     - pairing by counts, offset still cleared at the next image's start
+     - GDS, views; trial sign-off at 1,250 MHz: FAIL (crossings in shift, pin file not built, bench cases absent, record)
+     - +29.1 (final, flow) [+37.0]
+     - 0
+     - +13.7 (FF, flow) [+13.1]
+     - not read
+     - 0 (deck), 0 (router)
+     - 7,454.8; 52.23 mW
+     - ``repairs.rst``
+   * - repairs 3
+     - release 3.4 (``9b18a6d``): the offset kept until the loaded image's half is released
+     - GDS, recorded sign-off at both grades in a clean clone: PASS, PASS; project checks: PASS (102 min in all)
+     - +13.9 (final, flow) [+23.1 at 800 ps, +112.0 at 888.88 ps]
+     - 0
+     - +13.5 (FF, flow) [+13.3]
+     - 2 edges, 1 track each, tracks free
+     - 0 (deck), 0 (router)
+     - 7,502.0 (47,403 cells, 597 spares, 2,656 hold buffers); 52.24 mW and 48.73 mW
+     - ``repairs.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.
