@@ -84,8 +84,11 @@ order file, the ports, clocks, mode names, port budgets and cycle counts,
 and the released bench files.
 
 Release 3.4's recorded sign-off runs give SIGNOFF PASS at both grades,
-with every project check passing on its layout (``runs/repairs.rst``), so
-release 3.4 is signed off at both grades.
+with every project check passing on its layout (``runs/repairs.rst``), and
+its release runs (``runs/release_8.rst``), beside the lock and with the
+bench's last case, pass with all 20 planted faults caught at 1,250 MHz and
+all 4 at 1,125 MHz and every control mutant caught, so release 3.4 is
+signed off at both grades.
 
 Releases 1.0 to 3.3 carry all three faults, and their layouts, views and
 records stay as they were:

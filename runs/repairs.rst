@@ -262,3 +262,12 @@ of ``make idle_power_grades`` and each run's TT SPEF):
    grade        instances   with fixed figures   four copies
    1,125 MHz      6.28 mW        22.28 mW          89.12 mW   (3.3: 86.39)
    1,250 MHz      6.85 mW        22.85 mW          91.39 mW   (3.3: 88.37)
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of ``4301ca7`` with no HOME and an empty build
+folder passed in 28.8 minutes, sharing the machine with the release run at
+1,250 MHz (release 3.3's CI: 21.9 minutes alone). It adds release 3.4's
+pairing and ring runs (``make grades_bench_repairs``, both PASS) to ``make
+ci_grades``.

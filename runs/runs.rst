@@ -505,5 +505,15 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0 (deck), 0 (router)
      - 7,502.0 (47,403 cells, 597 spares, 2,656 hold buffers); 52.24 mW and 48.73 mW
      - ``repairs.rst``
+   * - release 3.4
+     - the same layout, with the bench's last case (``4301ca7``)
+     - hand-off of both grades; release runs: PASS (31 checks, faults 20 of 20), PASS (faults 4 of 4)
+     - +23.1 at 800 ps, +112.0 at 888.88 ps (sign-off)
+     - 0
+     - +13.3 (FF, sign-off)
+     - as repairs 3
+     - 0 (deck), 0 (router)
+     - as repairs 3
+     - ``release_8.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.

@@ -36,7 +36,9 @@ outline (`runs/cie_floorplan.png`, `runs/cie_1250_floorplan.png`).
 Release 3.4's figures come from its recorded sign-off runs at both grades
 and its project checks in a clean clone of commit `9b18a6d`, 102 minutes
 with the layout rebuilt (`runs/repairs.rst`), with the figures committed in
-`4301ca7`; its bench gained one case after that run (`b2a9536`). Release 3.3's figures come from its recorded sign-off runs at both grades
+`4301ca7`; its bench gained one case after that run (`b2a9536`), and its
+hand-off and release runs, in a clean clone of `4301ca7` with that case,
+passed at both grades (`runs/release_8.rst`). Release 3.3's figures come from its recorded sign-off runs at both grades
 and its project checks in a clean clone of commit `37b32c9`
 (`runs/grades.rst`), and from its hand-off and release runs in a clean
 clone of `8a7f6e3` (`runs/release_7.rst`). Releases 1.0 to 3.3 carry two
@@ -86,7 +88,7 @@ IR drop, and the setup and hold of paths to and from the SRAMs.
 | Power at TT, workload | 3.2: at most 50 mW; 3.4: 53.6 mW / 50 mW | 59.1 mW | 64.0 mW | 59.3 mW | 59.35 mW | 47.69 mW | 52.24 mW / 48.73 mW |
 | Model check A | views within 10 ps of the layout | 0 of 618 arcs off | 0 of 618 off | 0 of 618 off | 0 of 618 off | 0 of 618 off | 0 of 618 arcs off; shift views 0 of 718, with `scan_en` |
 | Model check B, abutted pair | setup and hold at SS and FF | hold +99.7 ps FF | hold +93.8 ps FF | hold +90.8 ps FF | hold +92.3 ps FF | hold +92.6 ps FF | hold +89.9 ps FF at both periods |
-| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 99.1% / 98.0%; 100% | 99.3% / 98.2%; 100% | as 1.1 (same RTL and bench) | as 1.1 | 99.1% / 98.0%; 100% | 99.3% / 98.3% at 800 ps, 99.1% / 98.1% at 888.88 ps; 100%, control 95% (one survivor, killed by a later case) |
+| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 99.1% / 98.0%; 100% | 99.3% / 98.2%; 100% | as 1.1 (same RTL and bench) | as 1.1 | 99.1% / 98.0%; 100% | 99.3% / 98.3% at 800 ps, 99.1% / 98.1% at 888.88 ps; 100%, control 100% (release runs) |
 
 The cell counts are placed cells without taps, fillers and decaps, and
 the spare cells of releases 3.1 to 3.4 are counted apart; the synthesized
