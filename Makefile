@@ -166,15 +166,15 @@ ci:
 # 3.2's and 3.3's own runs:
 #   A  release 1.0 to GDS, views and sign-off (27), the handshake ECO on
 #      that layout and its sign-off (release 1.1, 38), release 3.2's
-#      layout (3), release 3.4's layout and views (6), release 3.2's
-#      sign-off (40), release 3.4's sign-off at 1,250 MHz (36), then the
+#      layout (3), release 3.5's layout and views (6), release 3.2's
+#      sign-off (40), release 3.5's sign-off at 1,250 MHz (36), then the
 #      project's checks on release 1.1 (28), on release 3.0 (25), on
-#      release 3.1 (25) and on release 3.4 (21)
+#      release 3.1 (25) and on release 3.5 (21)
 #   B  release 2.0's layout, views and sign-off (40), release 3.0's (35),
 #      release 3.1's (35), the metal-only ECO dry run on release 3.1's
 #      layout and its sign-off (38), the project's checks on release 2.0
 #      (28), whose mixed row reads release 1.1's views, and on release
-#      3.2 (25), then release 3.4's sign-off at 1,125 MHz (36)
+#      3.2 (25), then release 3.5's sign-off at 1,125 MHz (36)
 # About 250 minutes for A and 240 for B from these figures; the whole run
 # with release 3.2 took 150 minutes against the 200 planned, so about 190
 # minutes are expected. A step that reads another chain's layout waits for
@@ -219,8 +219,8 @@ signoff:
 	echo "signoff: $$(( ($$(date +%s) - $$(cat build/signoff_start.txt)) / 60 )) min, exit $$status"; \
 	exit $$status
 
-# Releases 1.0, 1.1, 3.2 and 3.4 at 1,250 MHz, then the project's checks on
-# 1.1, 3.0, 3.1 and 3.4
+# Releases 1.0, 1.1, 3.2 and 3.5 at 1,250 MHz, then the project's checks on
+# 1.1, 3.0, 3.1 and 3.5
 .PHONY: signoff_chain_a signoff_chain_b
 signoff_chain_a:
 	$(MAKE) --no-print-directory gds
@@ -233,7 +233,7 @@ signoff_chain_a:
 	$(MAKE) --no-print-directory gds_power || status=1; \
 	$(call signoff_mark,release_3_2); \
 	$(MAKE) --no-print-directory signoff_grades_release || status=1; \
-	$(call signoff_mark,release_3_4); \
+	$(call signoff_mark,release_3_5); \
 	$(MAKE) --no-print-directory signoff_power_run || status=1; \
 	$(MAKE) --no-print-directory signoff_grades_1250_run || status=1; \
 	$(MAKE) --no-print-directory project_checks_eco || status=1; \
@@ -245,7 +245,7 @@ signoff_chain_a:
 	exit $$status
 
 # Releases 2.0, 3.0 and 3.1, the dry run, the project's checks on 2.0 and
-# 3.2, then release 3.4 at 1,125 MHz
+# 3.2, then release 3.5 at 1,125 MHz
 signoff_chain_b:
 	status=0; \
 	$(MAKE) --no-print-directory signoff_1250_run || status=1; \
@@ -258,7 +258,7 @@ signoff_chain_b:
 	$(MAKE) --no-print-directory project_checks_1250 || status=1; \
 	$(call signoff_wait,release_3_2); \
 	$(MAKE) --no-print-directory project_checks_power || status=1; \
-	$(call signoff_wait,release_3_4); \
+	$(call signoff_wait,release_3_5); \
 	$(MAKE) --no-print-directory signoff_grades_1125_run || status=1; \
 	exit $$status
 

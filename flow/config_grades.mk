@@ -1,4 +1,4 @@
-# Releases 3.3 and 3.4 are release 3.2 closed with the core clock at 800
+# Releases 3.3 to 3.5 are release 3.2 closed with the core clock at 800
 # ps. They take release 3.2's settings and add only those below.
 include $(dir $(lastword $(MAKEFILE_LIST)))config_power.mk
 

@@ -1,4 +1,4 @@
-# ONE LAYOUT FOR BOTH SPEED GRADES (RELEASES 3.3 AND 3.4)
+# ONE LAYOUT FOR BOTH SPEED GRADES (RELEASES 3.3 TO 3.5)
 # Release 3.2 closed with the core clock at 800 ps, and signed off at 800
 # ps and at 888.88 ps on the same layout. Its RTL is release 3.2's patched
 # copy with the patches under eco/grades applied after them.
@@ -21,7 +21,7 @@ grades_field = $(shell python3 -c 'import json, sys; v = json.load(open(sys.argv
 # workload run at that clock.
 GRADES_DESIGN_1250 := $(GRADES_BUILD)/design_1250.json
 
-.PHONY: grades_src grades_bench grades_bench_repairs grades_synth
+.PHONY: grades_src grades_bench grades_bench_repairs grades_bench_lanes3 grades_synth
 grades_src:
 	@$(call eco_copy,$(GRADES_SRC),$(GRADES_PATCHES))
 	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); c = d["clocks"][0]; \
@@ -35,10 +35,21 @@ grades_bench: DRY_TESTS :=
 grades_bench: grades_src
 	@$(call dry_bench_runs,$(GRADES_SRC),$(GRADES_BUILD)/bench,signoff)
 
-# The two bench runs that hold the cases of release 3.4's RTL repairs
+# The two bench runs that hold the cases of the RTL repairs, and the
+# pairing run again on a copy whose top has three lanes
+GRADES_SRC_LANES3 := $(GRADES_BUILD)/src_lanes3
+
 grades_bench_repairs: DRY_TESTS := +test=pairing +test=ring
 grades_bench_repairs: grades_src
 	@$(call dry_bench_runs,$(GRADES_SRC),$(GRADES_BUILD)/bench_repairs,)
+	@$(MAKE) --no-print-directory grades_bench_lanes3
+
+grades_bench_lanes3: DRY_TESTS := +test=pairing
+grades_bench_lanes3: grades_src
+	@rm -rf $(GRADES_SRC_LANES3) && cp -r $(GRADES_SRC) $(GRADES_SRC_LANES3)
+	@perl -i -pe '$$n += s/^(  parameter int LANES = )4$$/$${1}3/; END { $$? = $$n == 1 ? 0 : 1 }' $(GRADES_SRC_LANES3)/rtl/cie.sv \
+	  || { echo "$@: rtl/cie.sv has not one LANES default of 4"; exit 1; }
+	@$(call dry_bench_runs,$(GRADES_SRC_LANES3),$(GRADES_BUILD)/bench_lanes3,)
 
 # SYNTHESIS
 # eco_synth's steps on the copy, against the 800 ps constraints
@@ -165,14 +176,14 @@ views_grades: gds_grades
 	  $(GRADES_VIEWS)/$(TOP).lef,$(PNR_VERSION))
 	$(MAKE) --no-print-directory check_abstract_grades
 
-# A chip takes release 3.4 in place of releases 3.0 to 3.3: the abstract's
+# A chip takes release 3.5 in place of releases 3.0 to 3.4: the abstract's
 # outline and pins equal release 3.0's committed LEF.
 GRADES_LEF ?= $(GRADES_VIEWS)/$(TOP).lef
 check_abstract_grades:
 	@python3 scripts/compare_lef.py --reference views/cie_compact/$(TOP).lef --candidate $(GRADES_LEF)
 
 # PROJECT CHECKS
-# The root Makefile's project checks on release 3.4's layout at 800 ps,
+# The root Makefile's project checks on release 3.5's layout at 800 ps,
 # with the skew runs and the array bench on the patched copy at 800 ps,
 # then what depends on the period at 888.88 ps: model check B, the
 # integration constraints, the four-state reset run and the array bench.
@@ -212,7 +223,7 @@ picture_routed_grades:
 
 picture_congestion_grades:
 	$(MAKE) --no-print-directory picture_congestion $(GRADES_PD) PD_CONGESTION_PICTURE=runs/cie_grades_congestion.png \
-	  'PD_CONGESTION_TITLE=cie one layout for both grades (release 3.4)'
+	  'PD_CONGESTION_TITLE=cie one layout for both grades (release 3.5)'
 
 project_checks_grades:
 	status=0; \
@@ -268,7 +279,7 @@ handoff_grades:
 	    || exit 1; \
 	done
 
-# RELEASE 3.4
+# RELEASE 3.5
 # The layout, its views and both grades' integration constraints, then
 # sign-off at 800 ps and at 888.88 ps, one after the other
 .PHONY: signoff_grades signoff_grades_run signoff_grades_release signoff_grades_1250_run signoff_grades_1125_run
@@ -322,11 +333,11 @@ GRADES_IR_DIR ?= $(GRADES_SIGNOFF_OUT_1250)/ir
 picture_ir_grades:
 	python3 flow/picture_ir.py --voltages $(GRADES_IR_DIR)/VDD.voltage.csv --supply 0.7 \
 	  --def $(GRADES_FINAL)/$(TOP).def $(addprefix --lef ,$(PD_PICTURE_LEFS)) \
-	  --tile 0.6 --scale-pct 1 --limit-pct 2 --title 'cie one layout for both grades (release 3.4), 1,250 MHz' \
+	  --tile 0.6 --scale-pct 1 --limit-pct 2 --title 'cie one layout for both grades (release 3.5), 1,250 MHz' \
 	  --out runs/cie_grades_ir_vdd.png
 	python3 flow/picture_ir.py --voltages $(GRADES_IR_DIR)/VSS.voltage.csv --supply 0.7 --ground \
 	  --def $(GRADES_FINAL)/$(TOP).def $(addprefix --lef ,$(PD_PICTURE_LEFS)) \
-	  --tile 0.6 --scale-pct 1 --limit-pct 2 --title 'cie one layout for both grades (release 3.4), 1,250 MHz' \
+	  --tile 0.6 --scale-pct 1 --limit-pct 2 --title 'cie one layout for both grades (release 3.5), 1,250 MHz' \
 	  --out runs/cie_grades_ir_vss.png
 
 # POWER AT BOTH GRADES

@@ -82,7 +82,7 @@ from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
 # RELEASED VIEWS AND CONSTRAINTS
-# views/cie_grades/ holds release 3.4's views, one set for both grades,
+# views/cie_grades/ holds release 3.5's views, one set for both grades,
 # and constraints/cie_grades/integration_1125/ the integration constraints
 # of this grade; flow/compact/pin_order.csv, release 3.0's pin file, must
 # equal the file that make pins_compact writes.
@@ -116,7 +116,7 @@ built = "build/cie_compact/pins/pin_order.csv"
 
 # FAULTS OF THE PROJECT'S OWN CHECKS
 # The checks that read this grade's period or description, each run on
-# release 3.4's file as it stands, once on a clean copy and once after the
+# release 3.5's file as it stands, once on a clean copy and once after the
 # build line has damaged that file in the copy. The layout's own checks
 # and their faults are in signoff/cie_grades_1250.toml.
 

@@ -82,7 +82,7 @@ from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
 # RELEASED VIEWS AND CONSTRAINTS
-# views/cie_grades/ holds release 3.4's views, one set for both grades,
+# views/cie_grades/ holds release 3.5's views, one set for both grades,
 # and constraints/cie_grades/integration_1250/ the integration constraints
 # of this grade; flow/compact/pin_order.csv, release 3.0's pin file, must
 # equal the file that make pins_compact writes.
@@ -115,7 +115,7 @@ committed = "flow/compact/pin_order.csv"
 built = "build/cie_compact/pins/pin_order.csv"
 
 # FAULTS OF THE PROJECT'S OWN CHECKS
-# Each command runs the check on release 3.4's file as it stands,
+# Each command runs the check on release 3.5's file as it stands,
 # once on a clean copy and once after the build line has damaged that
 # file in the copy.
 [[fault]]
@@ -266,12 +266,18 @@ release = true
 
 # RTL REPAIRS
 # Each repair patch taken back out of the copy must stop the bench: the
-# pairing run holds the cases of images abandoned before and after their
-# coordinates, and the ring run the reads of snapshots that change
-# between the data bytes of a frame.
+# pairing run holds the cases of abandoned images and of images whose
+# coordinates are lost west of the copy, and the ring run the reads of
+# snapshots that change between the data bytes of a frame. Release 3.4's
+# coordinate input, which pairs by image number, must stop it too.
 [[fault]]
 name = "pairing_verdict_follows_loader"
 build = "make grades_src && patch -R -s -p1 -d build/cie_grades/src < eco/grades/pairing.patch"
+fails = "bench"
+
+[[fault]]
+name = "pairing_by_number"
+build = "make grades_src && patch -s -p1 -d build/cie_grades/src < tests/faults/pairing_by_number.patch"
 fails = "bench"
 
 [[fault]]

@@ -38,17 +38,18 @@
          FAULT_KIND:   control[0] = ~control[0];
          FAULT_FIRST:  control[1] = 1'b1;
          default: ;
-@@ -564,14 +571,18 @@
+@@ -563,15 +570,18 @@
+   int          beats_seen;
  
    // PAIRING MODEL
-   // The bench follows the copy's view of the coordinate stream: images by
+-  // The bench follows the copy's view of the coordinate stream: images by
 -  // number, the open image, and skipping after a core reset.
-+  // number, the open image, and skipping after a core reset. An image
-+  // opened by the coordinate stream pairs with the oldest image of its
-+  // number that the loader has started since the reset and that no
-+  // coordinates have taken yet, so an abandoned image is matched by its own
-+  // coordinates even after the loader has started the next image of that
-+  // number.
++  // The bench follows the copy's view of the coordinate stream: the open
++  // image, and skipping after a core reset. An image opened by the
++  // coordinate stream pairs with the loader's image that its beats were
++  // built for, whatever else the loader has started. The loader's images
++  // before it that no coordinates have taken are passed: their coordinates
++  // were lost west of the copy, and a loaded one sets the skipped bit.
    bit          await_first;
    bit          skip_to_first;
    logic [1:0]  first_number;
@@ -60,7 +61,7 @@
    bit          open_valid;
    logic [1:0]  open_number;
    int          open_tag;
-@@ -592,6 +603,92 @@
+@@ -592,6 +602,92 @@
    bit          last_offset_valid;
    logic [31:0] last_offset_expected;
  
@@ -153,7 +154,7 @@
    // CORE RESET TRACKING
    // Edges are counted from the first one that samples the pin low. The
    // ports may still transfer at edges 1 to 4, and never from edge 5 until
-@@ -616,7 +713,7 @@
+@@ -616,7 +712,7 @@
      deferred_taken.delete();
      await_first = 1'b1;
      skip_to_first = 1'b0;
@@ -162,7 +163,7 @@
      open_valid = 1'b0;
      skipped_since_reset = 1'b0;
      image_after_reset_seen = 1'b0;
-@@ -668,11 +765,9 @@
+@@ -668,11 +764,9 @@
        tag_third_y[tag] = clamp_offset(signed9(core_third_y));
      end
      tag_alive[tag] = {core_third_valid, core_other_valid, 1'b1};
@@ -175,7 +176,7 @@
      end else begin
        last_offset_valid = 1'b1;
        last_offset_expected = {1'b1, 1'b0, job.number, 3'd0, 9'(image_measured_y[job.image]), 7'd0,
-@@ -754,16 +849,23 @@
+@@ -754,20 +848,26 @@
        status_truncated = 1'b1;
      end
      if (!open_valid) begin
@@ -184,24 +185,33 @@
        open_number = number;
        open_sequence = 0;
 -      if (!number_known[number]) begin
+-        fail($sformatf("coordinate beat %h of image number %0d taken before that image was started",
+-                       beat.data, number));
 +      match = -1;
 +      for (int i = unpaired.size() - 1; i >= 0; i--) begin
-+        if (tag_job_number[unpaired[i]] == int'(number)) match = i;
++        if (unpaired[i] == int'(beat.tag)) match = i;
 +      end
 +      if (match < 0) begin
-         fail($sformatf("coordinate beat %h of image number %0d taken before that image was started",
-                        beat.data, number));
++        fail($sformatf("coordinate beat %h of image %0d (number %0d) taken before that image was started",
++                       beat.data, beat.tag, number));
          open_sampled = 1'b0;
        end else begin
 -        open_tag = number_tag[number];
+-        open_sampled = !tag_abandoned[open_tag];
+-        if (int'(beat.tag) != open_tag) begin
+-          fail($sformatf("bench: coordinate beat built for image %0d pairs with image %0d",
+-                         beat.tag, open_tag));
++        for (int i = 0; i < match; i++) begin
++          if (!tag_abandoned[unpaired[i]]) status_skipped = 1'b1;
+         end
 +        open_tag = unpaired[match];
-+        unpaired.delete(match);
-         open_sampled = !tag_abandoned[open_tag];
++        for (int i = 0; i <= match; i++) void'(unpaired.pop_front());
++        open_sampled = !tag_abandoned[open_tag];
 +        if (!open_sampled) status_skipped = 1'b1;
-         if (int'(beat.tag) != open_tag) begin
-           fail($sformatf("bench: coordinate beat built for image %0d pairs with image %0d",
-                          beat.tag, open_tag));
-@@ -1085,7 +1187,7 @@
+       end
+     end
+     if (sequence_number != 12'(open_sequence)) begin
+@@ -1085,7 +1185,7 @@
          image_active = 1'b1;
          image_index = 0;
        end
@@ -210,7 +220,7 @@
          logic [69:0] beat;
          beat = job_beat(image_current, image_index);
          img_valid <= 1'b1;
-@@ -1191,6 +1293,9 @@
+@@ -1191,6 +1291,9 @@
          end
        end
      end
@@ -220,7 +230,7 @@
      if (target && length == 6 && command[7]) begin
        if (entry.may_drop) begin
          if (command[6:0] == ADDRESS_SCRATCH) model_scratch_known = 1'b0;
-@@ -1259,6 +1364,9 @@
+@@ -1259,6 +1362,9 @@
        end
      end
      ring_value[entry.id % RING_IDS] = bytes[47:16];
@@ -230,7 +240,7 @@
      ring_good[entry.id % RING_IDS] = (length == 6) && (int'(entry.length) == 6);
      ring_done[entry.id % RING_IDS] = 1'b1;
    endtask
-@@ -1554,6 +1662,34 @@
+@@ -1554,6 +1660,34 @@
      queue_coordinates(tag, base, count, 0, end_mark, sequence_skip, 0, GROUP_PLAIN, 0, 0);
    endtask
  
@@ -265,7 +275,7 @@
    // CONFIGURATION
    // The image bus is held at an image boundary while the configuration
    // changes, so that every image runs with one known set.
-@@ -1711,6 +1847,19 @@
+@@ -1711,6 +1845,19 @@
      end
    endtask
  
@@ -285,7 +295,7 @@
    // TEST: WORKLOAD
    // Eight images back to back, the model's four twice, everything at full
    // rate. The image period is the mean distance between the ends of the
-@@ -1964,14 +2113,17 @@
+@@ -1964,14 +2111,17 @@
    // TEST: RING
    // This node is the second of four. Frames for the first arrive done,
    // frames for the third and fourth arrive with hop counts 1 and 2.
@@ -304,7 +314,7 @@
  
      // every register after reset
      register_check(ADDRESS_ID, IDENTIFICATION, "reset value");
-@@ -2062,13 +2214,47 @@
+@@ -2062,13 +2212,210 @@
      ring_feeding = 1'b0;
      wait_ring_idle();
      check_status("ring end");
@@ -340,6 +350,169 @@
      if (ring_frames_checked < 100) fail($sformatf("ring: only %0d frames checked", ring_frames_checked));
    endtask
  
++  // STREAM PAIRING CASES
++  // Each case starts once the traffic before it has ended. Run alone with
++  // +test=pairing_stream, +stream_case=N selects case N and 0 runs all.
++  int stream_case;
++
++  task automatic wait_bus_beat(input int tag, input int index, input int limit, output bit reached);
++    int waited;
++    waited = 0;
++    while (!(image_active && image_current.tag == tag && image_index >= index) && waited < limit) begin
++      wait_cycles(1);
++      waited = waited + 1;
++    end
++    reached = image_active && image_current.tag == tag && image_index >= index;
++  endtask
++
++  task automatic wait_started(input int tag, input int limit, output bit reached);
++    int waited;
++    waited = 0;
++    while (!tag_started[tag] && waited < limit) begin
++      wait_cycles(1);
++      waited = waited + 1;
++    end
++    reached = tag_started[tag];
++  endtask
++
++  // A whole image, three abandoned on a pixel beat before their half is
++  // needed, each with one empty coordinate beat, and a whole image with the
++  // first one's number. No coordinate is offered until the loader has taken
++  // the last image's pixel beats up to its wait for the first one's half,
++  // so the last image's beats reach the head while the first image still
++  // holds that half.
++  task automatic pairing_after_abandoned(input int first, input int count);
++    int tags [0:4];
++    bit reached;
++    for (int i = 0; i < 5; i++) begin
++      queue_image(first + i % count, (i == 0 || i == 4) ? FAULT_NONE : FAULT_OLD_NUMBER,
++                  TEMPLATE_BEATS + random_below(RNG_TEST, 17), tags[i]);
++    end
++    wait_bus_beat(tags[4], TEMPLATE_BEATS + 18, 8000, reached);
++    if (!reached) begin
++      fail("three abandoned images: the loader never reached the last image's pixel beat 18");
++      return;
++    end
++    wait_cycles(20);
++    queue_pool_coordinates(tags[0], 1 + random_below(RNG_TEST, 8), 0);
++    for (int i = 1; i < 4; i++) queue_pool_coordinates(tags[i], 0, 0);
++    queue_pool_coordinates(tags[4], 10, 0);
++    wait_idle("image after three abandoned ones", 8000);
++    check_status("image after three abandoned ones");
++  endtask
++
++  // Sixteen images abandoned on a pixel beat before their half is needed,
++  // four of each number, each with up to four clusters, then two whole
++  // images. No coordinate is offered until the loader has started the first
++  // whole one, so every verdict on the sixteen waits for the stream.
++  task automatic pairing_many_abandoned(input int first, input int count);
++    int tags [0:17];
++    bit reached;
++    for (int i = 0; i < 18; i++) begin
++      queue_image(first + i % count, (i < 16) ? FAULT_OLD_NUMBER : FAULT_NONE,
++                  TEMPLATE_BEATS + random_below(RNG_TEST, 17), tags[i]);
++    end
++    wait_started(tags[16], 12000, reached);
++    if (!reached) begin
++      fail("sixteen abandoned images: the loader never started the image after them");
++      return;
++    end
++    for (int i = 0; i < 16; i++) queue_pool_coordinates(tags[i], random_below(RNG_TEST, 5), 0);
++    for (int i = 16; i < 18; i++) queue_pool_coordinates(tags[i], 10, 0);
++    wait_idle("images after sixteen abandoned ones", 8000);
++    check_status("images after sixteen abandoned ones");
++  endtask
++
++  // Four whole images, then one whose only coordinate beat is lost west of
++  // the copy, abandoned here on a pixel beat or whole, and six images of ten
++  // clusters, the first of which has lost its first beat too. The beats
++  // after the loss come 100 to 150 ns later, as after a core reset of the
++  // copy west of this one, which held both lost beats.
++  task automatic pairing_lost_image(input int first, input int count, input bit whole);
++    int tags [0:10];
++    int base;
++    string where;
++    where = whole ? "lost coordinates of a loaded image" : "lost coordinates of an abandoned image";
++    for (int i = 0; i < 11; i++) begin
++      queue_image(first + i % count, (i == 4 && !whole) ? FAULT_OLD_NUMBER : FAULT_NONE,
++                  TEMPLATE_BEATS + random_below(RNG_TEST, 17), tags[i]);
++    end
++    for (int i = 0; i < 4; i++) queue_pool_coordinates(tags[i], 10, 0);
++    if (random_pool_base < 0) new_clusters(RANDOM_POOL, RNG_TEST, random_pool_base);
++    base = random_pool_base + random_below(RNG_TEST, RANDOM_POOL - 10 + 1);
++    queue_coordinates(tags[5], base + 2, 8, 1, 1'b1, -1, 0, GROUP_PLAIN,
++                      cycles_for_ns(100.0 + real'(random_below(RNG_TEST, 51))), 0);
++    for (int i = 6; i < 11; i++) queue_pool_coordinates(tags[i], 10, 0);
++    wait_idle(where, 30000);
++    check_status(where);
++  endtask
++
++  // Four whole images, then three whose only coordinate beats are all lost
++  // west of the copy, each abandoned here or whole at random, and three
++  // whole images. The first image after the loss has the number of the last
++  // image before it.
++  task automatic pairing_three_lost(input int first, input int count);
++    int tags [0:9];
++    for (int i = 0; i < 10; i++) begin
++      queue_image(first + i % count, (i >= 4 && i < 7 && random_percent(RNG_TEST, 50)) ? FAULT_OLD_NUMBER : FAULT_NONE,
++                  TEMPLATE_BEATS + random_below(RNG_TEST, 17), tags[i]);
++    end
++    for (int i = 0; i < 10; i++) begin
++      if (i < 4 || i >= 7) queue_pool_coordinates(tags[i], 10, (i == 7) ? cycles_for_ns(100.0) : 0);
++    end
++    wait_idle("three images lost", 30000);
++    check_status("three images lost");
++  endtask
++
++  // Abandoned images until the loader holds back the next one, which it
++  // must do once it has started AHEAD_IMAGES images after the last
++  // coordinate image taken, then two whole images. The held image's first
++  // two beats wait in the loader's buffer. The coordinates come once the
++  // loader has waited.
++  localparam int AHEAD_IMAGES = 64;
++
++  task automatic pairing_loader_ahead(input int first, input int count);
++    int tags [0:AHEAD_IMAGES + 2];
++    bit reached;
++    for (int i = 0; i <= AHEAD_IMAGES + 2; i++) begin
++      queue_image(first + i % count, (i < AHEAD_IMAGES + 1) ? FAULT_OLD_NUMBER : FAULT_NONE,
++                  TEMPLATE_BEATS + random_below(RNG_TEST, 17), tags[i]);
++    end
++    wait_started(tags[AHEAD_IMAGES - 1], AHEAD_IMAGES * 400, reached);
++    if (!reached) begin
++      fail($sformatf("loader ahead: the loader never started image %0d of the run", AHEAD_IMAGES));
++      return;
++    end
++    wait_cycles(2000);
++    if (!(image_active && image_current.tag == tags[AHEAD_IMAGES] && image_index <= 2)) begin
++      fail($sformatf("loader ahead: the loader took more than two beats of image %0d before any coordinates came",
++                     AHEAD_IMAGES + 1));
++    end
++    for (int i = 0; i <= AHEAD_IMAGES + 2; i++) begin
++      queue_pool_coordinates(tags[i], (i <= AHEAD_IMAGES) ? random_below(RNG_TEST, 5) : 10, 0);
++    end
++    wait_idle("loader ahead", 12000);
++    check_status("loader ahead");
++  endtask
++
++  task automatic pairing_stream_cases(input int first, input int count);
++    if (stream_case == 0 || stream_case == 1) pairing_after_abandoned(first, count);
++    if (stream_case == 0 || stream_case == 2) pairing_many_abandoned(first, count);
++    if (stream_case == 0 || stream_case == 3) pairing_lost_image(first, count, 1'b0);
++    if (stream_case == 0 || stream_case == 4) pairing_lost_image(first, count, 1'b1);
++    if (stream_case == 0 || stream_case == 5) pairing_three_lost(first, count);
++    if (stream_case == 0 || stream_case == 6) pairing_loader_ahead(first, count);
++  endtask
++
++  task automatic test_pairing_stream();
++    int first, count;
++    watchdog_ns = 150000.0;
++    load_scene("workload", first, count);
++    if (count == 0) return;
++    start_run();
++    pairing_stream_cases(first, count);
++  endtask
++
    // TEST: PAIRING
    task automatic test_pairing();
 -    int first, count, tag, target;
@@ -350,11 +523,11 @@
 +    int paused;
 +    int leads [0:3];
 +    bit sent;
-+    watchdog_ns = 80000.0;
++    watchdog_ns = 200000.0;
      load_scene("workload", first, count);
      if (count == 0) return;
      start_run();
-@@ -2086,6 +2272,80 @@
+@@ -2086,6 +2433,83 @@
      wait_idle("sequence gap", 12000);
      check_status("sequence gap");
  
@@ -432,10 +605,21 @@
 +    if (!sent) return;
 +    wait_idle("images after four abandoned ones", 6000);
 +
++    // the coordinate stream's own cases
++    pairing_stream_cases(first, count);
++
      // bus errors: each faulty image is abandoned and its coordinates pass
      queue_random_image(first + 1, 64, FAULT_NUMBER, TEMPLATE_BEATS + 10, 1'b1, -1, tag);
      queue_random_image(first + 2, 64, FAULT_NONE, 0, 1'b1, -1, tag);
-@@ -3017,8 +3277,8 @@
+@@ -2905,6 +3329,7 @@
+     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+     if (!$value$plusargs("lanes=%d", lanes)) lanes = 4;
++    if (!$value$plusargs("stream_case=%d", stream_case)) stream_case = 0;
+     for (int i = 0; i < RNG_COUNT; i++) begin
+       rng_state[i] = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B) ^ (32'(i + 1) * 32'hC2B2_AE35);
+       if (rng_state[i] == 32'd0) rng_state[i] = 32'h1234_5678;
+@@ -3017,8 +3442,8 @@
        ring_good[i] = 1'b0;
        ring_started[i] = 1'b0;
        ring_value[i] = 32'd0;
@@ -445,7 +629,7 @@
      open_number = 2'd0;
      open_tag = 0;
      open_sampled = 1'b0;
-@@ -3033,6 +3293,9 @@
+@@ -3033,6 +3458,9 @@
      ring_enable = 1'b1;
      ring_next_id = 0;
      ring_frames_checked = 0;
@@ -455,3 +639,11 @@
      ring_low_run = 0;
      ring_high_run = 0;
      ring_reset_acted = 1'b0;
+@@ -3071,6 +3499,7 @@
+       "edges":          test_edges();
+       "ring":           test_ring();
+       "pairing":        test_pairing();
++      "pairing_stream": test_pairing_stream();
+       "reset_crossing": begin
+         test_reset_crossing();
+         if (repeat_domains != "") reset_pairs();
