@@ -33,39 +33,39 @@ set_load 10 [get_ports {img_ready res_valid res_last res_keep[*] res_data[*] sca
 # The delays count from the clock ports and hold at SS. The block's
 # budgets count from the mean clock arrival at its registers, here at the
 # register nearest that mean, measured on the routed layout at SS:
-#   clk       221.445 ps early, 256.839 ps late (u_registration.u_engine_b.u_stage0.g_multiply.im_cosine[6]$_DFF_P_/CLK)
-#   ring_clk  70.183 ps early, 82.868 ps late (u_ring_node.scratch[11]$_DFFE_PP_/CLK)
+#   clk       221.016 ps early, 257.374 ps late (u_registration.u_engine_b.u_stage2.delay_line[0][8]$_DFF_P_/CLK)
+#   ring_clk  70.420 ps early, 83.136 ps late (u_ring_node.scratch[11]$_DFFE_PP_/CLK)
 # An input's -max is its budget plus the late arrival and its -min the early
 # arrival. An output's -max is its budget less the late arrival and its -min
 # the early arrival, negated.
 
 # Coordinates, 310 ps outside for the abutted neighbour
-set_input_delay -clock clk -min 221.445 [get_ports {coord_w_valid coord_w_data[*] coord_e_ready}]
-set_input_delay -clock clk -max 566.839 [get_ports {coord_w_valid coord_w_data[*] coord_e_ready}]
-set_output_delay -clock clk -min -221.445 [get_ports {coord_w_ready coord_e_valid coord_e_data[*]}]
-set_output_delay -clock clk -max 53.161 [get_ports {coord_w_ready coord_e_valid coord_e_data[*]}]
+set_input_delay -clock clk -min 221.016 [get_ports {coord_w_valid coord_w_data[*] coord_e_ready}]
+set_input_delay -clock clk -max 567.374 [get_ports {coord_w_valid coord_w_data[*] coord_e_ready}]
+set_output_delay -clock clk -min -221.016 [get_ports {coord_w_ready coord_e_valid coord_e_data[*]}]
+set_output_delay -clock clk -max 52.626 [get_ports {coord_w_ready coord_e_valid coord_e_data[*]}]
 
 # South ports, 440 ps outside for the distant spine
-set_input_delay -clock clk -min 221.445 [get_ports {img_valid img_ctrl[*] img_data[*] res_ready scan_en}]
-set_input_delay -clock clk -max 696.839 [get_ports {img_valid img_ctrl[*] img_data[*] res_ready scan_en}]
-set_input_delay -clock clk -min 221.445 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -max 696.839 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk -min -221.445 [get_ports {img_ready res_valid res_last res_keep[*] res_data[*]}]
-set_output_delay -clock clk -max 183.161 [get_ports {img_ready res_valid res_last res_keep[*] res_data[*]}]
-set_output_delay -clock clk -min -221.445 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -max 183.161 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock clk -min 221.016 [get_ports {img_valid img_ctrl[*] img_data[*] res_ready scan_en}]
+set_input_delay -clock clk -max 697.374 [get_ports {img_valid img_ctrl[*] img_data[*] res_ready scan_en}]
+set_input_delay -clock clk -min 221.016 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -max 697.374 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk -min -221.016 [get_ports {img_ready res_valid res_last res_keep[*] res_data[*]}]
+set_output_delay -clock clk -max 182.626 [get_ports {img_ready res_valid res_last res_keep[*] res_data[*]}]
+set_output_delay -clock clk -min -221.016 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -max 182.626 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # Register ring, 4 ns outside
-set_input_delay -clock ring_clk -min 70.183 [get_ports {ring_w_valid ring_w_data[*]}]
-set_input_delay -clock ring_clk -max 4082.868 [get_ports {ring_w_valid ring_w_data[*]}]
-set_output_delay -clock ring_clk -min -70.183 [get_ports {ring_e_valid ring_e_data[*]}]
-set_output_delay -clock ring_clk -max 3917.132 [get_ports {ring_e_valid ring_e_data[*]}]
+set_input_delay -clock ring_clk -min 70.420 [get_ports {ring_w_valid ring_w_data[*]}]
+set_input_delay -clock ring_clk -max 4083.136 [get_ports {ring_w_valid ring_w_data[*]}]
+set_output_delay -clock ring_clk -min -70.420 [get_ports {ring_e_valid ring_e_data[*]}]
+set_output_delay -clock ring_clk -max 3916.864 [get_ports {ring_e_valid ring_e_data[*]}]
 
 # Scan chain 15 runs on the ring clock, 440 ps outside.
-set_input_delay -clock ring_clk -min 70.183 [get_ports {scan_in[15]}]
-set_input_delay -clock ring_clk -max 522.868 [get_ports {scan_in[15]}]
-set_output_delay -clock ring_clk -min -70.183 [get_ports {scan_out[15]}]
-set_output_delay -clock ring_clk -max 357.132 [get_ports {scan_out[15]}]
+set_input_delay -clock ring_clk -min 70.420 [get_ports {scan_in[15]}]
+set_input_delay -clock ring_clk -max 523.136 [get_ports {scan_in[15]}]
+set_output_delay -clock ring_clk -min -70.420 [get_ports {scan_out[15]}]
+set_output_delay -clock ring_clk -max 356.864 [get_ports {scan_out[15]}]
 
 # RESETS
 # Both resets are asynchronous at the pin and go only to the synchronizer of their
