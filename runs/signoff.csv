@@ -85,40 +85,40 @@ cie_grades_1125,bench_lanes,4
 cie_grades_1125,bench_latency_cycles,13
 cie_grades_1125,bench_steady_from_ns,6723
 cie_grades_1125,bench_steady_to_ns,12601
-cie_grades_1125,cell_area_um2,7502.04
+cie_grades_1125,cell_area_um2,7470.65
 cie_grades_1125,core_area_um2,22325.4
 cie_grades_1125,die_area_um2,22993.9
-cie_grades_1125,excepted_endpoints,17106
+cie_grades_1125,excepted_endpoints,17022
 cie_grades_1125,exceptions,17
-cie_grades_1125,hold_slack_ns,0.01329
+cie_grades_1125,hold_slack_ns,0.011156
 cie_grades_1125,lane_image_cycles,5292
 cie_grades_1125,max_delays_ns,10.8889
 cie_grades_1125,period_ns,0.88888
-cie_grades_1125,power_mw,48.7266
-cie_grades_1125,setup_slack_ns,0.112026
-cie_grades_1125,synth_cells,41801
-cie_grades_1125,timed_endpoints,43343
-cie_grades_1125,wire_length_um,356535
+cie_grades_1125,power_mw,47.9416
+cie_grades_1125,setup_slack_ns,0.123897
+cie_grades_1125,synth_cells,42017
+cie_grades_1125,timed_endpoints,43129
+cie_grades_1125,wire_length_um,336804
 cie_grades_1250,bench_cycles,16142
 cie_grades_1250,bench_image_cycles,1323
 cie_grades_1250,bench_lanes,4
 cie_grades_1250,bench_latency_cycles,13
 cie_grades_1250,bench_steady_from_ns,6222
 cie_grades_1250,bench_steady_to_ns,11511
-cie_grades_1250,cell_area_um2,7502.04
+cie_grades_1250,cell_area_um2,7470.65
 cie_grades_1250,core_area_um2,22325.4
 cie_grades_1250,die_area_um2,22993.9
-cie_grades_1250,excepted_endpoints,17106
+cie_grades_1250,excepted_endpoints,17022
 cie_grades_1250,exceptions,17
-cie_grades_1250,hold_slack_ns,0.01329
+cie_grades_1250,hold_slack_ns,0.011156
 cie_grades_1250,lane_image_cycles,5292
 cie_grades_1250,max_delays_ns,10.8
 cie_grades_1250,period_ns,0.8
-cie_grades_1250,power_mw,52.2425
-cie_grades_1250,setup_slack_ns,0.023146
-cie_grades_1250,synth_cells,41801
-cie_grades_1250,timed_endpoints,43343
-cie_grades_1250,wire_length_um,356535
+cie_grades_1250,power_mw,51.3729
+cie_grades_1250,setup_slack_ns,0.035017
+cie_grades_1250,synth_cells,42017
+cie_grades_1250,timed_endpoints,43129
+cie_grades_1250,wire_length_um,336804
 cie_metal_eco,bench_cycles,15747
 cie_metal_eco,bench_image_cycles,1323
 cie_metal_eco,bench_lanes,4
