@@ -326,6 +326,25 @@ handled as the review cases above.
        the core clock at 800 ps, which must differ from the locked bench in
        that line alone.
      - ``make check_reset_x_1250`` in release 2.0's project checks
+   * - L12
+     - Pairing by number (case R5) kept a verdict and a readiness per
+       number, tied to the loader's and the window's events. An abandoned
+       image's coordinates could pair with a later image of its number, a
+       fourth abandoned image of a number was sampled, and a loaded image
+       whose coordinates were all lost west of the copy kept its half and
+       stopped the copy (releases 1.0 to 3.4; release 3.4 mended two of
+       the cases only).
+     - high
+     - Each image gets an index on both streams whose low bits are its
+       number, counted on from the image before; a coordinate image pairs
+       with the loader's image of its index, a loaded image that the stream
+       passes is dropped with the skipped bit, and the loader holds the bus
+       while 64 started images follow the stream (release 3.5,
+       specification, "Release 3.5").
+     - bench run ``pairing`` (six cases of lost and abandoned images, also
+       ``+test=pairing_stream``), at three lanes too; sign-off faults
+       ``pairing_verdict_follows_loader`` and ``pairing_by_number``
+       (``runs/stream_pairing.rst``)
 
 Compact footprint review
 ------------------------

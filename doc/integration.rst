@@ -72,14 +72,14 @@ Release 2.0's files are under ``views/cie_1250/`` and
 them. Release 1.1's stay under ``views/`` and ``constraints/integration/``.
 
 Release 3.3 brings both grades to the compact footprint in one layout,
-and release 3.4 replaces it with the same footprint and grades. Its
+and releases 3.4 and 3.5 replace it with the same footprint and grades. Its
 GDS, LEF (release 3.0's, byte for byte), netlist, SPEF, Liberty views and
 shift views are the same for every part; a part is binned at test, and the
 chip reads the grade's own integration SDC (``constraints/cie_grades/
 integration_1250/`` or ``integration_1125/``, which differ in the period
 and the bounds equal to it). A row of release 3.3 copies can mix bins: it
 runs at the slowest copy's grade, with that grade's SDC for every copy.
-Model check B passes for the abutted pair of releases 3.3 and 3.4 at 800 ps and at
+Model check B passes for the abutted pair of releases 3.3 to 3.5 at 800 ps and at
 888.88 ps. ``make handoff_grades`` writes one hand-off folder for each
 grade.
 
@@ -372,6 +372,20 @@ resets. With 1 to 3 cycles its ring node can take the core's
 acknowledgement of the first reset as one of the second, and an image that
 starts before the resend can run with a cleared configuration.
 
+Image bus and coordinate stream
+-------------------------------
+
+Each copy pairs the images on its coordinate stream with those on its
+image bus by image number and order (interface description, "Pairing
+coordinates with images"). The chip sends every image on every copy's bus,
+in the coordinate stream's order, with numbers counting up by one. The
+stream may lose whole images only in resets of copies west of a copy, and
+fewer than four in a row: one copy holds at most three beats, but copies
+reset together can lose more. From release 3.5 a copy's loader starts at
+most 64 images past the last image whose coordinates it has taken, and
+then holds ``img_ready`` low until coordinates come, so the chip must not
+hold the coordinate stream back until an image bus takes a beat.
+
 Register ring
 -------------
 
@@ -411,7 +425,8 @@ grade, so a chip that kept 1.17% of VDD and 1.02% of VSS for release 3.2
 takes release 3.3 of either grade in its place. Release 3.2's grid would
 have dropped 1.09% on VDD at 1,250 MHz, which is why the grid changed.
 Release 3.4 has release 3.3's grid and drops 0.56% and 0.53% at 1,250 MHz
-and 0.51% and 0.48% at 1,125 MHz, so the same share holds for it.
+and 0.51% and 0.48% at 1,125 MHz, and release 3.5 0.50% and 0.72% at 1,250
+MHz and 0.45% and 0.65% at 1,125 MHz, so the same share holds for both.
 
 The chip budgets each copy's power on the workload and with the clocks
 running and nothing to do. Both are at TT with the sign-off parasitics,
@@ -457,6 +472,16 @@ estimates, since the SRAMs have typical views only.
      - 209.0 mW
      - 22.85 mW
      - 91.4 mW
+   * - 3.5 at 1,125 MHz
+     - 47.94 mW
+     - 191.8 mW
+     - 21.85 mW
+     - 87.4 mW
+   * - 3.5 at 1,250 MHz
+     - 51.37 mW
+     - 205.5 mW
+     - 22.37 mW
+     - 89.5 mW
 
 The workload figure is the bench's sustained run, 2,048 clusters an image
 at 1,323 cycles an image, over its steady window; ``make idle_power``
@@ -466,7 +491,8 @@ the SRAMs' fixed figures the idle copy draws 29.77 mW in release 3.1 and
 5.63 mW in release 3.2, most of it the clock tree and the ungated
 registers; release 3.2's SRAM clocks are gated off when idle. Release
 3.3's idle copy draws 5.60 mW at 1,125 MHz and 6.09 mW at 1,250 MHz
-without them, and release 3.4's 6.28 mW and 6.85 mW.
+without them, release 3.4's 6.28 mW and 6.85 mW, and release 3.5's
+5.85 mW and 6.37 mW.
 
 Scan
 ----
@@ -478,7 +504,8 @@ each; chain 15 holds the 188 flops of the ring domain and runs on
 at each stage. Release 3.2's chains hold 534 or 535 flops and 190, in an
 order taken clock leaf by clock leaf, and its SRAMs get no clock while
 ``scan_en`` is high, so shift leaves their contents as they were. Release
-3.4's chains hold 538 flops each and 214 on ``ring_clk``. ``make check_scan`` shifts patterns through every chain of
+3.4's chains hold 538 flops each and 214 on ``ring_clk``, and release
+3.5's 535 or 536 and 214. ``make check_scan`` shifts patterns through every chain of
 the routed netlist and compares what leaves each ``scan_out``. At the chip, ``scan_out[i]`` of one copy drives ``scan_in[i]`` of its east
 neighbour; the shift-mode figures at the chain ends are below.
 
@@ -593,14 +620,14 @@ own template (``clk`` at 800 ps) and layout, with ``clk`` at 201.710 /
 its own with ``INTEGRATION_LAYOUT=build/eco/NAME/final`` and
 ``INTEGRATION_DIR=build/eco/NAME/integration``.
 
-Release 3.4's shift files (``constraints/cie_grades/cie_shift.sdc`` for
+The shift files of releases 3.4 and 3.5 (``constraints/cie_grades/cie_shift.sdc`` for
 the block, ``cie_shift.sdc.in`` beside it for the integration files) leave
 ``scan_en`` free instead of holding it at 1, with the shift budget of 4 ns
 outside at both clocks. That mode then times shift, capture at the shift
 speed and the turnaround between them: the enable's paths to every scan
 flop, clock gate and SRAM clock gate, and through the gates at the scan
 outputs. A chip team times ``scan_en`` from its own spine to each copy
-with these files. Release 3.4's shift views carry its setup and hold arcs
+with these files. Their shift views carry its setup and hold arcs
 to ``clk`` and ``ring_clk`` and its arcs to each ``scan_out``. The
 integration check compares register paths only, since the block's file
 reads a path from an input straight to an output one clock arrival worse
@@ -617,7 +644,7 @@ Two points go beyond the block's own files:
   left without a clock (8514 endpoints). Like sign-off, we time with copies
   of the SEQ libraries in which the gate's falling arc has no ``when``
   condition. A chip team timing those files in OpenSTA needs the same
-  copies. Release 3.4's files were checked with the same copies only.
+  copies. The files of releases 3.4 and 3.5 were checked with the same copies only.
 
 ``make check_integration_sdc`` reads both files into OpenSTA with the routed
 netlist, its SPEF and the SS libraries. No name is unmatched and

@@ -221,6 +221,12 @@ modulo 4, from image to image.
 - The loader takes a template beat at most every other cycle, because the
   template buffer takes one word a cycle. ``img_ready`` is then low in the
   cycle after each template transfer.
+- The loader takes template beats 0 and 1 of an image before it starts
+  the image. It starts no image while 64 images that it has started follow
+  the last image whose coordinates the copy has taken, and ``img_ready``
+  stays low until the coordinate stream moves on. After a core reset the
+  count starts at the loader's first image and holds until that image's
+  coordinates arrive.
 - The loader takes pixel beats 0 to 17 of an image before it needs the
   image's half. From beat 18 on, ``img_ready`` is also low while that half
   is still being sampled and while the registration unit cannot yet take a
@@ -321,8 +327,12 @@ Result stream
 Pairing coordinates with images
 -------------------------------
 
-Coordinates are paired with images by their image number, never by
-counting.
+Each image on the coordinate stream is paired with the image of the image
+bus that it belongs to, never by counting. The copy tells them apart by
+image number and order: numbers count up by one on both streams, and the
+coordinate stream can lose whole images only in a reset of a copy west of
+this one, which holds three beats at most. Fewer than four images in a row
+may be lost, or a later image is taken for an earlier one of its number.
 
 - A copy that sees the image number of the coordinate stream change
   without an end mark closes the old image as if an end mark had come, and
@@ -343,13 +353,15 @@ counting.
 - An image abandoned by the loader is skipped in the same way: its
   coordinates are forwarded and not sampled. This holds whether the loader
   abandons the image before or after its coordinates reach the copy, and
-  whether or not the loader has already taken later images of the same
-  number. Up to three abandoned images of each number can wait for their
-  coordinates. An abandoned image whose coordinates never reach the copy
-  (all its beats lost in a reset of a copy west of it, which an image of
-  at most three beats can suffer) makes the copy skip the next image of its
-  number, whose half then stays loaded until a core reset. Releases 1.0 to
-  3.3 break this rule in two cases, which the release notes give.
+  however many later images, abandoned or whole, the loader has already
+  taken.
+- An image whose coordinates never reach the copy (all its beats lost in a
+  reset of a copy west of it) is dropped once the copy sees a beat of a
+  later image. If the loader has loaded it, its half is freed and it sets
+  the skipped bit of STATUS. It gives no result beats, and the images after
+  it are sampled as usual.
+- Releases 1.0 to 3.4 break these rules in cases that the release notes
+  give.
 
 Register ring
 -------------
@@ -440,7 +452,8 @@ registers are ignored. Unused register bits read 0.
   follows the core reset can delay the set by up to 3 ring cycles more.
 - STATUS bits 0 to 3 are sticky and cleared by a core reset. Skipped is
   set once for each image that is forwarded without sampling, abandoned
-  images included. Incomplete is judged only on images that are sampled.
+  images included, and for each loaded image whose coordinates never
+  reach the copy. Incomplete is judged only on images that are sampled.
   Truncated is also set when an image that is being skipped changes number
   without an end mark. Configured
   (bit 4) is set once the core holds a complete configuration since its

@@ -386,7 +386,7 @@ Clocks, resets and modes
 The modes are ``func`` and ``shift``, each with its own SDC
 (``constraints/cie_func.sdc``, ``constraints/cie_shift.sdc``). In ``shift``
 both clocks run at 100 MHz. Releases 1.0 to 3.3 hold ``scan_en`` at 1 in
-that mode. Release 3.4's shift SDC (``constraints/cie_grades/cie_shift.sdc``)
+that mode. The shift SDC of releases 3.4 and 3.5 (``constraints/cie_grades/cie_shift.sdc``)
 leaves it free, so that the mode also times capture at the shift speed and
 the turnaround between shift and capture: the paths from ``scan_en`` to
 every scan flop, clock gate and SRAM clock gate, against both clocks.
@@ -585,8 +585,9 @@ fails. Both are closed by the rules below.
 - The coordinate input holds back an image's end mark until the image is
   loaded, as it holds its coordinates. Otherwise an image with no cluster
   released its half while the loader was still filling it (second
-  counterexample). The input compares the loaded image's number, not only
-  the half's loaded flag, or image n would be admitted against image n - 2.
+  counterexample). The input compares the loaded image's index (its number
+  before release 3.5), not only the half's loaded flag, or image n would be
+  admitted against image n - 2.
 - A lane may hold entries of two images at once; the half bit of each read
   address comes from the granted entry. The window holds entries of two
   images at most.
@@ -642,6 +643,11 @@ These are the signals between units that are designed apart. All are on
      - 2
      - coordinate input
      - half h holds no image that is loaded or still being sampled
+   * - ``image_room``
+     - 1
+     - coordinate input
+     - the loader may start an image (release 3.5: fewer than 64 started
+       images past the coordinate stream)
    * - ``load_done``, ``load_done_image``
      - 1, 2
      - loader
@@ -1070,7 +1076,10 @@ the pin edge, before the tree is built. The gate drives its pin alone,
 and its own clock pin is asked of the tree 30 ps before the registers, so
 that the macro pin lands within 10 ps of the registers' mean latency at
 SS and at FF. The four gates that the tree leaves latest take ICGx5 after
-the tree.
+the tree. In release 3.5's tree the gates of banks 1 to 3 come earliest
+instead. They take ICGx3, which is 8 ps slower into the pin than an ICGx4
+at SS, and bank 0's gate and the upper transpose and template buffers'
+take ICGx5.
 
 Release 3.2 also takes its scan chains clock leaf by clock leaf once the
 tree is built: each chain keeps its registers and its first and last
@@ -1100,28 +1109,53 @@ M5 core straps stand every 2.7 um, since the block's current rises about
 at a clock buffer on the edge of a bank channel; the chip keeps the share
 of the drop that it set for release 3.2.
 
-Release 3.4
+Release 3.5
 -----------
 
-Release 3.4 is release 3.3 with two RTL repairs, made as the patches
+Release 3.5 is release 3.3 with two RTL repairs, made as the patches
 ``eco/grades/pairing.patch`` and ``eco/grades/register_read.patch`` on the
 same copy, and with ``scan_en`` timed in shift mode. It is synthesized
 against 800 ps and laid out again with release 3.3's floorplan and
-settings, and signed off at both grades.
+settings, and signed off at both grades. Release 3.4 carried the same
+register read and shift timing with an earlier pairing rule, which the
+release notes describe.
 
-The coordinate input keeps, for each image number, two counts of abandoned
-images whose coordinates it has not yet reached: those abandoned before the
-image now loaded for that number, or while none is loaded, and those
-abandoned after it. The first beat of an image takes one from the first
-count and the image is skipped. With that count at zero, the image waits to
-be loaded and sampled. When the loaded image's half is released, the
-second count becomes the first. So the verdict for an abandoned image
-belongs to the coordinate image of its number that comes next in the
-stream, whatever the order of the loader's and the stream's events, and the
-loaded image of the same number keeps its place. Each count holds 3 at
-most. For the same reason the offset of a loaded image stays known until
-its half is released, and the start of an image clears the known offset of
-its number only when no image of that number is loaded.
+The coordinate input pairs coordinate images with the loader's images by
+index, in stream order. Every image that the loader starts gets an 8-bit
+index whose two low bits are its image number: the first index after that
+of the image started before it whose low bits equal the new number. After
+a core reset the first image's index is its number. Every coordinate image
+gets its index in the same way from the coordinate image taken before it,
+and the first one after a core reset with the first image's number takes
+that image's index. Because image numbers count up by one on both streams
+and the coordinate stream loses at most three images in a row (the three
+beats that one copy holds), an index names the same image on both sides.
+
+- A coordinate image whose index the loader has not yet started, or is
+  still loading, waits at the head of the west skid buffer.
+- If a half holds the image of that index, the coordinate image waits for
+  its offset and is then sampled, and the half is marked as paired.
+- Otherwise the loader has abandoned that image, and the coordinate image
+  is forwarded without sampling.
+- A loaded half that is not paired is freed, and the skipped bit is set,
+  as soon as the head of the skid buffer shows, or the input has taken, a
+  coordinate image with a later index. Its coordinates were lost west of
+  the copy.
+- The offset is kept for each half. It is set by the registration unit's
+  result, and cleared when the half is freed and when an image of that half
+  starts while the half is free. An image of a half can start only once the
+  image before it of that half has its offset or is abandoned, and can
+  register only once the half is free, so a known offset always belongs to
+  the image that holds the half or is being loaded into it.
+- The loader starts no image while the last image that it started is 64
+  indexes or more past the last coordinate image taken (after a core reset,
+  past the index before the first image). It holds the image's first
+  template beat, with ``img_ready`` low, until the stream has moved on. The
+  indexes therefore never wrap past each other.
+
+The index state is 53 flops, and its arithmetic runs beside the head of the skid
+buffer: the verdicts for all four image numbers come from registers, and
+the head's number only selects one.
 
 The ring node holds the upper three bytes of a register's value from the
 cycle of a read's first data byte, so the four data bytes are one value

@@ -1170,35 +1170,57 @@ line alone. ``make tap_slack_grades`` counts the setup slack that a
 metal-only fix can tap; its script stops on a cut pin table and on a
 cell without a unit (seen on a table cut inside a line).
 
-Release 3.4: repairs
---------------------
+Releases 3.4 and 3.5: repairs
+-----------------------------
 
-Release 3.4's copy of the bench takes ``eco/grades/bench.patch`` after
-the other patches, so its pairing and ring runs hold the cases of the two
-RTL repairs; the released bench files stay as they are. The pairing run
-adds three cases:
+The copy of the bench for releases 3.4 and 3.5 takes
+``eco/grades/bench.patch`` after the other patches, so its pairing and ring
+runs hold the cases of the RTL repairs; the released bench files stay as
+they are. The pairing run adds these cases to the bench's own:
 
 - four images abandoned by a wrong image number on pixel beat 20, then a
   whole image with the first one's number, with no coordinate offered
   until the loader has started that fifth image;
+- two whole images and three abandoned on pixel beat 5, the last with the
+  first one's number, with no coordinate offered until the loader has
+  taken that last one's faulty beat;
+- an image that pauses after its patch rows until its offset is known;
 - an abandoned image (pixel beat 700) and the four whole images after it,
   each sent once the one before has ended, with its template and first
   coordinate beat offered in the same cycle; then four more abandoned
   images and the four after them with the coordinates 4 and 1 cycles ahead
   of the template and 1 and 3 behind;
-- two whole images and three abandoned on pixel beat 5, the last with the
-  first one's number, with no coordinate offered until the loader has
-  taken that last one's faulty beat.
+- a whole image with 1 to 8 clusters, three images abandoned on a random
+  pixel beat from 0 to 16, each with one empty coordinate beat, and a whole
+  image with the first one's number, with no coordinate offered until the
+  loader waits at that last image's pixel beat 18 for the first one's half;
+- sixteen images abandoned on pixel beats 0 to 16, four of each number,
+  each with 0 to 4 clusters, then two whole images, with no coordinate
+  offered until the loader has started the first whole one;
+- four whole images, then one whose only coordinate beat is lost, once
+  abandoned on a pixel beat and once whole, then six images of ten
+  clusters, the first of which has lost its first beat too, its other
+  beats 100 to 150 ns later, as a core reset of the copy west of this one
+  leaves the stream;
+- four whole images, three whose coordinates are all lost, each abandoned
+  or whole at random, then three whole images, the first of them with the
+  number of the last image before the loss;
+- abandoned images until the loader holds the 65th with its first two
+  template beats taken, checked 2,000 cycles after the 64th started, then
+  two whole images, the coordinates of all of them offered after that.
 
-The bench's pairing model pairs a coordinate image with the oldest image of
-its number that the loader has started and no coordinates have taken, and
-compares the skipped bit after an abandoned image. The ring run keeps, in
-order, every STATUS and LAST_OFFSET value that the core can send, and
-every read of either register must return one of those since the read
-before. It reads LAST_OFFSET back to back, one to three idle cycles apart,
-while images register, and reads STATUS with the core reset pin falling 0
-to 5 ring cycles after the frame starts. ``make grades_bench_repairs`` runs
-both in CI.
+``+test=pairing_stream`` runs the last five alone, and ``+stream_case=N``
+picks one of them. The bench's pairing model pairs each coordinate image
+with the image that its beats were built for, and drops the loader's older
+images that no coordinates have taken, expecting the skipped bit for a
+whole one among them. It compares the skipped bit after an abandoned
+image. The ring run keeps, in order, every STATUS and LAST_OFFSET value
+that the core can send, and every read of either register must return one
+of those since the read before. It reads LAST_OFFSET back to back, one to
+three idle cycles apart, while images register, and reads STATUS with the
+core reset pin falling 0 to 5 ring cycles after the frame starts. ``make
+grades_bench_repairs`` runs both in CI, and the pairing run once more on a
+copy whose top has three lanes.
 
 Seen to fail, at 800 ps, seed 1:
 
@@ -1208,26 +1230,63 @@ Seen to fail, at 800 ps, seed 1:
    * - Copy
      - ``+test=pairing``
      - ``+test=ring``
-   * - release 3.4's RTL
+   * - release 3.5's RTL
      - PASS
      - PASS
-   * - without ``pairing.patch``
-     - FAIL, cycle 15304: an intensity where none is due (first case)
+   * - without ``pairing.patch`` (release 3.3's coordinate input)
+     - FAIL, cycle 15304: an intensity where none is due
+     - PASS
+   * - with release 3.4's coordinate input
+       (``tests/faults/pairing_by_number.patch``)
+     - FAIL, cycle 43718: more than two coordinate beats of an image taken
+       before its last pixel beat (the first new case)
      - PASS
    * - without ``register_read.patch``
      - PASS
      - FAIL, cycle 31198: LAST_OFFSET read 0x9000_0000, none of the
        core's snapshots since the read before (0x0000_0000, 0x904B_0020)
 
-Sign-off at 1,250 MHz plants the same two faults
-(``pairing_verdict_follows_loader``, ``register_read_torn``). On release
-3.3's RTL the first case stops the pairing run, so the other two were seen
-to fail on scratch copies without the cases before them: the second with
-coordinate beats of image n+4 taken before its pixels had come and then
-the traffic stuck, the third with wrong intensities
-(``runs/repairs.rst``). At 888.88 ps all 12 runs pass on release 3.4's
-copy (``make grades_bench``), and the ring run fails there too without the
-read patch.
+Each of the new cases alone (``+test=pairing_stream``), at 800 and 888.88
+ps and at four and three lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 3.3's coordinate input
+     - Release 3.4's
+     - Release 3.5's
+   * - image after three abandoned ones
+     - FAIL, traffic stuck
+     - FAIL, its beats taken before its pixels
+     - PASS
+   * - sixteen abandoned images
+     - FAIL, intensities where none are due
+     - FAIL, intensities where none are due
+     - PASS
+   * - lost coordinates of an abandoned image
+     - PASS
+     - FAIL, image n+4's beats taken before its pixels
+     - PASS
+   * - lost coordinates of a loaded image
+     - FAIL, traffic stuck
+     - FAIL, traffic stuck
+     - PASS
+   * - three images lost in a row
+     - FAIL, traffic stuck
+     - FAIL, image n+4's beats taken before its pixels
+     - PASS
+   * - loader 64 images ahead
+     - FAIL, no hold, then intensities where none are due
+     - FAIL, no hold, then traffic stuck
+     - PASS
+
+Each copy gave the same verdicts and first failures at 800 and 888.88 ps
+and at four and three lanes (``runs/stream_pairing.rst``). Sign-off
+at 1,250 MHz plants the three faults (``pairing_verdict_follows_loader``,
+``pairing_by_number``, ``register_read_torn``). At 888.88 ps all 12 runs
+pass on release 3.5's copy (``make grades_bench``), and the ring run fails
+there too without the read patch.
 
 Weaknesses of these cases:
 
@@ -1239,10 +1298,17 @@ Weaknesses of these cases:
   one snapshot) is not aimed at.
 - With reads far apart, a read may return any value since the read before,
   so the check is looser. The value check runs in the ring run only.
-- The second case's timing rests on sending each image once the one before
-  has ended; on release 3.3's RTL, coordinates up to one cycle behind the
-  template fail and two or more do not.
-- Not covered: more than three abandoned images of one number ahead of the
-  coordinate stream, and an abandoned image whose coordinates never reach
-  the copy (both limits are in the interface description).
+- The timing of the abandoned image and the four after it rests on sending
+  each image once the one before has ended; on release 3.3's RTL,
+  coordinates up to one cycle behind the template fail and two or more do
+  not.
+- The lost coordinates are left out of the stream at the west port of the
+  copy under test, as a reset of the copy west of it leaves it; the bench
+  has one copy, and the array bench's core reset run does not aim at an
+  image lost whole.
+- The bench does not check when the skipped bit of a dropped image is set,
+  only that it is set by the next STATUS check, nor the cycle in which a
+  dropped image's half is freed, only that the traffic after it ends.
+- Four or more images lost in a row, which the interface excludes, are not
+  run.
 
