@@ -1,10 +1,140 @@
 Releases
 ========
 
+Release 3.5
+-----------
+
+Release 3.5 is release 3.4 with the coordinate input's pairing rule
+replaced, so that every image on the coordinate stream is paired with the
+image of the image bus that it belongs to, whatever the order of the
+loader's, the window's and the stream's events
+(``eco/grades/pairing.patch``, specification, "Release 3.5"). It keeps
+release 3.4's register read and shift timing repairs, and is laid out again
+in the same outline with the same floorplan, pin file, macro row, grid,
+spare plan and flow settings, except that the gates of banks 1 to 3 are
+ICGx3 after the tree. ``make grades_src`` applies the patches and the bench
+cases of ``eco/grades/bench.patch``, ``make gds_grades`` builds the layout,
+``signoff/cie_grades_1250.toml`` and ``signoff/cie_grades_1125.toml`` sign
+it off, and ``make handoff_grades`` writes the hand-off. The cases, the
+layout runs and the recorded sign-off are in ``runs/stream_pairing.rst``,
+the hand-off and release runs in ``runs/release_9.rst``.
+
+The chip team takes release 3.5 in place of releases 3.3 and 3.4 at either
+grade.
+
+What differs for the chip team, against release 3.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File or figure
+     - Change
+   * - Pairing
+     - each coordinate image is paired with its own image of the image
+       bus, by number and order; an abandoned image is skipped however
+       many later images the loader has taken, and a loaded image whose
+       coordinates are all lost west of the copy is dropped, with the
+       skipped bit of STATUS, once a beat of a later image arrives
+   * - ``img_ready``
+     - also low, with the first two template beats of an image taken,
+       while 64 images that the loader has started follow the last image
+       whose coordinates the copy has taken; the chip must not hold the
+       coordinate stream back until an image bus takes a beat
+   * - STATUS
+     - the skipped bit is also set by a loaded image whose coordinates
+       never reach the copy
+   * - Speed
+     - the same layout meets ``clk`` at 800 ps (setup +35.0 ps at SS) and
+       at 888.88 ps (+123.9 ps), with hold +31.7 ps at SS and +11.2 ps at
+       FF (release 3.4: +23.1, +112.0, +31.8 and +13.3 ps)
+   * - Power
+     - 51.37 mW at TT on the workload at 1,250 MHz (goal 53.6 mW) and
+       47.94 mW at 1,125 MHz (goal 50 mW), against release 3.4's 52.24 and
+       48.73 mW; idle 21.85 and 22.37 mW per copy with the SRAMs' fixed
+       figures; estimates
+   * - IR drop
+     - 0.50% and 0.72% at 1,250 MHz and 0.45% and 0.65% at 1,125 MHz
+       (VDD, VSS), within release 3.2's 0.83% and 0.98%, so the chip's
+       share stays as it was at either grade; estimates
+   * - ``cie.gds``, ``cie.spef``, ``cie.v``
+     - a new placement and routing: 47,407 placed cells of the design and
+       619 spare cells in 56 groups (release 3.4: 47,403 and 597 in 54),
+       2,491 hold buffers (2,656), 8.3% SLVT (11.7%); global routing ends
+       with three gcell edges one track over, tracks free, and detailed
+       routing is clean
+   * - Scan chains
+     - 535 or 536 flops in each of chains 0 to 14 and 214 in chain 15
+       (release 3.4: 538 and 214); the design has 8,242 flops with the
+       spares' (8,284): the coordinate input has 8 fewer, and synthesis
+       drops 33 window flops and 3 loader flops that held image number bit
+       1, which only pairing by number read
+   * - Clock tree
+     - the gates of banks 1 to 3 are ICGx3 and bank 0's ICGx5; SRAM pins
+       -0.4 to +2.0 ps at SS and -6.6 to +1.3 ps at FF of the registers' mean
+   * - Metal-only fixes
+     - every register output and constrained net keeps at least 30 ps of
+       setup slack at SS at 800 ps (8,242 outputs, 42,099 nets), so the
+       taps of the metal-only ECO flow are open in every unit at both
+       grades; a tap whose branch costs more than its net's slack, as the
+       dry run's 20 um branch (36 ps) would, still needs its own run at 800
+       ps
+
+What does not differ: the LEF (release 3.0's, byte for byte), the pin
+order file, the ports, clocks, mode names, port budgets and cycle counts,
+and the released bench files. The integration SDCs of both grades differ
+only in the clock arrivals that they are written from.
+
+Release 3.5's recorded sign-off runs give SIGNOFF PASS at both grades,
+with every project check passing on its layout (``runs/stream_pairing.rst``),
+and its release runs (``runs/release_9.rst``), beside the lock, pass with
+all 21 planted faults caught at 1,250 MHz and all 4 at 1,125 MHz and every
+control mutant caught, so release 3.5 is signed off at both grades.
+
+Which releases carry each pairing fault (the cases are in
+``runs/stream_pairing.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Releases
+   * - An abandoned image's verdict lasts until the loader starts the next
+       image of its number: the image four after it can be skipped and its
+       half left loaded, and an abandoned image's coordinates can be
+       sampled with a later image's pixels
+     - 1.0 to 3.3
+   * - A whole image after three abandoned ones is taken against the image
+       before it of its number while that image still holds the half (in
+       releases 1.0 to 3.3 the copy stops instead)
+     - 1.0 to 3.4
+   * - The fourth abandoned image of a number that waits for the stream is
+       sampled with a later image's pixels
+     - 1.0 to 3.4
+   * - An abandoned image whose coordinates are lost west of the copy makes
+       it take the image four after it without waiting for its pixels
+     - 3.4
+   * - A loaded image whose coordinates are lost west of the copy keeps its
+       half, and the copy stops until a core reset
+     - 1.0 to 3.4
+   * - Three images lost in a row: the image after them is taken without
+       waiting for its pixels (3.4), or the copy stops (1.0 to 3.3)
+     - 1.0 to 3.4
+
+Open items of release 3.5:
+
+- A whole ``make signoff`` with release 3.5 in its chains was not run.
+- The lost coordinates are run in the one-copy bench, left out at its west
+  port; the array bench does not aim at an image lost whole.
+- Releases 3.4 and 3.5's shift files were checked in OpenSTA with the SEQ
+  copies only (integration notes).
+- Counting the clock gates' own clock pins, the tree's skew is 156.0 ps at
+  SS; over registers and macros it is 29.0 ps.
+
 Release 3.4
 -----------
 
-Release 3.4 is release 3.3 with three repairs, laid out again in the same
+Release 3.4 is built from commit ``b201277``; the tree now builds release
+3.5. It is release 3.3 with three repairs, laid out again in the same
 outline with the same floorplan, pin file, macro row, grid, spare plan,
 SRAM clock gates and flow settings, and signed off at both grades:
 
@@ -34,10 +164,9 @@ What differs for the chip team, against release 3.3:
    * - File or figure
      - Change
    * - Pairing
-     - an image abandoned by the loader is skipped, and every other image
-       sampled, whatever the order of the loader's and the coordinate
-       stream's events; up to three abandoned images of each number can
-       wait for their coordinates
+     - an image abandoned by the loader is skipped in the two cases that
+       release 3.3 failed; release 3.5 gives the cases that release 3.4
+       still fails
    * - Register reads
      - the four data bytes of a read are one value of the register, taken
        as the first data byte passes the node
@@ -110,10 +239,8 @@ Open items of release 3.4:
 - A whole ``make signoff`` with release 3.4 in its chains was not run.
 - The clock tree buffers draw 0.65 mW more than release 3.3's at 1,250
   MHz with 23 more buffers; the cause was not found.
-- The coordinate input counts up to three abandoned images of each number
-  ahead of its coordinate stream. An abandoned image whose coordinates
-  never reach the copy makes it skip the next image of its number, whose
-  half then stays loaded until a core reset.
+- Its coordinate input carries the five pairing faults that release 3.5
+  repairs.
 - Release 3.4's shift files were checked in OpenSTA with the SEQ copies
   only (integration notes).
 - The SRAM gates keep release 3.2's sizes and latency target; bank 0's

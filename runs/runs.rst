@@ -515,5 +515,35 @@ and decaps, and for routes 1 to 3 also the 44 tie cells (about 2 um2).
      - 0 (deck), 0 (router)
      - as repairs 3
      - ``release_8.rst``
+   * - pairing 1
+     - release 3.5's first layout (``afe63c1``): pairing by index
+     - GDS, recorded sign-off at both grades in a clean clone: PASS, PASS; project checks: FAIL (clock depth: banks 1 to 3 at -11.9 to -11.1 ps of the 10 ps window)
+     - +29.2 (final, flow) [+37.2 at 800 ps]
+     - 0
+     - +11.9 (FF, flow) [+10.1]
+     - 2 edges, 1 track each, tracks free
+     - 0 (deck), 0 (router)
+     - 7,470.5; 51.47 mW
+     - ``stream_pairing.rst``
+   * - pairing 2
+     - release 3.5 (``797ef3f``): banks 1 to 3 with ICGx3 gates after the tree
+     - GDS, recorded sign-off at both grades in a clean clone: PASS, PASS; project checks: PASS
+     - +30.1 (final, flow) [+35.0 at 800 ps, +123.9 at 888.88 ps]
+     - 0
+     - +11.1 (FF, flow) [+11.2]
+     - 3 edges, 1 track each, tracks free
+     - 0 (deck), 0 (router)
+     - 7,470.6 (47,407 cells, 619 spares, 2,491 hold buffers); 51.37 mW and 47.94 mW
+     - ``stream_pairing.rst``
+   * - release 3.5
+     - the same layout (``5228a79``)
+     - hand-off of both grades; release runs: PASS (31 checks, faults 21 of 21), PASS (faults 4 of 4)
+     - +35.0 at 800 ps, +123.9 at 888.88 ps (sign-off)
+     - 0
+     - +11.2 (FF, sign-off)
+     - as pairing 2
+     - 0 (deck), 0 (router)
+     - as pairing 2
+     - ``release_9.rst``
 
 The cycle model's figures are in ``cycle_model.rst``.

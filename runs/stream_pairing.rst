@@ -182,8 +182,7 @@ The worst hold path at FF runs between two lane registers (to
 ``u_sampling.g_lane[1].u_lane.read_index[2]``), where release 3.4's ended
 at an SRAM data pin. The VSS drop at 1,250 MHz rose from 0.53% to 0.72%: its
 worst node is a clock leaf buffer at the north end of the channel between
-the upper transpose buffer and bank 0 (56.8, 118.3 um), where release 3.4
-had none; it stays within release 3.2's 0.98%, the figure that the chip's
+banks 0 and 1 (56.8, 118.3 um), where release 3.4 had none; it stays within release 3.2's 0.98%, the figure that the chip's
 share was set from. At 1,250 MHz the faults check caught all five of its
 run-time faults: the reset run on an unreset ``res_valid``, the bank gate
 held open, and the pairing patch taken out
@@ -247,10 +246,10 @@ Idle power (``make idle_power_grades`` with each run's TT SPEF):
 Continuous integration
 ----------------------
 
-``.ci/run`` in a clean clone of ``afe63c1`` with an empty HOME and an empty
-build folder passed in 34 minutes, sharing the machine with the first
-layout's recorded run; later commits change the flow after the tree,
-views, records and documents, none of which CI runs. It runs the pairing
+``.ci/run`` in a clean clone with an empty HOME and an empty build folder
+passed at ``afe63c1`` in 34 minutes, beside the first layout's recorded
+run, and at ``5228a79`` in 35 minutes, beside the 1,250 MHz release run;
+later commits change records and documents only. It runs the pairing
 and ring runs and the pairing run on the three-lane copy (``make
 grades_bench_repairs``: 2 of 2 and 1 of 1 PASS) and release 3.5's flow
 through placement with its equivalence (EQUIVALENT).
