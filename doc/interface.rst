@@ -221,10 +221,11 @@ modulo 4, from image to image.
 - The loader takes a template beat at most every other cycle, because the
   template buffer takes one word a cycle. ``img_ready`` is then low in the
   cycle after each template transfer.
-- The loader takes template beats 0 and 1 of an image before it starts
-  the image. It starts no image while 64 images that it has started follow
-  the last image whose coordinates the copy has taken, and ``img_ready``
-  stays low until the coordinate stream moves on. After a core reset the
+- The loader starts an image after it takes the image's template beat 0
+  and before it takes beat 2. It starts no image while 64 images that it
+  has started follow the last image whose coordinates the copy has taken;
+  it then holds with template beats 0 and 1 taken and ``img_ready`` low
+  until the coordinate stream moves on. After a core reset the
   count starts at the loader's first image and holds until that image's
   coordinates arrive.
 - The loader takes pixel beats 0 to 17 of an image before it needs the
@@ -442,12 +443,12 @@ registers are ignored. Unused register bits read 0.
 - CONTROL and OFFSET_OVERRIDE are held in the ring node, which is the
   master copy, and sent to the core as a complete set after every write to
   either and after either domain leaves reset. The core applies the last
-  complete set it has received when the loader takes the first template
-  beat of an image, so an image is processed with one configuration
-  throughout. A written set reaches the core at most 3 ring cycles and 4
-  ``clk`` cycles (34 ns with the rated clocks) after the ``ring_clk`` edge
-  at which the last byte of its frame enters the west port, and applies to
-  every image whose first template beat is taken after that. If the core's
+  complete set it has received when the loader starts an image (Image
+  bus), so an image is processed with one configuration throughout. A
+  written set reaches the core at most 3 ring cycles and 4 ``clk`` cycles
+  (34 ns with the rated clocks) after the ``ring_clk`` edge at which the
+  last byte of its frame enters the west port, and applies to every image
+  whose first template beat is taken after that. If the core's
   reset pin rose less than 6 ring cycles before that edge, the resend that
   follows the core reset can delay the set by up to 3 ring cycles more.
 - STATUS bits 0 to 3 are sticky and cleared by a core reset. Skipped is
@@ -515,7 +516,8 @@ Where requests meet
        image that is completely loaded.
    * - A configuration write and an image boundary
      - The image takes the last complete configuration that the core has
-       received when the loader takes its first template beat; a later
+       received when the loader starts the image, which is after it takes
+       the image's template beat 0 and before it takes beat 2; a later
        write applies from the next image on. Which of two writes close to
        a boundary applies first is free.
    * - Ring frames for another node

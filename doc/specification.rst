@@ -655,8 +655,9 @@ These are the signals between units that are designed apart. All are on
    * - ``image_start``, ``image_start_image``
      - 1, 2
      - loader
-     - pulse: the first template beat of a whole image is taken (also to
-       the registration unit and the core configuration)
+     - pulse: the loader starts an image, after it takes the image's
+       template beat 0 and before it takes beat 2 (also to the registration
+       unit and the core configuration)
    * - ``image_abandon``, ``image_abandon_image``
      - 1, 2
      - loader
