@@ -314,7 +314,7 @@
  
      // every register after reset
      register_check(ADDRESS_ID, IDENTIFICATION, "reset value");
-@@ -2062,13 +2212,210 @@
+@@ -2062,13 +2212,271 @@
      ring_feeding = 1'b0;
      wait_ring_idle();
      check_status("ring end");
@@ -495,6 +495,66 @@
 +    check_status("loader ahead");
 +  endtask
 +
++  // A whole image, an image abandoned on its template beat 1, and a whole
++  // image with the first one's number bit, which reaches the loader while
++  // the first image's offset is still being measured. The first image
++  // starts with registration on; while it waits before its patch rows, the
++  // override is written with registration off, so the first image must keep
++  // its measured offset (Interface, Registers: one configuration throughout)
++  // and the third image takes the override. No intensity of the first image
++  // may leave before the third image's first beat is taken, or the case has
++  // not met the image it was built for.
++  localparam logic [8:0] HELD_OVERRIDE_X = 9'd150;
++  localparam logic [8:0] HELD_OVERRIDE_Y = 9'h16A;  // -150
++
++  task automatic pairing_offset_pending(input int first, input int count);
++    int tags [0:2];
++    int intensities_before;
++    int held_from;
++    bit reached;
++    logic       saved_control;
++    logic [8:0] saved_x, saved_y;
++    saved_control = core_control;
++    saved_x = core_override_x;
++    saved_y = core_override_y;
++    if (!core_control) configure(1'b1, core_override_x, core_override_y);
++    for (int i = 0; i < 3; i++) begin
++      queue_image(first + i % count, (i == 1) ? FAULT_OLD_NUMBER : FAULT_NONE, 1, tags[i]);
++    end
++    queue_pool_coordinates(tags[0], 10, 0);
++    queue_pool_coordinates(tags[1], 0, 0);
++    queue_pool_coordinates(tags[2], 10, 0);
++    intensities_before = intensities_checked;
++    wait_bus_beat(tags[0], TEMPLATE_BEATS + 64, 4000, reached);
++    if (!reached) begin
++      fail("offset pending: the loader never reached the first image's pixel beat 64");
++      return;
++    end
++    image_pause = 1'b1;
++    core_config_changing = 1'b1;
++    register_write(ADDRESS_OVERRIDE, {7'd0, HELD_OVERRIDE_Y, 7'd0, HELD_OVERRIDE_X});
++    register_write(ADDRESS_CONTROL, 32'd0);
++    wait_ns(1500.0);
++    core_control = 1'b0;
++    core_override_x = HELD_OVERRIDE_X;
++    core_override_y = HELD_OVERRIDE_Y;
++    core_config_changing = 1'b0;
++    image_pause = 1'b0;
++    wait_started(tags[2], 4000, reached);
++    if (!reached) begin
++      fail("offset pending: the third image's first beat was never taken");
++    end else if (intensities_checked != intensities_before) begin
++      fail("offset pending: an intensity of the first image left before the third image's first beat was taken");
++    end else begin
++      held_from = cycle;
++      wait_bus_beat(tags[2], 3, 4000, reached);
++      $display("offset pending: the third image's beat 2 was taken %0d cycles after its beat 0", cycle - held_from);
++    end
++    wait_idle("offset pending", 8000);
++    check_status("offset pending");
++    configure(saved_control, saved_x, saved_y);
++  endtask
++
 +  task automatic pairing_stream_cases(input int first, input int count);
 +    if (stream_case == 0 || stream_case == 1) pairing_after_abandoned(first, count);
 +    if (stream_case == 0 || stream_case == 2) pairing_many_abandoned(first, count);
@@ -502,6 +562,7 @@
 +    if (stream_case == 0 || stream_case == 4) pairing_lost_image(first, count, 1'b1);
 +    if (stream_case == 0 || stream_case == 5) pairing_three_lost(first, count);
 +    if (stream_case == 0 || stream_case == 6) pairing_loader_ahead(first, count);
++    if (stream_case == 0 || stream_case == 7) pairing_offset_pending(first, count);
 +  endtask
 +
 +  task automatic test_pairing_stream();
@@ -527,7 +588,7 @@
      load_scene("workload", first, count);
      if (count == 0) return;
      start_run();
-@@ -2086,6 +2433,83 @@
+@@ -2086,6 +2494,83 @@
      wait_idle("sequence gap", 12000);
      check_status("sequence gap");
  
@@ -611,7 +672,7 @@
      // bus errors: each faulty image is abandoned and its coordinates pass
      queue_random_image(first + 1, 64, FAULT_NUMBER, TEMPLATE_BEATS + 10, 1'b1, -1, tag);
      queue_random_image(first + 2, 64, FAULT_NONE, 0, 1'b1, -1, tag);
-@@ -2905,6 +3329,7 @@
+@@ -2905,6 +3390,7 @@
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("lanes=%d", lanes)) lanes = 4;
@@ -619,7 +680,7 @@
      for (int i = 0; i < RNG_COUNT; i++) begin
        rng_state[i] = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B) ^ (32'(i + 1) * 32'hC2B2_AE35);
        if (rng_state[i] == 32'd0) rng_state[i] = 32'h1234_5678;
-@@ -3017,8 +3442,8 @@
+@@ -3017,8 +3503,8 @@
        ring_good[i] = 1'b0;
        ring_started[i] = 1'b0;
        ring_value[i] = 32'd0;
@@ -629,7 +690,7 @@
      open_number = 2'd0;
      open_tag = 0;
      open_sampled = 1'b0;
-@@ -3033,6 +3458,9 @@
+@@ -3033,6 +3519,9 @@
      ring_enable = 1'b1;
      ring_next_id = 0;
      ring_frames_checked = 0;
@@ -639,7 +700,7 @@
      ring_low_run = 0;
      ring_high_run = 0;
      ring_reset_acted = 1'b0;
-@@ -3071,6 +3499,7 @@
+@@ -3071,6 +3560,7 @@
        "edges":          test_edges();
        "ring":           test_ring();
        "pairing":        test_pairing();
