@@ -1207,10 +1207,17 @@ they are. The pairing run adds these cases to the bench's own:
   number of the last image before the loss;
 - abandoned images until the loader holds the 65th with its first two
   template beats taken, checked 2,000 cycles after the 64th started, then
-  two whole images, the coordinates of all of them offered after that.
+  two whole images, the coordinates of all of them offered after that;
+- a whole image with registration on, paused at pixel beat 64 while
+  OFFSET_OVERRIDE is written and registration turned off, an image
+  abandoned on its template beat 1, and a whole image with the first
+  one's number bit, which reaches the loader while the first image's
+  offset is still being measured. The first image must keep its measured
+  offset and the third takes the override; no intensity of the first
+  image may leave before the third image's first beat is taken.
 
-``+test=pairing_stream`` runs the last five alone, and ``+stream_case=N``
-picks one of them. The bench's pairing model pairs each coordinate image
+``+test=pairing_stream`` runs the last six alone, and ``+stream_case=N``
+picks one of them (the last is case 7). The bench's pairing model pairs each coordinate image
 with the image that its beats were built for, and drops the loader's older
 images that no coordinates have taken, expecting the skipped bit for a
 whole one among them. It compares the skipped bit after an abandoned
@@ -1282,7 +1289,21 @@ ps and at four and three lanes:
      - PASS
 
 Each copy gave the same verdicts and first failures at 800 and 888.88 ps
-and at four and three lanes (``runs/stream_pairing.rst``). Sign-off
+and at four and three lanes (``runs/stream_pairing.rst``).
+
+Case 7 (offset pending) was added to release 3.5's bench after its
+sign-off runs, for a fault that passed every CI run: the registration
+unit's template buffer flags reading 1 from reset on (their reset
+condition inverted in ``rtl/cie_registration.sv``). The loader then starts
+the image two after one that is still registering at once, and that start
+writes the configuration in force into the slot whose offset the earlier
+image still has to take. Release 3.5's copy passes the case at 800 and
+888.88 ps and at four and three lanes, the third image's beat 2 taken 258
+cycles after its beat 0. With the fault planted, the case alone and the
+whole pairing run fail in all four, each with 10 wrong intensities of the
+first image (888.88 ps, four lanes: cycle 5,379 alone, cycle 124,568 in
+the pairing run), so ``make grades_bench_repairs`` stops CI
+(``runs/offset_pending.rst``). Sign-off
 at 1,250 MHz plants the three faults (``pairing_verdict_follows_loader``,
 ``pairing_by_number``, ``register_read_torn``). At 888.88 ps all 12 runs
 pass on release 3.5's copy (``make grades_bench``), and the ring run fails
@@ -1311,4 +1332,13 @@ Weaknesses of these cases:
   dropped image's half is freed, only that the traffic after it ends.
 - Four or more images lost in a row, which the interface excludes, are not
   run.
+- Case 7 shows an early image start only through the configuration that
+  the start captures: the workload scene's images share one template, so
+  template words written early over the buffer of an image still
+  registering would change no output, and with the configuration writes
+  taken out of the case the template flag fault passes it. The case gives
+  the third image about 260 cycles before the first image's offset; its
+  check that no intensity of the first image leaves before the third
+  image's first beat guards the order, not that margin. The released
+  bench files of releases 1.0 to 3.2 do not hold the case.
 

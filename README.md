@@ -144,6 +144,15 @@ was added to make up the count.
   the beats left out at its west port; the array bench does not aim at an
   image lost whole. The bench's other weaknesses on the new cases are
   listed in the verification notes.
+- Release 3.5's bench gained its seventh stream case, an image whose
+  offset is still being measured when the image two after it arrives,
+  after the recorded and release runs. With it the sign-off command's
+  bench, coverage and mutant checks pass at 1,250 MHz (commit `7663b50`),
+  and the template buffer flag fault that the case was written for stops
+  CI; the whole sign-off of either grade was not run again
+  (`runs/offset_pending.rst`). The case shows an early image start
+  through its configuration only, since the workload's images share one
+  template.
 - Release 3.5's SRAM gates are ICGx5 at bank 0 and the upper transpose and
   template buffers, ICGx3 at banks 1 to 3 and ICGx4 elsewhere, sized from
   this layout's tree; the pins lie -0.4 to +2.0 ps from the registers' mean at
